@@ -1,0 +1,397 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst : ports, formats, registers and reset behaviour
+   ----------------------------------------------------------------------------
+
+=================================
+Balkhash-FLE Interface Datasheet
+=================================
+
+1 Overview
+==========
+
+Balkhash-FLE learns new flows into a 16,384-flow exact-match flow table and
+ages idle flows out of it. It receives table misses, hits and hold queries
+from the lookup pipeline, sends insert, move and delete commands to the flow
+table, and exchanges 64-bit packets with the host queues. This document gives
+what is visible at the ports and registers. Internal structure is in the
+Balkhash-FLE specification.
+
+Every functional input is captured by a flop at its pin, and every output
+leaves from a flop. A transfer on a valid/ready interface happens at a rising
+edge of ``core_clk`` at which both valid and ready are 1. All times are in
+``core_clk`` cycles unless stated otherwise.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in Table 1. ``K`` is the number of scan chains (the
+parameter ``SCAN_CHAINS``).
+
+.. table:: Table 1. Ports
+
+   ===================  =====  =====  ========  =====================================
+   Port                 Dir    Width  Edge      Function
+   ===================  =====  =====  ========  =====================================
+   core_clk             in     1      east      engine clock, 850 MHz
+   ref_clk              in     1      east      reference clock, 100 MHz, asynchronous
+   core_rst_n           in     1      east      engine reset, active low
+   ref_rst_n            in     1      east      reference reset, active low
+   miss_valid           in     1      west      miss offered
+   miss_data            in     240    west      miss record (section 3.1)
+   miss_ready           out    1      west      miss accepted when valid
+   hit_valid            in     1      west      hit offered, no ready
+   hit_flow             in     14     west      flow index of the hit
+   hold_q_valid         in     1      west      hold query offered, no ready
+   hold_q_bucket0       in     11     west      table-0 bucket of the query
+   hold_q_bucket1       in     11     west      table-1 bucket of the query
+   hold_a_valid         out    1      west      hold answer valid
+   hold_a_hold          out    1      west      1 when the lookup must hold
+   cmd_valid            out    1      north     command offered
+   cmd_data             out    224    north     command (section 4)
+   cmd_ready            in     1      north     command accepted when valid
+   host_in_valid        in     1      south     host beat offered
+   host_in_last         in     1      south     last beat of a packet
+   host_in_data         in     64     south     beat data
+   host_in_ready        out    1      south     beat accepted when valid
+   host_out_valid       out    1      south     engine beat offered
+   host_out_last        out    1      south     last beat of a packet
+   host_out_data        out    64     south     beat data
+   host_out_ready       in     1      south     beat accepted when valid
+   scan_en              in     1      east      scan shift enable
+   scan_mode            in     1      east      scan mode, resets from pins
+   scan_in              in     K      east      scan chain inputs
+   scan_out             out    K      east      scan chain outputs
+   ===================  =====  =====  ========  =====================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are 0.
+
+2.2 Flow and bucket numbering
+-----------------------------
+
+A flow index (``hit_flow`` and the locations in commands) is
+{table, bucket[10:0], slot[1:0]}, 14 bits, with the table in the top bit. A
+bucket number in a delete command or a report is {table, bucket[10:0]},
+12 bits. Each of the two tables has 2,048 buckets of four slots.
+
+The table-1 bucket of a flow is ``b1 = b0 ^ fold11(signature)``, where
+``fold11(s) = s[10:0] ^ {8'b0, s[13:11]}``. The lookup pipeline and the engine
+must use the same function.
+
+3 Lookup pipeline interface (west)
+==================================
+
+3.1 Misses
+----------
+
+A miss carries the record of Table 2. The key is compared and sent north in
+full. The tag and signature are hashes that the lookup pipeline computes and
+the engine uses as given.
+
+.. table:: Table 2. Miss record ``miss_data``
+
+   ============  ========  ==================================================
+   Bits          Field     Use
+   ============  ========  ==================================================
+   [159:0]       key       flow key, sent north in the insert command
+   [191:160]     action    flow action, sent north in the insert command
+   [195:192]     class     traffic class, checked by the learn filter
+   [206:196]     b0        table-0 bucket
+   [220:207]     sig       14-bit signature kept in the bucket shadow
+   [239:221]     tag       19-bit coalescing tag
+   ============  ========  ==================================================
+
+``miss_ready`` is high whenever the engine is out of reset and initialised
+(section 7). A full coalescing window does not lower it: a miss that finds no
+entry is dropped and counted. One miss is accepted per cycle. ``miss_ready``
+falls for a cycle only when a software insert that has waited 64 cycles takes
+the coalescing stage over a stream of misses with no idle cycle.
+
+Each accepted miss has exactly one of the outcomes of Table 3, in the cycle
+after it is registered.
+
+.. table:: Table 3. Miss outcomes
+
+   ===============  ===============================================  =================
+   Outcome          Condition                                        Counter
+   ===============  ===============================================  =================
+   class drop       learning disabled, or class bit set in the mask  MISS_DROP_CLASS
+   merge            an entry with the same tag that the miss has     MISS_MERGED
+                    not already failed against
+   allocate         no match, a free entry exists                    MISS_ALLOCATED
+   full drop        no match, no free entry                          MISS_DROP_FULL
+   ===============  ===============================================  =================
+
+A merged miss is then compared with the full key of its entry. If the keys
+differ (two flows share a tag), the miss is counted in CHECK_MISMATCH and
+offered again, excluding every entry that it has failed against. A re-queued
+miss is offered only in a cycle with no new miss, and is dropped and counted
+in MISS_DROP_REQUEUE after waiting 64 cycles. A merge that finds the check
+queue full is counted in MISS_DROP_FULL.
+
+An allocated entry leads to exactly one insert attempt for its key. An entry
+stays matchable while it waits, while it is inserted, and for
+``LINGER_CYCLES`` cycles with ``miss_ready`` high after the flow table has
+applied its commands, so that a miss of the same flow still inside the lookup
+pipeline merges instead of inserting the flow twice. The integration notes
+give the value that covers the lookup pipeline.
+
+3.2 Hits
+--------
+
+A hit (``hit_valid``, ``hit_flow``) records that a flow was used. The engine
+writes the current epoch into the flow's stamp. Hits have no ready. A hit to a
+flow that was stamped in the current epoch needs no write and is absorbed. A
+hit that finds its bank's hit queue full is dropped and counted in HIT_DROPS.
+Hits to several rows of one bank are merged in that queue, one stamp write
+per row. Section 8 gives the rates and the case that the stamp banks cannot
+carry.
+
+3.3 Hold query and answer
+-------------------------
+
+A hold query names the two candidate buckets of a lookup. The answer
+``hold_a_hold`` is 1 when either bucket is locked by an insert, a move chain
+or an expiry delete in progress, in which case the lookup pipeline must hold
+the query until the flow table has applied the change. ``hold_a_valid`` rises
+exactly two cycles after the cycle in which the query was registered, which
+is three rising edges after the query is presented at the pins. Every query
+presented while the engine is initialised is answered, one answer per query,
+in order, with no gap.
+
+A bucket is locked at least ``HOLD_LEAD`` cycles before its first command is
+offered north, and stays locked until ``APPLY_CYCLES`` cycles after the flow
+table accepted the last command for it.
+
+4 Flow table interface (north)
+==============================
+
+Each command is one 224-bit word. The opcode is in bits [223:221]. The
+formats are given in Table 4. Unused bits are 0.
+
+.. table:: Table 4. Commands ``cmd_data``
+
+   ========  ======  ===========================================================
+   Command   Opcode  Fields
+   ========  ======  ===========================================================
+   INSERT    1       [220:207] location, [206] pinned, [205:192] signature,
+                     [191:160] action, [159:0] key
+   MOVE      2       [220:207] from location, [206:193] to location
+   DELETE    3       [220:209] bucket, [208:205] slot mask (bit s = slot s)
+   ========  ======  ===========================================================
+
+The flow table must apply each accepted command within ``APPLY_CYCLES``
+cycles, in the order accepted. A MOVE copies the flow at the from location to
+the to location and empties the from location. A DELETE empties every slot of
+its mask.
+
+When both candidate buckets of a new flow are full, the engine moves flows out
+of the way (a kick chain). The chain's commands leave as one uninterrupted
+sequence, the move into the free slot first and the new flow's INSERT last, so
+that every flow is at all times in one of its two buckets. A chain has at most
+``KICK_LIMIT`` moves. A chain that cannot complete sends nothing and reports
+the flow to the host (INSERT_FAIL).
+
+The idle scan sends one DELETE for each bucket with expired slots, only after
+the engine has cleared those slots, and reports them to the host (EXPIRED).
+
+5 Host interface (south)
+========================
+
+5.1 Packets from the host
+-------------------------
+
+A packet is one or more 64-bit beats, the last one marked by
+``host_in_last``. Its type is in bits [63:56] of the first beat. The packets
+are given in Table 5.
+
+.. table:: Table 5. Host-to-engine packets
+
+   ======  ======  =====  ==================================================
+   Type    Name    Beats  Fields
+   ======  ======  =====  ==================================================
+   0x00    NOP     1      none
+   0x01    WRITE   1      [55:48] register address, [31:0] data
+   0x02    READ    1      [55:48] register address
+   0x03    INSERT  4      beat 0: [48] pinned, [47:0] record[239:192];
+                          beat 1: record[191:128]; beat 2: record[127:64];
+                          beat 3: record[63:0]
+   ======  ======  =====  ==================================================
+
+A packet of another type, or of the wrong length, is discarded up to its last
+beat and counted in HOST_ERRORS. Packets are executed in arrival order. A
+WRITE takes effect before any later packet is executed. A READ returns the
+register's value at the cycle it executes, after every earlier WRITE.
+
+A software INSERT is treated as a miss with the given record, except that it
+is never dropped for waiting and it carries a pinned bit. It waits for a cycle
+with no miss offered, or takes one after 64 cycles. While it waits,
+``host_in_ready`` can fall. A software insert that merges into an entry of the
+same key does not change that entry's pinned bit.
+
+5.2 Packets to the host
+-----------------------
+
+The engine sends the packets of Table 6. A packet's beats are sent in
+consecutive transfers and packets are never interleaved.
+
+.. table:: Table 6. Engine-to-host packets
+
+   ======  ============  =====  =============================================
+   Type    Name          Beats  Fields
+   ======  ============  =====  =============================================
+   0x80    RESET_NOTICE  1      none; the first packet after a core reset
+   0x81    READ_DATA     1      [55:48] register address, [31:0] data
+   0x82    EXPIRED       1      [55:44] bucket, [43:40] slot mask,
+                                [39:32] epoch at the sweep
+   0x83    INSERT_FAIL   4      as the INSERT packet: pinned and record
+   ======  ============  =====  =============================================
+
+READ_DATA packets leave in the order of their READ packets. EXPIRED reports
+that find the report queue full are dropped and counted in REPORT_DROPS, so
+that the scan never waits for the host. RESET_NOTICE, READ_DATA and
+INSERT_FAIL are never dropped: they wait for ``host_out_ready``. When several
+packets are ready, RESET_NOTICE goes first, then READ_DATA, INSERT_FAIL and
+EXPIRED in that order; the order between the three kinds is free to the
+testbench.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+Registers are 32 bits wide and are reached with WRITE and READ packets. A
+write to a read-only or unused address is ignored. A read of an unused
+address returns 0. Table 7 gives the map. Fields not shown read 0.
+
+.. table:: Table 7. Registers
+
+   =======  ============  ====  ===============  ======================================
+   Address  Name          Type  Reset            Fields
+   =======  ============  ====  ===============  ======================================
+   0x00     ID            RO    0x464C4501       engine identifier
+   0x01     LEARN_CTRL    RW    0x00000001       [0] learn enable; [31:16] class mask,
+                                                 bit c drops class c
+   0x02     KICK_LIMIT    RW    8                [3:0] moves per chain, 0 to 10;
+                                                 a larger value is stored as 10
+   0x03     IDLE_TIMEOUT  RW    64               [6:0] epochs, 1 to 127;
+                                                 0 is stored as 1
+   0x04     EPOCH_US      RW    1000             [15:0] microseconds per epoch;
+                                                 0 is stored as 1
+   0x05     LINGER        RW    16               [7:0] linger cycles
+   0x06     LOCK_TIMING   RW    0x00000408       [4:0] hold_lead, 0 to 16, larger
+                                                 stored as 16; [10:8] apply_cycles,
+                                                 0 to 4, larger stored as 4
+   0x07     SCAN_CTRL     RW    1                [0] sweep enable
+   0x08     EPOCH         RO    0                [7:0] current epoch
+   0x09     SWEEP_CYCLES  RO    0                [15:0] length of the last sweep
+   0x10+i   counter i     RO    0                [31:0] event count, wraps
+   =======  ============  ====  ===============  ======================================
+
+6.2 Counters
+------------
+
+Each counter of Table 8 counts events since the last core reset. A counter
+read returns the count at the cycle the READ executes.
+
+.. table:: Table 8. Counters
+
+   ===  ===================  ===================================================
+   i    Name                 Event
+   ===  ===================  ===================================================
+   0    MISS_ACCEPTED        miss transferred at the port
+   1    MISS_MERGED          miss or software insert merged into an entry
+   2    MISS_ALLOCATED       entry allocated
+   3    MISS_DROP_FULL       no free entry, or check queue full
+   4    MISS_DROP_CLASS      learning disabled or class masked
+   5    MISS_DROP_REQUEUE    re-queued miss waited 64 cycles
+   6    CHECK_MISMATCH       key check failed, miss re-queued
+   7    INSERT_DONE          flow inserted (chain completed)
+   8    INSERT_FAILED        chain failed, INSERT_FAIL report queued
+   9    MOVES                MOVE command queued
+   10   HIT_DROPS            hit dropped, hit queue full
+   11   SCAN_DEFERRED        expired bucket left for the next sweep
+   12   EXPIRED              DELETE queued by the scan
+   13   REPORT_DROPS         EXPIRED report dropped, report queue full
+   14   SWEEPS               sweep completed
+   15   HOST_ERRORS          malformed or unknown host packet
+   ===  ===================  ===================================================
+
+6.3 Epochs and ageing
+---------------------
+
+The engine counts microseconds of ``ref_clk`` and advances the 8-bit epoch
+every ``EPOCH_US`` microseconds. Each advance starts a sweep when sweep
+enable is set and no sweep is running. A sweep visits every bucket and takes
+at most 2,048 cycles. A valid slot whose age, the current epoch minus its
+stamp modulo 256, is at least ``IDLE_TIMEOUT`` is expired. The sweep clears
+expired slots, sends one DELETE per bucket and one EXPIRED report. A bucket
+that it cannot lock, or whose delete cannot be queued, is counted in
+SCAN_DEFERRED and visited again by the next sweep. A deferred slot's stamp is
+set to the expiry boundary, so that its age does not wrap.
+
+An inserted flow gets the current epoch as its stamp. A moved flow keeps its
+stamp. A hit sets the stamp to the current epoch.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``core_rst_n`` low resets every register of the ``core_clk`` domain to the
+values of Table 7, empties every queue and entry, and clears the counters.
+The handshake outputs ``miss_ready``, ``host_in_ready``, ``cmd_valid``,
+``host_out_valid`` and ``hold_a_valid`` are 0 in the same cycle that
+``core_rst_n`` is low, so no transfer happens at any edge at which the reset
+is low.
+
+After the reset ends, the engine clears its bucket shadow and stamps and
+sends one DELETE with mask 1111 for each of the 4,096 buckets, in bucket
+order, so that the flow table matches the empty shadow without being reset
+itself. Until both are complete, ``miss_ready`` is 0 and hits and hold queries
+are ignored (no answer). The first miss can be accepted no later than 4,200
+cycles after the reset ends when ``cmd_ready`` is held high.
+
+On ``host_in``, ``host_in_ready`` rises a few cycles after the reset ends. The
+engine discards beats up to and including the first beat with
+``host_in_last``, so that a packet cut by the reset is not parsed. Its first
+packet on ``host_out`` is RESET_NOTICE. The host answers the notice with one
+NOP packet, which ends the discard if no packet was cut. Packets that the host
+sent between the reset and the notice may be lost and must be sent again.
+
+7.2 Reference reset
+-------------------
+
+``ref_rst_n`` low alone stops the microsecond tick and restarts the tick count.
+The core keeps its state and epoch, and counts at most one extra tick when
+the count restarts. The core reset alone does not touch the ``ref_clk``
+domain.
+
+8 Throughput
+============
+
+Table 9 gives the rates that the engine sustains.
+
+.. table:: Table 9. Throughput
+
+   =====================================  ======================================
+   Traffic                                Rate
+   =====================================  ======================================
+   misses                                 one per cycle, no gap
+   hits                                   one per cycle, one bank every second
+                                          cycle, no drop
+   inserts into a bucket with room        one per 4 cycles on average
+   full sweep of 16,384 slots             2,048 cycles at most
+   hold answer                            3 cycles after the query, exactly
+   =====================================  ======================================
+
+Each hit to a flow not yet stamped in the current epoch costs a read and a
+write of a single-port stamp macro. Distinct flows hitting one bank every
+second cycle, while inserts and a sweep use that bank, exceed what the macro
+can carry, and some of those hits are dropped and counted. The measured drop
+rate for that case is given in the specification.
