@@ -246,7 +246,7 @@ consecutive transfers and packets are never interleaved.
    0x80    RESET_NOTICE  1      none; the first packet after a core reset
    0x81    READ_DATA     1      [55:48] register address, [31:0] data
    0x82    EXPIRED       1      [55:44] bucket, [43:40] slot mask,
-                                [39:32] epoch at the sweep
+                                [39:32] epoch when queued
    0x83    INSERT_FAIL   4      as the INSERT packet: pinned and record
    ======  ============  =====  =============================================
 
@@ -265,7 +265,8 @@ testbench.
 ----------------
 
 Registers are 32 bits wide and are reached with WRITE and READ packets. A
-write to a read-only or unused address is ignored. A read of an unused
+write to a read-only or unused address is ignored. A clamp acts on the bits
+of its field only, so that writing 16 to KICK_LIMIT stores 0. A read of an unused
 address returns 0. Table 7 gives the map. Fields not shown read 0.
 
 .. table:: Table 7. Registers
@@ -277,7 +278,8 @@ address returns 0. Table 7 gives the map. Fields not shown read 0.
    0x01     LEARN_CTRL    RW    0x00000001       [0] learn enable; [31:16] class mask,
                                                  bit c drops class c
    0x02     KICK_LIMIT    RW    8                [3:0] moves per chain, 0 to 10;
-                                                 a larger value is stored as 10
+                                                 a larger field value is stored
+                                                 as 10
    0x03     IDLE_TIMEOUT  RW    64               [6:0] epochs, 1 to 127;
                                                  0 is stored as 1
    0x04     EPOCH_US      RW    1000             [15:0] microseconds per epoch;

@@ -4,8 +4,8 @@
 module balkhash_fle
   import fle_pkg::*;
 #(
-  parameter int WINDOW      = 48,
-  parameter int SCAN_CHAINS = 16
+  parameter int WINDOW      = 32,
+  parameter int SCAN_CHAINS = 32
 ) (
   // Clocks and resets
   input  logic                   core_clk,
@@ -79,8 +79,14 @@ module balkhash_fle
   assign rst     = ~core_rst_sync_n;
   assign ref_rst = ~ref_rst_sync_n;
 
-  // Scan chains are stitched in the layout, so the outputs start tied low
-  assign scan_out = '0;
+  // Scan chains are stitched in the layout, so the inputs start unread and
+  // the outputs tied low
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SCAN_CHAINS-1:0] scan_in_unread;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_in_unread = scan_in;
+  assign scan_out       = '0;
 
   // ---------------------------------------------------------------------------
   // Configuration and statistics
@@ -175,7 +181,6 @@ module balkhash_fle
   assign miss_ready = miss_ready_q & core_rst_n;
 
   logic                  entry_available;
-  logic [ENTRY_W-1:0]    entry_head;
   logic                  entry_pop;
   logic                  record_valid;
   logic [ENTRY_W-1:0]    record_entry;
@@ -208,7 +213,6 @@ module balkhash_fle
     .requeue_exclude   (requeue_exclude),
     .requeue_ready     (requeue_ready),
     .entry_available   (entry_available),
-    .entry_head        (entry_head),
     .entry_pop         (entry_pop),
     .record_valid      (record_valid),
     .record_entry      (record_entry),
@@ -314,7 +318,6 @@ module balkhash_fle
     .cfg_hold_lead     (cfg_hold_lead),
     .epoch             (epoch),
     .entry_available   (entry_available),
-    .entry_head        (entry_head),
     .entry_pop         (entry_pop),
     .record_valid      (record_valid),
     .record_entry      (record_entry),
@@ -431,7 +434,6 @@ module balkhash_fle
   logic                  expired_valid;
   logic [LOCK_W-1:0]     expired_bucket;
   logic [3:0]            expired_mask;
-  logic                  expired_ready;
 
   fle_scanner u_scanner (
     .clk                (core_clk),
@@ -468,7 +470,6 @@ module balkhash_fle
     .expired_valid      (expired_valid),
     .expired_bucket     (expired_bucket),
     .expired_mask       (expired_mask),
-    .expired_ready      (expired_ready),
     .deferred           (count_event[CNT_SCAN_DEFERRED]),
     .expired_slots      (count_event[CNT_EXPIRED]),
     .sweep_done         (count_event[CNT_SWEEPS])
@@ -514,7 +515,6 @@ module balkhash_fle
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .engine_ready     (engine_ready),
     .host_in_valid    (host_in_valid),
     .host_in_last     (host_in_last),
     .host_in_data     (host_in_data),
@@ -535,7 +535,6 @@ module balkhash_fle
     .expired_valid    (expired_valid),
     .expired_bucket   (expired_bucket),
     .expired_mask     (expired_mask),
-    .expired_ready    (expired_ready),
     .epoch            (epoch),
     .fail_valid       (fail_valid),
     .fail_record      (fail_record),

@@ -18,6 +18,11 @@ package fle_pkg;
   localparam int TAG_LSB      = 221;
   localparam int TAG_W        = 19;
 
+  // Source of an item entering the coalescing stage
+  localparam logic [1:0] KIND_MISS     = 2'd0;
+  localparam logic [1:0] KIND_REQUEUE  = 2'd1;
+  localparam logic [1:0] KIND_SOFTWARE = 2'd2;
+
   // Flow index {table, bucket, slot} and lock address {table, bucket}
   localparam int FLOW_W       = 14;
   localparam int LOCK_W       = 12;

@@ -1,0 +1,148 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : faults found in the plan and their fixes
+   ----------------------------------------------------------------------------
+
+=============================
+Balkhash-FLE Design Review
+=============================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Table 1 gives every
+fault that was shown with a failing case, the fix that the Balkhash-FLE
+specification now carries and the bench run or flow run that covers it. No
+requirement was relaxed.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 3 30 7 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A flow whose key shares another flow's 19-bit tag merges into that
+       entry, fails its key check and is re-queued into the same entry again,
+       so the loop holds the entry and starves the miss port.
+     - high
+     - A re-queued miss carries a ``WINDOW``-bit mask of the entries it failed
+       against, which M1 ignores. Entries may share a tag. Re-queued misses
+       use idle M1 cycles and are dropped after 64 cycles.
+     - ``test=equal_tag``, Murphi model pipeline.m
+   * - 2
+     - A miss of a flow that read its buckets before the insert was applied
+       reaches the port after the entry was freed and inserts the flow a
+       second time (lookup latency 6, ``apply_cycles`` 4).
+     - high
+     - The entry lingers for ``linger_cycles`` cycles with ``miss_ready`` high
+       after its locks are released, and the integration notes give the value
+       that covers the lookup pipeline. A full window drops misses instead of
+       back-pressuring them (finding 11).
+     - ``test=linger``, with a second run one cycle short of the bound that
+       must fail, Murphi model protocol.m
+   * - 3
+     - A kick chain whose victim's other bucket is already in the chain either
+       waits forever on its own lock or plans from a stale word and moves the
+       wrong flow.
+     - high
+     - Locks carry their owner and never block it. A chain picks no victim
+       whose other bucket is already in the chain and no slot already planned,
+       reads through its own planned changes, and fails as at ``kick_limit``
+       when no victim is left.
+     - ``test=kick_chain``, Murphi model pipeline.m
+   * - 4
+     - A scanner delete queued behind others reaches the flow table after an
+       insert into the slot it cleared, so the new flow is deleted while the
+       shadow still holds it.
+     - high
+     - The sweep reads without locks. For a bucket with an expired slot it
+       takes one of four scanner locks, the bank repeats the read-modify-write
+       under it and clears only slots still valid and expired, and only then
+       is the delete queued.
+     - ``test=expire_race``, ``test=workload`` (peak in-flight occupancy),
+       Murphi model protocol.m
+   * - 5
+     - Distinct flows hitting one stamp bank every second cycle fill the
+       single-port macro alone with a read and a write each, so inserts and
+       the sweep push the demand past the macro and hits are dropped.
+     - high
+     - Partly fixed by separate shadow and stamp arbiters, a filter of flows
+       stamped this epoch, a row-merging hit queue, skipped writes, hits
+       applied inside insert and scanner accesses, the scanner forced only
+       once in 6 cycles and a counted drop. The distinct-flow case still
+       exceeds the macro, and the specification states it with its drop rate.
+     - ``test=stamp_overload``, ``test=workload``
+   * - 6
+     - A core reset in mid-traffic lets a beat transfer at the resetting edge,
+       parses the rest of a cut host packet as a header and leaves stale
+       commands behind clock gates that go north to a flow table that the
+       cleared shadow calls empty.
+     - high
+     - Handshake outputs are cleared in the cycle that the reset is asserted,
+       and every clock gate's enable includes the reset. After the reset the
+       engine clears its macros, deletes all 4,096 buckets, discards
+       ``host_in`` beats up to the first last beat and sends RESET_NOTICE
+       first.
+     - ``test=core_reset`` on the RTL and the netlist, ``test=ref_reset``
+   * - 7
+     - Key checks and insert record reads share the key store's one read
+       port, and with a slot reserved for the inserter the checks get 0.75
+       reads per cycle against 0.9 needed at 90% merges.
+     - high
+     - Checks look first in a 4-entry cache of keys read before, and the
+       inserter has priority on the port instead of a reserved slot.
+     - ``test=workload`` (one miss per cycle, 10% new flows in bursts)
+   * - 8
+     - The sweep bound counted only the sweep reads, so expired rows, deletes
+       waiting on the command and host ports and long back-pressure stretch a
+       sweep past 2,048 cycles and let ages wrap.
+     - high
+     - Locked clears run at the inserter's priority, the sweep never waits
+       and counts deferred buckets, deletes carry a 4-slot mask, reports are
+       dropped when the report queue is full, ``idle_timeout`` is at most 127
+       and a deferred slot's stamp is rewritten to the expiry boundary.
+     - ``test=sweep_load``
+   * - 9
+     - A ready input registered like any other pin cannot tell whether the
+       word at the port transferred, so the engine loses a command or sends it
+       twice.
+     - medium
+     - A ready input drives the load enable of its output register (225 flops
+       for ``cmd_ready`` and 66 for ``host_out_ready``, about 250 ps against
+       551 and 491 ps).
+     - ``test=random_ready``, first placement run (``cmd_ready`` timing at SS)
+   * - 10
+     - A chain of 15 or more kicks needs a 17th lock that only the chain could
+       free, and locks that live longer than about 26 cycles set the insert
+       interval.
+     - medium
+     - ``kick_limit`` is 0 to 10, an insert starts only with 2 + ``kick_limit``
+       locks free outside the scanner's four, and ``hold_lead`` +
+       ``apply_cycles`` is at most 20. The reservation bounds the insert rate
+       as the specification derives in section 11.2.
+     - ``test=kick_chain`` (largest ``kick_limit``, nearly full table),
+       ``test=workload`` (insert rate), Murphi model pipeline.m
+   * - 11
+     - One new flow per cycle fills 48 entries in 64 cycles at one insert per
+       4, after which a back-pressured miss port accepts one miss in four.
+     - medium
+     - A miss that neither merges nor finds a free entry is dropped and
+       counted. Software inserts and re-queued misses use cycles with no miss
+       offered, a software insert after at most 64 cycles.
+     - ``test=window_full``
+   * - 12
+     - A moved flow got the current epoch, so idle flows kicked at high
+       occupancy restarted their idle time.
+     - low
+     - A move carries the victim's stamp, returned with its bucket, and only a
+       new flow gets the current epoch.
+     - ``test=kick_chain`` (ages a moved flow)
+   * - 13
+     - The SRAM inputs need about 50 ps of hold at every corner, about five
+       buffers on each of 2,184 macro inputs, which the plan had not budgeted.
+     - low
+     - About 11,000 buffers are budgeted in the bank channels, and the macro
+       clock pins hang on the register tree at matched latency.
+     - first routed run (hold repair count, channel utilisation)

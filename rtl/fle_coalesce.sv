@@ -1,0 +1,652 @@
+// -----------------------------------------------------------------------------
+// fle_coalesce.sv : coalescing entries, key checks and entry life
+// -----------------------------------------------------------------------------
+module fle_coalesce
+  import fle_pkg::*;
+#(
+  parameter int WINDOW = 48
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              miss_ready,
+
+  // Configuration
+  input  logic              cfg_learn_enable,
+  input  logic [15:0]       cfg_class_mask,
+  input  logic [7:0]        cfg_linger_cycles,
+
+  // Item in M1
+  input  logic              m1_valid,
+  input  logic [REC_W-1:0]  m1_record,
+  input  logic              m1_pinned,
+  input  logic [WINDOW-1:0] m1_exclude,
+  input  logic [1:0]        m1_kind,
+
+  // Re-queued miss
+  output logic              requeue_valid,
+  output logic [REC_W-1:0]  requeue_record,
+  output logic              requeue_pinned,
+  output logic [WINDOW-1:0] requeue_exclude,
+  input  logic              requeue_ready,
+
+  // Inserter
+  output logic              entry_available,
+  input  logic              entry_pop,
+  output logic              record_valid,
+  output logic [5:0]        record_entry,
+  output logic [REC_W-1:0]  record_data,
+  output logic              record_pinned,
+  input  logic              insert_done,
+  input  logic [5:0]        insert_done_entry,
+  input  logic              insert_done_ok,
+  input  logic              entry_released,
+  input  logic [5:0]        entry_released_id,
+
+  // Counter pulses
+  output logic              merged,
+  output logic              allocated,
+  output logic              dropped_full,
+  output logic              dropped_class,
+  output logic              check_mismatch
+);
+
+  localparam int         ENTRY_W      = 6;
+  localparam int         CHECK_DEPTH  = 8;
+  localparam int         CHECK_PTR_W  = 3;
+  localparam int         CACHE_LINES  = 4;
+  localparam logic [3:0] CHECK_FULL   = 4'd8;
+  localparam int         FIFO_COUNT_W = 7;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  // Lowest set bit by a parallel prefix OR, so the depth grows with log2(WINDOW)
+  function automatic logic [WINDOW-1:0] lowest_one(input logic [WINDOW-1:0] vector);
+    logic [WINDOW-1:0] below;
+    below = vector << 1;
+    for (int span = 1; span < WINDOW; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] encode(input logic [WINDOW-1:0] onehot);
+    logic [ENTRY_W-1:0] index;
+    index = '0;
+    for (int e = 0; e < WINDOW; e++) begin
+      index = index | ({ENTRY_W{onehot[e]}} & ENTRY_W'(e));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] next_fifo_index(input logic [ENTRY_W-1:0] index);
+    return (index == ENTRY_W'(WINDOW - 1)) ? '0 : index + ENTRY_W'(1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+  // Entries
+  logic [WINDOW-1:0]        entry_active_q;
+  logic [WINDOW-1:0]        entry_linger_q;
+  logic [7:0]               linger_count_q [WINDOW];
+  logic [WINDOW-1:0]        allocatable_q;
+  logic [WINDOW-1:0]        blocked;
+
+  // M1 decision
+  logic [TAG_W-1:0]         item_tag;
+  logic [CLASS_W-1:0]       item_class;
+  logic                     class_drop;
+  logic                     eligible;
+  logic [WINDOW-1:0]        match;
+  logic                     any_match;
+  logic [WINDOW-1:0]        free_onehot;
+  logic                     any_free;
+  logic                     merge_go;
+  logic                     alloc_go;
+  logic                     full_drop;
+  logic [WINDOW-1:0]        alloc_onehot;
+
+  // M2 registers
+  logic                     m2_alloc_q;
+  logic                     m2_merge_q;
+  logic                     m2_clk;
+  logic [WINDOW-1:0]        m2_match_q;
+  logic [ENTRY_W-1:0]       m2_free_entry_q;
+  logic [WINDOW-1:0]        m2_merge_onehot;
+  logic [ENTRY_W-1:0]       m2_entry;
+  logic [REC_W-1:0]         m2_record_q;
+  logic                     m2_pinned_q;
+  logic [WINDOW-1:0]        m2_exclude_q;
+
+  // Check queue
+  logic [CHECK_DEPTH-1:0]   slot_valid_q;
+  logic [ENTRY_W-1:0]       slot_entry   [CHECK_DEPTH];
+  logic [REC_W-1:0]         slot_record  [CHECK_DEPTH];
+  logic                     slot_pinned  [CHECK_DEPTH];
+  logic [WINDOW-1:0]        slot_exclude [CHECK_DEPTH];
+  logic [CHECK_PTR_W-1:0]   write_ptr_q;
+  logic [CHECK_PTR_W-1:0]   launch_ptr_q;
+  logic [CHECK_PTR_W-1:0]   retire_ptr_q;
+  logic [CHECK_PTR_W:0]     check_count_q;
+  logic [CHECK_PTR_W:0]     check_count_next;
+  logic                     check_room_q;
+
+  // Check launch (C0) and compare (C1)
+  logic [ENTRY_W-1:0]       launch_entry;
+  logic                     launch_waiting;
+  logic [CACHE_LINES-1:0]   line_hit;
+  logic [1:0]               hit_line;
+  logic                     cache_hit;
+  logic                     compare_free;
+  logic                     check_read;
+  logic                     check_granted;
+  logic                     launch;
+  logic                     c1_valid_q;
+  logic                     c1_from_cache_q;
+  logic [1:0]               c1_line_q;
+  logic                     c1_resolved_q;
+  logic [KEY_W-1:0]         c1_key;
+  logic [KEY_W-1:0]         reference_key;
+  logic                     key_equal;
+  logic                     c1_mismatch;
+  logic                     mismatch_found;
+  logic                     check_complete;
+
+  // Verified-key cache
+  logic [CACHE_LINES-1:0]   line_valid_q;
+  logic [ENTRY_W-1:0]       line_entry [CACHE_LINES];
+  logic [KEY_W-1:0]         line_key   [CACHE_LINES];
+  logic [1:0]               victim_q;
+  logic [1:0]               victim;
+  logic                     fill_present;
+  logic                     fill;
+
+  // Re-queue register
+  logic                     requeue_free;
+  logic                     requeue_load;
+  logic                     requeue_clk;
+
+  // Key store reads
+  logic                     pop;
+  logic                     pop_q;
+  logic [ENTRY_W-1:0]       pop_entry_q;
+  logic                     read_done_q;
+  logic                     read_for_record_q;
+  logic [ENTRY_W-1:0]       read_entry_q;
+  logic [REC_W-1:0]         read_record;
+  logic                     read_pinned;
+  logic                     record_clk;
+
+  // Allocation order
+  logic [ENTRY_W-1:0]       fifo_q [WINDOW];
+  logic [ENTRY_W-1:0]       fifo_head_q;
+  logic [ENTRY_W-1:0]       fifo_tail_q;
+  logic [FIFO_COUNT_W-1:0]  fifo_count_q;
+
+  // ---------------------------------------------------------------------------
+  // M1 merge or allocate
+  // ---------------------------------------------------------------------------
+  assign item_tag   = m1_record[TAG_LSB +: TAG_W];
+  assign item_class = m1_record[CLASS_LSB +: CLASS_W];
+
+  // Learn filter, skipped by re-queued misses
+  assign class_drop = m1_valid & (m1_kind != KIND_REQUEUE) & (~cfg_learn_enable | cfg_class_mask[item_class]);
+  assign eligible   = m1_valid & ~class_drop;
+
+  assign any_match    = |match;
+  assign free_onehot  = lowest_one(allocatable_q);
+  assign any_free     = |allocatable_q;
+
+  // A merge reserves its check queue slot here, so that each item has
+  // exactly one outcome in M1.
+  assign merge_go     = eligible & any_match & check_room_q;
+  assign alloc_go     = eligible & ~any_match & any_free;
+  assign full_drop    = eligible & ~merge_go & ~alloc_go;
+  assign alloc_onehot = free_onehot & {WINDOW{alloc_go}};
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+  for (genvar e = 0; e < WINDOW; e++) begin : g_entry
+    logic             tag_clk;
+    logic [TAG_W-1:0] tag_q;
+    logic             failed;
+    logic             released;
+    logic             linger_end;
+    logic             active_next;
+
+    fle_icg u_tag_gate (
+      .clk         (clk),
+      .enable      (alloc_onehot[e] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= item_tag;
+    end
+
+    assign match[e] = entry_active_q[e] & ~m1_exclude[e] & (tag_q == item_tag);
+
+    // Life events. A successful insert_done changes nothing, because the
+    // entry leaves INSERTING only on the release of its last lock.
+    assign failed     = insert_done & ~insert_done_ok & (insert_done_entry == ENTRY_W'(e));
+    assign released   = entry_released & (entry_released_id == ENTRY_W'(e));
+    assign linger_end = entry_linger_q[e] & miss_ready & (linger_count_q[e] == 8'd1);
+
+    always_comb begin
+      active_next = entry_active_q[e];
+      if (alloc_onehot[e]) begin
+        active_next = 1'b1;
+      end else if (failed | linger_end) begin
+        active_next = 1'b0;
+      end else if (released & (cfg_linger_cycles == 8'd0)) begin
+        active_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_active_q[e] <= 1'b0;
+        entry_linger_q[e] <= 1'b0;
+        allocatable_q[e]  <= 1'b1;
+      end else begin
+        entry_active_q[e] <= active_next;
+        if (alloc_onehot[e] | linger_end) begin
+          entry_linger_q[e] <= 1'b0;
+        end else if (released & (cfg_linger_cycles != 8'd0)) begin
+          entry_linger_q[e] <= 1'b1;
+        end
+
+        // A matched entry stays blocked for one cycle, because its merge is
+        // not yet visible in the check queue.
+        allocatable_q[e] <= ~active_next & ~blocked[e] & ~match[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (released) begin
+        linger_count_q[e] <= cfg_linger_cycles;
+      end else if (entry_linger_q[e] & miss_ready) begin
+        linger_count_q[e] <= linger_count_q[e] - 8'd1;
+      end
+    end
+
+    // An entry stays blocked while a check against it is pending or while a
+    // miss that failed against it is still excluding it. Its key is needed
+    // by the check, and a new key in it could be that of the excluded miss.
+    always_comb begin
+      blocked[e] = m2_merge_q & (m2_exclude_q[e] | m2_merge_onehot[e]);
+      blocked[e] = blocked[e] | (requeue_valid & requeue_exclude[e]);
+      for (int slot = 0; slot < CHECK_DEPTH; slot++) begin
+        blocked[e] = blocked[e] | (slot_valid_q[slot] & slot_exclude[slot][e]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // M2 registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m2_alloc_q <= 1'b0;
+      m2_merge_q <= 1'b0;
+    end else begin
+      m2_alloc_q <= alloc_go;
+      m2_merge_q <= merge_go;
+    end
+  end
+
+  fle_icg u_m2_gate (
+    .clk         (clk),
+    .enable      (m1_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (m2_clk)
+  );
+
+  // The merge target is picked in M2, which keeps the priority pick and its
+  // encoder off the M1 loop.
+  always_ff @(posedge m2_clk) begin
+    m2_match_q      <= match;
+    m2_free_entry_q <= encode(free_onehot);
+    m2_record_q     <= m1_record;
+    m2_pinned_q     <= m1_pinned;
+    m2_exclude_q    <= m1_exclude;
+  end
+
+  assign m2_merge_onehot = lowest_one(m2_match_q);
+  assign m2_entry        = m2_merge_q ? encode(m2_merge_onehot) : m2_free_entry_q;
+
+  // ---------------------------------------------------------------------------
+  // Counter pulses
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merged         <= 1'b0;
+      allocated      <= 1'b0;
+      dropped_full   <= 1'b0;
+      dropped_class  <= 1'b0;
+      check_mismatch <= 1'b0;
+    end else begin
+      merged         <= merge_go;
+      allocated      <= alloc_go;
+      dropped_full   <= full_drop;
+      dropped_class  <= class_drop;
+      check_mismatch <= mismatch_found;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Allocation order
+  // ---------------------------------------------------------------------------
+  assign entry_available = fifo_count_q != '0;
+
+  logic [ENTRY_W-1:0] entry_head;
+
+  always_comb begin
+    entry_head = '0;
+    for (int index = 0; index < WINDOW; index++) begin
+      entry_head = entry_head | ({ENTRY_W{fifo_head_q == ENTRY_W'(index)}} & fifo_q[index]);
+    end
+  end
+  assign pop             = entry_pop & entry_available;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < WINDOW; index++) begin
+      if (m2_alloc_q & (fifo_tail_q == ENTRY_W'(index))) begin
+        fifo_q[index] <= m2_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_head_q  <= '0;
+      fifo_tail_q  <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      if (m2_alloc_q) begin
+        fifo_tail_q <= next_fifo_index(fifo_tail_q);
+      end
+      if (pop) begin
+        fifo_head_q <= next_fifo_index(fifo_head_q);
+      end
+      fifo_count_q <= fifo_count_q + FIFO_COUNT_W'(m2_alloc_q) - FIFO_COUNT_W'(pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Key store
+  // ---------------------------------------------------------------------------
+  // The popped entry is read one cycle after the pop, which also keeps the
+  // read behind the allocation write of the same entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_q <= 1'b0;
+    end else begin
+      pop_q <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_entry_q <= entry_head;
+  end
+
+  fle_key_store u_key_store (
+    .clk           (clk),
+    .write         (m2_alloc_q),
+    .write_entry   (m2_entry),
+    .write_record  (m2_record_q),
+    .write_pinned  (m2_pinned_q),
+    .record_read   (pop_q),
+    .record_entry  (pop_entry_q),
+    .check_read    (check_read),
+    .check_entry   (launch_entry),
+    .check_granted (check_granted),
+    .read_record   (read_record),
+    .read_pinned   (read_pinned)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_done_q       <= 1'b0;
+      read_for_record_q <= 1'b0;
+    end else begin
+      read_done_q       <= pop_q | check_granted;
+      read_for_record_q <= pop_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_entry_q <= pop_q ? pop_entry_q : launch_entry;
+  end
+
+  // Record to the inserter
+  fle_icg u_record_gate (
+    .clk         (clk),
+    .enable      (read_for_record_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_entry  <= read_entry_q;
+    record_data   <= read_record;
+    record_pinned <= read_pinned;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= read_for_record_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Check queue
+  // ---------------------------------------------------------------------------
+  for (genvar slot = 0; slot < CHECK_DEPTH; slot++) begin : g_slot
+    logic               slot_clk;
+    logic [ENTRY_W-1:0] entry_q;
+    logic [REC_W-1:0]   record_q;
+    logic               pinned_q;
+    logic [WINDOW-1:0]  exclude_q;
+
+    fle_icg u_slot_gate (
+      .clk         (clk),
+      .enable      ((m2_merge_q & (write_ptr_q == CHECK_PTR_W'(slot))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry_q   <= m2_entry;
+      record_q  <= m2_record_q;
+      pinned_q  <= m2_pinned_q;
+      exclude_q <= m2_exclude_q | m2_merge_onehot;
+    end
+
+    assign slot_entry[slot]   = entry_q;
+    assign slot_record[slot]  = record_q;
+    assign slot_pinned[slot]  = pinned_q;
+    assign slot_exclude[slot] = exclude_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_valid_q[slot] <= 1'b0;
+      end else if (m2_merge_q & (write_ptr_q == CHECK_PTR_W'(slot))) begin
+        slot_valid_q[slot] <= 1'b1;
+      end else if (check_complete & (retire_ptr_q == CHECK_PTR_W'(slot))) begin
+        slot_valid_q[slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    check_count_next = check_count_q;
+    if (merge_go & ~check_complete) begin
+      check_count_next = check_count_q + 1'b1;
+    end else if (~merge_go & check_complete) begin
+      check_count_next = check_count_q - 1'b1;
+    end
+  end
+
+  // Room ignores a slot freed in the same cycle, which keeps the key compare
+  // out of the M1 loop at the cost of one cycle at a full queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr_q   <= '0;
+      launch_ptr_q   <= '0;
+      retire_ptr_q  <= '0;
+      check_count_q <= '0;
+      check_room_q  <= 1'b1;
+    end else begin
+      write_ptr_q   <= write_ptr_q + CHECK_PTR_W'(m2_merge_q);
+      launch_ptr_q   <= launch_ptr_q + CHECK_PTR_W'(launch);
+      retire_ptr_q  <= retire_ptr_q + CHECK_PTR_W'(check_complete);
+      check_count_q <= check_count_next;
+      check_room_q  <= ~((check_count_q == CHECK_FULL) | ((check_count_q == CHECK_FULL - 1'b1) & merge_go));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // C0 check launch
+  // ---------------------------------------------------------------------------
+  assign launch_entry   = slot_entry[launch_ptr_q];
+  assign launch_waiting = slot_valid_q[launch_ptr_q] & ~(c1_valid_q & (launch_ptr_q == retire_ptr_q));
+
+  always_comb begin
+    hit_line = '0;
+    for (int line = 0; line < CACHE_LINES; line++) begin
+      line_hit[line] = line_valid_q[line] & (line_entry[line] == launch_entry);
+      hit_line = hit_line | ({2{line_hit[line]}} & 2'(line));
+    end
+  end
+
+  assign cache_hit = |line_hit;
+
+  // C1 surely empties this cycle when the re-queue register can take a miss
+  assign requeue_free = ~requeue_valid | requeue_ready;
+  assign compare_free = ~c1_valid_q | requeue_free;
+  assign check_read   = launch_waiting & compare_free & ~cache_hit;
+  assign launch        = launch_waiting & compare_free & (cache_hit | check_granted);
+
+  // ---------------------------------------------------------------------------
+  // C1 key compare
+  // ---------------------------------------------------------------------------
+  assign c1_key        = slot_record[retire_ptr_q][KEY_LSB +: KEY_W];
+  assign reference_key = c1_from_cache_q ? line_key[c1_line_q] : read_record[KEY_LSB +: KEY_W];
+  assign key_equal     = c1_key == reference_key;
+
+  assign c1_mismatch    = c1_resolved_q | ~key_equal;
+  assign mismatch_found = c1_valid_q & ~c1_resolved_q & ~key_equal;
+  assign requeue_load   = c1_valid_q & c1_mismatch & requeue_free;
+  assign check_complete = c1_valid_q & (~c1_mismatch | requeue_free);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c1_valid_q      <= 1'b0;
+      c1_resolved_q   <= 1'b0;
+      c1_from_cache_q <= 1'b0;
+      c1_line_q       <= '0;
+    end else if (launch) begin
+      c1_valid_q      <= 1'b1;
+      c1_resolved_q   <= 1'b0;
+      c1_from_cache_q <= cache_hit;
+      c1_line_q       <= hit_line;
+    end else if (check_complete) begin
+      c1_valid_q      <= 1'b0;
+      c1_resolved_q   <= 1'b0;
+    end else if (c1_valid_q) begin
+      c1_resolved_q   <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Verified-key cache
+  // ---------------------------------------------------------------------------
+  // Every key store read fills a line. The line that C0 has just hit is never
+  // the victim, because C1 reads it in the next cycle.
+  always_comb begin
+    fill_present = 1'b0;
+    for (int line = 0; line < CACHE_LINES; line++) begin
+      fill_present = fill_present | (line_valid_q[line] & (line_entry[line] == read_entry_q));
+    end
+  end
+
+  assign fill   = read_done_q & ~fill_present;
+  assign victim = (launch & cache_hit & (hit_line == victim_q)) ? victim_q + 2'd1 : victim_q;
+
+  for (genvar line = 0; line < CACHE_LINES; line++) begin : g_line
+    logic               line_clk;
+    logic               line_fill;
+    logic [ENTRY_W-1:0] entry_q;
+    logic [KEY_W-1:0]   key_q;
+
+    assign line_fill = fill & (victim == 2'(line));
+
+    fle_icg u_line_gate (
+      .clk         (clk),
+      .enable      (line_fill | rst),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      entry_q <= read_entry_q;
+      key_q   <= read_record[KEY_LSB +: KEY_W];
+    end
+
+    assign line_entry[line] = entry_q;
+    assign line_key[line]   = key_q;
+
+    // A re-allocated entry gets a new key
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        line_valid_q[line] <= 1'b0;
+      end else if (line_fill) begin
+        line_valid_q[line] <= 1'b1;
+      end else if (m2_alloc_q & (line_entry[line] == m2_entry)) begin
+        line_valid_q[line] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_q <= '0;
+    end else if (fill) begin
+      victim_q <= victim + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Re-queue register
+  // ---------------------------------------------------------------------------
+  fle_icg u_requeue_gate (
+    .clk         (clk),
+    .enable      (requeue_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (requeue_clk)
+  );
+
+  always_ff @(posedge requeue_clk) begin
+    requeue_record  <= slot_record[retire_ptr_q];
+    requeue_pinned  <= slot_pinned[retire_ptr_q];
+    requeue_exclude <= slot_exclude[retire_ptr_q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requeue_valid <= 1'b0;
+    end else if (requeue_load) begin
+      requeue_valid <= 1'b1;
+    end else if (requeue_ready) begin
+      requeue_valid <= 1'b0;
+    end
+  end
+
+endmodule
