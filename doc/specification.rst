@@ -217,23 +217,34 @@ first, because its single-cycle loop sets the clock.
                                 ``fle_reset_sync``
    ===========================  ==================================================
 
-The planned cell counts of Table 6 set the outline of section 8 until the first
-synthesis replaces them.
+The plan estimated 50,000 cells. The first synthesis of the whole design at
+the slow corner (commit 4231f0b) gave 67,718 cells with ``WINDOW`` at 48 and
+64,601 cells with ``WINDOW`` at 32, of which 20,596 are registers. ``WINDOW``
+is therefore set to 32, the value in the accepted range of 32 to 64 that
+comes nearest the plan. Table 6 compares the plan with the registers of each
+unit in that netlist, where register names keep their unit.
 
-.. table:: Table 6. Planned cells by unit
+.. table:: Table 6. Cells planned and registers synthesised by unit
 
-   ==========================================  ===========
-   Units                                       Cells
-   ==========================================  ===========
-   Coalescing queue and key checks             10,000
-   Inserter and in-flight table                8,000
-   Bank controllers                            16,000
-   Scanner                                     2,000
-   Command queue                               5,000
-   Host interface and registers                7,000
-   Time base and wrappers                      2,000
-   Total                                       50,000
-   ==========================================  ===========
+   ==========================================  ===========  ==============
+   Units                                       Planned      Registers
+                                               cells        (WINDOW 32)
+   ==========================================  ===========  ==============
+   Coalescing queue, miss port and key checks  10,000       5,937
+   Inserter and in-flight table                8,000        3,174
+   Bank controllers (4)                        16,000       5,678
+   Scanner                                     2,000        495
+   Command queue                               5,000        4,011
+   Host interface and registers                7,000        1,237
+   Time base, synchronisers and hit port       2,000        64
+   Total                                       50,000       20,596
+   ==========================================  ===========  ==============
+
+The design stays about 29% above the plan because several queues hold whole
+records, which the function needs: the key-check queue keeps 8 re-queueable
+misses of 296 bits, the command queue 16 commands of 231 bits, the inserter 6
+insert contexts of 247 bits, and each bank 768 bits of macro data registers.
+Nothing was padded or cut to approach the plan.
 
 6 Pipelines
 ===========
