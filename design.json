@@ -24,27 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ref_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ref_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "balkhash_fle_tb",
-    "files": ["model/fle_model.sv", "tb/balkhash_fle_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/fle_model.sv",
+      "tb/balkhash_fle_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=stamps",
+      "+test=sweeps",
+      "+test=coalesce",
+      "+test=linger",
+      "+test=linger_over",
+      "+test=kicks",
+      "+test=expiry_race",
+      "+test=random_ready +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fle_model.sv",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,974 @@
+// -----------------------------------------------------------------------------
+// balkhash_fle_tests.svh : test programs of the top-level testbench
+// -----------------------------------------------------------------------------
+
+  // ===========================================================================
+  // Shared steps
+  // ===========================================================================
+  function automatic void make_flows(ref int ids[$], input int count, input int bank = -1);
+    for (int i = 0; i < count; i++)
+      ids.push_back(bank >= 0 ? make_bank_flow(bank).id : make_flow().id);
+  endfunction
+
+  // Flows whose two buckets lie in small sets, for a crowded corner of the table
+  function automatic void make_crowded_flows(ref int ids[$], input int count, input int buckets0[$],
+                                             input int buckets1[$]);
+    for (int i = 0; i < count; i++) begin
+      int b0;
+      int b1;
+      b0 = buckets0[pick(buckets0.size())];
+      b1 = buckets1[pick(buckets1.size())];
+      ids.push_back(make_flow(b0, b0 ^ b1).id);
+    end
+  endfunction
+
+  function automatic void distinct_buckets(ref int buckets[$], input int count, input int base, input int span);
+    while (buckets.size() < count) begin
+      int candidate;
+      bit seen;
+      candidate = base + pick(span);
+      seen = 1'b0;
+      foreach (buckets[i])
+        if (buckets[i] == candidate)
+          seen = 1'b1;
+      if (!seen)
+        buckets.push_back(candidate);
+    end
+  endfunction
+
+  task automatic learn_one(int id);
+    int ids[$];
+    ids.push_back(id);
+    learn(ids, 1);
+  endtask
+
+  // Mean cycles per INSERT command while a backlog of new flows goes into buckets with room
+  task automatic measure_insert_rate(int count, output real mean);
+    int     ids[$];
+    longint first;
+    longint last;
+    int     between;
+    make_flows(ids, count);
+    foreach (ids[i]) begin
+      flows[ids[i]].first_offer = cycle;
+      offer_miss(ids[i], 0);
+    end
+    learn(ids, 1, 20000);
+    first = NEVER;
+    last  = 0;
+    foreach (ids[i]) begin
+      if (flows[ids[i]].insert_cycle < first)
+        first = flows[ids[i]].insert_cycle;
+      if (flows[ids[i]].insert_cycle > last)
+        last = flows[ids[i]].insert_cycle;
+    end
+    between = 0;
+    foreach (insert_times[i])
+      if (insert_times[i] >= first && insert_times[i] <= last)
+        between++;
+    mean = between > 1 ? real'(last - first) / real'(between - 1) : 0.0;
+    note($sformatf("%0d inserts from cycle %0d to %0d, %0.2f cycles each", between, first, last, mean));
+  endtask
+
+  task automatic read_epoch(output int value);
+    logic [31:0] data;
+    read_register(REG_EPOCH, data);
+    value = int'(data[7:0]);
+  endtask
+
+  task automatic wait_epoch_advance(int limit = 4000);
+    int     previous;
+    int     now;
+    longint start;
+    start = cycle;
+    read_epoch(previous);
+    forever begin
+      read_epoch(now);
+      if (now != previous)
+        break;
+      if (cycle - start > limit) begin
+        fail("epoch does not advance");
+        break;
+      end
+    end
+  endtask
+
+  task automatic track_sweep(int span);
+    logic [31:0] value;
+    longint      stop;
+    stop = cycle + span;
+    while (cycle < stop) begin
+      read_register(REG_SWEEP_CYCLES, value);
+      step(200);
+    end
+  endtask
+
+  // Deferral has no bound in the specification, so a late expiry is measured here and fails only past the
+  // point where an 8-bit age would wrap.
+  function automatic void survivor_scan();
+    real period;
+    real late;
+    period = epoch_cycles();
+    foreach (table_model.slot_flow[i]) begin
+      fle_flow flow;
+      if (table_model.slot_flow[i] < 0)
+        continue;
+      flow = flows[table_model.slot_flow[i]];
+      late = real'(cycle - last_use(flow)) / period;
+      if (late > 250.0 && !survivor_flagged.exists(flow.id)) begin
+        survivor_flagged[flow.id] = cycle;
+        fail($sformatf("flow %0d at location %0d idle for %0.1f epochs", flow.id, i, late));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Workload: throughput figures and activity
+  // ===========================================================================
+  task automatic run_workload();
+    int          hot_even[$];
+    int          hot_odd[$];
+    int          ids[$];
+    logic [31:0] value;
+    real         mean;
+    real         total;
+    int          bursts;
+    int          hit_drops;
+
+    max_cycles = 80000;
+    power_on();
+    configure(1, 4);
+
+    make_flows(hot_even, 32, 0);
+    make_flows(hot_odd, 32, 1);
+    ids = {hot_even, hot_odd};
+    learn(ids, 4);
+
+    hit_pool_even = hot_even;
+    hit_pool_odd  = hot_odd;
+    hits_on       = 1'b1;
+    holds_on      = 1'b1;
+    stream_on     = 1'b1;
+    stream_delay  = 8;
+    step(64);
+    gap_measure   = 1'b1;
+    miss_gap_max  = 1;
+    survivor_from = cycle;
+
+    // Steady traffic with sweeps, then backlogs of new flows for the insert rate
+    total  = 0.0;
+    bursts = 0;
+    for (int round = 0; round < 4; round++) begin
+      longint stop;
+      stop = cycle + 3400;
+      while (cycle < stop) begin
+        read_register(REG_SWEEP_CYCLES, value);
+        step(300);
+        survivor_scan();
+      end
+      stream_on = 1'b0;
+      step(stream_delay + 4);
+      gap_measure = 1'b0;
+      measure_insert_rate(40, mean);
+      total += mean;
+      bursts++;
+      stream_on = 1'b1;
+      step(stream_delay + 4);
+      gap_measure = 1'b1;
+    end
+    gap_measure = 1'b0;
+
+    stream_on = 1'b0;
+    hits_on   = 1'b0;
+    holds_on  = 1'b0;
+    wait_quiet();
+    read_counter(CNT_HIT_DROPS, value);
+    hit_drops = int'(value);
+    read_register(REG_SWEEP_CYCLES, value);
+    check_counters(1'b1);
+    check_learned(pending_ids);
+    drain();
+    check_idle_holds();
+
+    $display("FIGURE miss_gap_cycles %0d", miss_gap_max);
+    $display("FIGURE hit_drops %0d", hit_drops);
+    $display("FIGURE insert_cycles %0.2f", total / real'(bursts));
+    $display("FIGURE sweep_cycles %0d", sweep_cycles_max);
+    $display("FIGURE hold_latency_cycles %0d", hold_latency_max);
+    $display("FIGURE expiry_late_epochs %0.1f", late_epochs_max);
+    note($sformatf("hits by bank %0d %0d %0d %0d, longest miss latency %0d", hits_sent_bank[0], hits_sent_bank[1],
+                   hits_sent_bank[2], hits_sent_bank[3], miss_latency_max));
+    if (miss_gap_max > 1)
+      fail($sformatf("miss gap %0d cycles", miss_gap_max));
+    if (hit_drops != 0)
+      fail($sformatf("%0d hits dropped", hit_drops));
+    if (total / real'(bursts) > 4.0)
+      fail($sformatf("%0.2f cycles per insert", total / real'(bursts)));
+    if (sweep_cycles_max == 0 || sweep_cycles_max > 2048)
+      fail($sformatf("sweep of %0d cycles", sweep_cycles_max));
+    if (hold_latency_max != 3)
+      fail($sformatf("hold answer after %0d edges", hold_latency_max));
+  endtask
+
+  // ===========================================================================
+  // Resets alone in mid-traffic
+  // ===========================================================================
+  task automatic fill_pair(int bucket, int fold, ref int ids[$]);
+    for (int i = 0; i < 8; i++) begin
+      ids.push_back(make_flow(bucket, fold).id);
+      learn_one(ids[ids.size() - 1]);
+    end
+  endtask
+
+  task automatic run_resets();
+    int          hot[$];
+    int          pair[$];
+    int          probe[$];
+    int          bucket;
+    int          fold;
+    int          moves;
+    logic [31:0] value;
+    fle_flow     flow;
+    int          epochs [4];
+    longint      times [4];
+    real         period;
+
+    max_cycles = 90000;
+    power_on();
+    configure(1, 100);
+    write_register(REG_LINGER, 20);
+
+    // Both buckets of one pair full before the reset
+    bucket = pick(2048);
+    fold   = 1 + pick(2047);
+    fill_pair(bucket, fold, pair);
+
+    make_flows(hot, 16);
+    learn(hot, 4);
+    hit_pool_even = hot;
+    hit_pool_odd  = hot;
+    hits_on       = 1'b1;
+    holds_on      = 1'b1;
+    stream_on     = 1'b1;
+    stream_delay  = 4;
+    step(600);
+
+    // Core reset in the middle of a miss handshake
+    while (!(miss_fifo.size() > 0 && miss_fifo[0].due <= cycle + 1 && miss_ready))
+      step();
+    stream_on = 1'b0;
+    hits_on   = 1'b0;
+    holds_on  = 1'b0;
+    note("core reset during a miss handshake");
+    core_reset(4, 1'b1);
+    bring_up();
+    wait_quiet();
+    if (seen_accepted < 1)
+      fail("the miss held over the reset was not accepted");
+    read_register(REG_LINGER, value);
+    read_register(REG_ID, value);
+    read_counter(CNT_MISS_ACCEPTED, value);
+    read_epoch(epochs[0]);
+    if (epochs[0] != 0)
+      fail($sformatf("EPOCH %0d after a core reset", epochs[0]));
+
+    // The cleared shadow takes a flow of the full pair without a move
+    moves = seen_moves;
+    probe.push_back(make_flow(bucket, fold).id);
+    learn(probe, 1);
+    if (seen_moves != moves)
+      fail("a flow of a pair emptied by the reset needed a move");
+    if (table_model.find(probe[0]) != bucket * 4 && (table_model.find(probe[0]) >> 2) != bucket)
+      fail($sformatf("flow %0d placed at %0d after the reset", probe[0], table_model.find(probe[0])));
+    check_counters(1'b0);
+
+    // Core reset in the middle of a host_in packet: the tail looks like WRITEs and must be discarded
+    for (int taken = 2; taken <= 3; taken++) begin
+      flow = make_flow();
+      send_insert(flow, 1'b0);
+      while (host_in_queue.size() > 4 - taken)
+        step();
+      note($sformatf("core reset during a host_in packet, %0d beats taken", taken));
+      core_reset(3, 1'b0);
+      if (taken == 2)
+        send_beat({PKT_WRITE, REG_LEARN_CTRL, 16'd0, 32'd0}, 1'b0);
+      send_beat({PKT_WRITE, REG_LINGER, 16'd0, 32'h55}, 1'b1);
+      bring_up();
+      wait_quiet();
+      read_register(REG_LEARN_CTRL, value);
+      read_register(REG_LINGER, value);
+      if (in_table(flow.id))
+        fail("the software insert cut by the reset was executed");
+      check_counters(1'b0);
+    end
+
+    // Core reset in the middle of a host_out packet
+    configure(1, 100);
+    write_register(REG_KICK_LIMIT, 0);
+    pair.delete();
+    fill_pair(bucket, fold, pair);
+    host_out_mode = READY_LOW;
+    flow = make_flow(bucket, fold);
+    offer_miss(flow.id, 0);
+    while (!(host_out_valid && host_out_data[63:56] == PKT_INSERT_FAIL))
+      step();
+    host_out_pulses = 1;
+    step(3);
+    if (out_beats.size() != 1)
+      fail($sformatf("%0d beats of INSERT_FAIL taken before the reset", out_beats.size()));
+    note("core reset during a host_out packet");
+    core_reset(2, 1'b0);
+    host_out_mode = READY_HIGH;
+    bring_up();
+    wait_quiet();
+    check_counters(1'b0);
+
+    // Reference reset alone: the core keeps its state and epoch
+    configure(1, 100);
+    write_register(REG_LINGER, 24);
+    probe.delete();
+    make_flows(probe, 24);
+    learn(probe, 4);
+    stream_on = 1'b1;
+    hits_on   = 1'b1;
+    hit_pool_even = probe;
+    hit_pool_odd  = probe;
+    period = epoch_cycles();
+    step(2000);
+    read_epoch(epochs[0]);
+    times[0] = cycle;
+    step(int'(4.0 * period));
+    read_epoch(epochs[1]);
+    times[1] = cycle;
+    moves = seen_deletes;
+    note("reference reset");
+    ref_rst_n = 1'b0;
+    step(int'(3.0 * period));
+    ref_rst_n = 1'b1;
+    read_epoch(epochs[2]);
+    times[2] = cycle;
+    step(int'(6.0 * period));
+    read_epoch(epochs[3]);
+    times[3] = cycle;
+    note($sformatf("epochs %0d %0d %0d %0d at cycles %0d %0d %0d %0d", epochs[0], epochs[1], epochs[2], epochs[3],
+                   times[0], times[1], times[2], times[3]));
+    if (epochs[1] - epochs[0] < int'($floor(real'(times[1] - times[0]) / period)) - 1
+        || epochs[1] - epochs[0] > int'($ceil(real'(times[1] - times[0]) / period)) + 1)
+      fail("epoch rate before the reference reset");
+    if (epochs[2] < epochs[1] || epochs[2] - epochs[1] > 2)
+      fail($sformatf("epoch went from %0d to %0d across the reference reset", epochs[1], epochs[2]));
+    if (epochs[3] - epochs[2] < int'($floor(real'(times[3] - times[2]) / period)) - 2
+        || epochs[3] - epochs[2] > int'($ceil(real'(times[3] - times[2]) / period)) + 2)
+      fail($sformatf("epoch advanced %0d in %0d cycles after the reference reset", epochs[3] - epochs[2],
+                     times[3] - times[2]));
+    if (ready_low_max > 0)
+      fail($sformatf("miss_ready fell for %0d cycles", ready_low_max));
+    if (seen_deletes != moves)
+      fail("flows deleted across the reference reset");
+    read_register(REG_LINGER, value);
+    stream_on = 1'b0;
+    hits_on   = 1'b0;
+    check_counters(1'b0);
+    drain();
+    check_idle_holds();
+  endtask
+
+  // ===========================================================================
+  // Stamp bank overload (hits, inserts and a sweep in one bank)
+  // ===========================================================================
+  task automatic run_stamps();
+    int          bank0[$];
+    int          bank1[$];
+    int          held[$];
+    logic [31:0] value;
+    int          drops [3];
+    int          sent [3];
+    real         percent;
+
+    max_cycles = 60000;
+    hits_credit = 1'b0;
+    power_on();
+    configure(1, 100);
+    make_flows(bank0, 1024, 0);
+    make_flows(bank1, 32, 1);
+    learn(bank0, 1);
+    learn(bank1, 2);
+    foreach (bank0[i])
+      if (bank_of(view_model.find(bank0[i])) == 0)
+        held.push_back(bank0[i]);
+    note($sformatf("%0d flows in bank 0", held.size()));
+
+    // Repeated flows, inserts into bank 0, sweep every epoch
+    hit_pool_even = held[0:15];
+    hit_pool_odd  = bank1;
+    hits_on       = 1'b1;
+    stream_on     = 1'b1;
+    stream_bank   = 0;
+    stream_new_percent = 25;
+    stream_delay  = 4;
+    read_counter(CNT_HIT_DROPS, value);
+    drops[0] = int'(value);
+    sent[0]  = hits_sent_bank[0];
+    step(4000);
+    read_counter(CNT_HIT_DROPS, value);
+    drops[1] = int'(value);
+    sent[1]  = hits_sent_bank[0];
+
+    // Distinct flows
+    hit_pool_even   = held;
+    hit_round_robin = 1'b1;
+    step(4000);
+    read_counter(CNT_HIT_DROPS, value);
+    drops[2] = int'(value);
+    sent[2]  = hits_sent_bank[0];
+    hits_on   = 1'b0;
+    stream_on = 1'b0;
+
+    note($sformatf("bank 0 hits: repeated %0d with %0d drops, distinct %0d with %0d drops", sent[1] - sent[0],
+                   drops[1] - drops[0], sent[2] - sent[1], drops[2] - drops[1]));
+    percent = 100.0 * real'(drops[2] - drops[1]) / real'(sent[2] - sent[1]);
+    $display("FIGURE stamp_repeated_drop_pct %0.1f", 100.0 * real'(drops[1] - drops[0]) / real'(sent[1] - sent[0]));
+    $display("FIGURE stamp_overload_drop_pct %0.1f", percent);
+    track_sweep(1);
+    check_counters(1'b1);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Sweep length under load and an expiry storm
+  // ===========================================================================
+  task automatic run_sweeps();
+    int          half_a[$];
+    int          half_b[$];
+    int          storm[$];
+    int          left;
+    logic [31:0] value;
+    longint      start;
+    int          storm_inserts;
+    longint      storm_cycles;
+
+    max_cycles = 200000;
+    hits_credit = 1'b0;
+    power_on();
+    configure(1, 100);
+    write_register(REG_SCAN_CTRL, 0);
+
+    // Half of bank 0 idle for five epochs, the other half fresh and hit
+    make_flows(half_a, 512, 0);
+    learn(half_a, 2);
+    step(int'(5.0 * epoch_cycles()));
+    make_flows(half_b, 512, 0);
+    learn(half_b, 2);
+    hit_pool_even   = half_b;
+    hit_round_robin = 1'b1;
+    hits_on         = 1'b1;
+    write_register(REG_IDLE_TIMEOUT, 5);
+    write_register(REG_SCAN_CTRL, 1);
+    sweep_cycles_max = 0;
+    track_sweep(int'(6.0 * epoch_cycles()));
+    left = 0;
+    foreach (half_a[i])
+      if (in_table(half_a[i]))
+        left++;
+    $display("FIGURE sweep_half_expired_cycles %0d", sweep_cycles_max);
+    note($sformatf("%0d of %0d idle flows of bank 0 left after six epochs", left, half_a.size()));
+    if (left == half_a.size())
+      fail("no idle flow of bank 0 expired");
+    hits_on = 1'b0;
+
+    // Every flow expires in one sweep, cmd_ready high half the time, host_out held
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_IDLE_TIMEOUT, 100);
+    make_flows(storm, 3072);
+    learn(storm, 1);
+    step(int'(2.0 * epoch_cycles()));
+    write_register(REG_IDLE_TIMEOUT, 2);
+    cmd_mode      = READY_ALTERNATE;
+    host_out_mode = READY_LOW;
+    write_register(REG_SCAN_CTRL, 1);
+    stream_on          = 1'b1;
+    stream_new_percent = 10;
+    stream_delay       = 4;
+    storm_inserts = seen_inserts;
+    start = cycle;
+    step(storm_length);
+    storm_cycles  = cycle - start;
+    storm_inserts = seen_inserts - storm_inserts;
+    host_out_mode = READY_HIGH;
+    cmd_mode      = READY_HIGH;
+    stream_on     = 1'b0;
+    step(int'(3.0 * epoch_cycles()));
+    left = 0;
+    foreach (storm[i])
+      if (in_table(storm[i]))
+        left++;
+    if (left > 0)
+      fail($sformatf("%0d flows of the storm survive", left));
+    sweep_cycles_max = 0;
+    track_sweep(int'(2.0 * epoch_cycles()));
+    $display("FIGURE storm_sweep_cycles %0d", sweep_cycles_max);
+    $display("FIGURE storm_insert_cycles %0.2f", storm_inserts > 0 ? real'(storm_cycles) / real'(storm_inserts) : 0.0);
+    note($sformatf("storm of %0d cycles: %0d inserts, %0d deletes, %0d reports", storm_cycles, storm_inserts,
+                   seen_deletes, seen_reports));
+    check_counters(1'b1);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Coalescing: equal tags, a flood of new keys, software inserts
+  // ===========================================================================
+  task automatic run_coalesce();
+    fle_flow     first;
+    fle_flow     second;
+    int          ids[$];
+    int          masked[$];
+    logic [31:0] value;
+    longint      start;
+    int          low_before;
+
+    max_cycles = 60000;
+    power_on();
+    configure(1, 120);
+
+    // Two keys of one tag, the second missing every 4 cycles
+    first  = make_flow();
+    second = make_flow(-1, -1, first.tag);
+    offer_miss(first.id, 0);
+    step(2);
+    start = cycle;
+    while (!in_view(second.id) || !in_view(first.id)) begin
+      if (!in_view(second.id))
+        offer_miss(second.id, 0);
+      step(4);
+      if (cycle - start > 3000) begin
+        fail("flows of one tag not both inserted");
+        break;
+      end
+    end
+    note($sformatf("equal tags: second flow in the table after %0d cycles", cycle - start));
+    step(200);
+    read_counter(CNT_CHECK_MISMATCH, value);
+    if (value == 0)
+      fail("no key check mismatch for two keys of one tag");
+    if (first.inserts != 1 || second.inserts != 1)
+      fail($sformatf("flows of one tag inserted %0d and %0d times", first.inserts, second.inserts));
+    if (ready_low_max > 0)
+      fail($sformatf("miss_ready low for %0d cycles", ready_low_max));
+
+    // The same with the second key offered every cycle
+    first  = make_flow();
+    second = make_flow(-1, -1, first.tag);
+    offer_miss(first.id, 0);
+    lookup_ids.delete();
+    lookup_ids.push_back(second.id);
+    lookup_delay = 0;
+    lookup_on    = 1'b1;
+    gap_measure  = 1'b1;
+    miss_gap_max = 1;
+    start = cycle;
+    while (!in_view(second.id) && cycle - start < 3000)
+      step();
+    lookup_on   = 1'b0;
+    gap_measure = 1'b0;
+    note($sformatf("equal tags, every cycle: second flow in the table after %0d cycles, miss gap %0d", cycle - start,
+                   miss_gap_max));
+    if (!in_view(second.id))
+      fail("second flow of one tag never inserted under a miss every cycle");
+    if (miss_gap_max > 1 || ready_low_max > 0)
+      fail($sformatf("miss port blocked: gap %0d, ready low %0d", miss_gap_max, ready_low_max));
+    step(200);
+    if (first.inserts != 1 || second.inserts != 1)
+      fail($sformatf("flows of one tag inserted %0d and %0d times", first.inserts, second.inserts));
+    check_counters(1'b0);
+
+    // Class filter and learn enable
+    write_register(REG_LEARN_CTRL, 32'h0008_0001);
+    for (int i = 0; i < 6; i++) begin
+      first = make_flow();
+      first.traffic_class = 4'd3;
+      masked.push_back(first.id);
+      offer_miss(first.id, 0);
+      step(3);
+    end
+    write_register(REG_LEARN_CTRL, 32'h0000_0000);
+    ids.delete();
+    make_flows(ids, 4);
+    foreach (ids[i]) begin
+      offer_miss(ids[i], 0);
+      masked.push_back(ids[i]);
+    end
+    wait_quiet();
+    foreach (masked[i])
+      if (flows[masked[i]].inserts > 0)
+        fail($sformatf("flow %0d of a dropped class inserted", masked[i]));
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
+    check_counters(1'b0);
+
+    // A software insert merging into a missed flow keeps the entry's pinned bit
+    first = make_flow();
+    offer_miss(first.id, 0);
+    step(2);
+    send_insert(first, 1'b1);
+    pinned_expect[first.id] = 0;
+    second = make_flow();
+    send_insert(second, 1'b1);
+    learn_one(first.id);
+    learn_one(second.id);
+
+    // New key every cycle, then with software inserts
+    flood_on     = 1'b1;
+    gap_measure  = 1'b1;
+    miss_gap_max = 1;
+    low_before   = ready_low_max;
+    step(10000);
+    $display("FIGURE flood_miss_gap_cycles %0d", miss_gap_max);
+    if (miss_gap_max > 1)
+      fail($sformatf("miss gap %0d under a flood of new keys", miss_gap_max));
+    ids.delete();
+    make_flows(ids, 40);
+    foreach (ids[i])
+      send_insert(flows[ids[i]], ids[i] % 2 == 1);
+    start = cycle;
+    while (host_in_queue.size() > 0 && cycle - start < 8000)
+      step();
+    step(200);
+    flood_on    = 1'b0;
+    gap_measure = 1'b0;
+    $display("FIGURE flood_software_miss_gap_cycles %0d", miss_gap_max);
+    note($sformatf("software inserts took %0d cycles, miss_ready low at most %0d cycle", cycle - start,
+                   ready_low_max));
+    if (miss_gap_max > 2 || ready_low_max > 1)
+      fail($sformatf("software inserts blocked the miss port: gap %0d, ready low %0d", miss_gap_max, ready_low_max));
+    if (seen_sw_inserts < 42)
+      fail($sformatf("only %0d software inserts taken", seen_sw_inserts));
+    wait_quiet();
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Linger against the lookup latency
+  // ===========================================================================
+  // One new flow at a time with a lookup every cycle; returns the trials that inserted a flow twice
+  task automatic linger_trials(int delay, int trials, output int doubled);
+    longint start;
+    int     previous;
+    doubled = 0;
+    lookup_delay = delay;
+    for (int trial = 0; trial < trials; trial++) begin
+      fle_flow flow;
+      flow = make_flow();
+      previous = double_inserts;
+      lookup_ids.delete();
+      lookup_ids.push_back(flow.id);
+      lookup_on = 1'b1;
+      start = cycle;
+      while (!in_view(flow.id) && cycle - start < 2000)
+        step();
+      step(delay + 60);
+      lookup_on = 1'b0;
+      step(80);
+      if (double_inserts > previous)
+        doubled++;
+    end
+    note($sformatf("lookup latency %0d with LINGER %0d: %0d of %0d flows inserted twice", delay, regs.linger,
+                   doubled, trials));
+  endtask
+
+  // The lookup model reads the table as applied APPLY_CYCLES after acceptance and presents the miss
+  // a fixed latency later, without waiting for hold answers, which is the tightest case for linger.
+  task automatic run_linger(bit over);
+    int     burst[$];
+    int     delay;
+    longint start;
+    int     doubled;
+
+    max_cycles = 40000;
+    power_on();
+    configure(1, 127);
+    expect_double = over;
+
+    if (!over) begin
+      // Burst of more than WINDOW new flows, packets repeated per flow, at the linger bound
+      delay = int'(regs.linger);
+      make_flows(burst, 64);
+      lookup_ids   = burst;
+      lookup_delay = delay;
+      lookup_on    = 1'b1;
+      start = cycle;
+      while (cycle - start < 8000) begin
+        int waiting;
+        waiting = 0;
+        foreach (burst[i])
+          if (!in_view(burst[i]))
+            waiting++;
+        if (waiting == 0)
+          break;
+        step(16);
+      end
+      step(delay + 40);
+      lookup_on = 1'b0;
+      step(100);
+      check_learned(burst);
+      linger_trials(delay, 8, doubled);
+      if (miss_latency_max > delay)
+        fail($sformatf("bench lookup latency reached %0d, above %0d", miss_latency_max, delay));
+      $display("FIGURE linger_double_inserts %0d", double_inserts);
+      check_counters(1'b0);
+      drain();
+      return;
+    end
+
+    // Above the bound, and the bound moving with LINGER
+    delay = int'(regs.linger) + int'(regs.apply_cycles);
+    linger_trials(delay, 6, doubled);
+    if (doubled == 0)
+      fail($sformatf("no double insert at lookup latency %0d with LINGER %0d", delay, regs.linger));
+    write_register(REG_LINGER, int'(regs.linger) + 8);
+    linger_trials(delay, 6, doubled);
+    if (doubled != 0)
+      fail($sformatf("double insert at lookup latency %0d with LINGER %0d", delay, regs.linger));
+    linger_trials(delay + 8, 6, doubled);
+    if (doubled == 0)
+      fail($sformatf("no double insert at lookup latency %0d with LINGER %0d", delay + 8, regs.linger));
+    $display("FIGURE linger_double_inserts %0d", double_inserts);
+  endtask
+
+  // ===========================================================================
+  // Kick chains, kick limit, moved-flow ageing, lock timing bound
+  // ===========================================================================
+  task automatic run_kicks();
+    int          pair[$];
+    int          crowd[$];
+    int          buckets0[$];
+    int          buckets1[$];
+    int          ids[$];
+    int          bucket;
+    int          fold;
+    int          other_fold;
+    int          moves;
+    longint      moved_insert;
+    longint      move_cycle;
+    fle_flow     moved;
+    fle_flow     newcomer;
+    logic [31:0] value;
+    real         mean;
+    longint      start;
+
+    max_cycles = 80000;
+    power_on();
+    configure(1, 8);
+
+    // Flow that a later chain moves, inserted first
+    bucket     = pick(1024);
+    fold       = 1 + pick(2047);
+    other_fold = fold ^ (1 + pick(2046));
+    moved = make_flow(bucket, other_fold);
+    learn_one(moved.id);
+    moved_insert = moved.insert_cycle;
+
+    // No victim outside the chain: both buckets of one pair full, kick limit 8
+    pair.delete();
+    fill_pair(1024 + pick(1024), 1 + pick(2047), pair);
+    newcomer = make_flow(flows[pair[0]].b0, int'(fold11(flows[pair[0]].signature)));
+    moves = seen_moves;
+    learn_one(newcomer.id);
+    if (newcomer.failures != 1 || seen_moves != moves)
+      fail($sformatf("flow with no victim outside its chain: %0d failures, %0d moves", newcomer.failures,
+                     seen_moves - moves));
+
+    // Kick limit 10 on a crowded corner: 60 flows into 64 slots
+    write_register(REG_KICK_LIMIT, 15);
+    read_register(REG_KICK_LIMIT, value);
+    distinct_buckets(buckets0, 8, 1024, 1024);
+    distinct_buckets(buckets1, 8, 0, 2048);
+    make_crowded_flows(crowd, 60, buckets0, buckets1);
+    moves = seen_moves;
+    learn(crowd, 6);
+    step(200);
+    check_learned(crowd);
+    note($sformatf("crowded corner: %0d moves, longest chain %0d moves, %0d chains failed", seen_moves - moves,
+                   longest_chain, seen_fails - 1));
+    if (longest_chain < 2)
+      fail("crowded corner made no chain of two moves or more");
+
+    // Insert rate with hold_lead plus apply_cycles at 20
+    write_register(REG_LOCK_TIMING, 32'h0000_071F);
+    read_register(REG_LOCK_TIMING, value);
+    measure_insert_rate(40, mean);
+    $display("FIGURE insert_cycles_lock20 %0.2f", mean);
+    if (mean > 4.0)
+      fail($sformatf("%0.2f cycles per insert with hold_lead 16 and apply_cycles 4", mean));
+    write_register(REG_LOCK_TIMING, 32'h0000_0408);
+
+    // Victim whose other bucket is b1 is never picked: only the early flow can move
+    while (real'(cycle - moved_insert) < 5.5 * epoch_cycles())
+      step(64);
+    ids.delete();
+    for (int i = 0; i < 3; i++)
+      ids.push_back(make_flow(bucket, fold).id);
+    learn(ids, 2);
+    ids.delete();
+    for (int i = 0; i < 4; i++)
+      ids.push_back(make_flow(bucket, fold).id);
+    learn(ids, 2);
+    newcomer = make_flow(bucket, fold);
+    moves = seen_moves;
+    learn_one(newcomer.id);
+    if (seen_moves - moves != 1 || table_model.find(moved.id) >> 2 != 2048 + int'(moved.b1()))
+      fail($sformatf("chain for flow %0d made %0d moves, early flow at %0d", newcomer.id, seen_moves - moves,
+                     table_model.find(moved.id)));
+
+    // The moved flow expires by its own stamp: a stamp refreshed by the move could not expire before
+    // the move plus IDLE_TIMEOUT - 1 epochs
+    move_cycle = cycle;
+    start = cycle;
+    while (in_table(moved.id) && cycle - start < 20000)
+      step(32);
+    note($sformatf("moved flow deleted %0.1f epochs after its insert, %0.1f after its move",
+                   real'(moved.delete_cycle - moved_insert) / epoch_cycles(),
+                   real'(moved.delete_cycle - move_cycle) / epoch_cycles()));
+    if (moved.delete_cycle < 0
+        || real'(moved.delete_cycle - move_cycle) * core_period + 40.0
+           >= real'(regs.idle_timeout - 1) * real'(regs.epoch_us) * 1000.0)
+      fail("moved flow not expired by its own stamp");
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Expiry racing inserts into the same row
+  // ===========================================================================
+  task automatic run_expiry_race();
+    int     old[$];
+    int     fresh[$];
+    int     pace;
+
+    max_cycles = 60000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_SCAN_CTRL, 0);
+
+    // 12 flows in each of 32 rows of bank 0
+    for (int row = 0; row < 32; row++)
+      for (int i = 0; i < 12; i++)
+        old.push_back(make_flow(row * 4 + i % 4, pick(2048)).id);
+    learn(old, 2);
+    step(int'(3.0 * epoch_cycles()));
+    write_register(REG_IDLE_TIMEOUT, 2);
+    write_register(REG_SCAN_CTRL, 1);
+
+    // New flows hashed to those rows, offered in row order from each epoch advance
+    for (int round = 0; round < 3; round++) begin
+      pace = round == 0 ? 2 : (round == 1 ? 4 : 6);
+      wait_epoch_advance();
+      for (int row = 0; row < 32; row++) begin
+        fle_flow flow;
+        flow = make_flow(row * 4 + pick(4), pick(2048));
+        fresh.push_back(flow.id);
+        flow.first_offer = cycle;
+        offer_miss(flow.id, 0);
+        step(pace);
+      end
+    end
+    step(2000);
+    check_learned(fresh);
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Random ready on both output ports, registers and malformed packets
+  // ===========================================================================
+  task automatic run_random_ready();
+    int          hot[$];
+    int          pair[$];
+    int          crowd[$];
+    int          buckets0[$];
+    int          buckets1[$];
+    logic [31:0] value;
+    longint      stop;
+
+    max_cycles = 60000;
+    power_on();
+
+    // Registers and clamps
+    read_register(REG_ID, value);
+    write_register(REG_LEARN_CTRL, 32'hFFFF_FFFF);
+    write_register(REG_KICK_LIMIT, 11);
+    write_register(REG_IDLE_TIMEOUT, 0);
+    write_register(REG_EPOCH_US, 0);
+    write_register(REG_LINGER, 32'hFFFF_FF37);
+    write_register(REG_LOCK_TIMING, 32'hFFFF_F7F1);
+    write_register(REG_SCAN_CTRL, 32'hFFFF_FFFE);
+    write_register(REG_ID, 0);
+    write_register(REG_EPOCH, 32'h55);
+    write_register(8'h0C, 32'h1234_5678);
+    for (int address = 0; address < 10; address++)
+      read_register(8'(address), value);
+    read_register(8'h0C, value);
+    read_register(8'h20, value);
+    read_register(8'hFF, value);
+    write_register(REG_LEARN_CTRL, 1);
+    write_register(REG_LINGER, 16);
+    write_register(REG_LOCK_TIMING, 32'h0000_0408);
+    write_register(REG_SCAN_CTRL, 1);
+
+    // Malformed packets
+    send_beat({8'h07, 56'd0}, 1'b1);
+    send_beat({PKT_WRITE, REG_LINGER, 48'd3}, 1'b0);
+    send_beat({PKT_WRITE, REG_LINGER, 48'd4}, 1'b1);
+    send_beat({PKT_INSERT, 56'd0}, 1'b0);
+    send_beat(64'd0, 1'b0);
+    send_beat(64'd0, 1'b1);
+    send_beat({PKT_READ, REG_ID, 48'd0}, 1'b0);
+    send_beat(64'd0, 1'b1);
+    send_beat({PKT_NOP, 56'd0}, 1'b0);
+    send_beat({PKT_NOP, 56'd0}, 1'b1);
+    seen_host_errors += 5;
+    read_register(REG_LINGER, value);
+    read_register(REG_ID, value);
+
+    configure(1, 3);
+    write_register(REG_KICK_LIMIT, 1);
+    make_flows(hot, 32);
+    learn(hot, 4);
+
+    // Random ready everywhere, with traffic, chains that fail and expiry
+    cmd_mode      = READY_RANDOM;
+    host_out_mode = READY_RANDOM;
+    host_in_gaps  = 1'b1;
+    hit_pool_even = hot;
+    hit_pool_odd  = hot;
+    hits_on       = 1'b1;
+    holds_on      = 1'b1;
+    stream_on     = 1'b1;
+    stream_delay  = 4;
+    distinct_buckets(buckets0, 4, 0, 2048);
+    distinct_buckets(buckets1, 4, 0, 2048);
+    make_crowded_flows(crowd, 40, buckets0, buckets1);
+    stop = cycle + 12000;
+    foreach (crowd[i]) begin
+      offer_miss(crowd[i], 0);
+      read_register(REG_SWEEP_CYCLES, value);
+      step(40);
+    end
+    while (cycle < stop) begin
+      read_register(REG_EPOCH, value);
+      step(100);
+    end
+    stream_on     = 1'b0;
+    hits_on       = 1'b0;
+    holds_on      = 1'b0;
+    wait_quiet();
+    cmd_mode      = READY_HIGH;
+    host_out_mode = READY_HIGH;
+    host_in_gaps  = 1'b0;
+    note($sformatf("random ready: %0d inserts, %0d moves, %0d deletes, %0d reports, %0d failed chains", seen_inserts,
+                   seen_moves, seen_deletes, seen_reports, seen_fails));
+    if (seen_fails == 0 || seen_deletes == 0 || seen_reports == 0)
+      fail("random-ready run made no failed chain, delete or report");
+    check_counters(1'b0);
+    drain();
+    check_idle_holds();
+  endtask
