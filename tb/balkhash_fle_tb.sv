@@ -131,6 +131,7 @@ module balkhash_fle_tb;
   // Stimulus queues
   miss_item_t       miss_fifo[$];
   beat_t            host_in_queue[$];
+  beat_t            host_in_tail[$];
   int               hit_pool_even[$];
   int               hit_pool_odd[$];
   bit               hit_round_robin = 1'b0;
@@ -1124,6 +1125,11 @@ module balkhash_fle_tb;
     step();
     in_reset = 1'b1;
     bench_reset_state(keep_miss_head);
+
+    // The host continues a packet that the reset cut, from the first cycle after it
+    foreach (host_in_tail[i])
+      host_in_queue.push_back(host_in_tail[i]);
+    host_in_tail.delete();
     step(length - 1);
     core_reset_request   = 1'b0;
     first_access_request = 1'b1;

@@ -289,10 +289,10 @@
       while (host_in_queue.size() > 4 - taken)
         step();
       note($sformatf("core reset during a host_in packet, %0d beats taken", taken));
-      core_reset(3, 1'b0);
       if (taken == 2)
-        send_beat({PKT_WRITE, REG_LEARN_CTRL, 16'd0, 32'd0}, 1'b0);
-      send_beat({PKT_WRITE, REG_LINGER, 16'd0, 32'h55}, 1'b1);
+        host_in_tail.push_back('{data: {PKT_WRITE, REG_LEARN_CTRL, 16'd0, 32'd0}, last: 1'b0});
+      host_in_tail.push_back('{data: {PKT_WRITE, REG_LINGER, 16'd0, 32'h55}, last: 1'b1});
+      core_reset(3, 1'b0);
       bring_up();
       wait_quiet();
       read_register(REG_LEARN_CTRL, value);
