@@ -4,7 +4,8 @@
 module fle_bank
   import fle_pkg::*;
 #(
-  parameter int BANK = 0
+  parameter int BANK           = 0,
+  parameter int FILTER_ENTRIES = 32
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -57,7 +58,6 @@ module fle_bank
 
   localparam int LANES          = 16;
   localparam int QUEUE_ENTRIES  = 8;
-  localparam int FILTER_ENTRIES = 8;
 
   // ---------------------------------------------------------------------------
   // Start-up clear
@@ -157,18 +157,34 @@ module fle_bank
   // ---------------------------------------------------------------------------
   // Stamped-flow filter
   // ---------------------------------------------------------------------------
+  // One entry is needed for every row that is hit repeatedly in an epoch. The
+  // stamp macro makes one access a cycle, and inserts and the sweep take up to
+  // 0.54 of it, so hits every second cycle keep about 0.46. A repeat that misses
+  // the filter costs a read, 0.5 x (1 - N/K) a cycle for N entries and K such
+  // rows, which for 8 entries and K = 32 is 0.375 and leaves nothing for a burst
+  // of inserts. With N >= K only the first hit of a flow in each epoch costs a
+  // read and a write (64 accesses per 850-cycle epoch at K = 32).
   logic [FILTER_ENTRIES-1:0][7:0]       filter_row;
   logic [FILTER_ENTRIES-1:0][LANES-1:0] filter_mask;
   logic [$clog2(FILTER_ENTRIES)-1:0]    filter_pointer;
   logic [FILTER_ENTRIES-1:0]            filter_match;
+  logic [FILTER_ENTRIES-1:0]            filter_same_row;
+  logic                                 filter_allocate;
   logic                                 hit_filtered;
+
+  // The pointer wraps by itself only at a power of two
+  if ((FILTER_ENTRIES & (FILTER_ENTRIES - 1)) != 0) begin : filter_size_check
+    $error("FILTER_ENTRIES must be a power of two");
+  end
 
   always_comb begin
     for (int entry = 0; entry < FILTER_ENTRIES; entry++)
       filter_match[entry] = (filter_row[entry] == hit_flow[11:4]) & filter_mask[entry][hit_flow[3:0]];
   end
 
-  assign hit_filtered = |filter_match;
+  // The epoch has already moved in the cycle of its advance pulse, so the
+  // entries of the previous epoch must not discard a hit then.
+  assign hit_filtered = (|filter_match) & ~epoch_advance;
 
   // ---------------------------------------------------------------------------
   // Hit capture
@@ -192,10 +208,19 @@ module fle_bank
 
   assign hit_lane_bit = LANES'(1) << hit_lane;
 
-  // Lanes stamped by hits are added, lanes rewritten by inserts and clears removed
+  // Filter update
+  // Stamped lanes join the entry of their row, or a new entry at the pointer
+  // when no entry holds the row. Lanes rewritten by inserts and clears leave.
   logic [LANES-1:0] filter_remove;
 
   assign filter_remove = insert_lane | clear_lanes;
+
+  always_comb begin
+    for (int entry = 0; entry < FILTER_ENTRIES; entry++)
+      filter_same_row[entry] = (filter_row[entry] == merge_row);
+  end
+
+  assign filter_allocate = (|hits_applied) & ~(|filter_same_row);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,19 +230,19 @@ module fle_bank
       filter_mask    <= '0;
     end else begin
       for (int entry = 0; entry < FILTER_ENTRIES; entry++) begin
-        if ((|hits_applied) && (filter_pointer == entry[$clog2(FILTER_ENTRIES)-1:0]))
+        if (filter_allocate && (filter_pointer == entry[$clog2(FILTER_ENTRIES)-1:0]))
           filter_mask[entry] <= hits_applied;
-        else if (filter_row[entry] == merge_row)
-          filter_mask[entry] <= filter_mask[entry] & ~filter_remove;
+        else if (filter_same_row[entry])
+          filter_mask[entry] <= (filter_mask[entry] | hits_applied) & ~filter_remove;
       end
-      if (|hits_applied)
+      if (filter_allocate)
         filter_pointer <= filter_pointer + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < FILTER_ENTRIES; entry++) begin
-      if ((|hits_applied) && (filter_pointer == entry[$clog2(FILTER_ENTRIES)-1:0]))
+      if (filter_allocate && (filter_pointer == entry[$clog2(FILTER_ENTRIES)-1:0]))
         filter_row[entry] <= merge_row;
     end
   end
@@ -235,17 +260,30 @@ module fle_bank
   logic [QUEUE_ENTRIES-1:0]            queue_absorb;
   logic [QUEUE_ENTRIES-1:0]            queue_serve;
   logic [QUEUE_ENTRIES-1:0]            queue_take;
+  logic                                hit_allocate;
   logic                                hit_drop;
+  logic                                grant_hit;
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
       queue_match[entry] = queue_valid[entry] & (queue_row[entry] == hit_row);
   end
 
+  // A full queue hands the entry that is served in this cycle to the new hit.
+  // The late grant only selects the picked entry, which is known before it.
+  assign hit_allocate   = hit_new & ~(|queue_match);
   assign queue_free     = ~queue_valid;
-  assign queue_allocate = (hit_new & ~(|queue_match)) ? (queue_free & (~queue_free + 1'b1)) : '0;
   assign queue_merge    = hit_new ? queue_match : '0;
-  assign hit_drop       = hit_new & ~(|queue_match) & ~(|queue_free);
+  assign hit_drop       = hit_allocate & ~(|queue_free) & ~grant_hit;
+
+  always_comb begin
+    if (!hit_allocate)
+      queue_allocate = '0;
+    else if (|queue_free)
+      queue_allocate = queue_free & (~queue_free + 1'b1);
+    else
+      queue_allocate = queue_serve;
+  end
 
   // A joint read-modify-write in the access stage takes the hits of its row
   always_comb begin
@@ -261,10 +299,10 @@ module fle_bank
       queue_valid <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
-        if (queue_take[entry])
-          queue_valid[entry] <= 1'b0;
-        else if (queue_allocate[entry])
+        if (queue_allocate[entry])
           queue_valid[entry] <= 1'b1;
+        else if (queue_take[entry])
+          queue_valid[entry] <= 1'b0;
       end
     end
   end
@@ -293,7 +331,6 @@ module fle_bank
   logic [QUEUE_ENTRIES-1:0]           queue_pick;
   logic [$clog2(QUEUE_ENTRIES)-1:0]   queue_turn;
   logic [$clog2(QUEUE_ENTRIES)-1:0]   queue_pick_index;
-  logic                               grant_hit;
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
@@ -384,6 +421,26 @@ module fle_bank
   assign scan_forced = scan_read & (scan_wait == 3'd5);
   assign rmw_hold    = scan_read & (scan_wait == 3'd2);
 
+  // A crowded hit queue takes every second cycle from the inserter and the
+  // scanner's clears. Without it a sweep start, an insert burst and the first
+  // hits of a new epoch together overflow the queue; the alternation keeps
+  // inserts going when distinct flows overload the bank.
+  logic       queue_crowded;
+  logic       hit_turn;
+  logic       hit_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_crowded <= 1'b0;
+      hit_turn      <= 1'b0;
+    end else begin
+      queue_crowded <= $countones(queue_valid) >= 6;
+      hit_turn      <= ~hit_turn;
+    end
+  end
+
+  assign hit_first = queue_crowded & hit_turn;
+
   // Fixed priority below a forced scanner read
   logic grant_insert_read;
   logic grant_insert_write;
@@ -391,15 +448,15 @@ module fle_bank
   logic grant_scan_read;
   logic grant_joint;
 
-  assign ins_read_ready     = accept & both_free & ~ins_read_conflict & ~scan_forced;
+  assign ins_read_ready     = accept & both_free & ~ins_read_conflict & ~scan_forced & ~hit_first;
   assign grant_insert_read  = ins_read & ins_read_ready;
 
   assign ins_write_ready    = accept & both_free & ~ins_write_conflict & ~rmw_hold & ~scan_forced &
-                              ~grant_insert_read;
+                              ~hit_first & ~grant_insert_read;
   assign grant_insert_write = ins_write & ins_write_ready;
 
   assign scan_clear_ready   = accept & both_free & ~scan_clear_conflict & ~rmw_hold & ~scan_forced &
-                              ~grant_insert_read & ~grant_insert_write;
+                              ~hit_first & ~grant_insert_read & ~grant_insert_write;
   assign grant_scan_clear   = scan_clear & scan_clear_ready;
 
   assign grant_hit          = accept & (|queue_eligible) & stamp_free & ~rmw_hold & ~scan_forced &
