@@ -239,6 +239,9 @@ module balkhash_fle
   logic                  lock_granted;
   logic                  lock_abort;
   logic [ENTRY_W-1:0]    lock_abort_owner;
+  logic                  unlock;
+  logic [LOCK_W-1:0]     unlock_bucket;
+  logic [ENTRY_W-1:0]    unlock_owner;
   logic [4:0]            lock_free;
   logic                  scan_lock_request;
   logic [LOCK_W-1:0]     scan_lock_bucket;
@@ -267,6 +270,9 @@ module balkhash_fle
     .lock_granted       (lock_granted),
     .lock_abort         (lock_abort),
     .lock_abort_owner   (lock_abort_owner),
+    .unlock             (unlock),
+    .unlock_bucket      (unlock_bucket),
+    .unlock_owner       (unlock_owner),
     .lock_free          (lock_free),
     .scan_lock_request  (scan_lock_request),
     .scan_lock_bucket   (scan_lock_bucket),
@@ -332,6 +338,9 @@ module balkhash_fle
     .lock_granted      (lock_granted),
     .lock_abort        (lock_abort),
     .lock_abort_owner  (lock_abort_owner),
+    .unlock            (unlock),
+    .unlock_bucket     (unlock_bucket),
+    .unlock_owner      (unlock_owner),
     .lock_free         (lock_free),
     .bank_read         (ins_read),
     .bank_read_row     (ins_read_row),

@@ -23,6 +23,9 @@ module fle_inflight
   output logic                lock_granted,
   input  logic                lock_abort,
   input  logic [5:0]          lock_abort_owner,
+  input  logic                unlock,
+  input  logic [LOCK_W-1:0]   unlock_bucket,
+  input  logic [5:0]          unlock_owner,
   output logic [4:0]          lock_free,
 
   // Scanner locks
@@ -144,6 +147,7 @@ module fle_inflight
   logic                                 release_any;
   logic [ENTRIES-1:0]                   release_now;
   logic [ENTRIES-1:0]                   abort;
+  logic [INSERT_ENTRIES-1:0]            unlock_now;
 
   always_comb begin
     apply_start = '0;
@@ -188,10 +192,18 @@ module fle_inflight
   always_comb begin
     abort = '0;
     for (int i = 0; i < INSERT_ENTRIES; i++) begin
-      abort[i] = lock_abort & (lock_holder[i] == lock_abort_owner);
+      abort[i] = lock_abort & lock_valid[i] & (lock_holder[i] == lock_abort_owner);
     end
     for (int j = 0; j < SCAN_ENTRIES; j++) begin
       abort[INSERT_ENTRIES + j] = scan_lock_abort & (scan_lock_abort_id == 2'(j));
+    end
+  end
+
+  // A decided insert drops the lock of the bucket it leaves unchanged
+  always_comb begin
+    for (int i = 0; i < INSERT_ENTRIES; i++) begin
+      unlock_now[i] = unlock & lock_valid[i] & (lock_address[i] == unlock_bucket)
+                    & (lock_holder[i] == unlock_owner);
     end
   end
 
@@ -204,7 +216,7 @@ module fle_inflight
       lock_counting <= '0;
     end else begin
       for (int i = 0; i < INSERT_ENTRIES; i++) begin
-        if (release_now[i] | abort[i]) begin
+        if (release_now[i] | abort[i] | unlock_now[i]) begin
           lock_valid[i] <= 1'b0;
         end else if (allocate & (insert_free_index == 4'(i))) begin
           lock_valid[i]    <= 1'b1;

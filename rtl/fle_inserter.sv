@@ -28,6 +28,9 @@ module fle_inserter
   input  logic                     lock_granted,
   output logic                     lock_abort,
   output logic [5:0]               lock_abort_owner,
+  output logic                     unlock,
+  output logic [LOCK_W-1:0]        unlock_bucket,
+  output logic [5:0]               unlock_owner,
   input  logic [4:0]               lock_free,
 
   // Bank reads and writes
@@ -66,7 +69,6 @@ module fle_inserter
 
   localparam int CONTEXTS       = 6;
   localparam int CONTEXT_W      = 3;
-  localparam int INSERT_ENTRIES = 12;
   localparam int KICK_MAX       = 10;
   localparam int RESPONSE_DEPTH = 2;
   localparam int BACKOFF        = 4;
@@ -83,7 +85,8 @@ module fle_inserter
     START_LOCK1,
     START_ABORT,
     START_BACKOFF,
-    START_READ
+    START_READ,
+    START_REWIND
   } start_state_t;
 
   typedef enum logic [2:0] {
@@ -133,10 +136,10 @@ module fle_inserter
   logic [CONTEXT_W-1:0]              commit_pointer;
   logic [CONTEXT_W:0]                allocated_count;
   logic [CONTEXT_W:0]                arrived_count;
-  logic [1:0]                        undecided_count;
 
   logic                              start_fire;
-  logic                              retire;
+  logic                              rewind_done;
+  logic [CONTEXT_W:0]                rewind_total;
   logic                              commit_free;
   logic [CONTEXTS-1:0]               lead_load;
 
@@ -155,14 +158,13 @@ module fle_inserter
       fill_pointer    <= '0;
       allocated_count <= '0;
       arrived_count   <= '0;
-      undecided_count <= '0;
     end else begin
       if (record_valid) begin
         fill_pointer <= next_context(fill_pointer);
       end
       allocated_count <= allocated_count + (CONTEXT_W + 1)'(entry_pop) - (CONTEXT_W + 1)'(commit_free);
-      arrived_count   <= arrived_count + (CONTEXT_W + 1)'(record_valid) - (CONTEXT_W + 1)'(start_fire);
-      undecided_count <= undecided_count + 2'(start_fire) - 2'(retire);
+      arrived_count   <= arrived_count + (CONTEXT_W + 1)'(record_valid) - (CONTEXT_W + 1)'(start_fire)
+                       + (rewind_done ? rewind_total : '0);
     end
   end
 
@@ -203,22 +205,25 @@ module fle_inserter
   logic                              kick_lock_request;
   logic                              start_lock_request;
   logic                              start_lock_last;
-  logic                              start_lock_allowed;
-  logic [1:0]                        undecided_others;
-  logic                              retire_early;
+  logic                              chain_waiting;
+  logic [1:0]                        pending_count;
   logic                              decide_abort;
   logic                              kick_abort;
   logic                              start_abort;
+  logic                              rewind_abort;
+  logic [CONTEXT_W-1:0]              rewind_pointer;
   logic [1:0]                        kick_read;
   logic [1:0]                        start_read;
   logic [1:0]                        table_grant;
   logic [1:0][LOCK_W-1:0]            start_read_bucket;
 
-  // The kick chain is the oldest undecided insert, so it goes first
+  // The chain's lock goes first, so no start locks while it waits
   assign kick_lock_request  = (kick_state == KICK_LOCK) & (lock_free != 5'd0);
+  assign chain_waiting      = (kick_state == KICK_LOCK) & (lock_free == 5'd0);
   assign start_lock_last    = start_state == START_LOCK1;
   assign start_lock_request = ~kick_lock_request
-                            & (((start_state == START_LOCK0) & start_lock_allowed & (lock_free >= 5'd2))
+                            & (((start_state == START_LOCK0) & (lock_free >= 5'd2)
+                                & (pending_count <= 2'(RESPONSE_DEPTH)))
                                | start_lock_last);
 
   assign lock_request = kick_lock_request | start_lock_request;
@@ -228,8 +233,11 @@ module fle_inserter
   assign lock_owner   = kick_lock_request ? context_entry[decide_pointer] : context_entry[start_pointer];
 
   assign start_abort      = (start_state == START_ABORT) & ~decide_abort & ~kick_abort;
-  assign lock_abort       = decide_abort | kick_abort | start_abort;
-  assign lock_abort_owner = start_abort ? context_entry[start_pointer] : context_entry[decide_pointer];
+  assign rewind_abort     = (start_state == START_REWIND) & ~decide_abort & ~kick_abort;
+  assign lock_abort       = decide_abort | kick_abort | start_abort | rewind_abort;
+  assign lock_abort_owner = start_abort  ? context_entry[start_pointer]
+                          : rewind_abort ? context_entry[rewind_pointer]
+                          :                context_entry[decide_pointer];
 
   always_comb begin
     lead_load = '0;
@@ -271,17 +279,48 @@ module fle_inserter
   logic [1:0]                        start_read_next;
   logic                              start_read_last;
   logic [CONTEXT_W-1:0]              start_source;
+  logic [CONTEXT_W-1:0]              rewind_first;
+  logic [CONTEXT_W-1:0]              rewind_start_pointer;
+  logic [CONTEXT_W-1:0]              behind_count;
+  logic [CONTEXT_W-1:0]              rewind_left;
+  logic                              start_between;
+  logic                              rewind_start;
 
-  // Undecided inserts hold two locks each while a kick chain ahead of them
-  // waits for entries, so 2 x undecided + kick_limit must fit in 12.
-  assign undecided_others   = undecided_count - 2'd1 - 2'(retire_early);
-  assign start_lock_allowed = (undecided_others == 2'd0)
-                            | ((undecided_others == 2'd1) & (cfg_kick_limit <= 4'(INSERT_ENTRIES - 4)));
-  assign start_allowed      = arrived_count != '0;
+  assign start_allowed   = arrived_count != '0;
   assign start_read_next = start_read_done | table_grant & ~kick_read;
   assign start_read_last = (start_state == START_READ) & (start_read_next == 2'b11);
-  assign start_fire      = ((start_state == START_IDLE) | start_read_last) & start_allowed;
+  assign start_fire      = ((start_state == START_IDLE) | start_read_last) & start_allowed & ~rewind_start;
   assign start_source    = start_read_last ? next_context(start_pointer) : start_pointer;
+
+  // ---------------------------------------------------------------------------
+  // Rewind of the inserts behind a waiting chain
+  // ---------------------------------------------------------------------------
+  // Decisions are in order, so inserts started behind a kicking chain hold
+  // both locks until it ends. When the chain waits for an entry they drop
+  // them and start again. It cannot deadlock: every other inserter lock is
+  // then held by a decided insert, which frees it without needing an entry,
+  // no insert starts meanwhile, and the chain needs at most 2 + kick_limit
+  // <= 12 entries.
+  assign rewind_first  = next_context(decide_pointer);
+  assign behind_count  = (start_pointer >= rewind_first)
+                       ? start_pointer - rewind_first
+                       : start_pointer + CONTEXT_W'(CONTEXTS) - rewind_first;
+  assign start_between = (start_state == START_IDLE) | (start_state == START_LOCK0)
+                       | (start_state == START_BACKOFF);
+  assign rewind_start  = chain_waiting & start_between & (behind_count != '0);
+  assign rewind_done   = rewind_abort & (rewind_left == CONTEXT_W'(1));
+
+  always_ff @(posedge clk) begin
+    if (rewind_start) begin
+      rewind_pointer       <= rewind_first;
+      rewind_start_pointer <= rewind_first;
+      rewind_left          <= behind_count;
+      rewind_total         <= (CONTEXT_W + 1)'(behind_count) + (CONTEXT_W + 1)'(start_state != START_IDLE);
+    end else if (rewind_abort) begin
+      rewind_pointer <= next_context(rewind_pointer);
+      rewind_left    <= rewind_left - CONTEXT_W'(1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -290,12 +329,16 @@ module fle_inserter
     end else begin
       case (start_state)
         START_IDLE: begin
-          if (start_fire) begin
+          if (rewind_start) begin
+            start_state <= START_REWIND;
+          end else if (start_fire) begin
             start_state <= START_LOCK0;
           end
         end
         START_LOCK0: begin
-          if (start_lock_request) begin
+          if (rewind_start) begin
+            start_state <= START_REWIND;
+          end else if (start_lock_request) begin
             start_state <= lock_granted ? START_LOCK1 : START_BACKOFF;
           end
         end
@@ -310,7 +353,9 @@ module fle_inserter
           end
         end
         START_BACKOFF: begin
-          if (backoff_count == 3'd0) begin
+          if (rewind_start) begin
+            start_state <= START_REWIND;
+          end else if (backoff_count == 3'd0) begin
             start_state <= START_LOCK0;
           end
         end
@@ -318,6 +363,12 @@ module fle_inserter
           if (start_read_last) begin
             start_state   <= start_fire ? START_LOCK0 : START_IDLE;
             start_pointer <= start_source;
+          end
+        end
+        START_REWIND: begin
+          if (rewind_done) begin
+            start_state   <= START_IDLE;
+            start_pointer <= rewind_start_pointer;
           end
         end
         default: begin
@@ -359,8 +410,9 @@ module fle_inserter
     if (rst) begin
       tag_valid <= '0;
     end else begin
+      // A rewind drops the reads still in flight for the rewound inserts
       for (int t = 0; t < 2; t++) begin
-        tag_valid[t] <= {tag_valid[t][1:0], table_grant[t]};
+        tag_valid[t] <= {tag_valid[t][1:0] & (tag_kick[t][1:0] | {2{~rewind_start}}), table_grant[t]};
       end
     end
     for (int t = 0; t < 2; t++) begin
@@ -390,7 +442,7 @@ module fle_inserter
   logic [1:0][DATA_W-1:0]            queue_head;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rewind_start) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
@@ -418,6 +470,16 @@ module fle_inserter
     end
   end
 
+  // Started inserts whose reads are not yet decided, this one included,
+  // since each response queue holds RESPONSE_DEPTH buckets
+  always_ff @(posedge clk) begin
+    if (rst | rewind_start) begin
+      pending_count <= '0;
+    end else begin
+      pending_count <= pending_count + 2'(start_fire) - 2'(queue_pop);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Decide: b0 first, then b1, else a kick chain
   // ---------------------------------------------------------------------------
@@ -433,7 +495,7 @@ module fle_inserter
   logic                              kick_success;
   logic                              kick_fail;
   logic                              kick_fail_pick;
-  logic                              kick_fail_lock;
+  logic                              kick_refused;
   logic                              kick_fail_check;
   logic                              kick_engine_free;
 
@@ -449,7 +511,6 @@ module fle_inserter
   assign decide_kick    = decide_ready & ~room0 & ~room1 & (cfg_kick_limit != 4'd0) & kick_engine_free;
   assign decide_abort   = decide_fail;
   assign queue_pop      = decide_room | decide_fail | decide_kick;
-  assign retire         = decide_room | decide_fail | kick_success | kick_fail;
 
   assign decide_location = room0 ? {1'b0, decide_bucket0, first_free(queue_head[0][63:0])}
                          :         {1'b1, decide_bucket1, first_free(queue_head[1][63:0])};
@@ -487,6 +548,17 @@ module fle_inserter
     end
   end
 
+  // Drop the lock of the bucket that stays unchanged
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unlock <= 1'b0;
+    end else begin
+      unlock <= decide_room;
+    end
+    unlock_bucket <= room0 ? {1'b1, decide_bucket1} : {1'b0, decide_bucket0};
+    unlock_owner  <= context_entry[decide_pointer];
+  end
+
   // ---------------------------------------------------------------------------
   // Kick chain, one at a time
   // ---------------------------------------------------------------------------
@@ -504,6 +576,7 @@ module fle_inserter
   logic [FLOW_W-1:0]                 kick_final;
   logic [FLOW_W-1:0]                 victim_from;
   logic [SIG_W-1:0]                  victim_signature;
+  logic [2:0]                        victim_index;
   logic [7:0]                        victim_stamp;
   logic                              commit_kick_done;
 
@@ -554,15 +627,11 @@ module fle_inserter
 
   assign kick_success    = (kick_state == KICK_CHECK) & any_free(side_data[0][63:0]);
   assign kick_fail_pick  = (kick_state == KICK_PICK) & ~pick_any;
-  assign kick_fail_lock  = (kick_state == KICK_LOCK) & kick_lock_request & ~lock_granted;
+  assign kick_refused    = (kick_state == KICK_LOCK) & kick_lock_request & ~lock_granted;
   assign kick_fail_check = (kick_state == KICK_CHECK) & ~any_free(side_data[0][63:0])
                          & ((kick_moves >= cfg_kick_limit) | (kick_moves == 4'(KICK_MAX)));
-  assign kick_fail       = kick_fail_pick | kick_fail_lock | kick_fail_check;
+  assign kick_fail       = kick_fail_pick | kick_fail_check;
   assign kick_abort      = kick_fail;
-
-  // A refused kick lock is left out here, which would close a loop through
-  // the lock table, so that retirement frees a start one cycle later
-  assign retire_early = decide_room | decide_fail | kick_success | kick_fail_pick | kick_fail_check;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -584,7 +653,7 @@ module fle_inserter
         end
         KICK_LOCK: begin
           if (kick_lock_request) begin
-            kick_state <= lock_granted ? KICK_READ : KICK_IDLE;
+            kick_state <= lock_granted ? KICK_READ : KICK_PICK;
           end
         end
         KICK_READ: begin
@@ -640,6 +709,7 @@ module fle_inserter
         side_select <= side_both & ~side_select;
       end
       KICK_PICK: begin
+        victim_index     <= pick_index;
         victim_from      <= {pick_bucket, pick_index[1:0]};
         victim_signature <= pick_signature;
         victim_stamp     <= side_data[pick_index[2]][64 + 8 * pick_index[1:0] +: 8];
@@ -647,6 +717,10 @@ module fle_inserter
                              pick_bucket[BUCKET_W-1:0] ^ fold11(pick_signature)};
       end
       KICK_LOCK: begin
+        // Another owner holds the victim's bucket, so pick again without it
+        if (kick_refused) begin
+          eligible[victim_index] <= 1'b0;
+        end
         if (kick_lock_request & lock_granted) begin
           kick_from[kick_moves]        <= victim_from;
           kick_signature[kick_moves]   <= victim_signature;
