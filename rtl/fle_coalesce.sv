@@ -207,6 +207,34 @@ module fle_coalesce
   assign alloc_onehot = free_onehot & {WINDOW{alloc_go}};
 
   // ---------------------------------------------------------------------------
+  // Linger hold
+  // ---------------------------------------------------------------------------
+  // A re-queued miss can carry the key of a lingering entry, which must not be
+  // freed before that miss has merged or allocated, or the flow is inserted
+  // twice. An entry whose linger ends while a miss is re-queued, or within 63
+  // cycles of one re-entering M1 (a full check queue ahead of its check),
+  // lingers once more for 127 cycles, which covers the 64-cycle re-queue wait
+  // and that check. The extension is single, so a tag shared with a flow that
+  // keeps missing cannot hold the entry for ever.
+  localparam logic [5:0] REQUEUE_SETTLE = 6'd63;
+  localparam logic [7:0] LINGER_EXTEND  = 8'd127;
+
+  logic [5:0] requeue_settle_q;
+  logic       linger_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requeue_settle_q <= '0;
+    end else if (m1_valid & (m1_kind == KIND_REQUEUE)) begin
+      requeue_settle_q <= REQUEUE_SETTLE;
+    end else if (requeue_settle_q != '0) begin
+      requeue_settle_q <= requeue_settle_q - 6'd1;
+    end
+  end
+
+  assign linger_hold = requeue_valid | (requeue_settle_q != '0);
+
+  // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
   for (genvar e = 0; e < WINDOW; e++) begin : g_entry
@@ -234,7 +262,13 @@ module fle_coalesce
     // entry leaves INSERTING only on the release of its last lock.
     assign failed     = insert_done & ~insert_done_ok & (insert_done_entry == ENTRY_W'(e));
     assign released   = entry_released & (entry_released_id == ENTRY_W'(e));
-    assign linger_end = entry_linger_q[e] & miss_ready & (linger_count_q[e] == 8'd1);
+    logic             linger_last;
+    logic             linger_extend;
+    logic             extended_q;
+
+    assign linger_last   = entry_linger_q[e] & miss_ready & (linger_count_q[e] == 8'd1);
+    assign linger_extend = linger_last & linger_hold & ~extended_q;
+    assign linger_end    = linger_last & ~linger_extend;
 
     always_comb begin
       active_next = entry_active_q[e];
@@ -269,6 +303,10 @@ module fle_coalesce
     always_ff @(posedge clk) begin
       if (released) begin
         linger_count_q[e] <= cfg_linger_cycles;
+        extended_q        <= 1'b0;
+      end else if (linger_extend) begin
+        linger_count_q[e] <= LINGER_EXTEND;
+        extended_q        <= 1'b1;
       end else if (entry_linger_q[e] & miss_ready) begin
         linger_count_q[e] <= linger_count_q[e] - 8'd1;
       end
