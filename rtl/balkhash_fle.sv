@@ -5,7 +5,7 @@ module balkhash_fle
   import fle_pkg::*;
 #(
   parameter int WINDOW      = 32,
-  parameter int SCAN_CHAINS = 32
+  parameter int SCAN_CHAINS = 40
 ) (
   // Clocks and resets
   input  logic                   core_clk,
