@@ -18,7 +18,8 @@ import sys
 # -----------------------------------------------------------------------------
 KEEP_OUT = (98.0, 97.0, 118.0, 121.0)
 KEEP_OUT_LAYERS = ("M1", "M2", "M3", "M4")
-UTILISATION_RANGE = (40.0, 50.0)
+# Starting utilisation of 45%, with scan flops and taps, within two points
+UTILISATION_RANGE = (43.0, 47.0)
 MAX_CHAIN_LENGTH = 700
 MIN_BANK_CHANNEL = 20.0
 EAST_WIDTH = 140.0
