@@ -1,0 +1,29 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst : table of layout runs
+   ----------------------------------------------------------------------------
+
+=================
+Balkhash-FLE Runs
+=================
+
+Each row is one layout run that decided something. Slack is at the SS corner
+with 5% OCV, the 35 ps setup and 8 ps hold uncertainty and ideal clocks until
+a clock tree exists. Overflow is global placement's density overflow until
+global routing has run. A dash marks a figure that the run did not reach.
+
+.. table:: Table 1. Runs
+
+   ===  ========  ===============  =======  ========  ========  ========  =====  ========  ============
+   Run  Commit    Stage reached    WNS ps   TNS ps    Hold ps   Overflow  DRC    Cells     Core area
+                                                                                            um2 (util)
+   ===  ========  ===============  =======  ========  ========  ========  =====  ========  ============
+   r01  4231f0b   synthesis        +5       0         --        --        --     64,601    --
+   r02  4231f0b   detailed place   -19.7    -19.7     --        0.0998    --     63,913    55,061 (54.5%)
+   r03  1881bce   detailed place   +7.3     0         -6.4      0.0984    --     75,928    70,478 (45.5%)
+   ===  ========  ===============  =======  ========  ========  ========  =====  ========  ============
+
+Cells are those of the synthesized netlist; taps, tie cells and repair
+buffers come on top (93,715 standard cells placed in r03). The records of
+the runs are r01_first_synthesis.rst, r02_first_placement.rst
+and r03_outline_45.rst.
