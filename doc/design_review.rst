@@ -10,8 +10,9 @@ Balkhash-FLE Design Review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Table 1 gives every
 fault that was shown with a failing case, the fix that the Balkhash-FLE
-specification now carries and the bench run or flow run that covers it. No
-requirement was relaxed.
+specification now carries and the bench run or flow run that covers it.
+Findings 14 to 17 came later, from the testbench and the protocol models, and
+are kept in the same way. No requirement was relaxed.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -30,7 +31,8 @@ requirement was relaxed.
      - A re-queued miss carries a ``WINDOW``-bit mask of the entries it failed
        against, which M1 ignores. Entries may share a tag. Re-queued misses
        use idle M1 cycles and are dropped after 64 cycles.
-     - ``test=equal_tag``, Murphi model pipeline.m
+     - ``test=coalesce`` (two keys of one tag, missing every 4 cycles and
+       every cycle), Murphi model pipeline.m
    * - 2
      - A miss of a flow that read its buckets before the insert was applied
        reaches the port after the entry was freed and inserts the flow a
@@ -40,8 +42,9 @@ requirement was relaxed.
        after its locks are released, and the integration notes give the value
        that covers the lookup pipeline. A full window drops misses instead of
        back-pressuring them (finding 11).
-     - ``test=linger``, with a second run one cycle short of the bound that
-       must fail, Murphi model protocol.m
+     - ``test=linger`` at the bound, ``test=linger_over`` past the bound,
+       where double inserts must appear until LINGER is raised, Murphi
+       model protocol.m
    * - 3
      - A kick chain whose victim's other bucket is already in the chain either
        waits forever on its own lock or plans from a stale word and moves the
@@ -51,7 +54,8 @@ requirement was relaxed.
        whose other bucket is already in the chain and no slot already planned,
        reads through its own planned changes, and fails as at ``kick_limit``
        when no victim is left.
-     - ``test=kick_chain``, Murphi model pipeline.m
+     - ``test=kicks`` (a pair with no victim outside the chain, a victim
+       whose other bucket is in the chain), Murphi model pipeline.m
    * - 4
      - A scanner delete queued behind others reaches the flow table after an
        insert into the slot it cleared, so the new flow is deleted while the
@@ -61,8 +65,8 @@ requirement was relaxed.
        takes one of four scanner locks, the bank repeats the read-modify-write
        under it and clears only slots still valid and expired, and only then
        is the delete queued.
-     - ``test=expire_race``, ``test=workload`` (peak in-flight occupancy),
-       Murphi model protocol.m
+     - ``test=expiry_race``, ``test=workload``, Murphi models protocol.m
+       and pipeline.m
    * - 5
      - Distinct flows hitting one stamp bank every second cycle fill the
        single-port macro alone with a read and a write each, so inserts and
@@ -73,7 +77,8 @@ requirement was relaxed.
        applied inside insert and scanner accesses, the scanner forced only
        once in 6 cycles and a counted drop. The distinct-flow case still
        exceeds the macro, and the specification states it with its drop rate.
-     - ``test=stamp_overload``, ``test=workload``
+     - ``test=stamps`` (19.1% of distinct-flow hits dropped, bench at
+       6a4c46f), ``test=workload``
    * - 6
      - A core reset in mid-traffic lets a beat transfer at the resetting edge,
        parses the rest of a cut host packet as a header and leaves stale
@@ -85,7 +90,8 @@ requirement was relaxed.
        engine clears its macros, deletes all 4,096 buckets, discards
        ``host_in`` beats up to the first last beat and sends RESET_NOTICE
        first.
-     - ``test=core_reset`` on the RTL and the netlist, ``test=ref_reset``
+     - ``test=resets`` (core reset during a miss handshake, a host_in
+       packet and a host_out packet, and the reference reset alone)
    * - 7
      - Key checks and insert record reads share the key store's one read
        port, and with a slot reserved for the inserter the checks get 0.75
@@ -103,7 +109,8 @@ requirement was relaxed.
        and counts deferred buckets, deletes carry a 4-slot mask, reports are
        dropped when the report queue is full, ``idle_timeout`` is at most 127
        and a deferred slot's stamp is rewritten to the expiry boundary.
-     - ``test=sweep_load``
+     - ``test=sweeps`` (half of a bank expired under hits, an expiry storm
+       with ``cmd_ready`` high half the time and ``host_out`` held)
    * - 9
      - A ready input registered like any other pin cannot tell whether the
        word at the port transferred, so the engine loses a command or sends it
@@ -112,17 +119,17 @@ requirement was relaxed.
      - A ready input drives the load enable of its output register (225 flops
        for ``cmd_ready`` and 66 for ``host_out_ready``, about 250 ps against
        551 and 491 ps).
-     - ``test=random_ready``, first placement run (``cmd_ready`` timing at SS)
+     - ``test=random_ready``, placed timing at SS (run r03)
    * - 10
      - A chain of 15 or more kicks needs a 17th lock that only the chain could
        free, and locks that live longer than about 26 cycles set the insert
        interval.
      - medium
-     - ``kick_limit`` is 0 to 10, an insert starts only with 2 + ``kick_limit``
-       locks free outside the scanner's four, and ``hold_lead`` +
-       ``apply_cycles`` is at most 20. The reservation bounds the insert rate
-       as the specification derives in section 11.2.
-     - ``test=kick_chain`` (largest ``kick_limit``, nearly full table),
+     - ``kick_limit`` is 0 to 10, so a chain needs at most 12 locks outside
+       the scanner's four, and ``hold_lead`` + ``apply_cycles`` is at most 20.
+       The first fix reserved 2 + ``kick_limit`` locks at every start, which
+       finding 14 replaced.
+     - ``test=kicks`` (``kick_limit`` 10 on a crowded corner),
        ``test=workload`` (insert rate), Murphi model pipeline.m
    * - 11
      - One new flow per cycle fills 48 entries in 64 cycles at one insert per
@@ -131,18 +138,60 @@ requirement was relaxed.
      - A miss that neither merges nor finds a free entry is dropped and
        counted. Software inserts and re-queued misses use cycles with no miss
        offered, a software insert after at most 64 cycles.
-     - ``test=window_full``
+     - ``test=coalesce`` (a new key every cycle, then with software
+       inserts)
    * - 12
      - A moved flow got the current epoch, so idle flows kicked at high
        occupancy restarted their idle time.
      - low
      - A move carries the victim's stamp, returned with its bucket, and only a
        new flow gets the current epoch.
-     - ``test=kick_chain`` (ages a moved flow)
+     - ``test=kicks`` (a moved flow expires by its own stamp)
    * - 13
      - The SRAM inputs need about 50 ps of hold at every corner, about five
        buffers on each of 2,184 macro inputs, which the plan had not budgeted.
      - low
      - About 11,000 buffers are budgeted in the bank channels, and the macro
        clock pins hang on the register tree at matched latency.
-     - first routed run (hold repair count, channel utilisation)
+     - first routed run (hold repair count, channel utilisation), not yet
+       run
+   * - 14
+     - The reservation of 2 + ``kick_limit`` locks at every start lets only
+       one insert hold locks at ``kick_limit`` 9 or 10, which caps inserts at
+       one per 6 cycles or worse (6 at the reset values, 17.64 measured at
+       ``kick_limit`` 10, ``hold_lead`` 16 and ``apply_cycles`` 4).
+     - high
+     - An insert starts on two free locks when no chain waits and at most two
+       inserts are undecided. A room insert releases its unchanged bucket one
+       cycle after deciding, a victim held by another owner is excluded, and
+       a chain that needs locks makes the undecided inserts behind it drop
+       theirs and restart (commit 58a83be).
+     - ``test=kicks`` (3.85 cycles per insert, bench at 6a4c46f),
+       ``test=workload`` (3.65)
+   * - 15
+     - A re-queued miss of key K that failed against another entry of K's tag
+       reaches M1 after K's own entry lingered out, allocates and inserts K
+       twice.
+     - high
+     - An entry whose linger ends while a miss is re-queued, or within 63
+       cycles of one entering M1, lingers once more for 127 cycles (commit
+       1cd412f).
+     - Murphi model pipeline.m (found while writing it). The testbench has no
+       case for it yet.
+   * - 16
+     - Hits are dropped where an epoch advance, a sweep start and an insert
+       burst coincide, and an 8-row filter cannot hold 32 hot flows per bank
+       (34 drops in the workload).
+     - high
+     - A 32-row filter that merges lanes into the entry of their row and is
+       not consulted in the cycle of an epoch advance, a full queue that
+       reuses the entry being served, and every second cycle for hits when
+       six or more queue entries are in use (commit a852328).
+     - ``test=workload`` (0 drops, bench at 6a4c46f)
+   * - 17
+     - A host packet cut by a core reset was parsed after the reset.
+     - low
+     - A fault of the testbench, which sent a NOP ahead of the cut packet's
+       tail. The testbench was corrected (commit 4ab8d8a) and the design is
+       unchanged.
+     - ``test=resets``

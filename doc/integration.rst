@@ -58,18 +58,24 @@ The engine cannot see inside the lookup pipeline, so two register fields must
 cover its latencies. Both are in cycles of ``core_clk``.
 
 ``linger_cycles`` (register LINGER) must be at least the lookup pipeline's
-cycles from bucket read to the miss port, plus the depth of its miss queue,
-plus 2 for the engine's skid buffer. A coalescing entry then stays matchable
-until every miss of its flow that read the buckets before the flow table
-applied the insert has reached the engine, and such a miss merges instead of
-inserting the flow twice. The linger count advances only in cycles with
+cycles from its last bucket read to the miss port, plus the depth of its miss
+queue, plus 2 for the engine's 2-entry skid buffer, in which a miss can wait up
+to 2 cycles before it reaches the coalescing stage. A coalescing entry then
+stays matchable until every miss of its flow that read the buckets before the
+flow table applied the insert has reached the engine, and such a miss merges
+instead of inserting the flow twice. The linger count starts in the cycle after
+the entry's last lock is released and advances only in cycles with
 ``miss_ready`` high, so back-pressure needs no extra margin.
 
 ``hold_lead`` (register LOCK_TIMING) must be at least the hold answer latency
-of 3 cycles plus the lookup pipeline's cycles from hold query to bucket read. A
-lookup whose query was answered before a lock was taken then reads its buckets
-before the flow table can change them. ``hold_lead`` plus ``apply_cycles`` must
-be at most 20, which the register's field limits (16 and 4) enforce.
+of 3 cycles plus the lookup pipeline's cycles from hold query to its later
+bucket read, because the two buckets may be read in different cycles. The
+engine counts ``hold_lead`` from the grant of a chain's last lock to the push of
+its first command, which is offered north one cycle later at the earliest. A
+lookup whose query was answered before a lock was taken then reads both
+buckets before the flow table can change them. A held lookup must query again
+and must not read a held bucket. ``hold_lead`` plus ``apply_cycles`` must be at
+most 20, which the register's field limits (16 and 4) enforce.
 
 3.2 Worked example
 ------------------
@@ -91,9 +97,10 @@ applies commands within 4 cycles. Table 2 gives the settings.
    ==================  ===================================  =========  ===========
 
 The reset values cover this pipeline, so misses may flow as soon as the engine
-is ready. The minimum ``hold_lead`` is still worth programming, because every
-lock lives at least ``hold_lead`` + ``apply_cycles`` cycles, and shorter locks
-raise the insert rate (the Balkhash-FLE specification, section 11.2).
+is ready. The minimum ``hold_lead`` is still worth programming, because a lock
+lives at least ``hold_lead`` + ``apply_cycles`` cycles and a lookup held on it
+waits that long. The insert rate does not depend on it up to the sum of 20
+(the Balkhash-FLE specification, section 11.2).
 
 A lookup pipeline whose figures exceed the reset values must hold its misses
 until software has written LINGER and LOCK_TIMING. Misses are accepted as soon
@@ -112,19 +119,24 @@ every core reset (section 5).
 5 Reset and flush
 =================
 
-After ``core_rst_n`` rises the engine clears its shadow and stamp memories and
-sends one DELETE with mask 1111 for each of the 4,096 buckets, in bucket order.
-Misses, hits and hold queries are ignored until both are done. With
-``cmd_ready`` held high the first miss is accepted within 4,200 cycles of the
-reset's end, and a flow table that holds ``cmd_ready`` low lengthens this by
-the same number of cycles.
+The block's internal reset ends two ``core_clk`` edges after ``core_rst_n``
+rises. The engine then clears its shadow and stamp memories and sends one
+DELETE with mask 1111 for each of the 4,096 buckets, in bucket order. Misses,
+hits and hold queries are ignored until both are done. With ``cmd_ready`` held
+high the flush is complete 4,097 cycles after the internal reset ends, and the
+first miss is accepted within 4,200 cycles of the reset's end. A flow table
+that holds ``cmd_ready`` low lengthens this by the same number of cycles.
 
-The host sees a RESET_NOTICE as the first packet after a core reset and must
-answer it with one NOP packet. The engine discards ``host_in`` beats up to the
-first beat with ``host_in_last``, so the NOP ends the discard when no packet
-was cut by the reset. Packets sent between the reset and the notice may be lost
-and must be sent again, and the configuration must be written again, because
-the core reset returns every register to its reset value.
+``host_in_ready`` rises one cycle after the internal reset ends, and the engine
+offers a RESET_NOTICE on ``host_out`` at once, ahead of any other packet. The
+host must answer the notice with one NOP packet. The engine discards
+``host_in`` beats up to the first beat with ``host_in_last``, so the NOP ends
+the discard when no packet was cut by the reset. A host queue whose packet the
+reset cut must send the rest of that packet before the NOP that answers the
+notice, because a NOP sent first ends the discard and the tail is then parsed
+as new packets. Packets sent between the reset and the notice
+may be lost and must be sent again, and the configuration must be written
+again, because the core reset returns every register to its reset value.
 
 A ``ref_rst_n`` reset alone stops the epoch count for its duration. The flows
 and the epoch are kept.
@@ -154,9 +166,10 @@ The block has full scan. Table 3 gives the scan ports, and Table 4 the modes.
    shift   1          1            both clocks 10 ns, scan ports 3 ns each way
    ======  =========  ===========  ===============================================
 
-Each chain holds at most 700 flops of one clock domain, so a full load takes at
-most 700 shift cycles (7 us at 100 MHz). The ``ref_clk`` flops have their own
-chain, which the chip must clock with ``ref_clk`` during shift. In scan mode
+K is 40. The 22,985 scan flops form 39 ``core_clk`` chains of 589 or 590
+flops and one ``ref_clk`` chain of 10, so a full load takes 590 shift cycles
+(5.9 us at 100 MHz). The ``ref_clk`` chain must be clocked with ``ref_clk``
+during shift. In scan mode
 the reset pins act at once, so the tester must hold ``core_rst_n`` and
 ``ref_rst_n`` high while it shifts, except to test the resets.
 
@@ -187,7 +200,7 @@ macro arcs in every view are estimates.
 8 Floorplan
 ===========
 
-The block is 262 x 218 um (1.2:1), with its origin at the lower-left corner. It
+The block is 296 x 246 um (1.2:1), with its origin at the lower-left corner. It
 uses M1 to M7 for signals. M8 and M9 carry only its power mesh, on which the
 supply enters at the chip's bump points. The static IR drop inside the block is
 held to 3% of 0.63 V (18.9 mV per rail) from the M9 mesh down, so the chip's
@@ -195,14 +208,16 @@ drop to that mesh must be budgeted outside it. Table 6 gives the pin edges.
 
 .. table:: Table 6. Pin edges
 
-   ======  ==============================================  ===========  ========
-   Edge    Interfaces                                      Span (um)    Layers
-   ======  ==============================================  ===========  ========
-   West    hold query and answer, misses, hits             full edge    M4, M6
-   North   commands to the flow table                      x 10-115     M5, M7
-   South   host queues, both directions                    x 10-115     M5, M7
-   East    clocks, resets, scan                            y 84-134     M4, M6
-   ======  ==============================================  ===========  ========
+   ======  ==============================================  ===============  ========
+   Edge    Interfaces                                      Span (um)        Layers
+   ======  ==============================================  ===============  ========
+   West    hold query and answer                           y 157.44-201.72  M4, M6
+   West    misses                                          y 49.20-152.52   M4, M6
+   West    hits                                            y 19.68-44.28    M4, M6
+   North   commands to the flow table                      x 10-115         M5, M7
+   South   host queues, both directions                    x 10-115         M5, M7
+   East    clocks, resets, scan                            y 103.32-142.68  M4, M6
+   ======  ==============================================  ===============  ========
 
 The block keeps out of a 20 x 24 um area at x 98 to 118, y 97 to 121, for the
 chip's thermal and process monitor at the block's hot spot. It holds no cells

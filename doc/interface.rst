@@ -137,7 +137,9 @@ stays matchable while it waits, while it is inserted, and for
 ``LINGER_CYCLES`` cycles with ``miss_ready`` high after the flow table has
 applied its commands, so that a miss of the same flow still inside the lookup
 pipeline merges instead of inserting the flow twice. The integration notes
-give the value that covers the lookup pipeline.
+give the value that covers the lookup pipeline. An entry whose linger ends
+while a miss is waiting to be offered again, or within 63 cycles after one was
+offered again, stays matchable once for a further 127 cycles.
 
 3.2 Hits
 --------
@@ -164,7 +166,10 @@ in order, with no gap.
 
 A bucket is locked at least ``HOLD_LEAD`` cycles before its first command is
 offered north, and stays locked until ``APPLY_CYCLES`` cycles after the flow
-table accepted the last command for it.
+table accepted the last command for it. A lock can also end without any
+command for its bucket, when an insert leaves that bucket unchanged, gives up
+its locks to start again later or fails, and when the scan finds nothing left
+to clear under its lock.
 
 4 Flow table interface (north)
 ==============================
@@ -250,11 +255,13 @@ consecutive transfers and packets are never interleaved.
    0x83    INSERT_FAIL   4      as the INSERT packet: pinned and record
    ======  ============  =====  =============================================
 
-READ_DATA packets leave in the order of their READ packets. EXPIRED reports
-that find the report queue full are dropped and counted in REPORT_DROPS, so
-that the scan never waits for the host. RESET_NOTICE, READ_DATA and
-INSERT_FAIL are never dropped: they wait for ``host_out_ready``. When several
-packets are ready, RESET_NOTICE goes first, then READ_DATA, INSERT_FAIL and
+READ_DATA packets leave in the order of their READ packets. An EXPIRED report
+carries the epoch at which the scan queued it. The report queue holds 4
+reports besides the one in the output register, so 5 reports can wait for
+``host_out_ready``. A sixth that finds the queue full is dropped and counted in
+REPORT_DROPS, so that the scan never waits for the host. RESET_NOTICE,
+READ_DATA and INSERT_FAIL are never dropped: they wait for ``host_out_ready``.
+When several packets are ready, RESET_NOTICE goes first, then READ_DATA, INSERT_FAIL and
 EXPIRED in that order; the order between the three kinds is free to the
 testbench.
 
@@ -359,12 +366,14 @@ itself. Until both are complete, ``miss_ready`` is 0 and hits and hold queries
 are ignored (no answer). The first miss can be accepted no later than 4,200
 cycles after the reset ends when ``cmd_ready`` is held high.
 
-On ``host_in``, ``host_in_ready`` rises a few cycles after the reset ends. The
-engine discards beats up to and including the first beat with
-``host_in_last``, so that a packet cut by the reset is not parsed. Its first
-packet on ``host_out`` is RESET_NOTICE. The host answers the notice with one
-NOP packet, which ends the discard if no packet was cut. Packets that the host
-sent between the reset and the notice may be lost and must be sent again.
+The reset is synchronised inside the block and ends two edges after
+``core_rst_n`` rises. ``host_in_ready`` rises one cycle after that, and the
+first packet on ``host_out``, RESET_NOTICE, is offered at once. The engine
+discards beats up to and including the first beat with ``host_in_last``, so
+that a packet cut by the reset is not parsed. The host answers the notice with
+one NOP packet, which ends the discard if no packet was cut. Packets that the
+host sent between the reset and the notice may be lost and must be sent
+again.
 
 7.2 Reference reset
 -------------------

@@ -28,8 +28,9 @@ bucket shadow) and an 8-bit stamp. The shadow must equal the flow table once
 every accepted command has been applied, and the rules of section 6.7 keep it
 so while lookups continue.
 
-The block is one flat level in the ASAP7 PDK with about 50,000 standard cells
-and 12 SRAM macros, timed at 850 MHz at SS, 0.63 V, 100 C. It is not split into
+The block is one flat level in the ASAP7 PDK with 12 SRAM macros, timed at
+850 MHz at SS, 0.63 V, 100 C. It was planned at about 50,000 standard cells,
+and its synthesis in run r03 gave 75,928 (section 5). It is not split into
 a hierarchy because no unit is large enough to repay its own views, budgets and
 share of the IR-drop limit, and because both late changes (section 12) touch
 the two most central units.
@@ -57,8 +58,9 @@ and cannot change.
                                      ``hold_a_``, ``cmd_``, ``host_in_``,
                                      ``host_out_``, ``scan_``
    Window parameter                  ``WINDOW``, coalescing entries, 32 to 64,
-                                     48 planned
-   Scan parameter                    ``SCAN_CHAINS``, the number K of chains
+                                     set to 32 (run r01)
+   Scan parameter                    ``SCAN_CHAINS``, the number K of chains,
+                                     set to 40 (section 7.4)
    Revisions                         ``base``, ``eco1``, ``eco2``, variants of
                                      the one configuration
    ================================  ===========================================
@@ -198,11 +200,11 @@ first, because its single-cycle loop sets the clock.
    ``fle_inserter``             two-table cuckoo insert, kick chains of up to
                                 ``kick_limit`` moves, chain commands
    ``fle_inflight``             16 owner-tagged bucket locks (12 for the inserter,
-                                4 for the scanner), hold answers
+                                4 for the scanner), early unlock, hold answers
    ``fle_bank`` (4)             separate arbiters for shadow and stamp macro of
-                                one bank, read-modify-write pipelines, hit
-                                filter and hit queue, 16-lane age compare, clear after
-                                reset
+                                one bank, read-modify-write pipelines, 32-row
+                                hit filter and hit queue, 16-lane age compare,
+                                clear after reset
    ``fle_scanner``              sweep start and progress, locked clears, deletes
                                 and reports
    ``fle_cmd_out``              command queue and north port, whole chains,
@@ -246,6 +248,9 @@ misses of 296 bits, the command queue 16 commands of 231 bits, the inserter 6
 insert contexts of 247 bits, and each bank 768 bits of macro data registers.
 Nothing was padded or cut to approach the plan.
 
+The 32-row hit filters of section 6.5 later raised the register count to
+22,989 (commit 1881bce). The netlist placed in run r03 has 75,928 cells.
+
 6 Pipelines
 ===========
 
@@ -287,8 +292,15 @@ store only on a cache miss, in a cycle that the inserter leaves free. A cache
 line is invalidated when its entry is allocated again. An equal key ends the
 check. A different key re-queues the miss with the failed entry added to its
 ``WINDOW``-bit exclusion mask, so that it cannot merge into that entry again.
-Several entries may therefore hold one tag. An entry is not freed while a check
-against it is pending.
+Several entries may therefore hold one tag. An entry, also one whose chain
+failed, is not allocated again while a check against it is pending or while a
+re-queued miss excludes it. Its key is still needed by the check, and a new key
+in it could be that of the excluded miss.
+
+A failed check waits in the compare stage until the single re-queue register is
+free, so the check queue holds its head meanwhile. A re-queued miss is offered
+to M1 only in a cycle with no port miss, and is dropped and counted after
+waiting 64 cycles.
 
 The outcomes and drops seen at the port are given in the Balkhash-FLE interface
 datasheet, section 3.1. A class drop is decided in M1, and a merge that finds
@@ -312,14 +324,27 @@ matches misses in every state, which is the purpose of the linger state.
                 INSERTING)
    INSERTING    the chain fails (to FREE at once) or every lock of its owner
                 is released (to LINGER)
-   LINGER       ``linger_cycles`` cycles with ``miss_ready`` high have passed
-                and no check against it is pending (to FREE)
+   LINGER       ``linger_cycles`` cycles with ``miss_ready`` high have passed,
+                with one extension of 127 cycles while a miss is re-queued
+                (to FREE)
    ===========  ==============================================================
 
 An entry lingers so that a miss of the same flow already inside the lookup
-pipeline merges instead of inserting the flow twice. The value of
-``linger_cycles`` that covers a given lookup pipeline is derived in the
-Balkhash-FLE integration notes, section 3.
+pipeline merges instead of inserting the flow twice. The linger count starts
+in the cycle after the release of the entry's last lock, and the entry still
+matches in its last linger cycle. The value of ``linger_cycles`` that covers a
+given lookup pipeline is derived in the Balkhash-FLE integration notes,
+section 3.
+
+A re-queued miss can carry the key of a lingering entry that it did not fail
+against. If that entry were freed before the miss reached M1 again, the miss
+would allocate and the flow would be inserted twice, a case found by the
+pipeline model (section 13). An entry whose linger ends while a miss waits in
+the re-queue register, or within 63 cycles after a re-queued miss entered M1,
+therefore lingers once more for 127 cycles (commit 1cd412f). The 127 cycles
+cover the 64-cycle re-queue wait and a check queued behind a full check queue.
+The extension is granted only once per linger, so that another flow of the
+same tag that misses all the time cannot hold an entry for ever.
 
 6.3 Inserts
 -----------
@@ -333,32 +358,53 @@ Table 9 gives the insert pipeline for a bucket with room.
    =====  =====================================================================
    I0     Pop the oldest waiting entry and read its record from the key store,
           with priority on the read port. The record returns within 4 cycles.
-   I1     Lock {0, b0} and {1, b1} with owner {0, entry}. The insert starts
-          only when 2 + ``kick_limit`` inserter locks are free. A refused lock
-          is retried later without holding the other.
+   I1     Lock {0, b0} and then {1, b1} with owner {0, entry}. The first lock
+          is requested only when at least two inserter entries are free, no
+          kick chain waits for an entry and at most two started inserts, this
+          one included, are undecided. A refused lock is retried later without
+          holding the other.
    I2     Read both buckets with their stamps. They lie in different banks,
           one per table.
    I3     The responses return 3 cycles after each read is granted. Choose a
           free slot, ``b0`` first, write {1, pinned, signature} and the current
           epoch in one read-modify-write of both macros, and queue one INSERT.
+          The lock of the bucket left unchanged is released one cycle after
+          the decision.
    =====  =====================================================================
+
+Inserts start one at a time and are decided in start order. Each table has a
+response queue of two buckets, which is why at most two started inserts may be
+undecided.
 
 When both buckets are full the inserter builds a kick chain. It picks a random
 unpinned slot whose victim's other bucket (``bucket ^ fold11(victim
 signature)``, in the other table) is not already in the chain and whose slot is
 not already planned. It locks that bucket under the same owner, reads it
 through the chain's own planned changes and repeats, up to ``kick_limit``
-moves. A moved flow keeps its stamp and the new flow gets the current epoch,
-each written in the same read-modify-write as its valid bit. With no such
-victim, a refused lock or ``kick_limit`` reached, the chain fails. It releases
-its locks, writes nothing, sends no command and reports the record to the host
-(INSERT_FAIL), and the entry is freed.
+moves. A victim whose bucket another owner holds is excluded and another
+eligible victim of the same step is drawn, so a chain never waits on another
+owner's lock. When no inserter entry is free, the chain waits with its locks
+until one is released, and meanwhile no insert takes a first lock. A moved flow
+keeps its stamp and the new flow gets the current epoch, each written in the
+same read-modify-write as its valid bit. With no eligible victim left or
+``kick_limit`` reached, the chain fails. It releases its locks, writes
+nothing, sends no command and reports the record to the host (INSERT_FAIL),
+and the entry is freed.
+
+Because decisions follow the start order, inserts started behind a kick chain
+hold both their locks until the chain ends. When the chain waits for an entry
+and the start stage is between inserts (not inside a lock pair or a read),
+every insert behind the chain drops its locks, one owner per cycle and oldest
+first. Their bucket reads still in flight are discarded, and they start again
+from the first one after the chain. This rewind is what keeps the start rule of
+stage I1 free of deadlock (section 6.7, rule 4).
 
 A successful chain writes the shadow and stamps and then pushes its commands in
 consecutive cycles, the move into the free slot first and the new flow's INSERT
 last, so that every flow is always in one of its buckets. The first command is
-pushed no earlier than ``hold_lead`` cycles after the last lock of the chain
-was granted.
+pushed into the command queue no earlier than ``hold_lead`` cycles after the
+last lock of the chain was granted, and is offered north one cycle after the
+push at the earliest.
 
 6.4 Sweep
 ---------
@@ -389,50 +435,94 @@ report queue full is dropped and counted.
 --------
 
 A registered hit goes to the bank {``hit_flow[13]``, ``hit_flow[12]``}. A
-per-bank filter of flows stamped in this epoch, cleared at every epoch advance,
-discards repeats. Other hits join a per-bank 8-entry queue that merges hits to
-one row into one {row, lane mask}. A queue entry is served by a stamp
-read-modify-write that writes the current epoch into its masked lanes, and the
-write is skipped when every masked lane already holds it. Queued hits to a row
-also ride along any insert or scanner read-modify-write of that row. A hit that
-finds the queue full is dropped and counted. Hits are ignored until the bank
-has cleared its macros after reset.
+per-bank filter of flows stamped in this epoch discards repeats. It holds 32
+entries, each a row and a 16-lane mask. When a stamp write applies hits, their
+lanes join the entry that already holds their row, or a new entry takes the
+place of the oldest. Lanes rewritten by an insert or a scanner clear leave the
+filter. Every epoch advance empties it, and it is not consulted in the cycle of
+the advance, because the epoch has already moved in that cycle and an entry of
+the previous epoch must not discard a hit.
+
+Other hits join a per-bank 8-entry queue that merges hits to one row into one
+{row, lane mask}. A queue entry is served by a stamp read-modify-write that
+writes the current epoch into its masked lanes, and the write is skipped when
+every masked lane already holds it. Queued hits to a row also ride along any
+insert or scanner read-modify-write of that row. A hit that finds all eight
+entries in use takes the entry that is served in that cycle, and is dropped
+and counted only when none is served. Hits are ignored until the bank has
+cleared its macros after reset.
+
+The filter size follows from the stamp macro's one access per cycle. Inserts
+and the sweep take up to 0.54 of it (section 11.5), so hits in every second
+cycle keep about 0.46. With N filter entries and K rows that are hit
+repeatedly in an epoch, the repeats that miss the filter cost 0.5 x (1 - N / K)
+reads per cycle. For 8 entries and K = 32 this is 0.375, which leaves nothing
+for a burst of inserts. With N of K or more, only the first hit of a flow in
+each epoch costs a read and a write, 64 accesses per 850-cycle epoch at K = 32.
+The workload run has 32 hot flows per bank, and its hit drops fell from 34 to
+0 with the 32-entry filter and the arbitration of section 6.6 (commit
+a852328).
 
 6.6 Bank arbitration
 --------------------
 
 Each bank has one arbiter for the shadow macro and one for the stamp macro.
 Inserter reads and writes and the scanner's locked clears have the first
-priority. The scanner's sweep read is forced after 5 cycles of waiting. Hits
-take the stamp macro in the cycles left.
+priority. The scanner's sweep read is forced after 5 cycles of waiting, and no
+read-modify-write is started when it has waited 2 cycles, because its write
+would fall in the cycle of the forced read. Hits take the stamp macro in the
+cycles left.
+
+When six or more of the eight hit queue entries are in use, the hits take
+every second cycle ahead of inserter reads and writes and scanner clears. A
+forced sweep read still goes first. Without this rule a sweep start, an insert
+burst and the first hits of a new epoch together overflowed the queue in the
+workload run, and the alternation keeps inserts going when distinct flows
+overload a bank.
 
 6.7 Ordering and protocol rules
 -------------------------------
 
 The rules below keep the shadow equal to the flow table and lookups correct.
-They are checked by the protocol models of section 13.
+The protocol models of section 13 check them with one exception. They were
+written to an earlier form of rule 4, which reserved 2 + ``kick_limit``
+entries at every start, and do not cover the rule as built.
 
 1. A bucket is changed only under a lock that its owner takes before the read
-   that the change depends on. The lock is held until ``apply_cycles`` after
-   the flow table accepted the last command for that bucket, and the flow table
-   applies every accepted command within ``apply_cycles``, in order.
-2. A bucket is locked at least ``hold_lead`` cycles before its first command is
-   offered north. ``hold_lead`` covers the hold answer latency and the lookup
-   pipeline's distance from hold query to bucket read. ``hold_lead`` plus
-   ``apply_cycles`` is at most 20, which the register fields enforce (16
-   and 4).
+   that the change depends on. The flow table applies an accepted command at
+   the earliest in the cycle after acceptance and at the latest
+   ``apply_cycles`` after it, in order. The lock is released at the end of the
+   cycle ``apply_cycles`` after the acceptance of the last command for that
+   bucket. A room insert releases the bucket that it leaves unchanged one
+   cycle after its decision, and an insert that gives up its locks (a refused
+   second lock, a failed chain or a rewind) has sent no command for them.
+2. The chain's last lock is granted at least ``hold_lead`` cycles before its
+   first command is pushed into the command queue, and that command is offered
+   north one cycle after the push at the earliest. ``hold_lead`` covers the hold
+   answer latency and the lookup pipeline's distance from hold query to its
+   later bucket read. ``hold_lead`` plus ``apply_cycles`` is at most 20, which
+   the register fields enforce (16 and 4).
 3. An owner's own locks never block it, and a chain never plans from a word
-   that its own planned changes make stale. No unit waits for a lock while
-   holding another.
-4. An insert starts only when 2 + ``kick_limit`` inserter locks are free, so
-   that a chain can always take the locks it may need.
+   that its own planned changes make stale. No unit waits for a bucket that
+   another owner holds. The one wait with locks held is a chain's wait for a
+   free inserter entry, which rule 4 keeps finite.
+4. An insert takes its first lock only when at least two inserter entries are
+   free, no chain waits for an entry and at most two started inserts are
+   undecided. A chain that needs an entry makes the undecided inserts behind it
+   drop their locks and start again. Every other inserter lock is then held by
+   an insert that has decided, which releases it after its bank write, its
+   commands and ``apply_cycles`` without needing an entry, and no insert starts
+   meanwhile. The chain needs at most 2 + ``kick_limit`` <= 12 entries, so it
+   always gets them and the inserter cannot deadlock.
 5. A chain's commands leave north as one uninterrupted sequence. When chains
    and deletes both wait, the command port alternates between one whole chain
    and one delete.
 6. A scanner delete is queued only after the locked clear has been written.
 7. The hold answer is 1 when either queried bucket is held by a valid lock in
-   the cycle after the query is registered. It is registered and leaves exactly
-   two cycles after the query is registered.
+   the cycle after the query is registered. A lock granted in that cycle or
+   later is not seen. The answer is registered and leaves exactly two cycles
+   after the query is registered. A held lookup queries again and never reads
+   a held bucket.
 
 7 Clocks, resets and test
 =========================
@@ -502,9 +592,12 @@ are swapped in after the floorplan, and the chains are stitched by location
 after global placement. There are K chains (``SCAN_CHAINS``) of at most 700
 flops, each in one clock domain, so the ``ref_clk`` flops form a chain of their
 own. No chain ends on the first stage of a synchroniser, so that the stage's
-output drives only the second stage. K is the smallest count that meets these
-rules for the synthesised netlist. The default of 16 holds at most 15 x 700 =
-10,500 ``core_clk`` flops. Table 11 gives the modes.
+output drives only the second stage. The netlist has 22,989 registers (commit
+1881bce), of which the four synchroniser flops of the two ``fle_reset_sync``
+are not scanned. The 22,975 ``core_clk`` scan flops need at least 33 chains of
+700, so 34 chains with the ``ref_clk`` chain. K is set to 40 to leave room,
+which gives 39 ``core_clk`` chains of 589 or 590 flops and one ``ref_clk``
+chain of 10 (run r03). Table 11 gives the modes.
 
 .. table:: Table 11. Modes
 
@@ -540,82 +633,115 @@ estimated area of the 50,000 cells of Table 6 and the macro sizes of Table 3.
    ==============================================  ===============
 
 The height is sqrt(57,169 / 1.2) = 218.3 um and the width 1.2 x 218.3 = 261.9
-um. The outline is rounded to 262 x 218 um (57,116 um2, 45.04%, aspect 1.202).
-The core lies inside it by the flow's core margin, which raises the starting
-utilisation a little (46% for a margin of 1 um). The outline is recomputed from
-the frozen netlist at RTL freeze and fixed then. Coordinates below are in um
-from the lower-left corner of the outline.
+um. The plan rounded the outline to 262 x 218 um (57,116 um2, 45.04%, aspect
+1.202), with the core inside it by the flow's core margin.
+
+The first placement on that outline (run r02) showed that the estimate was
+low. With the scan flops swapped in, the netlist of 63,913 cells filled 54.5%
+of the 55,061 um2 core. The netlist of commit 1881bce, with the 32-row hit
+filters, has 75,928 cells. The outline was therefore recomputed from the
+netlist at the same aspect ratio, with the width raised until the placed
+netlist with its scan flops and taps started at 45%. Table 13 compares the two
+outlines.
+
+.. table:: Table 13. Planned and recomputed outline
+
+   ===================================  ================  ================
+   Item                                 Plan (run r02)    Built (run r03)
+   ===================================  ================  ================
+   Die (um)                             262 x 218         296 x 246
+   Die area (um2)                       57,116            72,816
+   Core area (um2)                      55,061            70,478
+   Cells of the synthesised netlist     63,913            75,928
+   Starting utilisation                 54.5%             45.5%
+   ===================================  ================  ================
+
+The height is the width divided by 1.2, rounded down to 246 um, and the core
+lies 2.16 um inside the die on every side. The floorplan check holds the
+starting utilisation to 43% to 47% (commit 6a4c46f). The outline is checked
+again against the frozen netlist at RTL freeze and fixed then. Coordinates
+below are in um from the lower-left corner of the die, as placed in run r03.
 
 8.2 Macros and channels
 -----------------------
 
-The eight large macros fill the east 139.94 um of the core in two rows, flush
-with the north and south core edges. The north row holds banks 1 and 3, and the
-south row banks 0 and 2. Table 13 gives one row from west to east, with offsets
-measured west from the east core edge. Every macro has its pins on one long
-side, so the mirrored (MY) macros face east and the others face west, and each
-shadow macro faces its stamp macro across a channel.
+The eight large macros fill the east 140 um of the core in two rows, flush
+with the north and south core edges, so that the rows span x 153.84 to 293.84
+and lie at y 2.16 to 86.16 and y 159.84 to 243.84. The north row holds banks 1
+and 3, and the south row banks 0 and 2. Table 14 gives one row from west to
+east, with offsets measured west from the east core edge. Every macro has its
+pins on one long side, so the mirrored (MY) macros face east and the others
+face west, and each shadow macro faces its stamp macro across a channel.
 
-.. table:: Table 13. Macro row, west to east
+.. table:: Table 14. Macro row, west to east
 
    ==========================  ===========  ==================  ===============
    Object                      Orientation  Offset (um)         Pins face
    ==========================  ===========  ==================  ===============
-   Shadow bank 1 (0)           MY           139.94 to 106.69    east
-   Channel of bank 1 (0)                    106.69 to 86.69
-   Stamp bank 1 (0)            R0           86.69 to 69.97      west
-   Stamp bank 3 (2)            MY           69.97 to 53.25      east
-   Channel of bank 3 (2)                    53.25 to 33.25
+   Shadow bank 1 (0)           MY           140.00 to 106.75    east
+   Channel of bank 1 (0)                    106.75 to 86.72
+   Stamp bank 1 (0)            R0           86.72 to 70.00      west
+   Stamp bank 3 (2)            MY           70.00 to 53.28      east
+   Channel of bank 3 (2)                    53.28 to 33.25
    Shadow bank 3 (2)           R0           33.25 to 0          west
    ==========================  ===========  ==================  ===============
 
-The two stamp macros of a row abut back to back. Each channel is 20 um wide and
-84 um tall and holds its bank controller, so that the 768 data pins of each
+The two stamp macros of a row abut back to back. Each channel is 20.03 um wide
+and 84 um tall and holds its bank controller, so that the 768 data pins of each
 shadow and stamp pair (256 + 128 bits each way) stay local, with the hold
-buffers of those pins. A row of 139.94 um gives channels of exactly the 20 um
-minimum, and a wider channel moves the west edge of the row (x 122.06 at zero
-core margin) toward the keep-out, which ends at x 118. The channel mouths open
-on the middle channel between the rows, 218 - 2 x 84 = 50 um tall less twice
-the core margin, which carries bucket data, hits and scan results west to the
-inserter and the scanner. The west 122 um hold the standard-cell units, with
-the command port in the north and the host interface in the south, next to
-their pins.
+buffers of those pins. The floorplan refuses a channel under 20 um. The channel
+mouths open on the middle channel between the rows, 246 - 2 x 84 - 2 x 2.16 =
+73.68 um tall, which carries bucket data, hits and scan results west to the
+inserter and the scanner. Global placement keeps logic out of the middle
+channel from x 118 to the east core edge, to leave its tracks to those buses,
+while repair and legalisation may still use it. The west 151.68 um of the core
+hold the standard-cell units, with the command port in the north and the host
+interface in the south, next to their pins.
 
 The four register files stand in one column beside ``fle_coalesce``, west of
-the keep-out, mirrored (MY) so that their pins face east. The column is 8.36 um
-wide and 112 um tall without gaps.
+the keep-out at x 60, from y 30 upwards, mirrored (MY) so that their pins face
+east. The column is 8.36 um wide and 112 um tall without gaps.
 
 8.3 Keep-out
 ------------
 
 The chip's thermal and process monitor needs a keep-out of 20 x 24 um at the
-pipeline hot spot. It starts at x 98 to 118, y 97 to 121, centred on the middle
-channel (y 109) in the mouth where the bank and inserter buses meet. It is a
-hard placement blockage and an M1 to M4 routing obstruction, so the M1 rails
-and M2 followpins stop at its edges. Its east side stays clear of the macro
-rows (west edge x 122.06 less the core margin) for a margin up to 4 um. It
-moves to the peak of the first placed power-density map and is fixed at RTL
-freeze.
+pipeline hot spot. It lies at x 98 to 118, y 97 to 121, where the plan put it,
+centred on the middle channel of the first outline (y 109). On the recomputed
+outline it still lies between the macro rows, 10.84 um above the south row and
+14 um below the centre of the middle channel (y 123), at the west end of the
+channel where the bank and inserter buses meet. Its east side is 35.84 um west
+of the macro rows. It is a hard placement blockage and an M1 to M4 routing
+obstruction, and the standard-cell rows are cut around it, so the M1 rails and
+M2 followpins stop at its edges. It moves to the peak of the first placed
+power-density map and is fixed at RTL freeze.
 
 8.4 Pins
 --------
 
-Table 14 gives the pins by edge. West and east pins use the horizontal layers
-and north and south pins the vertical ones.
+Table 15 gives the pins by interface as placed in run r03. West and east pins
+use the horizontal layers and north and south pins the vertical ones. The west
+regions are fractions of the die height (0.64 to 0.82, 0.20 to 0.62 and 0.08 to
+0.18), so that the hold pins face the in-flight table and the miss and hit pins
+the coalescing queue.
 
-.. table:: Table 14. Pins by edge
+.. table:: Table 15. Pins by interface
 
-   ======  ============================================  ===========  ==========  ========
-   Edge    Interfaces (north to south, west to east)     Pins         Span        Layers
-   ======  ============================================  ===========  ==========  ========
-   West    hold query and answer, misses, hits            282          full edge   M4, M6
-   North   commands                                       226          x 10-115    M5, M7
-   South   host to engine, engine to host                 134          x 10-115    M5, M7
-   East    clocks, resets, scan                           6 + 2K       y 84-134    M4, M6
-   ======  ============================================  ===========  ==========  ========
+   ======  ==========================  ===========  ===================  ========
+   Edge    Interfaces                  Pins         Span (um)            Layers
+   ======  ==========================  ===========  ===================  ========
+   West    hold query and answer       25           y 157.44-201.72      M4, M6
+   West    misses                      242          y 49.20-152.52       M4, M6
+   West    hits                        15           y 19.68-44.28        M4, M6
+   North   commands                    226          x 10-115             M5, M7
+   South   host to engine, engine to   134          x 10-115             M5, M7
+           host
+   East    clocks, resets, scan        6 + 2K = 86  y 103.32-142.68      M4, M6
+   ======  ==========================  ===========  ===================  ========
 
-The east pins sit between the macro rows (y 84 to 134 at zero core margin)
-because the shadow macros of banks 2 and 3 cover the rest of the east edge.
+The east pins sit between the macro rows (y 86.16 to 159.84), in the mouth of
+the middle channel, because the shadow macros of banks 2 and 3 cover the rest
+of the east edge.
 
 9 Power
 =======
@@ -624,10 +750,10 @@ The grid has M1 rails with M2 followpins, M5 and M6 straps down to them and
 over the macros' M4 supply pins, and an M8 and M9 mesh that carries power only.
 The supply enters on the M9 mesh at the chip's bump points. Static IR drop is
 held to 3% of 0.63 V, which is 18.9 mV per rail at SS. The block is flat, so
-the whole 3% applies at this level, measured from the M9 mesh. Table 15 gives
+the whole 3% applies at this level, measured from the M9 mesh. Table 16 gives
 the macro powers that the analysis assumes.
 
-.. table:: Table 15. Macro power
+.. table:: Table 16. Macro power
 
    =====================  =====  ============  =========
    Macro                  Count  Each (mW)     Total (mW)
@@ -644,10 +770,10 @@ the activity of the workload run and is added with the first power analysis.
 10 Budgets
 ==========
 
-Table 16 gives the first budgets at SS with 5% OCV. Figures on the macro paths
+Table 17 gives the first budgets at SS with 5% OCV. Figures on the macro paths
 are estimates, because they rest on the typical-only views.
 
-.. table:: Table 16. Budgets
+.. table:: Table 17. Budgets
 
    =================================  =============================================
    Path                               Budget
@@ -711,31 +837,36 @@ accesses of each macro) in one of those banks and one command slot. In 4 cycles
 the busiest bank then needs 3 accesses, so the banks and the port allow one
 insert every 4 cycles when inserts overlap.
 
-The in-flight table sets a second bound. Each insert holds its two locks for at
-least ``hold_lead`` + ``apply_cycles`` cycles, from the grant of the last lock
-to the release after acceptance. An insert starts only when 2 + ``kick_limit``
-of the 12 inserter locks are free, so at most N = floor((10 - ``kick_limit``) /
-2) + 1 inserts hold locks at the same time. One insert every 4 cycles therefore
-needs ``hold_lead`` + ``apply_cycles`` at most 4N. The condition is necessary
-only, because the command queue and the port add cycles to each lock's life.
-Table 17 gives N.
+The in-flight table sets a second bound. A room insert holds both locks only
+until its decision and then keeps the lock of the bucket it writes, for at least
+``hold_lead`` + ``apply_cycles`` cycles from the grant of its last lock to the
+release after acceptance. At one insert every 4 cycles and the largest sum of
+20, about 20 / 4 = 5 kept locks are live at once. At most two undecided inserts
+hold two locks each, which makes 9 of the 12 inserter entries. The other 3
+entries, or 12 cycles of lock life at that rate, cover the cycle from push to
+offer, the command queue and the port. The in-flight table therefore allows
+one insert every 4 cycles at any register setting, as long as no chain waits.
 
-.. table:: Table 17. Inserts holding locks at once
+A kick chain takes up to 2 + ``kick_limit`` entries. While it waits for one, no
+insert starts, and the inserts behind it rewind (section 6.3), so a chain
+delays the inserts behind it only while it runs.
 
-   ==================  ==========  ======================================
-   ``kick_limit``      N           ``hold_lead`` + ``apply_cycles`` for
-                                   one insert in 4 cycles, at most
-   ==================  ==========  ======================================
-   0                   6           20 (register limit)
-   1, 2                5           20
-   3, 4                4           16
-   5, 6                3           12
-   7, 8                2           8
-   9, 10               1           4
-   ==================  ==========  ======================================
+The earlier start rule reserved 2 + ``kick_limit`` entries for every insert,
+so that at ``kick_limit`` 9 or 10 only one insert held locks at a time. Table
+18 gives the insert rates measured by the testbench before and after the rule
+of section 6.3 replaced it.
 
-At the reset values (``kick_limit`` 8, ``hold_lead`` 8, ``apply_cycles`` 4) the
-bound is (8 + 4) / 2 = 6 cycles per insert.
+.. table:: Table 18. Cycles per insert into buckets with room
+
+   =================  ==============  ================  ==========  ====================
+   Run                ``kick_limit``  ``hold_lead`` +   Cycles per  Source
+                                      ``apply_cycles``  insert
+   =================  ==============  ================  ==========  ====================
+   ``test=kicks``     10              16 + 4            17.64       earlier rule, commit
+                                                                    58a83be
+   ``test=kicks``     10              16 + 4            3.85        bench at 6a4c46f
+   ``test=workload``  8               8 + 4             3.65        bench at 6a4c46f
+   =================  ==============  ================  ==========  ====================
 
 11.3 Sweep
 ----------
@@ -745,6 +876,7 @@ the four banks are swept in parallel. A sweep of 256 rows therefore takes at
 most 256 x 6 = 1,536 cycles of reads. The scanner is held to 1,600 cycles,
 which leaves 64 cycles for the start after the epoch advance and the last
 responses, and stays under the 2,048 cycles that the interface datasheet gives.
+The longest sweep in the workload run took 1,520 cycles (bench at 6a4c46f).
 The locked clears run at the inserter's priority and not on the scanner's
 grants, and the sweep never waits for a lock or a queue, so expired buckets do
 not lengthen it.
@@ -765,12 +897,12 @@ latency is fixed at 3 cycles, with one answer per query and no gap.
 11.5 Stamp bank load
 --------------------
 
-A single-port stamp macro makes one access per cycle. Table 18 gives the demand
+A single-port stamp macro makes one access per cycle. Table 19 gives the demand
 on one stamp bank of table 0, which takes the writes of inserts that find room
 in ``b0``, when distinct flows hit it every second cycle while inserts run at
 one every 4 cycles and a sweep is running.
 
-.. table:: Table 18. Demand on one stamp bank
+.. table:: Table 19. Demand on one stamp bank
 
    ==========================================================  ==================
    Source                                                      Accesses per cycle
@@ -786,11 +918,27 @@ Hits alone fill the macro, so every access of other work displaces half a hit
 in each cycle. Once the 8-entry hit queue is full, the fraction of hits dropped
 equals the other load, 0.50 to 0.54. The filter removes only repeated flows,
 and with 256 rows per bank a queued hit rarely shares a row with another, so
-this case loses about half its hits (estimate). It is the one case of the
+this case was estimated to lose about half its hits. It is the one case of the
 required rates that the macro cannot carry. With repeated flows the filter
-absorbs every hit after the first in an epoch and no hit is dropped. The
-measured drop rate of the distinct-flow case comes from the workload run and is
-added here when run.
+absorbs every hit after the first in an epoch and no hit is dropped.
+
+The stamps run of the testbench measures both cases in bank 0 with inserts
+into that bank and a sweep in every epoch. Table 20 gives the results, which
+include the crowded-queue arbitration of section 6.6.
+
+.. table:: Table 20. Hit drops measured
+
+   ==============================================  ==========  ==================
+   Case                                            Hits        Source
+                                                   dropped
+   ==============================================  ==========  ==================
+   Distinct flows, ``test=stamps``                 19.1%       bench at 6a4c46f
+   Repeated flows, ``test=stamps``                 0.0%        bench at 6a4c46f
+   Workload, one hit a cycle, ``test=workload``    0           bench at 6a4c46f
+   ==============================================  ==========  ==================
+
+The distinct-flow rate was 60.6% before the 32-row filter and the
+crowded-queue rule (commit a852328).
 
 12 Late changes designed in
 ===========================
@@ -818,8 +966,154 @@ four banks (estimate).
 13 Protocol model results
 =========================
 
-The protocol of section 6.7 is model-checked in Murphi with two models, one of
-the messages between the engine, the flow table and the lookup pipeline and one
-of the miss, insert, bank and scan pipelines cycle by cycle. The models, their
-sizes and what they leave out are described in ``model/murphi``. Their results
-and the decisions they forced are added here when they have been run.
+13.1 Models and results
+-----------------------
+
+The protocol of section 6.7 is model-checked in Murphi with two models, kept in
+``model/murphi`` and run by ``make model`` outside CI. The message model
+(protocol.m) holds the engine, the flow table and the lookup pipeline and
+exchanges registered messages between them. The pipeline model (pipeline.m)
+runs the coalescing entries, key checks, locks, bank read-modify-writes and the
+scanner cycle by cycle. In both, one rule firing is one ``core_clk`` cycle.
+Both were checked with rumur 2025.02.02 at 4 threads (commit 9249285). Table 21
+gives the results.
+
+.. table:: Table 21. Model results
+
+   ===========  ===============  =========  ===========  ========
+   Model        Result           States     Rules fired  Time (s)
+   ===========  ===============  =========  ===========  ========
+   protocol.m   no error found   4,602,630  20,831,340   169
+   pipeline.m   no error found   612,254    3,271,565    35
+   ===========  ===============  =========  ===========  ========
+
+Each model was seen to fail on a deliberately broken rule. Table 22 gives the
+six variants, which are kept as patches in ``tests/cases/murphi``.
+
+.. table:: Table 22. Broken variants
+
+   ================================  ==========================  ========================  =======
+   Variant                           Broken rule                 Failure reported          States
+   ================================  ==========================  ========================  =======
+   protocol_release_at_accept        locks released when the     table differs from the    221
+                                     last command is accepted,   shadow in an unlocked
+                                     not ``apply_cycles`` later  bucket
+   protocol_linger_short             ``linger_cycles`` 1         a flow held twice in the  86,040
+                                     instead of 2                shadow
+   pipeline_own_lock_blocks          victim whose other bucket   deadlock                  1,751
+                                     is in the chain allowed,
+                                     chain waits on its own
+                                     lock
+   pipeline_no_exclusion             M1 match ignores the        miss merged again into    481
+                                     exclusion mask              an entry it failed
+                                                                 against
+   pipeline_unlocked_clear           sweep clears expired slots  table differs from the    500
+                                     at its unlocked read        shadow in an unlocked
+                                                                 bucket
+   pipeline_requeue_outlives_entry   entry freed while a miss    a flow held twice in the  419,763
+                                     of its tag is still         shadow
+                                     re-queued
+   ================================  ==========================  ========================  =======
+
+13.2 What the models cover
+--------------------------
+
+The message model has 2 tables of 2 buckets with 1 slot, 3 flows that collide
+so that one must move, 2 coalescing entries, 3 inserter lock entries, 1 scanner
+lock, a 3-entry command queue and up to 2 lookups in flight, with ``hold_lead``,
+``apply_cycles`` and ``linger_cycles`` of 2. The flow table applies each
+accepted command at a free choice of cycle within ``apply_cycles`` and checks
+it against its contents. The lookup pipeline queries, re-queries when held,
+reads the table-1 bucket and then the table-0 bucket, and sends a hit or a
+miss. The model checks that the table equals the shadow in every unlocked
+bucket, that a lookup never misses a flow that was in the table at both of its
+reads, that no flow is held twice or inserted twice, that every flow sits in
+one of its own buckets, that a delete removes exactly the flow cleared under
+the scanner lock, and that traffic stopped in any state drains without
+deadlock.
+
+The pipeline model has 2 tables of 2 buckets with 2 slots, two learned keys of
+equal tag and equal buckets, and six flows already in the table that force
+kicks, with ``kick_limit`` 2, 4 inserter lock entries and 1 scanner lock. It
+contains the M1 decision with exclusion masks, a 2-deep check queue, the key
+store's read port with inserter priority, the re-queue slot, the entry states,
+the inserter with its kick chain, single-port banks and the scanner's locked
+clear. It
+checks lock ownership of every bank write and clear, the table against the
+shadow, the order of moves, inserts and deletes, the exclusion rule, and the
+drain.
+
+Neither model has the skid buffer, software inserts, the hit queue and filter,
+the key cache, more than one scanner lock, deferral by a full delete queue or
+overlapping kick chains, and neither detects livelock during a drain. The
+message model has chains of one kick only, and the pipeline model has no
+lookup pipeline and reads a bank row in one cycle.
+
+Both models were written to the earlier start rule, which reserved 2 +
+``kick_limit`` lock entries at every start. They do not yet cover the start
+rule of section 6.3, the rewind of the inserts behind a waiting chain, the
+early release of the unchanged bucket, or a chain that skips a victim held by
+another owner, which the models treat as a failed chain. Their lock entries
+number exactly 2 + ``kick_limit``, so a chain never waits for an entry in
+either model. The linger extension of section 6.2 is not modelled either. The
+pipeline model frees a lingering entry only when no check and no re-queued
+miss of its tag is outstanding, and the RTL approximates this with the single
+127-cycle extension.
+
+13.3 Decisions taken into this specification
+---------------------------------------------
+
+The models fixed the points that the plan left open. Each is stated where the
+rule belongs:
+
+* the hold answer compares the lock table in the cycle after the query is
+  registered and misses locks granted in that cycle (section 6.7, rule 7),
+* ``hold_lead`` counts from the grant of the chain's last lock to the push
+  into the command queue, and the command is offered one cycle later (rule 2),
+* the flow table applies a command from the cycle after acceptance up to
+  ``apply_cycles`` after it, and the lock is released at the end of that last
+  cycle (rule 1),
+* a held lookup queries again and never reads a held bucket (rule 7),
+* ``linger_cycles`` counts from the cycle after the release of the entry's
+  last lock, and the entry still matches in its last linger cycle (section
+  6.2),
+* an entry is not allocated again while a check against it is pending or a
+  re-queued miss excludes it, also after a failed chain (section 6.1),
+* a failed check holds the check queue head until the re-queue register is
+  free (section 6.1),
+* the hold must cover both bucket reads of a lookup, which happen in
+  different cycles (the Balkhash-FLE integration notes, section 3).
+
+In the message model the shortest ``linger_cycles`` is 2, and 1 fails. The
+worst case found is a lookup compared in the cycle of the lock grant, so that
+it does not see the lock, whose last read falls in the cycle of the insert's
+latest apply. Its miss reaches M1 two cycles after the release. This is the
+basis of the rule in the integration notes, section 3.
+
+13.4 Counterexample that changed the design
+-------------------------------------------
+
+Writing the pipeline model showed that a flow could be inserted twice through
+the re-queue path. Keys K1 and K2 share a tag, and K2's entry was allocated
+first. A miss of K1 allocates its own entry and is inserted. A further K1 miss,
+offered before that insert is applied, merges into K2's entry, the lowest
+matching index, fails its key check and is re-queued with that entry excluded.
+Port misses then hold M1 until K1's entry has been released, has lingered and
+has been freed. The re-queued miss enters M1, matches nothing, allocates and
+inserts K1 a second time. The variant pipeline_requeue_outlives_entry of Table
+22 reproduces the failure. The linger extension of section 6.2 (commit
+1cd412f) is the fix in the RTL. The testbench has no case for it yet.
+
+13.5 Checks not confirmed
+-------------------------
+
+Some checks have not been seen to fail, so they are not known to bind:
+
+* ``hold_lead`` one below the model's value did not fail, because the model
+  inserter's own latency already separates the lock grant from the first
+  apply. A binding check needs a longer lookup read gap than fitted the time
+  budget, so the models do not fix ``hold_lead``.
+* The reservation of 2 + ``kick_limit`` entries never bound, because the
+  learned keys share their buckets and chains never overlap.
+* ``linger_cycles`` one short fails only with 2 lookups in flight.
+* Livelock during a drain is not detected, only a repeating state.
