@@ -217,7 +217,7 @@ module fle_bank
 
   always_comb begin
     for (int entry = 0; entry < FILTER_ENTRIES; entry++)
-      filter_same_row[entry] = (filter_row[entry] == merge_row);
+      filter_same_row[entry] = (|filter_mask[entry]) & (filter_row[entry] == merge_row);
   end
 
   assign filter_allocate = (|hits_applied) & ~(|filter_same_row);
