@@ -137,6 +137,9 @@ module balkhash_fle_tb;
   bit               hit_round_robin = 1'b0;
   int               hit_next_even = 0;
   int               hit_next_odd = 0;
+  int               hit_script[$];
+  int               query_focus[$];
+  int               query_next = 0;
   bit               hits_on = 1'b0;
   bit               holds_on = 1'b0;
   bit               host_in_gaps = 1'b0;
@@ -154,6 +157,7 @@ module balkhash_fle_tb;
   int               stream_delay = 8;
   int               stream_bank = -1;
   bit               flood_on = 1'b0;
+  bit               flood_queried = 1'b0;
   int               pending_ids[$];
 
   // Fixed-latency lookup of one flow set, every cycle
@@ -397,6 +401,11 @@ module balkhash_fle_tb;
       flow = make_flow();
       flow.first_offer = cycle;
       offer_miss(flow.id, 0);
+      if (flood_queried) begin
+        query_focus.push_back(flow.id);
+        if (query_focus.size() > 16)
+          void'(query_focus.pop_front());
+      end
     end
 
     // Fixed-latency lookups, one a cycle
@@ -440,6 +449,24 @@ module balkhash_fle_tb;
     hits_sent_bank[bank_of(location)]++;
   endfunction
 
+  // Scripted hit, one entry a cycle, with -1 for an idle cycle
+  function automatic void script_hit();
+    int id;
+    int location;
+    id = hit_script.pop_front();
+    hit_valid = 1'b0;
+    hit_flow  = 14'(rand32());
+    if (id < 0)
+      return;
+    location = view_model.find(id);
+    if (location < 0)
+      return;
+    hit_valid = 1'b1;
+    hit_flow  = 14'(location);
+    flows[id].hit_cycle = cycle;
+    hits_sent_bank[bank_of(location)]++;
+  endfunction
+
   function automatic void generate_query();
     hold_q_valid   = 1'b0;
     hold_q_bucket0 = 11'(rand32());
@@ -447,6 +474,18 @@ module balkhash_fle_tb;
     if (!holds_on)
       return;
     hold_q_valid = 1'b1;
+
+    // Flows on the way into the table, in turn
+    for (int tries = 0; tries < query_focus.size(); tries++) begin
+      fle_flow flow;
+      flow = flows[query_focus[query_next % query_focus.size()]];
+      query_next++;
+      if (!in_view(flow.id)) begin
+        hold_q_bucket0 = flow.b0;
+        hold_q_bucket1 = flow.b1();
+        return;
+      end
+    end
     if (pending_ids.size() > 0 && chance(60)) begin
       fle_flow flow;
       flow = flows[pending_ids[pick(pending_ids.size())]];
@@ -483,7 +522,9 @@ module balkhash_fle_tb;
       miss_data  = {8{rand32()}};
     end
 
-    if (hits_on)
+    if (hit_script.size() > 0)
+      script_hit();
+    else if (hits_on)
       generate_hit();
     else begin
       hit_valid = 1'b0;

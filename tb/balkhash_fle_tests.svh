@@ -643,7 +643,52 @@
       fail($sformatf("only %0d software inserts taken", seen_sw_inserts));
     wait_quiet();
     check_counters(1'b0);
+    requeue_outlives_entry();
+    check_counters(1'b0);
     drain();
+  endtask
+
+  // A miss of key K that merges into the entry of another key of its tag, fails its key check and is
+  // re-queued must not insert K again after K's own entry has lingered out. Class-masked misses hold M1
+  // while K's entry is released, lingers and would be freed.
+  task automatic requeue_outlives_entry();
+    fle_flow     filler;
+    logic [31:0] value;
+    int          mismatches;
+    int          requeued;
+    longint      start;
+
+    write_register(REG_LEARN_CTRL, 32'h0020_0001);
+    filler = make_flow();
+    filler.traffic_class = 4'd5;
+    requeued = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      fle_flow other;
+      fle_flow key;
+      other = make_flow();
+      key   = make_flow(-1, -1, other.tag);
+      read_counter(CNT_CHECK_MISMATCH, value);
+      mismatches = int'(value);
+      offer_miss(other.id, 0);
+      offer_miss(key.id, 0);
+      start = cycle;
+      while (key.inserts == 0 && cycle - start < 2000)
+        step();
+      offer_miss(key.id, 0);
+      for (int i = 0; i < 20 + 8 * trial; i++)
+        offer_miss(filler.id, 0);
+      step(400);
+      read_counter(CNT_CHECK_MISMATCH, value);
+      if (int'(value) - mismatches >= 2)
+        requeued++;
+      if (key.inserts != 1 || other.inserts != 1)
+        fail($sformatf("re-queue trial %0d: keys of one tag inserted %0d and %0d times", trial, key.inserts,
+                       other.inserts));
+    end
+    note($sformatf("re-queue past the linger: %0d of 8 trials failed a second key check", requeued));
+    if (requeued == 0)
+      fail("no trial re-queued a miss of a flow whose INSERT was accepted");
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
   endtask
 
   // ===========================================================================
@@ -755,7 +800,7 @@
     real         mean;
     longint      start;
 
-    max_cycles = 80000;
+    max_cycles = 180000;
     power_on();
     configure(1, 8);
 
@@ -832,8 +877,74 @@
         || real'(moved.delete_cycle - move_cycle) * core_period + 40.0
            >= real'(regs.idle_timeout - 1) * real'(regs.epoch_us) * 1000.0)
       fail("moved flow not expired by its own stamp");
+
+    // Single victim among flows of one signature, for signatures with every fold bit at 1 and at 0
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [13:0] patterns [4];
+      patterns = '{14'h3FFF, 14'h0000, 14'h2AAA, 14'h1555};
+      kick_single_victim(patterns[trial % 4], (trial + trial / 4) % 4);
+    end
     check_counters(1'b0);
     drain();
+    lock_table_checks();
+  endtask
+
+  function automatic fle_flow make_signed_flow(int bucket0, logic [13:0] signature);
+    fle_flow flow;
+    flow = make_flow(bucket0);
+    flow.signature = signature;
+    return flow;
+  endfunction
+
+  function automatic bit pair_empty(int bucket0, int bucket1);
+    return table_model.bucket_fill(bucket0) == 0 && view_model.bucket_fill(bucket0) == 0
+           && table_model.bucket_fill(2048 + bucket1) == 0 && view_model.bucket_fill(2048 + bucket1) == 0;
+  endfunction
+
+  // Both buckets of a pair hold flows of one signature, whose other bucket is the pair, and one flow of
+  // another fold sits in b0 at the given position. A new flow of the pair must move exactly that flow.
+  task automatic kick_single_victim(logic [13:0] signature, int mover_position);
+    int      bucket;
+    int      fold;
+    int      mover_fold;
+    int      moves;
+    int      place;
+    fle_flow mover;
+    fle_flow newcomer;
+    fold = int'(fold11(signature));
+    do begin
+      bucket     = pick(2048);
+      mover_fold = pick(2048);
+    end while (mover_fold == fold || !pair_empty(bucket, bucket ^ fold) || !pair_empty(bucket, bucket ^ mover_fold));
+
+    for (int i = 0; i < 7; i++) begin
+      if (i == mover_position) begin
+        mover = make_flow(bucket, mover_fold);
+        learn_one(mover.id);
+      end
+      learn_one(make_signed_flow(bucket, signature).id);
+    end
+    if (table_model.bucket_fill(bucket) != 4 || table_model.bucket_fill(2048 + (bucket ^ fold)) != 4
+        || table_model.find(mover.id) >> 2 != bucket) begin
+      fail($sformatf("pair %0d and %0d not filled as b0 first: %0d and %0d flows, mover at %0d", bucket,
+                     bucket ^ fold, table_model.bucket_fill(bucket), table_model.bucket_fill(2048 + (bucket ^ fold)),
+                     table_model.find(mover.id)));
+      return;
+    end
+
+    place    = table_model.find(mover.id);
+    newcomer = make_signed_flow(bucket, signature);
+    moves    = seen_moves;
+    learn_one(newcomer.id);
+    if (verbose)
+      note($sformatf("signature %h: mover slot %0d, newcomer at %0d", signature, place & 3,
+                     table_model.find(newcomer.id)));
+    if (newcomer.failures != 0 || seen_moves - moves != 1
+        || table_model.find(mover.id) >> 2 != 2048 + (bucket ^ mover_fold)
+        || table_model.find(newcomer.id) != place)
+      fail($sformatf("signature %h, mover slot %0d: %0d failures, %0d moves, mover at %0d, new flow at %0d",
+                     signature, place & 3, newcomer.failures, seen_moves - moves, table_model.find(mover.id),
+                     table_model.find(newcomer.id)));
   endtask
 
   // ===========================================================================
@@ -844,7 +955,7 @@
     int     fresh[$];
     int     pace;
 
-    max_cycles = 60000;
+    max_cycles = 140000;
     power_on();
     configure(1, 127);
     write_register(REG_SCAN_CTRL, 0);
@@ -875,6 +986,7 @@
     check_learned(fresh);
     check_counters(1'b0);
     drain();
+    ageing_checks();
   endtask
 
   // ===========================================================================
@@ -913,6 +1025,12 @@
     write_register(REG_LINGER, 16);
     write_register(REG_LOCK_TIMING, 32'h0000_0408);
     write_register(REG_SCAN_CTRL, 1);
+
+    // Every KICK_LIMIT field value, with bits above the field set on odd values
+    for (int limit = 0; limit < 18; limit++) begin
+      write_register(REG_KICK_LIMIT, limit % 2 == 1 ? 32'hFFFF_FFF0 | limit : limit);
+      read_register(REG_KICK_LIMIT, value);
+    end
 
     // Malformed packets
     send_beat({8'h07, 56'd0}, 1'b1);
@@ -968,6 +1086,388 @@
                    seen_moves, seen_deletes, seen_reports, seen_fails));
     if (seen_fails == 0 || seen_deletes == 0 || seen_reports == 0)
       fail("random-ready run made no failed chain, delete or report");
+    check_counters(1'b0);
+    drain();
+    check_idle_holds();
+  endtask
+
+  // ===========================================================================
+  // Epoch period, scan deferral, hits in every bank, reports behind a failed insert
+  // ===========================================================================
+  // Cycles between EPOCH changes, read back to back. The first advances after the write are skipped.
+  task automatic measure_epoch(int epoch_us, int intervals);
+    int     previous;
+    int     now;
+    longint changes[$];
+    longint read_start;
+    longint start;
+    int     slack;
+    real    expected;
+    real    delta;
+
+    write_register(REG_EPOCH_US, epoch_us);
+    expected = real'(epoch_us) * 1000.0 / core_period;
+    wait_epoch_advance(int'(2.0 * expected) + 400);
+    read_epoch(previous);
+    slack = 0;
+    start = cycle;
+    while (changes.size() < intervals + 1) begin
+      read_start = cycle;
+      read_epoch(now);
+      if (int'(cycle - read_start) > slack)
+        slack = int'(cycle - read_start);
+      if (now != previous) begin
+        if (now != ((previous + 1) & 255))
+          fail($sformatf("EPOCH went from %0d to %0d between two reads", previous, now));
+        changes.push_back(cycle);
+        previous = now;
+      end
+      if (real'(cycle - start) > real'(intervals + 2) * expected + 1000.0) begin
+        fail($sformatf("EPOCH_US %0d: %0d advances seen", epoch_us, changes.size()));
+        return;
+      end
+    end
+    for (int i = 1; i < changes.size(); i++) begin
+      delta = real'(changes[i] - changes[i - 1]);
+      note($sformatf("EPOCH_US %0d: advance after %0.0f cycles, %0.1f expected", epoch_us, delta, expected));
+      if (delta < expected - real'(2 * slack + 4) || delta > expected + real'(2 * slack + 4))
+        fail($sformatf("EPOCH_US %0d: epoch of %0.0f cycles, expected %0.1f within %0d", epoch_us, delta, expected,
+                       2 * slack + 4));
+    end
+  endtask
+
+  task automatic wait_sweeps(int count, int limit);
+    logic [31:0] value;
+    int          target;
+    longint      start;
+    read_counter(CNT_SWEEPS, value);
+    target = int'(value) + count;
+    start  = cycle;
+    while (int'(value) < target) begin
+      step(16);
+      read_counter(CNT_SWEEPS, value);
+      if (cycle - start > limit) begin
+        fail($sformatf("sweep count %0d, %0d awaited", value, target));
+        return;
+      end
+    end
+  endtask
+
+  // Table-0 bucket of a bank and row, or the bucket whose flows are placed there when the bank is in table 1
+  function automatic int row_bucket(int bank, int row, int sub);
+    return (bank & 1) * 1024 + row * 4 + sub;
+  endfunction
+
+  // A flow for the given table-1 bucket whose table-0 bucket is already full
+  function automatic fle_flow make_table1_flow(int blocker, int bucket1);
+    return make_flow(blocker, blocker ^ bucket1);
+  endfunction
+
+  task automatic fill_blocker(int bucket);
+    int ids[$];
+    for (int i = 0; i < 4; i++)
+      ids.push_back(make_flow(bucket).id);
+    learn(ids, 2);
+  endtask
+
+  // One expired bucket in every 64th row of each bank, with the banks 16 rows apart. Every lock and
+  // delete queue place is then free when the sweep reaches a bucket, so nothing may be deferred.
+  task automatic sparse_expiry();
+    int          ids[$];
+    int          blocker;
+    logic [31:0] value;
+    int          deferred;
+    int          left;
+
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_IDLE_TIMEOUT, 100);
+    blocker = row_bucket(0, 40, 0);
+    fill_blocker(blocker);
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++) begin
+        int bucket;
+        bucket = row_bucket(bank, 64 * k + 16 * bank, k);
+        ids.push_back(bank < 2 ? make_flow(bucket).id : make_table1_flow(blocker, bucket).id);
+      end
+    learn(ids, 4);
+    foreach (ids[i])
+      if (bank_of(table_model.find(ids[i])) != i / 4)
+        fail($sformatf("flow %0d at %0d, not in bank %0d", ids[i], table_model.find(ids[i]), i / 4));
+    step(2100);
+    read_counter(CNT_SCAN_DEFERRED, value);
+    deferred = int'(value);
+    write_register(REG_IDLE_TIMEOUT, 1);
+    write_register(REG_SCAN_CTRL, 1);
+    wait_sweeps(1, int'(2.0 * epoch_cycles()) + 2400);
+    write_register(REG_SCAN_CTRL, 0);
+    step(2100);
+    read_counter(CNT_SCAN_DEFERRED, value);
+    left = table_model.occupied;
+    note($sformatf("sparse expiry: %0d deferred, %0d flows left after one sweep", int'(value) - deferred, left));
+    if (int'(value) != deferred)
+      fail($sformatf("SCAN_DEFERRED rose by %0d in a sweep with free locks and queue", int'(value) - deferred));
+    if (left != 0)
+      fail($sformatf("%0d flows left after a sweep with one expired bucket in every 64th row", left));
+  endtask
+
+  // The inserter holds a bucket with expired slots while its INSERT waits at the north port, so every
+  // sweep is refused the lock and counts exactly that bucket as deferred.
+  task automatic refused_expiry();
+    fle_flow     aged;
+    fle_flow     pending;
+    logic [31:0] value;
+    int          bucket;
+    int          deferred [2];
+    int          sweeps [2];
+    longint      start;
+
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_IDLE_TIMEOUT, 100);
+    bucket = row_bucket(1, 100 + pick(100), pick(4));
+    aged = make_flow(bucket);
+    learn_one(aged.id);
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    write_register(REG_IDLE_TIMEOUT, 1);
+    cmd_mode = READY_LOW;
+    pending = make_flow(bucket);
+    offer_miss(pending.id, 0);
+    start = cycle;
+    while (!(cmd_valid && cmd_data[223:221] == CMD_INSERT) && cycle - start < 2000)
+      step();
+    read_counter(CNT_SCAN_DEFERRED, value);
+    deferred[0] = int'(value);
+    read_counter(CNT_SWEEPS, value);
+    sweeps[0] = int'(value);
+    write_register(REG_SCAN_CTRL, 1);
+    wait_sweeps(2, int'(3.0 * epoch_cycles()) + 2400);
+    write_register(REG_SCAN_CTRL, 0);
+    step(2100);
+    read_counter(CNT_SCAN_DEFERRED, value);
+    deferred[1] = int'(value);
+    read_counter(CNT_SWEEPS, value);
+    sweeps[1] = int'(value);
+    note($sformatf("bucket %0d locked by a waiting INSERT: %0d sweeps, %0d deferred", bucket, sweeps[1] - sweeps[0],
+                   deferred[1] - deferred[0]));
+    if (sweeps[1] - sweeps[0] < 2 || deferred[1] - deferred[0] != sweeps[1] - sweeps[0])
+      fail($sformatf("SCAN_DEFERRED rose by %0d over %0d sweeps past a refused bucket", deferred[1] - deferred[0],
+                     sweeps[1] - sweeps[0]));
+    if (!in_table(aged.id))
+      fail("expired flow in a locked bucket deleted");
+    cmd_mode = READY_HIGH;
+    learn_one(pending.id);
+  endtask
+
+  // Three full rows in every bank, each flow hit once: in pairs of lanes on consecutive cycles, in pairs
+  // with an idle cycle between, and in swapped pairs. A second hit merges into the queue entry of the
+  // first while it is served. Every flow must then keep its stamp of the hit epoch.
+  task automatic hit_rows();
+    int     rows[$];
+    int     blockers[$];
+    int     row_flows [12][16];
+    int     ids[$];
+    int     left;
+    longint start;
+
+    configure(3, 100);
+    write_register(REG_SCAN_CTRL, 0);
+    for (int i = 0; i < 4; i++)
+      blockers.push_back(row_bucket(i % 2, 200 + 2 * i, i / 2));
+    foreach (blockers[i])
+      fill_blocker(blockers[i]);
+    for (int bank = 0; bank < 4; bank++)
+      for (int r = 0; r < 3; r++) begin
+        int row;
+        row = 20 * r + 5 * bank + 3;
+        for (int lane = 0; lane < 16; lane++) begin
+          int      bucket;
+          fle_flow flow;
+          bucket = row_bucket(bank, row, lane / 4);
+          flow = bank < 2 ? make_flow(bucket) : make_table1_flow(blockers[(r + bank) % 4], bucket);
+          ids.push_back(flow.id);
+        end
+      end
+    learn(ids, 2);
+    foreach (ids[i]) begin
+      int location;
+      location = table_model.find(ids[i]);
+      if (bank_of(location) != i / 48 || ((location >> 4) & 255) != 20 * ((i / 16) % 3) + 5 * (i / 48) + 3)
+        fail($sformatf("row flow %0d at %0d", ids[i], location));
+      row_flows[i / 16][location & 15] = ids[i];
+    end
+
+    // Two advances, so that every stamp is at least two epochs behind the hits
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    for (int row = 0; row < 12; row++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        int first;
+        int second;
+        first  = row_flows[row][2 * pair + (row % 3 == 2 ? 1 : 0)];
+        second = row_flows[row][2 * pair + (row % 3 == 2 ? 0 : 1)];
+        hit_script.push_back(first);
+        if (row % 3 == 1)
+          hit_script.push_back(-1);
+        hit_script.push_back(second);
+        repeat (6)
+          hit_script.push_back(-1);
+      end
+    end
+    while (hit_script.size() > 0)
+      step();
+
+    // A lost hit leaves a stamp old enough to expire at the next sweep
+    configure(3, 3);
+    write_register(REG_SCAN_CTRL, 1);
+    start = cycle;
+    do begin
+      step(256);
+      left = 0;
+      foreach (ids[i])
+        if (in_table(ids[i]))
+          left++;
+    end while (left > 0 && real'(cycle - start) < 6.0 * epoch_cycles());
+    if (left > 0)
+      fail($sformatf("%0d hit flows not expired within six epochs", left));
+  endtask
+
+  // EXPIRED reports queue behind an INSERT_FAIL that is already at the port
+  task automatic reports_behind_fail();
+    int          pair[$];
+    int          fodder[$];
+    int          bucket;
+    int          fold;
+    int          reports;
+    int          deletes;
+    fle_flow     newcomer;
+    longint      start;
+
+    configure(3, 100);
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_KICK_LIMIT, 0);
+    bucket = row_bucket(0, 150, 1);
+    fold   = 1 + pick(2047);
+    fill_pair(bucket, fold, pair);
+    for (int i = 0; i < 8; i++)
+      fodder.push_back(make_flow(row_bucket(i % 2, 10 + 12 * i, i % 4)).id);
+    learn(fodder, 2);
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+
+    host_out_mode = READY_LOW;
+    newcomer = make_flow(bucket, fold);
+    offer_miss(newcomer.id, 0);
+    start = cycle;
+    while (!(host_out_valid && host_out_data[63:56] == PKT_INSERT_FAIL) && cycle - start < 2000)
+      step();
+    if (!(host_out_valid && host_out_data[63:56] == PKT_INSERT_FAIL))
+      fail("no INSERT_FAIL waiting at host_out");
+    deletes = seen_deletes;
+    reports = seen_reports;
+    write_register(REG_IDLE_TIMEOUT, 1);
+    write_register(REG_SCAN_CTRL, 1);
+    start = cycle;
+    while (seen_deletes - deletes < 6 && real'(cycle - start) < 3.0 * epoch_cycles())
+      step(32);
+    step(200);
+    host_out_mode = READY_HIGH;
+    step(200);
+    note($sformatf("%0d deletes while host_out was held, %0d reports after it", seen_deletes - deletes,
+                   seen_reports - reports));
+    if (seen_deletes - deletes < 6 || newcomer.failures != 1)
+      fail($sformatf("%0d deletes and %0d INSERT_FAIL for the held port", seen_deletes - deletes, newcomer.failures));
+    if (seen_reports - reports == 0)
+      fail("no EXPIRED report queued behind the INSERT_FAIL");
+    write_register(REG_KICK_LIMIT, 8);
+  endtask
+
+  task automatic ageing_checks();
+    configure(1, 100);
+    measure_epoch(3, 3);
+    measure_epoch(1, 3);
+    configure(3, 100);
+    sparse_expiry();
+    refused_expiry();
+    check_counters(1'b0);
+    drain();
+    hit_rows();
+    check_counters(1'b0);
+    reports_behind_fail();
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Lock table: bursts with hold queries, long chains in a nearly full table
+  // ===========================================================================
+  task automatic hold_bursts(int size, int count);
+    for (int burst = 0; burst < count; burst++) begin
+      int     ids[$];
+      longint start;
+      make_flows(ids, size);
+      query_focus = ids;
+      foreach (ids[i])
+        offer_miss(ids[i], 0);
+      start = cycle;
+      while (cycle - start < 3000) begin
+        int waiting;
+        waiting = 0;
+        foreach (ids[i])
+          if (!in_view(ids[i]))
+            waiting++;
+        if (waiting == 0)
+          break;
+        step();
+      end
+      step(24 + int'(regs.linger) + 8 * size);
+      check_learned(ids);
+    end
+    query_focus.delete();
+  endtask
+
+  task automatic lock_table_checks();
+    real    fill;
+    longint start;
+    int     fails;
+    int     moves;
+
+    configure(1, 127);
+    write_register(REG_SCAN_CTRL, 0);
+
+    // Bursts that reuse the same coalescing entries, every in-flight bucket queried
+    holds_on = 1'b1;
+    hold_bursts(3, 8);
+    hold_bursts(4, 8);
+    write_register(REG_LOCK_TIMING, 32'h0000_0008);
+    hold_bursts(3, 8);
+    write_register(REG_LOCK_TIMING, 32'h0000_0410);
+    hold_bursts(2, 8);
+    check_idle_holds();
+    holds_on = 1'b1;
+
+    // New flows every cycle into a filling table, KICK_LIMIT 10 and HOLD_LEAD 16
+    write_register(REG_KICK_LIMIT, 10);
+    longest_chain = 0;
+    flood_queried = 1'b1;
+    flood_on      = 1'b1;
+    start = cycle;
+    while (table_model.occupied < 13500 && cycle - start < 100000)
+      step(256);
+    fill  = 100.0 * real'(table_model.occupied) / 16384.0;
+    fails = seen_fails;
+    moves = seen_moves;
+    step(8000);
+    flood_on      = 1'b0;
+    flood_queried = 1'b0;
+    query_focus.delete();
+    holds_on = 1'b0;
+    wait_quiet();
+    note($sformatf("filled to %0.1f%% in %0d cycles, %0d flows at the end, %0d failed chains and %0d moves near full, longest chain %0d",
+                   fill, cycle - start, table_model.occupied, seen_fails - fails, seen_moves - moves, longest_chain));
+    $display("FIGURE nearly_full_table_pct %0.1f", fill);
+    $display("FIGURE longest_chain_moves %0d", longest_chain);
+    if (fill < 80.0)
+      fail($sformatf("table filled to %0.1f%% only", fill));
+    if (longest_chain < 4)
+      fail($sformatf("longest chain %0d moves in a nearly full table", longest_chain));
     check_counters(1'b0);
     drain();
     check_idle_holds();
