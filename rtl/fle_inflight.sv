@@ -178,7 +178,8 @@ module fle_inflight
     end
   end
 
-  assign release_owner = lock_holder[release_index];
+  // release_index stays below INSERT_ENTRIES; the guard keeps the read known
+  assign release_owner = (release_index < 4'(INSERT_ENTRIES)) ? lock_holder[release_index] : '0;
   assign release_any   = |expired[INSERT_ENTRIES-1:0];
 
   always_comb begin

@@ -134,6 +134,16 @@ module fle_inserter
   logic [CONTEXT_W-1:0]              start_pointer;
   logic [CONTEXT_W-1:0]              decide_pointer;
   logic [CONTEXT_W-1:0]              commit_pointer;
+
+  // Pointers wrap below CONTEXTS, but an array read past its end would be
+  // unknown to the equivalence reference, so reads use these guarded copies
+  logic [CONTEXT_W-1:0]              start_index;
+  logic [CONTEXT_W-1:0]              decide_index;
+  logic [CONTEXT_W-1:0]              commit_index;
+
+  assign start_index  = (start_pointer < CONTEXT_W'(CONTEXTS)) ? start_pointer : '0;
+  assign decide_index = (decide_pointer < CONTEXT_W'(CONTEXTS)) ? decide_pointer : '0;
+  assign commit_index = (commit_pointer < CONTEXT_W'(CONTEXTS)) ? commit_pointer : '0;
   logic [CONTEXT_W:0]                allocated_count;
   logic [CONTEXT_W:0]                arrived_count;
 
@@ -230,14 +240,14 @@ module fle_inserter
   assign lock_bucket  = kick_lock_request ? kick_target
                       : start_lock_last   ? {1'b1, start_bucket1}
                       :                     {1'b0, start_bucket0};
-  assign lock_owner   = kick_lock_request ? context_entry[decide_pointer] : context_entry[start_pointer];
+  assign lock_owner   = kick_lock_request ? context_entry[decide_index] : context_entry[start_index];
 
   assign start_abort      = (start_state == START_ABORT) & ~decide_abort & ~kick_abort;
   assign rewind_abort     = (start_state == START_REWIND) & ~decide_abort & ~kick_abort;
   assign lock_abort       = decide_abort | kick_abort | start_abort | rewind_abort;
-  assign lock_abort_owner = start_abort  ? context_entry[start_pointer]
+  assign lock_abort_owner = start_abort  ? context_entry[start_index]
                           : rewind_abort ? context_entry[rewind_pointer]
-                          :                context_entry[decide_pointer];
+                          :                context_entry[decide_index];
 
   always_comb begin
     lead_load = '0;
@@ -499,8 +509,8 @@ module fle_inserter
   logic                              kick_fail_check;
   logic                              kick_engine_free;
 
-  assign decide_bucket0 = context_record[decide_pointer][B0_LSB +: BUCKET_W];
-  assign decide_bucket1 = decide_bucket0 ^ fold11(context_record[decide_pointer][SIG_LSB +: SIG_W]);
+  assign decide_bucket0 = context_record[decide_index][B0_LSB +: BUCKET_W];
+  assign decide_bucket1 = decide_bucket0 ^ fold11(context_record[decide_index][SIG_LSB +: SIG_W]);
   assign kick_engine_free = kick_state == KICK_IDLE;
   assign decide_ready   = (queue_count[0] != 2'd0) & (queue_count[1] != 2'd0)
                         & (kick_engine_free | (kick_state == KICK_HOLD));
@@ -556,7 +566,7 @@ module fle_inserter
       unlock <= decide_room;
     end
     unlock_bucket <= room0 ? {1'b1, decide_bucket1} : {1'b0, decide_bucket0};
-    unlock_owner  <= context_entry[decide_pointer];
+    unlock_owner  <= context_entry[decide_index];
   end
 
   // ---------------------------------------------------------------------------
@@ -750,6 +760,12 @@ module fle_inserter
   logic                              commit_is_chain;
   logic                              commit_push_phase;
   logic [3:0]                        commit_step;
+  logic [3:0]                        step_index;
+  logic [3:0]                        step_before_index;
+
+  // Guarded as the context pointers are
+  assign step_index        = (commit_step < 4'(KICK_MAX)) ? commit_step : '0;
+  assign step_before_index = ((commit_step - 4'd1) < 4'(KICK_MAX)) ? (commit_step - 4'd1) : '0;
   logic [3:0]                        commit_moves;
   logic [REC_W-1:0]                  commit_record;
   logic [FLOW_W-1:0]                 commit_final;
@@ -763,23 +779,23 @@ module fle_inserter
   logic                              commit_push_done;
   logic                              commit_fail_done;
 
-  assign commit_kind     = context_kind[commit_pointer];
+  assign commit_kind     = context_kind[commit_index];
   assign commit_active   = commit_kind != KIND_PENDING;
   assign commit_is_chain = commit_kind == KIND_CHAIN;
-  assign commit_record   = context_record[commit_pointer];
+  assign commit_record   = context_record[commit_index];
   assign commit_moves    = commit_is_chain ? kick_moves : 4'd0;
-  assign commit_final    = commit_is_chain ? kick_final : context_location[commit_pointer];
-  assign commit_to       = (commit_step == commit_moves) ? commit_final : kick_from[commit_step];
-  assign commit_from     = kick_from[commit_step - 4'd1];
+  assign commit_final    = commit_is_chain ? kick_final : context_location[commit_index];
+  assign commit_to       = (commit_step == commit_moves) ? commit_final : kick_from[step_index];
+  assign commit_from     = kick_from[step_before_index];
 
   // Step 0 is the new flow, step i the i-th victim, which keeps its stamp
   always_comb begin
     if (commit_step == 4'd0) begin
-      commit_word  = {1'b1, context_pinned[commit_pointer], commit_record[SIG_LSB +: SIG_W]};
+      commit_word  = {1'b1, context_pinned[commit_index], commit_record[SIG_LSB +: SIG_W]};
       commit_stamp = epoch;
     end else begin
-      commit_word  = {1'b1, 1'b0, kick_signature[commit_step - 4'd1]};
-      commit_stamp = kick_stamp[commit_step - 4'd1];
+      commit_word  = {1'b1, 1'b0, kick_signature[step_before_index]};
+      commit_stamp = kick_stamp[step_before_index];
     end
   end
 
@@ -799,8 +815,8 @@ module fle_inserter
 
   // The move into the free slot leaves first and the new flow last
   assign chain_valid = commit_active & (commit_kind != KIND_FAIL) & commit_push_phase
-                     & (context_lead[commit_pointer] <= 5'd1);
-  assign chain_owner = context_entry[commit_pointer];
+                     & (context_lead[commit_index] <= 5'd1);
+  assign chain_owner = context_entry[commit_index];
   assign chain_last  = commit_step == 4'd0;
 
   always_comb begin
@@ -808,7 +824,7 @@ module fle_inserter
     if (commit_step == 4'd0) begin
       chain_data = {CMD_INSERT,
                     commit_to,
-                    context_pinned[commit_pointer],
+                    context_pinned[commit_index],
                     commit_record[SIG_LSB +: SIG_W],
                     commit_record[ACTION_LSB +: ACTION_W],
                     commit_record[KEY_LSB +: KEY_W]};
@@ -824,7 +840,7 @@ module fle_inserter
 
   assign fail_valid       = commit_kind == KIND_FAIL;
   assign fail_record      = commit_record;
-  assign fail_pinned      = context_pinned[commit_pointer];
+  assign fail_pinned      = context_pinned[commit_index];
   assign commit_fail_done = fail_valid & fail_ready;
   assign commit_free      = commit_push_done | commit_fail_done;
 
@@ -861,7 +877,7 @@ module fle_inserter
       insert_failed <= commit_fail_done;
       moved         <= chain_valid & chain_ready & (commit_step != 4'd0);
     end
-    insert_done_entry <= context_entry[commit_pointer];
+    insert_done_entry <= context_entry[commit_index];
     insert_done_ok    <= commit_push_done;
   end
 
