@@ -45,7 +45,7 @@ check lint make lint
 check place_gp         make place_gp BUILD=$build NUM_CORES=8
 check flow_checks      make flow_checks BUILD=$build NUM_CORES=8
 check flow_checks_case make flow_checks_case BUILD=$build NUM_CORES=8
-check floorplan        make check_floorplan_gp BUILD=$build
+check floorplan        make check_floorplan BUILD=$build PLACED_DEF=$build/gp.def
 check floorplan_case   make check_floorplan_case
 check equivalence      make eqcheck_place BUILD=$build NUM_CORES=8
 check early            signoff run "$config" --early "$build/gp.def" --out build/signoff/ci_early

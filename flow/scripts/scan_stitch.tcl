@@ -320,3 +320,6 @@ dict for {tile members} $tiles {
   incr buffer_index
 }
 utl::info FLW 927 "scan enable: $buffer_index buffers for [llength $flops] flops"
+
+# Buffers made here get no supply connection of their own
+global_connect
