@@ -8,6 +8,8 @@ CONFIG  = signoff/$(TOP).toml
 .DEFAULT_GOAL := test
 
 include tools/flow.mk
+include tools/backend.mk
+include tools/checks.mk
 
 # -----------------------------------------------------------------------------
 # Function
@@ -54,3 +56,22 @@ PICTURE     ?= $(BUILD)/layout.png
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PICTURE_DEF)) PNG=$(abspath $(PICTURE)) \
 	  RESOLUTION=0.25 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/scripts/picture.tcl
+
+# -----------------------------------------------------------------------------
+# Power density map, which places the keep-out
+# -----------------------------------------------------------------------------
+MAP_DEF ?= $(RESULTS)/3_place.odb.def
+MAP_DIR  = $(BUILD)/power_map
+LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: power_map
+power_map:
+	mkdir -p $(MAP_DIR)
+	DEF=$(abspath $(MAP_DEF)) SDC=$(abspath flow/constraints/func.sdc) FLOW_HOME=$(FLOW_HOME) \
+	  POWER_REPORT=$(abspath $(MAP_DIR))/instances.txt \
+	  openroad -no_init -exit flow/scripts/power_report.tcl > $(MAP_DIR)/power.log 2>&1
+	$(PYTHON) flow/power_map.py --def $(MAP_DEF) --power $(MAP_DIR)/instances.txt \
+	  --lef $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	        $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_64x64,$(LEF_DIR)/$(macro).lef) \
+	  --macro-mw fakeram7_256x256=6 fakeram_256x128=4 fakeregfile_64x64=2 \
+	  --pgm $(MAP_DIR)/map.pgm | tee $(MAP_DIR)/summary.txt
