@@ -76,3 +76,28 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLE_ROOT)/flow/scripts/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The macros' clock pins leave the clock nets before the tree is built and
+# join its leaves after it. Timing repair then runs in the hook, once the
+# constraints are read again with port budgets behind the tree.
+export PRE_CTS_TCL            = $(FLE_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLE_ROOT)/flow/scripts/cts_post.tcl
+export FLE_SDC_FILE           = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Skew is bounded, so that the port registers stay near the mean arrival
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# Hold is repaired 15 ps past the 8 ps uncertainty for extraction to come;
+# 10 ps left 1.8 ps at the fast corner after extraction
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(FLE_ROOT)/flow/scripts/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLE_ROOT)/flow/scripts/final_post.tcl

@@ -84,3 +84,25 @@ name      = ["host_in_*", "host_out_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.650]
 output_ns = [0.0, 0.650]
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ref_tick.tick_gray"]
+reason = "the microsecond tick counted in a 3-bit Gray code, one bit changing a tick, into two synchroniser stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release synchronised to core_clk; in scan the pin drives the reset directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ref_rst_n"]
+to     = ["u_ref_reset.stage1", "u_ref_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release synchronised to ref_clk; in scan the pin drives the reset directly"

@@ -140,9 +140,11 @@ if {$fle_mode eq "flow"} {
 set reset_ports [get_ports {core_rst_n ref_rst_n}]
 
 # Each reset pin takes its own clock with no delay, so that no input is left
-# without one. The bound below replaces the timing that this would give.
-set_input_delay {*}$outside     0 [get_ports core_rst_n]
-set_input_delay {*}$outside_ref 0 [get_ports ref_rst_n]
+# without one. The bound below replaces the timing that this would give. No
+# reference pin: an asynchronous reset does not follow the clock tree, and
+# the bound ignores clock latency, so the tree's delay must not be added here.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ref_clk  0 [get_ports ref_rst_n]
 
 # The reset pins are asynchronous. They reach the reset synchronisers, the
 # handshake outputs through an AND gate and, in scan, every register through

@@ -49,6 +49,39 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# The router reaches a macro's M4 pins only along the M4 tracks, so each
+# macro's bottom edge moves to where its pins meet them. Rotations other than
+# R0 and MY would also move the pins, and are not used here.
+proc on_pin_tracks {inst y direction} {
+  set layer  [[ord::get_db_tech] findLayer M4]
+  set grid   [[ord::get_db_block] findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] track_origin track_count track_step
+  set pin_offset ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+      if {$pin_offset ne ""} break
+    }
+    if {$pin_offset ne ""} break
+  }
+  if {$pin_offset eq ""} {
+    return $y
+  }
+  set phase [expr {([um $y] + $pin_offset - $track_origin) % $track_step}]
+  if {$phase == 0} {
+    return $y
+  }
+  if {$direction eq "down"} {
+    return [dbu [expr {[um $y] - $phase}]]
+  }
+  dbu [expr {[um $y] + $track_step - $phase}]
+}
+
 foreach inst [instances_of fakeram7_256x256] {
   set shadow([bank_of $inst]) $inst
 }
@@ -75,8 +108,8 @@ if {$bank_channel < 20.0} {
   utl::error FLW 903 "bank channel of [format %.2f $bank_channel] um is under 20 um"
 }
 
-set north_y [expr {$core_top - $macro_height}]
-set south_y $core_bottom
+set north_y [on_pin_tracks $shadow(0) [expr {$core_top - $macro_height}] down]
+set south_y [on_pin_tracks $shadow(0) $core_bottom up]
 
 foreach {row_y west_bank east_bank} [list $north_y 1 3 $south_y 0 2] {
   set x $east_left
@@ -103,18 +136,24 @@ if {[llength $key_files] != 4} {
   utl::error FLW 904 "expected four key store register files"
 }
 
+# Once on their pin tracks the register files no longer abut, so they stand
+# apart by M4's spacing to wide metal, which their M4 obstructions are
+set key_gap 0.072
+
 set y $key_column_y
 foreach inst $key_files {
+  set y [on_pin_tracks $inst $y up]
   place_fixed $inst $key_column_x $y MY
-  set y [expr {$y + [dbu [[$inst getMaster] getHeight]]}]
+  set y [expr {$y + [dbu [[$inst getMaster] getHeight]] + $key_gap}]
 }
 
 # -----------------------------------------------------------------------------
 # Keep-out for the thermal and process monitor
 # -----------------------------------------------------------------------------
 # No cells and no M1 to M4 wires inside it. Rows are cut around it as well,
-# so that no rail or tap lands there.
-set keep_out {98.0 97.0 118.0 121.0}
+# so that no rail or tap lands there. It sits on the densest 20 x 24 um window
+# of the power-density map of the first routed layout (make power_map).
+set keep_out {82.0 116.0 102.0 140.0}
 lassign $keep_out keep_left keep_bottom keep_right keep_top
 
 odb::dbBlockage_create $block [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]
@@ -155,5 +194,5 @@ foreach row [$block getRows] {
 # Bucket data, hits and scan results run west through the middle channel.
 # Global placement keeps logic out of it, to leave its tracks to those buses,
 # while repair and legalisation may still use it.
-create_blockage -region [list $keep_right [expr {$south_y + $macro_height}] \
+create_blockage -region [list $east_left [expr {$south_y + $macro_height}] \
                               $core_right $north_y] -soft
