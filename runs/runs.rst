@@ -14,16 +14,22 @@ global routing has run. A dash marks a figure that the run did not reach.
 
 .. table:: Table 1. Runs
 
-   ===  ========  ===============  =======  ========  ========  ========  =====  ========  ============
-   Run  Commit    Stage reached    WNS ps   TNS ps    Hold ps   Overflow  DRC    Cells     Core area
-                                                                                            um2 (util)
-   ===  ========  ===============  =======  ========  ========  ========  =====  ========  ============
-   r01  4231f0b   synthesis        +5       0         --        --        --     64,601    --
-   r02  4231f0b   detailed place   -19.7    -19.7     --        0.0998    --     63,913    55,061 (54.5%)
-   r03  1881bce   detailed place   +7.3     0         -6.4      0.0984    --     75,928    70,478 (45.5%)
-   ===  ========  ===============  =======  ========  ========  ========  =====  ========  ============
+   ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
+   Run  Commit   Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC     Cells   Core area um2 (util)
+   ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
+   r01  4231f0b  synthesis       +5      0       --       --        --      64,601  --
+   r02  4231f0b  detailed place  -19.7   -19.7   --       0.0998    --      63,913  55,061 (54.5%)
+   r03  1881bce  detailed place  +7.3    0       -6.4     0.0984    --      75,928  70,478 (45.5%)
+   r04  6a4c46f  global route    -178.0  -693    +8.9     --        --      75,928  70,478 (45.5%)
+   r05  6a4c46f  GDS (B4)        -86.0   --      +2.9     0.0%      --      75,916  70,478 (48.6%)
+   r06  6a4c46f  sign-off (B4)   -79.6   -252    +1.8     0.0%      12,894  75,916  70,478 (48.6%)
+   ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
 buffers come on top (93,715 standard cells placed in r03). The records of
 the runs are r01_first_synthesis.rst, r02_first_placement.rst
-and r03_outline_45.rst.
+r03_outline_45.rst, r04_first_route.rst, r05_first_gds.rst and
+r06_first_signoff.rst. From r04 on, slack is with propagated clocks and
+extracted parasitics, the worst path being the reset to the handshake
+outputs; the core_clk register paths had +60.9 ps in r05. Overflow from r05
+on is the share of the die over global-route capacity.
