@@ -32,7 +32,16 @@ model:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-.PHONY: signoff-function early ci
+.PHONY: signoff signoff-function early ci
+
+# The whole layout, every check of the sign-off command, then the project's
+# own scripts, which run even when the command fails
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 

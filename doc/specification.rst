@@ -658,9 +658,19 @@ outlines.
 
 The height is the width divided by 1.2, rounded down to 246 um, and the core
 lies 2.16 um inside the die on every side. The floorplan check holds the
-starting utilisation to 43% to 47% (commit 6a4c46f). The outline is checked
-again against the frozen netlist at RTL freeze and fixed then. Coordinates
-below are in um from the lower-left corner of the die, as placed in run r03.
+starting utilisation to 43% to 47% (commit 6a4c46f).
+
+The RTL was frozen at commit ca1afeb, whose netlist is the one of run r03
+apart from two changes that add no register (a filter entry without lanes
+holds no row, and guarded array reads). The outline is therefore fixed at
+296 x 246 um, a die area (die_area_um2) of 296 x 246 = 72,816 um2, derived
+as follows. The synthesised netlist with its scan flops and taps covers
+45.5% of a core of 291.65 x 241.65 um (70,478 um2 as placed), the core lies
+2.16 um inside the die on each side, and the height is the width over 1.2,
+rounded down. A narrower die would start above the 45% of the requirements
+(a 288 um die gives about 48%). From here on an RTL change needs a reason from
+a report, a review or a failing test, written in its commit. Coordinates
+below are in um from the lower-left corner of the die.
 
 8.2 Macros and channels
 -----------------------
@@ -693,28 +703,37 @@ buffers of those pins. The floorplan refuses a channel under 20 um. The channel
 mouths open on the middle channel between the rows, 246 - 2 x 84 - 2 x 2.16 =
 73.68 um tall, which carries bucket data, hits and scan results west to the
 inserter and the scanner. Global placement keeps logic out of the middle
-channel from x 118 to the east core edge, to leave its tracks to those buses,
+channel from the west edge of the macro rows (x 153.84) to the east core
+edge, to leave its tracks to those buses,
 while repair and legalisation may still use it. The west 151.68 um of the core
 hold the standard-cell units, with the command port in the north and the host
 interface in the south, next to their pins.
 
 The four register files stand in one column beside ``fle_coalesce``, west of
 the keep-out at x 60, from y 30 upwards, mirrored (MY) so that their pins face
-east. The column is 8.36 um wide and 112 um tall without gaps.
+east. Each macro's bottom edge lies on the 0.048 um grid on which its M4 pins
+meet the M4 tracks, and the register files stand 0.072 um apart for the
+wide-metal spacing of their M4 obstructions (run r04), so the column is 8.36
+um wide and about 112.2 um tall. The macro rows are snapped to the same grid,
+which moves the north row 0.018 um down.
 
 8.3 Keep-out
 ------------
 
 The chip's thermal and process monitor needs a keep-out of 20 x 24 um at the
-pipeline hot spot. It lies at x 98 to 118, y 97 to 121, where the plan put it,
-centred on the middle channel of the first outline (y 109). On the recomputed
-outline it still lies between the macro rows, 10.84 um above the south row and
-14 um below the centre of the middle channel (y 123), at the west end of the
-channel where the bank and inserter buses meet. Its east side is 35.84 um west
-of the macro rows. It is a hard placement blockage and an M1 to M4 routing
-obstruction, and the standard-cell rows are cut around it, so the M1 rails and
-M2 followpins stop at its edges. It moves to the peak of the first placed
-power-density map and is fixed at RTL freeze.
+pipeline hot spot. The plan put it at x 98 to 118, y 97 to 121, where runs r03
+to r06 kept it. At RTL freeze it moved to the peak of the power-density map of
+the first complete layout (run r05): ``make power_map`` reports each
+instance's power at SS with every input toggling in a fifth of the cycles,
+spreads the specification's macro powers over the macros, and searches the
+20 x 24 um window off the macros with the most power. That window, and the
+keep-out since commit 4f07cae, is x 82 to 102, y 116 to 140, at 3.73 mW per
+1,000 um2 against a die mean of 1.69 (an estimate, because the activity is
+vectorless and the macro powers are the specification's). It lies between the
+register-file column and the macro rows, off the die centre (x 148, y 123),
+among the coalescing, inserter and in-flight logic. It is a hard placement
+blockage and an M1 to M4 routing obstruction, and the standard-cell rows are
+cut around it, so the M1 rails and M2 followpins stop at its edges.
 
 8.4 Pins
 --------
