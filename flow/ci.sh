@@ -45,16 +45,20 @@ check lint make lint
 check place_gp         make place_gp BUILD=$build NUM_CORES=8
 check flow_checks      make flow_checks BUILD=$build NUM_CORES=8
 check flow_checks_case make flow_checks_case BUILD=$build NUM_CORES=8
-check floorplan        make check_floorplan BUILD=$build PLACED_DEF=$build/gp.def
-check floorplan_case   make check_floorplan_case
 check equivalence      make eqcheck_place BUILD=$build NUM_CORES=8
 check early            signoff run "$config" --early "$build/gp.def" --out build/signoff/ci_early
+
+# Global placement leaves cells overlapping the keep-out until they are
+# legalised, so the floorplan check reads the detailed placement
+check place            make place BUILD=$build NUM_CORES=8
+check floorplan        make check_floorplan BUILD=$build
+check floorplan_case   make check_floorplan_case
 
 # =============================================================================
 # Function results
 # =============================================================================
 check signoff_function wait $function_job
-grep -E "^(PASS|FAIL|SIGNOFF)|^ +(fail|note)" "$logs/signoff_function.log" | head -40
+grep -a -E "^(PASS|FAIL|SIGNOFF)|^ +(fail|note)" "$logs/signoff_function.log" | head -40
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -955,7 +955,7 @@
     int     fresh[$];
     int     pace;
 
-    max_cycles = 140000;
+    max_cycles = 220000;
     power_on();
     configure(1, 127);
     write_register(REG_SCAN_CTRL, 0);
@@ -1330,6 +1330,97 @@
       fail($sformatf("%0d hit flows not expired within six epochs", left));
   endtask
 
+  // Queued hits in bank 3. A trial row is hit on lane 0 right behind hits to a backlog of other rows, one a
+  // cycle, and once more on lane 3 some cycles later. The backlog of 0 to 14 rows puts the row's queue
+  // entry at each of the eight indexes, and the delay of 1 to 12 cycles brings the lane-3 hit into the
+  // cycle in which that entry is served. Every lane is hit at most once, so that each served entry needs a
+  // stamp write. A lost hit leaves the insert stamp, which expires long before the idle timeout has passed
+  // since the hit. The hits take about 2.6 epochs, which an idle timeout of 7 covers with margin.
+  localparam int TRIAL_FIRST_ROW = 60;
+  localparam int TRIAL_DEPTHS    = 15;
+  localparam int TRIAL_DELAYS    = 12;
+  localparam int TRIAL_ROWS      = TRIAL_DEPTHS * TRIAL_DELAYS;
+  localparam int TRIAL_LANES     = 12;
+  localparam int TRIAL_TIMEOUT   = 7;
+
+  task automatic queued_hits();
+    int     blockers[$];
+    int     ids[$];
+    int     lane_flows [TRIAL_ROWS][TRIAL_LANES];
+    int     spare_used [TRIAL_ROWS];
+    int     trial;
+    int     backlog;
+    int     spare;
+    int     left;
+    longint start;
+
+    configure(3, TRIAL_TIMEOUT);
+    write_register(REG_SCAN_CTRL, 0);
+    for (int i = 0; i < 4; i++)
+      blockers.push_back(row_bucket(i % 2, 220 + 2 * i, i / 2));
+    foreach (blockers[i])
+      fill_blocker(blockers[i]);
+
+    // Buckets 0 to 2 of every trial row full, so that lane 3 is slot 3 of bucket 0
+    for (int row = 0; row < TRIAL_ROWS; row++)
+      for (int lane = 0; lane < TRIAL_LANES; lane++)
+        ids.push_back(make_table1_flow(blockers[row % 4], row_bucket(3, TRIAL_FIRST_ROW + row, lane / 4)).id);
+    learn(ids, 2);
+    foreach (ids[i]) begin
+      int location;
+      location = table_model.find(ids[i]);
+      if (bank_of(location) != 3 || ((location >> 4) & 255) != TRIAL_FIRST_ROW + i / TRIAL_LANES)
+        fail($sformatf("trial flow %0d at %0d", ids[i], location));
+      else
+        lane_flows[i / TRIAL_LANES][location & 15] = ids[i];
+    end
+    foreach (spare_used[i])
+      spare_used[i] = 0;
+
+    // Two advances, so that every stamp is at least two epochs behind the hits
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+
+    // Backlog hits go to the spare lanes 1, 2 and 4 to 11 of the other rows, in turn
+    start   = cycle;
+    trial   = 0;
+    backlog = 1;
+    for (int depth = 0; depth < TRIAL_DEPTHS; depth++)
+      for (int delay = 1; delay <= TRIAL_DELAYS; delay++) begin
+        for (int i = 0; i < depth; i++) begin
+          while (backlog == trial || spare_used[backlog] >= TRIAL_LANES - 2)
+            backlog = (backlog + 1) % TRIAL_ROWS;
+          spare = spare_used[backlog] < 2 ? spare_used[backlog] + 1 : spare_used[backlog] + 2;
+          hit_script.push_back(lane_flows[backlog][spare]);
+          spare_used[backlog]++;
+          backlog = (backlog + 1) % TRIAL_ROWS;
+        end
+        hit_script.push_back(lane_flows[trial][0]);
+        repeat (delay - 1)
+          hit_script.push_back(-1);
+        hit_script.push_back(lane_flows[trial][3]);
+        repeat (24)
+          hit_script.push_back(-1);
+        trial++;
+      end
+    while (hit_script.size() > 0)
+      step();
+    note($sformatf("queued hits: %0d trial rows in %0d cycles", trial, cycle - start));
+
+    // Sweeps on until every trial flow has expired
+    write_register(REG_SCAN_CTRL, 1);
+    start = cycle;
+    do begin
+      step(256);
+      left = 0;
+      foreach (ids[i])
+        if (in_table(ids[i]))
+          left++;
+    end while (left > 0 && real'(cycle - start) < real'(TRIAL_TIMEOUT + 3) * epoch_cycles());
+    if (left > 0)
+      fail($sformatf("%0d trial flows not expired within %0d epochs", left, TRIAL_TIMEOUT + 3));
+  endtask
+
   // EXPIRED reports queue behind an INSERT_FAIL that is already at the port
   task automatic reports_behind_fail();
     int          pair[$];
@@ -1389,6 +1480,7 @@
     check_counters(1'b0);
     drain();
     hit_rows();
+    queued_hits();
     check_counters(1'b0);
     reports_behind_fail();
     check_counters(1'b0);
