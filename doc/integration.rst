@@ -176,8 +176,12 @@ the reset pins act at once, so the tester must hold ``core_rst_n`` and
 7 Hand-off views
 ================
 
-``make handoff`` builds the views of Table 5 from a clean checkout. Timing
-views are generated for SS (0.63 V, 100 C) and FF. The SRAM macros have
+Table 5 lists the views that the block hands over. Today ``make final``
+builds the GDS, the routed DEF and netlist and the parasitics (6_final.spef) from
+a clean checkout, and the SDC files are the mode files in
+``flow/constraints/``. The make target that also writes the abstract LEF and
+the Liberty timing models is not written yet. Timing views are to be
+generated for SS (0.63 V, 100 C) and FF, one corner a session. The SRAM macros have
 typical-only timing views, which the block's constraints derate by 10%, so the
 macro arcs in every view are estimates.
 
