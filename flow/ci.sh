@@ -34,7 +34,7 @@ check() {
 # Function: lock, design, bench, coverage and mutants, beside the layout
 # =============================================================================
 signoff run "$config" --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci_function > "$logs/signoff_function.log" 2>&1 &
+  --out build/signoff/ci_function > "$logs/function_run.log" 2>&1 &
 function_job=$!
 
 check lint make lint
@@ -58,7 +58,7 @@ check floorplan_case   make check_floorplan_case
 # Function results
 # =============================================================================
 check signoff_function wait $function_job
-grep -a -E "^(PASS|FAIL|SIGNOFF)|^ +(fail|note)" "$logs/signoff_function.log" | head -40
+tr '\r' '\n' < "$logs/function_run.log" | grep -a -E "^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)" | head -40
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
