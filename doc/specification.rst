@@ -660,12 +660,14 @@ The height is the width divided by 1.2, rounded down to 246 um, and the core
 lies 2.16 um inside the die on every side. The floorplan check holds the
 starting utilisation to 43% to 47% (commit 6a4c46f).
 
-The RTL was frozen at commit ca1afeb, whose netlist is the one of run r03
-apart from two changes that add no register (a filter entry without lanes
-holds no row, and guarded array reads). The outline is therefore fixed at
-296 x 246 um, a die area (die_area_um2) of 296 x 246 = 72,816 um2, derived
+The RTL was frozen at commit ca1afeb. Its two changes after run r03 (a
+filter entry without lanes holds no row, and guarded array reads) add no
+register, but the synthesised netlist grew from 75,928 to 83,692 cells
+(22,989 registers, 30,270 um2 with the macros, run r07). The outline is fixed
+at 296 x 246 um, a die area (die_area_um2) of 296 x 246 = 72,816 um2, derived
 as follows. The synthesised netlist with its scan flops and taps covers
-45.5% of a core of 291.65 x 241.65 um (70,478 um2 as placed), the core lies
+45.5% (r03) and 46.1% (r07) of a core of 291.65 x 241.65 um (70,478 um2), both
+within the 43% to 47% that the floorplan check allows, the core lies
 2.16 um inside the die on each side, and the height is the width over 1.2,
 rounded down. A narrower die would start above the 45% of the requirements
 (a 288 um die gives about 48%). From here on an RTL change needs a reason from
