@@ -231,13 +231,17 @@ foreach entry [lreverse $chains] {
 # Stitching
 # -----------------------------------------------------------------------------
 # The scan outputs start tied low: the tie cell goes, and its loads move to
-# the last flop's QN net.
-proc take_over_tied_output {port_name source_net} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  set driver [net_driver $net]
+# the last flop's QN net. A port that the tie drove directly gets a buffer of
+# its own, because that QN net can also carry the flop's functional loads.
+proc take_over_tied_output {port_name buffer_name source_net} {
+  set bterm    [[ord::get_db_block] findBTerm $port_name]
+  set net      [$bterm getNet]
+  set driver   [net_driver $net]
+  set buffered 0
   while {$driver ne "" && [is_buffer [$driver getInst]]} {
-    set net    [pin_net [$driver getInst] A]
-    set driver [net_driver $net]
+    set net      [pin_net [$driver getInst] A]
+    set driver   [net_driver $net]
+    set buffered 1
   }
   if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 924 "$port_name is not tied low as expected"
@@ -247,10 +251,27 @@ proc take_over_tied_output {port_name source_net} {
     $iterm disconnect
     $iterm connect $source_net
   }
-  foreach bterm [$net getBTerms] {
-    $bterm connect $source_net
+  if {$buffered} {
+    foreach port [$net getBTerms] {
+      $port connect $source_net
+    }
+    odb::dbNet_destroy $net
+    return
+  }
+
+  # Own port buffer
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+  set output [new_net ${buffer_name}_net]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $output
+  foreach port [$net getBTerms] {
+    $port connect $output
   }
   odb::dbNet_destroy $net
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 929 "$port_name had no port buffer: $buffer_name added"
 }
 
 proc output_net {flop chain_index position} {
@@ -274,7 +295,7 @@ foreach {chain_index entry} [lsort -stride 2 -integer -index 0 $numbered] {
     puts $report "$chain_index $position $domain [$flop getName]"
     incr position
   }
-  take_over_tied_output "scan_out\[$chain_index\]" $previous
+  take_over_tied_output "scan_out\[$chain_index\]" scan_out_buffer_$chain_index $previous
   utl::info FLW 925 "scan chain $chain_index: $domain, [llength $chain] flops"
 }
 close $report
