@@ -69,7 +69,8 @@
       "+test=linger_over",
       "+test=kicks",
       "+test=expiry_race",
-      "+test=random_ready +seed=7"
+      "+test=random_ready +seed=7",
+      "+test=notice_cut"
     ]
   },
   "spec": "doc/specification.rst",

@@ -128,15 +128,18 @@ first miss is accepted within 4,200 cycles of the reset's end. A flow table
 that holds ``cmd_ready`` low lengthens this by the same number of cycles.
 
 ``host_in_ready`` rises one cycle after the internal reset ends, and the engine
-offers a RESET_NOTICE on ``host_out`` at once, ahead of any other packet. The
-host must answer the notice with one NOP packet. The engine discards
-``host_in`` beats up to the first beat with ``host_in_last``, so the NOP ends
-the discard when no packet was cut by the reset. A host queue whose packet the
-reset cut must send the rest of that packet before the NOP that answers the
-notice, because a NOP sent first ends the discard and the tail is then parsed
-as new packets. Packets sent between the reset and the notice
-may be lost and must be sent again, and the configuration must be written
-again, because the core reset returns every register to its reset value.
+offers a four-beat RESYNC packet and then a RESET_NOTICE on ``host_out`` at
+once, ahead of any other packet. The host queue is not reset with the core and
+must discard every ``host_out`` packet whose length does not match its type, so
+that RESYNC ends a packet cut by the reset and the notice is parsed as a packet
+of its own. The host must answer the notice with one NOP packet. The engine
+discards ``host_in`` beats up to the first beat with ``host_in_last``, so the
+NOP ends the discard when no packet was cut by the reset. A host queue whose
+packet the reset cut must send the rest of that packet before the NOP that
+answers the notice, because a NOP sent first ends the discard and the tail is
+then parsed as new packets. Packets sent between the reset and the notice may
+be lost and must be sent again, and the configuration must be written again,
+because the core reset returns every register to its reset value.
 
 A ``ref_rst_n`` reset alone stops the epoch count for its duration. The flows
 and the epoch are kept.

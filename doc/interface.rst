@@ -253,7 +253,13 @@ consecutive transfers and packets are never interleaved.
    0x82    EXPIRED       1      [55:44] bucket, [43:40] slot mask,
                                 [39:32] epoch when queued
    0x83    INSERT_FAIL   4      as the INSERT packet: pinned and record
+   0x84    RESYNC        4      none, every other bit 0; sent after a core
+                                reset, ahead of RESET_NOTICE
    ======  ============  =====  =============================================
+
+The host frames packets by ``host_out_last`` alone and must discard a packet
+whose number of beats differs from that of its type in Table 6. A RESYNC
+packet carries nothing and is ignored.
 
 READ_DATA packets leave in the order of their READ packets. An EXPIRED report
 carries the epoch at which the scan queued it. The report queue holds 4
@@ -261,7 +267,7 @@ reports besides the one in the output register, so 5 reports can wait for
 ``host_out_ready``. A sixth that finds the queue full is dropped and counted in
 REPORT_DROPS, so that the scan never waits for the host. RESET_NOTICE,
 READ_DATA and INSERT_FAIL are never dropped: they wait for ``host_out_ready``.
-When several packets are ready, RESET_NOTICE goes first, then READ_DATA, INSERT_FAIL and
+When several packets are ready, RESYNC and RESET_NOTICE go first, then READ_DATA, INSERT_FAIL and
 EXPIRED in that order; the order between the three kinds is free to the
 testbench.
 
@@ -368,12 +374,18 @@ cycles after the reset ends when ``cmd_ready`` is held high.
 
 The reset is synchronised inside the block and ends two edges after
 ``core_rst_n`` rises. ``host_in_ready`` rises one cycle after that, and the
-first packet on ``host_out``, RESET_NOTICE, is offered at once. The engine
-discards beats up to and including the first beat with ``host_in_last``, so
-that a packet cut by the reset is not parsed. The host answers the notice with
-one NOP packet, which ends the discard if no packet was cut. Packets that the
-host sent between the reset and the notice may be lost and must be sent
-again.
+engine offers at once a RESYNC packet and then RESET_NOTICE on ``host_out``.
+The host is not reset with the core and may hold the first one to three beats
+of a packet that the reset cut. The last beat of RESYNC ends that packet with
+five beats or more, a length that no packet has, so the host discards it and
+receives RESET_NOTICE as a packet of its own. A host that was idle at the
+reset receives a complete RESYNC packet and ignores it.
+
+The engine discards ``host_in`` beats up to and including the first beat with
+``host_in_last``, so that a packet cut by the reset is not parsed. The host
+answers the notice with one NOP packet, which ends the discard if no packet
+was cut. Packets that the host sent between the reset and the notice may be
+lost and must be sent again.
 
 7.2 Reference reset
 -------------------

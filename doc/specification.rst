@@ -571,11 +571,24 @@ Balkhash-FLE interface datasheet, section 7.
                     Until both are done (``engine_ready``), misses, hits and
                     hold queries are ignored and ``miss_ready`` stays 0.
                     ``fle_host_if`` discards ``host_in`` beats up to the first
-                    ``host_in_last`` and sends RESET_NOTICE first. The
-                    ``ref_clk`` domain is not touched.
+                    ``host_in_last`` and sends RESYNC and then RESET_NOTICE
+                    before any other packet. The ``ref_clk`` domain is not
+                    touched.
    ``ref_rst_n``    Stops the tick and restarts the Gray count at 0. The core
                     keeps its state and epoch.
    ===============  ===========================================================
+
+The host keeps its ``host_out`` parser across a core reset, so a packet that
+the reset cut is still open there when the engine starts sending again. The
+longest packets, INSERT_FAIL and RESYNC, have 4 beats, so a cut packet holds 1
+to 3 beats. A packet of L beats that ends it gives the host a packet of L + 1
+to L + 3 beats, and only L of 4 or more keeps that length off 4 for every cut.
+RESYNC therefore has 4 beats, the shortest that works. A one-beat marker is not
+enough, because the beats after the first carry record bits of any value, so
+the host cannot tell the marker from the fourth beat of INSERT_FAIL. The host
+discards the overlong packet and parses RESET_NOTICE as a new packet, and a
+host that was idle sees RESYNC whole and ignores it. ``fle_host_if`` counts the
+five beats of RESYNC and RESET_NOTICE in a 3-bit register that resets to 5.
 
 A restart of the Gray count flips up to three bits at once. A ``core_clk`` edge
 that falls while those bits arrive can sample an intermediate value and see two

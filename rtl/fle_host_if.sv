@@ -52,6 +52,7 @@ module fle_host_if
 
   localparam int REPORT_DEPTH = 4;
   localparam int REPORT_BITS  = LOCK_W + 4 + 8;
+  localparam int RESYNC_BEATS = 4;
 
   // ---------------------------------------------------------------------------
   // Host input port
@@ -332,6 +333,7 @@ module fle_host_if
   // INSERT_FAIL beats are read from fail_record while fail_valid is held, and
   // fail_ready pulses once the fourth beat is loaded.
   logic       load;
+  logic [2:0] reset_beats;
   logic       notice_pending;
   logic       fail_open;
   logic [1:0] fail_beat;
@@ -345,6 +347,7 @@ module fle_host_if
   logic       select_any;
 
   assign load              = ~host_out_valid_q | host_out_ready;
+  assign notice_pending    = (reset_beats != 3'd0);
   assign select_fail_next  = fail_open;
   assign select_notice     = ~fail_open & notice_pending;
   assign select_read       = ~fail_open & ~notice_pending & read_pending;
@@ -355,12 +358,15 @@ module fle_host_if
   assign report_pop        = load & select_report;
   assign fail_beat_select  = fail_open ? fail_beat : 2'd0;
 
-  // Reset notice
+  // Resync and reset notice
+  // The host is not reset with the core and may hold the start of a packet
+  // that the reset cut. RESYNC ends it at five beats or more, a length that no
+  // packet has, so the host discards it and RESET_NOTICE starts a new packet.
   always_ff @(posedge clk) begin
     if (rst)
-      notice_pending <= 1'b1;
+      reset_beats <= 3'(RESYNC_BEATS + 1);
     else if (load && select_notice)
-      notice_pending <= 1'b0;
+      reset_beats <= reset_beats - 3'd1;
   end
 
   // Read data slot
@@ -414,15 +420,26 @@ module fle_host_if
     next_data = '0;
     if (select_fail)
       next_data = fail_data;
-    else if (select_notice)
+    else if (select_notice && reset_beats == 3'd1)
       next_data = {PKT_RESET_NOTICE, 56'd0};
+    else if (select_notice && reset_beats == 3'(RESYNC_BEATS + 1))
+      next_data = {PKT_RESYNC, 56'd0};
+    else if (select_notice)
+      next_data = '0;
     else if (select_read)
       next_data = {PKT_READ_DATA, read_address, 16'd0, csr_read_data};
     else
       next_data = {PKT_EXPIRED, report_head, 32'd0};
   end
 
-  assign next_last = ~select_fail | (fail_beat_select == 2'd3);
+  always_comb begin
+    if (select_fail)
+      next_last = (fail_beat_select == 2'd3);
+    else if (select_notice)
+      next_last = (reset_beats <= 3'd2);
+    else
+      next_last = 1'b1;
+  end
 
   fle_icg u_output_gate (
     .clk         (clk),

@@ -48,6 +48,7 @@ package fle_pkg;
   localparam logic [7:0] PKT_READ_DATA    = 8'h81;
   localparam logic [7:0] PKT_EXPIRED      = 8'h82;
   localparam logic [7:0] PKT_INSERT_FAIL  = 8'h83;
+  localparam logic [7:0] PKT_RESYNC       = 8'h84;
 
   // Register addresses
   localparam logic [7:0] REG_ID           = 8'h00;

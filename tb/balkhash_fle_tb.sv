@@ -179,7 +179,8 @@ module balkhash_fle_tb;
 
   // Output monitors
   beat_t            out_beats[$];
-  int               out_expected_beats = 0;
+  bit               out_cut = 1'b0;
+  int               out_discards = 0;
   logic [7:0]       read_expect[$];
   logic [31:0]      read_values[int];
   int               reads_sent = 0;
@@ -233,6 +234,9 @@ module balkhash_fle_tb;
   longint           timeout_relax_until = 0;
 
   localparam longint NEVER = 64'sd1 << 60;
+
+  // Engine-to-host packet that ends a packet cut by a core reset
+  localparam logic [7:0] PKT_RESYNC = 8'h84;
 
   // ===========================================================================
   // Reporting
@@ -781,10 +785,18 @@ module balkhash_fle_tb;
     if (verbose)
       note($sformatf("packet %h", head));
 
-    if (notice_expected && kind != PKT_RESET_NOTICE)
+    if (notice_expected && kind != PKT_RESET_NOTICE && kind != PKT_RESYNC)
       fail($sformatf("packet %h before RESET_NOTICE", head));
 
     case (kind)
+      PKT_RESYNC: begin
+        if (!notice_expected)
+          fail("RESYNC without a core reset");
+        foreach (out_beats[i])
+          if (out_beats[i].data != (i == 0 ? {PKT_RESYNC, 56'd0} : 64'd0))
+            fail($sformatf("RESYNC beat %0d is %h", i, out_beats[i].data));
+      end
+
       PKT_RESET_NOTICE: begin
         if (!notice_expected)
           fail("RESET_NOTICE without a core reset");
@@ -857,23 +869,39 @@ module balkhash_fle_tb;
     endcase
   endfunction
 
+  function automatic int packet_beats(logic [7:0] kind);
+    case (kind)
+      PKT_INSERT_FAIL: return 4;
+      PKT_RESYNC:      return 4;
+      default:         return 1;
+    endcase
+  endfunction
+
+  // The host frames packets by host_out_last alone and discards a packet whose
+  // length does not fit its type. It is not reset with the core, so a packet
+  // cut by a core reset stays open until a later last beat ends it.
   function automatic void on_beat(logic [63:0] data, bit last);
-    if (out_beats.size() == 0) begin
-      case (data[63:56])
-        PKT_INSERT_FAIL: out_expected_beats = 4;
-        default:         out_expected_beats = 1;
-      endcase
-    end
+    int beats;
     out_beats.push_back('{data: data, last: last});
-    if (last != (out_beats.size() == out_expected_beats)) begin
-      fail($sformatf("host_out beat %0d of packet %h has last %0d", out_beats.size(), out_beats[0].data, last));
-      out_beats.delete();
+    if (!last)
       return;
+
+    beats = out_beats.size();
+    if (beats == packet_beats(out_beats[0].data[63:56])) begin
+      if (out_cut)
+        fail($sformatf("host takes the packet %h cut by the core reset, ended by later beats, as %0d valid beats",
+                       out_beats[0].data, beats));
+      else
+        on_packet();
+    end else begin
+      out_discards++;
+      if (out_cut)
+        note($sformatf("host discards the packet %h cut by the core reset (%0d beats)", out_beats[0].data, beats));
+      else
+        fail($sformatf("host discards host_out packet %h of %0d beats", out_beats[0].data, beats));
     end
-    if (last) begin
-      on_packet();
-      out_beats.delete();
-    end
+    out_cut = 1'b0;
+    out_beats.delete();
   endfunction
 
   // ===========================================================================
@@ -1124,7 +1152,8 @@ module balkhash_fle_tb;
       miss_fifo.push_back(head);
     host_in_queue.delete();
     pending_ids.delete();
-    out_beats.delete();
+    if (out_beats.size() > 0)
+      out_cut = 1'b1;
     read_expect.delete();
     reads_done = reads_sent;
     queries.delete();
@@ -1424,6 +1453,7 @@ module balkhash_fle_tb;
       "kicks":        run_kicks();
       "expiry_race":  run_expiry_race();
       "random_ready": run_random_ready();
+      "notice_cut":   run_notice_cut();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1564,3 +1564,81 @@
     drain();
     check_idle_holds();
   endtask
+
+  // ===========================================================================
+  // Core reset that cuts an INSERT_FAIL on host_out
+  // ===========================================================================
+  // No host_in access follows this reset, so only the host's answer to a
+  // RESET_NOTICE that it recognised can end the engine's host_in discard.
+  task automatic notice_cut_reset();
+    core_reset_request = 1'b1;
+    step();
+    in_reset = 1'b1;
+    bench_reset_state(1'b0);
+    step(2);
+    core_reset_request = 1'b0;
+    step();
+    in_reset = 1'b0;
+  endtask
+
+  task automatic run_notice_cut();
+    int          pair[$];
+    int          bucket;
+    int          fold;
+    int          discards;
+    longint      start;
+    logic [31:0] value;
+    fle_flow     flow;
+
+    max_cycles = 120000;
+    power_on();
+
+    for (int taken = 0; taken <= 3; taken++) begin
+      // INSERT_FAIL waiting at host_out
+      write_register(REG_KICK_LIMIT, 0);
+      bucket = pick(2048);
+      fold   = 1 + pick(2047);
+      pair.delete();
+      fill_pair(bucket, fold, pair);
+      host_out_mode = READY_LOW;
+      flow = make_flow(bucket, fold);
+      offer_miss(flow.id, 0);
+      start = cycle;
+      while (!(host_out_valid && host_out_data[63:56] == PKT_INSERT_FAIL) && cycle - start < 4000)
+        step();
+      if (!host_out_valid) begin
+        fail("no INSERT_FAIL offered on host_out");
+        return;
+      end
+
+      // Host takes some beats, then the core alone is reset
+      host_out_pulses = taken;
+      step(taken + 2);
+      if (out_beats.size() != taken)
+        fail($sformatf("%0d beats of INSERT_FAIL taken before the reset, %0d intended", out_beats.size(), taken));
+      discards = out_discards;
+      note($sformatf("core reset with %0d beats of INSERT_FAIL taken", taken));
+      notice_cut_reset();
+      host_out_mode = READY_HIGH;
+
+      // NOP only in answer to a recognised notice
+      start = cycle;
+      while ((!engine_up || !notice_seen) && cycle - start < 6000)
+        step();
+      if (!notice_seen)
+        fail($sformatf("%0d beats taken: host recognised no RESET_NOTICE after the core reset", taken));
+      else
+        send_beat({PKT_NOP, 56'd0}, 1'b1);
+      if (out_discards != discards + (taken > 0 ? 1 : 0))
+        fail($sformatf("%0d beats taken: host discarded %0d packets across the reset", taken,
+                       out_discards - discards));
+
+      // The next WRITE and READ execute
+      write_register(REG_LINGER, 32'h40 + taken);
+      read_register(REG_LINGER, value);
+      if (value != 32'h40 + taken)
+        fail($sformatf("%0d beats taken: LINGER reads %h after a WRITE of %h", taken, value, 32'h40 + taken));
+      wait_quiet();
+      check_counters(1'b0);
+    end
+  endtask

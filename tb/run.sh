@@ -26,6 +26,7 @@ runs=(
   "+test=kicks"
   "+test=expiry_race"
   "+test=random_ready +seed=7"
+  "+test=notice_cut"
 )
 
 # -----------------------------------------------------------------------------
