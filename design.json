@@ -70,7 +70,9 @@
       "+test=kicks",
       "+test=expiry_race",
       "+test=random_ready +seed=7",
-      "+test=notice_cut"
+      "+test=notice_cut",
+      "+test=reset_edges",
+      "+test=reset_holds"
     ]
   },
   "spec": "doc/specification.rst",

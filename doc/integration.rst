@@ -36,17 +36,19 @@ east edge.
    ``ref_clk``     100 MHz, asynchronous to ``core_clk``. The epoch counts
                    its microseconds, so its frequency sets the accuracy of
                    ageing.
-   ``core_rst_n``  Active low, asynchronous assertion. ``core_clk`` must run
-                   while it is low and afterwards, because the block resets
-                   its flops synchronously and then initialises its memories.
-   ``ref_rst_n``   Active low, asynchronous assertion, with ``ref_clk``
-                   running.
+   ``core_rst_n``  Active low, asynchronous, low for at least 3 ``core_clk``
+                   cycles. ``core_clk`` must run while it is low and
+                   afterwards, because the block resets its flops
+                   synchronously and then initialises its memories.
+   ``ref_rst_n``   Active low, asynchronous, low for at least 3 ``ref_clk``
+                   cycles with ``ref_clk`` running.
    ==============  ===========================================================
 
 Either reset may be asserted alone at any time. Each is synchronised inside the
-block, so its release needs no timing against the clock. A reset pulse of any
-length resets the domain, because the synchroniser keeps the reset asserted for
-two edges after the pin rises.
+block for assertion and release, so neither edge needs timing against the
+clock. The internal reset follows the pin two edges later, and a pulse shorter
+than the minimum can be missed. The handshake outputs are undefined for the
+first two ``core_clk`` edges of a power-up reset.
 
 3 Lookup pipeline settings
 ==========================
@@ -121,8 +123,10 @@ every core reset (section 5).
 
 The block's internal reset ends two ``core_clk`` edges after ``core_rst_n``
 rises. The engine then clears its shadow and stamp memories and sends one
-DELETE with mask 1111 for each of the 4,096 buckets, in bucket order. Misses,
-hits and hold queries are ignored until both are done. With ``cmd_ready`` held
+DELETE with mask 1111 for each of the 4,096 buckets, in bucket order. Misses
+and hits are ignored until both are done. Hold queries are answered with hold
+until the last DELETE has been applied, and a query that the reset left
+without an answer must be presented again. With ``cmd_ready`` held
 high the flush is complete 4,097 cycles after the internal reset ends, and the
 first miss is accepted within 4,200 cycles of the reset's end. A flow table
 that holds ``cmd_ready`` low lengthens this by the same number of cycles.

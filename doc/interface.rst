@@ -160,9 +160,17 @@ A hold query names the two candidate buckets of a lookup. The answer
 or an expiry delete in progress, in which case the lookup pipeline must hold
 the query until the flow table has applied the change. ``hold_a_valid`` rises
 exactly two cycles after the cycle in which the query was registered, which
-is three rising edges after the query is presented at the pins. Every query
-presented while the engine is initialised is answered, one answer per query,
-in order, with no gap.
+is three rising edges after the query is presented at the pins. Every query is
+answered, one answer per query, in order, with no gap, except across a core
+reset. From the end of a core reset until ``APPLY_CYCLES`` cycles after the
+flow table accepted the last flush DELETE (section 7.1), every answer is hold.
+
+A query is answered only when the core reset is not asserted at any edge from
+the one that registers the query to the one that sends the answer. A query
+registered up to two edges before the reset asserts, or while the engine is in
+reset, gets no answer. The lookup pipeline must take a missing answer as hold
+and present the query again. It needs no ready for this, because the answer
+is due at a fixed edge.
 
 A bucket is locked at least ``HOLD_LEAD`` cycles before its first command is
 offered north, and stays locked until ``APPLY_CYCLES`` cycles after the flow
@@ -360,23 +368,38 @@ stamp. A hit sets the stamp to the current epoch.
 
 ``core_rst_n`` low resets every register of the ``core_clk`` domain to the
 values of Table 7, empties every queue and entry, and clears the counters.
+The pin is synchronised inside the block for assertion as well as release.
+The reset takes effect at the second rising edge of ``core_clk`` after the pin
+falls and ends at the second rising edge after it rises, or one edge later
+when the pin changes inside the setup window of the first synchroniser flop.
+``core_rst_n`` must stay low for at least 3 ``core_clk`` cycles with
+``core_clk`` running. A shorter pulse can be missed.
+
 The handshake outputs ``miss_ready``, ``host_in_ready``, ``cmd_valid``,
-``host_out_valid`` and ``hold_a_valid`` are 0 in the same cycle that
-``core_rst_n`` is low, so no transfer happens at any edge at which the reset
-is low.
+``host_out_valid`` and ``hold_a_valid`` fall, from a register, at the edge at
+which the reset takes effect and stay 0 until it ends, so no transfer happens
+while the engine is in reset. Transfers at the edges between the fall of the
+pin and that edge complete at the ports, and the engine loses what they
+brought in: such a miss or host beat is discarded, a command taken by the flow
+table is undone by the flush below, and a packet to the host can be cut
+before RESET_NOTICE. At power-up the handshake outputs are undefined until
+``core_rst_n`` has been low for two rising edges of ``core_clk``, and must be
+ignored until then.
 
 After the reset ends, the engine clears its bucket shadow and stamps and
 sends one DELETE with mask 1111 for each of the 4,096 buckets, in bucket
 order, so that the flow table matches the empty shadow without being reset
-itself. Until both are complete, ``miss_ready`` is 0 and hits and hold queries
-are ignored (no answer). The first miss can be accepted no later than 4,200
-cycles after the reset ends when ``cmd_ready`` is held high.
+itself. Until both are complete, ``miss_ready`` is 0 and hits are ignored.
+The DELETEs count as complete once the last one is offered, so ``miss_ready``
+can rise while it still waits for ``cmd_ready``. Hold queries are answered
+from the end of the reset with hold until ``APPLY_CYCLES`` cycles after the
+flow table accepted the last flush DELETE (section 3.3). The first miss can be accepted no later than 4,200 cycles after
+the reset ends when ``cmd_ready`` is held high.
 
-The reset is synchronised inside the block and ends two edges after
-``core_rst_n`` rises. ``host_in_ready`` rises one cycle after that, and the
-engine offers at once a RESYNC packet and then RESET_NOTICE on ``host_out``.
-The host is not reset with the core and may hold the first one to three beats
-of a packet that the reset cut. The last beat of RESYNC ends that packet with
+``host_in_ready`` rises one cycle after the reset ends, and the engine offers
+at once a RESYNC packet and then RESET_NOTICE on ``host_out``. The host is not
+reset with the core and may hold the first one to three beats of a packet
+that the reset cut. The last beat of RESYNC ends that packet with
 five beats or more, a length that no packet has, so the host discards it and
 receives RESET_NOTICE as a packet of its own. A host that was idle at the
 reset receives a complete RESYNC packet and ignores it.
@@ -390,7 +413,9 @@ lost and must be sent again.
 7.2 Reference reset
 -------------------
 
-``ref_rst_n`` low alone stops the microsecond tick and restarts the tick count.
+``ref_rst_n`` is synchronised to ``ref_clk`` like the core reset and must stay
+low for at least 3 ``ref_clk`` cycles (30 ns) with ``ref_clk`` running. Held
+low alone, it stops the microsecond tick and restarts the tick count.
 The core keeps its state and epoch, and counts at most one extra tick when
 the count restarts. The core reset alone does not touch the ``ref_clk``
 domain.

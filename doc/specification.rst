@@ -97,8 +97,9 @@ two exceptions. A ready input (``cmd_ready``, ``host_out_ready``) drives the
 load enable of its output register, because only the ready of the current cycle
 can tell whether the word at the port has transferred. Each handshake output
 (``miss_ready``, ``host_in_ready``, ``cmd_valid``, ``host_out_valid``,
-``hold_a_valid``) is its flop ANDed with the raw reset pin, so that no port
-transfers at an edge at which ``core_rst_n`` is low.
+``hold_a_valid``) is its flop ANDed with a register of the core reset
+synchroniser (section 7.3). It changes only just after a rising edge of
+``core_clk``, and no port transfers while the core is in reset.
 
 Every input bit is read by the function. The table-1 bucket of a flow is
 computed as ``b1 = b0 ^ fold11(signature)`` in both the lookup pipeline and the
@@ -522,7 +523,11 @@ entries at every start, and do not cover the rule as built.
    the cycle after the query is registered. A lock granted in that cycle or
    later is not seen. The answer is registered and leaves exactly two cycles
    after the query is registered. A held lookup queries again and never reads
-   a held bucket.
+   a held bucket. After a core reset every bucket counts as held until the
+   last flush DELETE has been applied, timed like a lock released by that
+   command, because the flow table keeps the old flows until then. A query
+   that gets no answer because of a core reset (section 7.3) counts as held
+   and is presented again.
 
 7 Clocks, resets and test
 =========================
@@ -547,16 +552,48 @@ Clock gates (``fle_icg``, an ICG cell with test enable) cover the coalescing
 entries, the check queue, the bank data registers, the command queue and the
 register banks. Their test enable is ``scan_en``. Every gate's enable includes
 the synchronised reset, so that the synchronous reset reaches every gated flop.
+That reset comes from a register, so it changes an enable only just after a
+clock edge and cannot cut a clock pulse short.
 
 7.3 Resets
 ----------
 
-Each domain has a ``fle_reset_sync``, which asserts its reset at once and
-releases it two edges after the pin rises. Every other flop resets
-synchronously from that output, because ASAP7's scan flops have no reset pin.
-With ``scan_mode`` at 1 the reset pin drives the domain's reset directly. Table
-10 gives what each reset alone does. The visible effects are specified in the
-Balkhash-FLE interface datasheet, section 7.
+Each domain has a ``fle_reset_sync``, two flops (``stage1``, ``stage2``) with
+no reset of their own that synchronise assertion and release alike. The
+domain's reset asserts at the second rising edge of its clock after the pin
+falls and is released at the second rising edge after the pin rises, or one
+edge later when the pin changes inside the first stage's setup window. Every
+other flop resets synchronously from ``stage2``, because ASAP7's scan flops
+have no reset pin. The reset therefore reaches the logic, the clock-gate
+enables and the macro controls only from a clock edge, and never inside a
+setup window of a domain that is still running.
+
+The handshake outputs are ANDed with ``stage2``, the same registered reset
+that resets the core, so they fall at the edge at which the core enters reset
+and stay 0 until it is released. A separate copy of ``stage2`` for the port
+gates is not used, because a synchroniser's first stage must feed only its
+second stage. The layout's timing repair buffers that net so that the gates
+meet the output budgets. Transfers at the edges before that edge complete at
+the ports, and what they brought into the engine is lost in the reset. With
+``scan_mode`` at 1 each reset pin drives its domain's reset and the port gates
+directly.
+
+Each reset pin must stay low for at least 3 cycles of its own clock, with that
+clock running: 3 ``core_clk`` cycles (3.53 ns) for ``core_rst_n`` and 3
+``ref_clk`` cycles (30 ns) for ``ref_rst_n``. Three periods contain at least
+two edges at which the first stage samples the low pin cleanly, whatever its
+phase, so the reset is asserted for at least two edges. A shorter pulse can be
+missed.
+
+At power-up every flop is unknown. The synchroniser flops are known once the
+pin has been low for two rising edges, and the handshake outputs are 0 from
+then on. The other flops are reset at the third edge. Before that the
+handshake outputs are unknown in a four-state simulation and undefined in
+silicon, and the neighbours must ignore them for the first two ``core_clk``
+edges of a power-up reset.
+
+Table 10 gives what each reset alone does. The visible effects are specified
+in the Balkhash-FLE interface datasheet, section 7.
 
 .. table:: Table 10. Resets
 
@@ -564,16 +601,17 @@ Balkhash-FLE interface datasheet, section 7.
    Reset            Effect
    ===============  ===========================================================
    ``core_rst_n``   Clears every register, queue, entry, lock and counter of
-                    the core domain. The handshake outputs are 0 in the cycles
-                    that the pin is low. After release the banks write zero to
+                    the core domain. The handshake outputs are 0 while the
+                    core is in reset. After release the banks write zero to
                     all 256 rows of both macros while ``fle_cmd_out`` sends a
                     DELETE of all four slots for each of the 4,096 buckets.
-                    Until both are done (``engine_ready``), misses, hits and
-                    hold queries are ignored and ``miss_ready`` stays 0.
-                    ``fle_host_if`` discards ``host_in`` beats up to the first
-                    ``host_in_last`` and sends RESYNC and then RESET_NOTICE
-                    before any other packet. The ``ref_clk`` domain is not
-                    touched.
+                    Until both are done (``engine_ready``), misses and hits
+                    are ignored and ``miss_ready`` stays 0. Every hold query
+                    is answered with hold until the last flush DELETE has
+                    been applied. ``fle_host_if`` discards ``host_in`` beats
+                    up to the first ``host_in_last`` and sends RESYNC and
+                    then RESET_NOTICE before any other packet. The
+                    ``ref_clk`` domain is not touched.
    ``ref_rst_n``    Stops the tick and restarts the Gray count at 0. The core
                     keeps its state and epoch.
    ===============  ===========================================================
@@ -590,6 +628,12 @@ discards the overlong packet and parses RESET_NOTICE as a new packet, and a
 host that was idle sees RESYNC whole and ignores it. ``fle_host_if`` counts the
 five beats of RESYNC and RESET_NOTICE in a 3-bit register that resets to 5.
 
+A hold query is answered only when the core reset is not asserted at any
+edge from the one that registers the query to the one that sends the answer.
+A query registered up to two edges before the reset asserts, or while the
+core is in reset, gets no answer. The lookup pipeline must take a missing
+answer as hold and present the query again.
+
 A restart of the Gray count flips up to three bits at once. A ``core_clk`` edge
 that falls while those bits arrive can sample an intermediate value and see two
 or three changes. ``fle_epoch`` must count such a burst as one tick, for
@@ -600,17 +644,17 @@ the interface datasheet, section 7.2, rests on this.
 7.4 Scan
 --------
 
-Every flop except the two in each ``fle_reset_sync`` is a scan flop. Scan flops
+Every flop except those in each ``fle_reset_sync`` is a scan flop. Scan flops
 are swapped in after the floorplan, and the chains are stitched by location
 after global placement. There are K chains (``SCAN_CHAINS``) of at most 700
 flops, each in one clock domain, so the ``ref_clk`` flops form a chain of their
 own. No chain ends on the first stage of a synchroniser, so that the stage's
 output drives only the second stage. The netlist has 22,989 registers (commit
 1881bce), of which the four synchroniser flops of the two ``fle_reset_sync``
-are not scanned. The 22,975 ``core_clk`` scan flops need at least 33 chains of
-700, so 34 chains with the ``ref_clk`` chain. K is set to 40 to leave room,
-which gives 39 ``core_clk`` chains of 589 or 590 flops and one ``ref_clk``
-chain of 10 (run r03). Table 11 gives the modes.
+are not scanned. The 22,975 ``core_clk`` scan flops need at least
+33 chains of 700, so 34 chains with the ``ref_clk`` chain. K is set to 40 to
+leave room, which gives 39 ``core_clk`` chains of 589 or 590 flops and one
+``ref_clk`` chain of 10 (run r03). Table 11 gives the modes.
 
 .. table:: Table 11. Modes
 
@@ -926,7 +970,8 @@ sweep is spread over several sweeps, and the deferred slots are counted.
 A query is captured by the port flops at the first edge. It is compared with
 the locks in the next cycle, and the answer flops load the result so that
 ``hold_a_valid`` rises at the third edge after the query was presented. The
-latency is fixed at 3 cycles, with one answer per query and no gap.
+latency is fixed at 3 cycles, with one answer per query and no gap, also
+during the recovery after a core reset.
 
 11.5 Stamp bank load
 --------------------

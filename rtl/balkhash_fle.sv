@@ -58,6 +58,7 @@ module balkhash_fle
   // Resets
   // ---------------------------------------------------------------------------
   logic core_rst_sync_n;
+
   logic ref_rst_sync_n;
   logic rst;
   logic ref_rst;
@@ -178,7 +179,7 @@ module balkhash_fle
     .requeue_dropped  (count_event[CNT_DROP_REQUEUE])
   );
 
-  assign miss_ready = miss_ready_q & core_rst_n;
+  assign miss_ready = miss_ready_q & core_rst_sync_n;
 
   logic                  entry_available;
   logic                  entry_pop;
@@ -252,13 +253,14 @@ module balkhash_fle
   logic                  accepted;
   logic [OWNER_W-1:0]    accepted_owner;
   logic                  accepted_last;
+  logic                  flush_accepted;
   logic                  hold_a_valid_q;
 
   fle_inflight u_inflight (
     .clk                (core_clk),
     .rst                (rst),
-    .engine_ready       (engine_ready),
     .cfg_apply_cycles   (cfg_apply_cycles),
+    .flush_accepted     (flush_accepted),
     .hold_q_valid       (hold_q_valid),
     .hold_q_bucket0     (hold_q_bucket0),
     .hold_q_bucket1     (hold_q_bucket1),
@@ -287,7 +289,7 @@ module balkhash_fle
     .entry_released_id  (entry_released_id)
   );
 
-  assign hold_a_valid = hold_a_valid_q & core_rst_n;
+  assign hold_a_valid = hold_a_valid_q & core_rst_sync_n;
 
   // ---------------------------------------------------------------------------
   // Inserter
@@ -507,12 +509,13 @@ module balkhash_fle
     .accepted_owner (accepted_owner),
     .accepted_last  (accepted_last),
     .flush_done     (flush_done),
+    .flush_accepted (flush_accepted),
     .cmd_valid_q    (cmd_valid_q),
     .cmd_data_q     (cmd_data),
     .cmd_ready      (cmd_ready)
   );
 
-  assign cmd_valid = cmd_valid_q & core_rst_n;
+  assign cmd_valid = cmd_valid_q & core_rst_sync_n;
 
   // ---------------------------------------------------------------------------
   // Host packets, south
@@ -553,8 +556,8 @@ module balkhash_fle
     .host_error       (count_event[CNT_HOST_ERRORS])
   );
 
-  assign host_in_ready  = host_in_ready_q & core_rst_n;
-  assign host_out_valid = host_out_valid_q & core_rst_n;
+  assign host_in_ready  = host_in_ready_q & core_rst_sync_n;
+  assign host_out_valid = host_out_valid_q & core_rst_sync_n;
 
   fle_csr u_csr (
     .clk               (core_clk),

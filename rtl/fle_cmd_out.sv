@@ -29,6 +29,7 @@ module fle_cmd_out
 
   // Start-up
   output logic              flush_done,
+  output logic              flush_accepted,
 
   // North port
   output logic              cmd_valid_q,
@@ -268,6 +269,14 @@ module fle_cmd_out
   always_ff @(posedge clk) begin
     accepted_owner <= output_owner;
     accepted_last  <= output_last;
+  end
+
+  // The one untracked word left once flush_done is set is the last flush DELETE
+  always_ff @(posedge clk) begin
+    if (rst)
+      flush_accepted <= 1'b0;
+    else
+      flush_accepted <= flush_done & cmd_valid_q & cmd_ready & ~output_tracked;
   end
 
 endmodule

@@ -6,8 +6,8 @@ module fle_inflight
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic                engine_ready,
   input  logic [2:0]          cfg_apply_cycles,
+  input  logic                flush_accepted,
 
   // Hold query and answer
   input  logic                hold_q_valid,
@@ -291,10 +291,38 @@ module fle_inflight
     if (rst) begin
       compare_valid <= 1'b0;
     end else begin
-      compare_valid <= query_valid_q & engine_ready;
+      compare_valid <= query_valid_q;
     end
     compare_bucket0 <= query_bucket0_q;
     compare_bucket1 <= query_bucket1_q;
+  end
+
+  // Recovery after a core reset
+  // Every bucket counts as held until the last flush DELETE has been applied,
+  // timed like a lock released by that command, because the flow table still
+  // holds the old flows until then.
+  logic                                 recovering;
+  logic                                 recovery_counting;
+  logic [2:0]                           recovery_countdown;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recovering        <= 1'b1;
+      recovery_counting <= 1'b0;
+    end else if (flush_accepted) begin
+      recovery_counting <= 1'b1;
+    end else if (recovery_counting & (recovery_countdown == 3'd0)) begin
+      recovering        <= 1'b0;
+      recovery_counting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_accepted) begin
+      recovery_countdown <= cfg_apply_cycles;
+    end else if (recovery_countdown != 3'd0) begin
+      recovery_countdown <= recovery_countdown - 3'd1;
+    end
   end
 
   always_comb begin
@@ -311,7 +339,7 @@ module fle_inflight
       hold_a_hold_q  <= 1'b0;
     end else begin
       hold_a_valid_q <= compare_valid;
-      hold_a_hold_q  <= compare_valid & (|compare_match);
+      hold_a_hold_q  <= compare_valid & (recovering | (|compare_match));
     end
   end
 

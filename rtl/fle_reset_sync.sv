@@ -11,15 +11,11 @@ module fle_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Asserts at once, releases two edges after the pin rises
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Asserts and releases two edges after the pin changes. No asynchronous
+  // clear, so that the reset reaches the logic and the ports only from an edge.
+  always_ff @(posedge clk) begin
+    stage1 <= reset_n;
+    stage2 <= stage1;
   end
 
   // Scan gives the pin direct control

@@ -98,11 +98,11 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes  = ["func"]
-reason = "asynchronous assertion, release synchronised to core_clk; in scan the pin drives the reset directly"
+reason = "assertion and release synchronised to core_clk by two flops without a reset; in scan the pin drives the reset directly"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ref_rst_n"]
 to     = ["u_ref_reset.stage1", "u_ref_reset.stage2"]
 modes  = ["func"]
-reason = "asynchronous assertion, release synchronised to ref_clk; in scan the pin drives the reset directly"
+reason = "assertion and release synchronised to ref_clk by two flops without a reset; in scan the pin drives the reset directly"

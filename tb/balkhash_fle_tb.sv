@@ -3,6 +3,41 @@
 // -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// =============================================================================
+// Edge probe, bound into the reset synchronisers and the clock gates
+// =============================================================================
+package fle_edge_watch;
+  bit      armed      = 1'b0;
+  realtime drive_time = -1.0;
+  int      count      = 0;
+  string   messages[$];
+endpackage
+
+// A watched signal may change only right at a rising edge of its clock. Where
+// timed inputs reach it through logic, a change at the bench's drive instant
+// is allowed too.
+module fle_edge_probe #(
+  parameter bit TIMED_INPUTS = 1'b0
+) (
+  input logic clk,
+  input logic watched
+);
+  realtime last_rise = -1.0;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(watched) begin
+    if (fle_edge_watch::armed && $realtime != last_rise
+        && !(TIMED_INPUTS && $realtime == fle_edge_watch::drive_time)) begin
+      fle_edge_watch::count++;
+      if (fle_edge_watch::messages.size() < 20)
+        fle_edge_watch::messages.push_back($sformatf("%m: changed to %b at %0.3f ns, %0.3f ns after a rising edge",
+                                                     watched, $realtime, $realtime - last_rise));
+    end
+  end
+endmodule
+
 module balkhash_fle_tb;
   import fle_pkg::*;
   import fle_model::*;
@@ -176,6 +211,17 @@ module balkhash_fle_tb;
   int               flush_next = 4096;
   bit               notice_expected = 1'b1;
   bit               notice_seen = 1'b0;
+  longint           flush_accept_cycle = -1;
+
+  // Shortest low time of either reset pin, in cycles of its own clock
+  localparam int    RESET_LOW_CYCLES = 3;
+
+  // Rising edges and edge probes
+  longint           core_rises = 0;
+  realtime          core_rise_time = -1.0;
+  int               reset_edges = 0;
+  int               edge_reported = 0;
+  int               reset_window_transfers = 0;
 
   // Output monitors
   beat_t            out_beats[$];
@@ -508,6 +554,7 @@ module balkhash_fle_tb;
   endfunction
 
   function automatic void drive();
+    fle_edge_watch::drive_time = $realtime;
     apply_view_updates();
 
     if (core_reset_request) begin
@@ -656,6 +703,8 @@ module balkhash_fle_tb;
       table_model.delete_slots(flush_next, 4'hF);
       view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 3, first: flush_next, second: 15, id: 0});
       flush_next++;
+      if (flush_next == 4096)
+        flush_accept_cycle = cycle;
       return;
     end
 
@@ -954,11 +1003,24 @@ module balkhash_fle_tb;
   function automatic void sample();
     bit taken;
 
-    if (!core_rst_n) begin
+    // Edge probes, at most three messages a cycle
+    if (fle_edge_watch::count > edge_reported) begin
+      foreach (fle_edge_watch::messages[i])
+        if (i < 3)
+          fail($sformatf("change away from a rising clock edge: %s", fle_edge_watch::messages[i]));
+      if (fle_edge_watch::count - edge_reported > 3)
+        fail($sformatf("%0d more changes away from a rising clock edge in this cycle",
+                       fle_edge_watch::count - edge_reported - 3));
+      fle_edge_watch::messages.delete();
+      edge_reported = fle_edge_watch::count;
+    end
+
+    // Transfers go on until the internal reset asserts, two rising edges after the pin falls
+    if (!core_rst_n && reset_edges >= 2) begin
       if (miss_ready !== 1'b0 || host_in_ready !== 1'b0 || cmd_valid !== 1'b0 || host_out_valid !== 1'b0
           || hold_a_valid !== 1'b0)
-        fail($sformatf("handshake output high while core_rst_n is low: miss_ready %b host_in_ready %b cmd_valid %b host_out_valid %b hold_a_valid %b",
-                       miss_ready, host_in_ready, cmd_valid, host_out_valid, hold_a_valid));
+        fail($sformatf("handshake output high %0d edges after core_rst_n fell: miss_ready %b host_in_ready %b cmd_valid %b host_out_valid %b hold_a_valid %b",
+                       reset_edges, miss_ready, host_in_ready, cmd_valid, host_out_valid, hold_a_valid));
       return;
     end
 
@@ -979,11 +1041,17 @@ module balkhash_fle_tb;
       engine_up_cycle = cycle;
       if (cycle - reset_release_cycle > 4200)
         fail($sformatf("miss_ready rose %0d cycles after the reset ended", cycle - reset_release_cycle));
-      if (flush_next != 4096)
+      // The last flush DELETE may still wait at the port
+      if (flush_next < 4095 || (flush_next == 4095 && !(cmd_valid && cmd_data[223:205] == {CMD_DELETE, 12'hFFF, 4'hF})))
         fail($sformatf("miss_ready rose after %0d flush commands", flush_next));
     end
     if (!engine_up && cmd_ready && cycle - reset_release_cycle > 4200 && !in_reset && cmd_mode == READY_HIGH)
       fail("engine not ready 4200 cycles after the reset ended");
+
+    // Transfers after the pin fell, before the internal reset asserts
+    if (!core_rst_n && ((miss_valid && miss_ready) || (host_in_valid && host_in_ready) || (cmd_valid && cmd_ready)
+                        || (host_out_valid && host_out_ready)))
+      reset_window_transfers++;
 
     // Misses
     if (miss_valid && miss_ready) begin
@@ -1081,6 +1149,31 @@ module balkhash_fle_tb;
     forever #5.0 ref_clk = ~ref_clk;
   end
 
+  // Rising edges, and those seen since core_rst_n fell
+  always @(posedge core_clk) begin
+    core_rises++;
+    core_rise_time = $realtime;
+    if (!core_rst_n)
+      reset_edges++;
+  end
+
+  always @(negedge core_rst_n)
+    reset_edges = 0;
+
+  // Handshake outputs leave from registers
+  always @(miss_ready or host_in_ready or cmd_valid or host_out_valid or hold_a_valid) begin
+    if (fle_edge_watch::armed && $realtime != core_rise_time) begin
+      fle_edge_watch::count++;
+      if (fle_edge_watch::messages.size() < 20)
+        fle_edge_watch::messages.push_back($sformatf("handshake outputs %b%b%b%b%b (miss_ready host_in_ready cmd_valid host_out_valid hold_a_valid) at %0.3f ns, %0.3f ns after a rising edge",
+                                                     miss_ready, host_in_ready, cmd_valid, host_out_valid, hold_a_valid,
+                                                     $realtime, $realtime - core_rise_time));
+    end
+  end
+
+  bind fle_reset_sync fle_edge_probe u_reset_probe (.clk(clk), .watched(reset_sync_n));
+  bind fle_icg fle_edge_probe #(.TIMED_INPUTS(1'b1)) u_enable_probe (.clk(clk), .watched(enable));
+
   initial begin
     foreach (lock_start[i]) begin
       lock_start[i] = -1;
@@ -1089,6 +1182,8 @@ module balkhash_fle_tb;
     forever begin
       @(negedge core_clk);
       cycle++;
+      if (cycle == 2)
+        fle_edge_watch::armed = 1'b1;
       if (cycle > max_cycles) begin
         fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
         $display("BENCH FAIL");
@@ -1170,6 +1265,7 @@ module balkhash_fle_tb;
     in_discard       = 1'b1;
     pinned_expect.delete();
     flush_next       = 0;
+    flush_accept_cycle = -1;
     notice_expected  = 1'b1;
     notice_seen      = 1'b0;
     engine_up        = 1'b0;
@@ -1191,8 +1287,12 @@ module balkhash_fle_tb;
   endfunction
 
   task automatic core_reset(int length, bit keep_miss_head);
+    if (length < RESET_LOW_CYCLES)
+      fail($sformatf("core reset of %0d cycles, below the minimum of %0d", length, RESET_LOW_CYCLES));
     core_reset_request = 1'b1;
-    step();
+
+    // Transfers complete until the internal reset asserts at the second rising edge
+    step(2);
     in_reset = 1'b1;
     bench_reset_state(keep_miss_head);
 
@@ -1200,7 +1300,7 @@ module balkhash_fle_tb;
     foreach (host_in_tail[i])
       host_in_queue.push_back(host_in_tail[i]);
     host_in_tail.delete();
-    step(length - 1);
+    step(length - 2);
     core_reset_request   = 1'b0;
     first_access_request = 1'b1;
     step();
@@ -1454,6 +1554,8 @@ module balkhash_fle_tb;
       "expiry_race":  run_expiry_race();
       "random_ready": run_random_ready();
       "notice_cut":   run_notice_cut();
+      "reset_edges":  run_reset_edges();
+      "reset_holds":  run_reset_holds();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

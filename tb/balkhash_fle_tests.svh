@@ -253,13 +253,14 @@
     stream_delay  = 4;
     step(600);
 
-    // Core reset in the middle of a miss handshake
-    while (!(miss_fifo.size() > 0 && miss_fifo[0].due <= cycle + 1 && miss_ready))
-      step();
+    // Core reset with a miss offered once the internal reset has asserted
     stream_on = 1'b0;
     hits_on   = 1'b0;
     holds_on  = 1'b0;
-    note("core reset during a miss handshake");
+    while (!(miss_fifo.size() == 0 && miss_ready))
+      step();
+    offer_miss(make_flow().id, 3);
+    note("core reset with a miss offered");
     core_reset(4, 1'b1);
     bring_up();
     wait_quiet();
@@ -317,7 +318,7 @@
     if (out_beats.size() != 1)
       fail($sformatf("%0d beats of INSERT_FAIL taken before the reset", out_beats.size()));
     note("core reset during a host_out packet");
-    core_reset(2, 1'b0);
+    core_reset(3, 1'b0);
     host_out_mode = READY_HIGH;
     bring_up();
     wait_quiet();
@@ -1572,10 +1573,10 @@
   // RESET_NOTICE that it recognised can end the engine's host_in discard.
   task automatic notice_cut_reset();
     core_reset_request = 1'b1;
-    step();
+    step(2);
     in_reset = 1'b1;
     bench_reset_state(1'b0);
-    step(2);
+    step(RESET_LOW_CYCLES - 2);
     core_reset_request = 1'b0;
     step();
     in_reset = 1'b0;
@@ -1641,4 +1642,267 @@
       wait_quiet();
       check_counters(1'b0);
     end
+  endtask
+
+  // ===========================================================================
+  // Resets asserted inside the clock period, with traffic running
+  // ===========================================================================
+  // A fraction of the period after a sample instant that misses the rising
+  // edge (0.25) and the drive instant (0.75)
+  function automatic real inside_fraction();
+    int percent;
+    do
+      percent = 1 + pick(98);
+    while (percent == 25 || percent == 75);
+    return real'(percent) / 100.0;
+  endfunction
+
+  // Pin low at one instant inside the period and high at another, at least
+  // low_cycles - 1 periods later
+  task automatic core_reset_inside(int low_cycles, output real low_ns, output longint fall_rises,
+                                   output longint rise_rises);
+    realtime fall_time;
+
+    #(inside_fraction() * core_period);
+    core_reset_request = 1'b1;
+    core_rst_n         = 1'b0;
+    reset_edges        = 0;
+    fall_time          = $realtime;
+    fall_rises         = core_rises;
+
+    while (reset_edges < 2)
+      step();
+    in_reset = 1'b1;
+    bench_reset_state(1'b0);
+
+    while ($realtime - fall_time < real'(low_cycles - 1) * core_period)
+      step();
+    #(inside_fraction() * core_period);
+    core_reset_request  = 1'b0;
+    core_rst_n          = 1'b1;
+    rise_rises          = core_rises;
+    reset_release_cycle = cycle;
+    low_ns = $realtime - fall_time;
+    if (low_ns < real'(RESET_LOW_CYCLES) * core_period)
+      fail($sformatf("core_rst_n low for %0.3f ns only", low_ns));
+    step();
+    in_reset = 1'b0;
+  endtask
+
+  task automatic ref_reset_inside(int low_cycles);
+    realtime fall_time;
+    real     low_ns;
+
+    @(posedge ref_clk);
+    #((0.05 + 0.9 * real'(pick(1000)) / 1000.0) * 10.0);
+    ref_rst_n = 1'b0;
+    fall_time = $realtime;
+    repeat (low_cycles + 1)
+      @(posedge ref_clk);
+    #((0.05 + 0.9 * real'(pick(1000)) / 1000.0) * 10.0);
+    ref_rst_n = 1'b1;
+    low_ns = $realtime - fall_time;
+    if (low_ns < real'(RESET_LOW_CYCLES) * 10.0)
+      fail($sformatf("ref_rst_n low for %0.3f ns only", low_ns));
+  endtask
+
+  // Register reads in flight, for traffic on host_in and host_out
+  function automatic void queue_reads(int count);
+    for (int i = 0; i < count; i++) begin
+      reads_sent++;
+      read_expect.push_back(REG_LINGER);
+      send_beat({PKT_READ, REG_LINGER, 48'd0}, 1'b1);
+    end
+  endfunction
+
+  task automatic run_reset_edges();
+    int     hot[$];
+    real    low_ns;
+    real    shortest;
+    longint fall_rises;
+    longint rise_rises;
+
+    max_cycles = 150000;
+    power_on();
+    configure(1, 100);
+    make_flows(hot, 24);
+    hit_pool_even = hot;
+    hit_pool_odd  = hot;
+    shortest      = 1.0e9;
+
+    // Core resets with misses, hits, queries, commands and packets in flight
+    for (int trial = 0; trial < 10; trial++) begin
+      learn(hot, 4);
+      cmd_mode      = (trial % 2 == 1) ? READY_RANDOM : READY_HIGH;
+      host_out_mode = (trial % 3 == 2) ? READY_RANDOM : READY_HIGH;
+      hits_on       = 1'b1;
+      holds_on      = 1'b1;
+      stream_on     = 1'b1;
+      stream_delay  = 4;
+      step(100 + pick(200));
+      queue_reads(2 + pick(3));
+      step(pick(6));
+      core_reset_inside(RESET_LOW_CYCLES + 1 + pick(4), low_ns, fall_rises, rise_rises);
+      if (low_ns < shortest)
+        shortest = low_ns;
+      note($sformatf("core reset %0d low for %0.3f ns, rising edges %0d to %0d", trial, low_ns, fall_rises,
+                     rise_rises));
+      stream_on     = 1'b0;
+      hits_on       = 1'b0;
+      holds_on      = 1'b0;
+      cmd_mode      = READY_HIGH;
+      host_out_mode = READY_HIGH;
+      bring_up();
+      wait_quiet();
+      configure(1, 100);
+    end
+
+    // Reference resets with the core running
+    learn(hot, 4);
+    hits_on   = 1'b1;
+    holds_on  = 1'b1;
+    stream_on = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+      step(300 + pick(300));
+      ref_reset_inside(RESET_LOW_CYCLES + pick(3));
+    end
+    step(200);
+    stream_on = 1'b0;
+    hits_on   = 1'b0;
+    holds_on  = 1'b0;
+    wait_quiet();
+    check_counters(1'b0);
+    if (reset_window_transfers == 0)
+      fail("no transfer between a fall of core_rst_n and the internal reset");
+    $display("FIGURE reset_low_shortest_ns %0.3f", shortest);
+    $display("FIGURE reset_window_transfers %0d", reset_window_transfers);
+    $display("FIGURE edge_probe_changes_off_edge %0d", fle_edge_watch::count);
+    drain();
+    check_idle_holds();
+  endtask
+
+  // ===========================================================================
+  // Hold answers across a core reset
+  // ===========================================================================
+  typedef struct {
+    longint cycle;
+    longint rise;
+    bit     query;
+    bit     answer;
+    bit     hold;
+  } hold_trace_t;
+
+  // Queries every cycle across one core reset. A query registered at rising
+  // edge Q is answered at Q + 2 when Q + 2 comes before the edge at which the
+  // internal reset asserts, or when Q is at or after the edge at which it is
+  // released. Answers until the flush is applied say hold.
+  task automatic reset_hold_trial(int trial, int stall);
+    hold_trace_t trace[$];
+    bit          recording;
+    real         low_ns;
+    longint      fall_rises;
+    longint      rise_rises;
+    longint      assert_rise;
+    longint      release_rise;
+    longint      first_clear;
+    int          answered;
+    int          recovery_holds;
+    int          mismatches;
+
+    recording  = 1'b1;
+    mismatches = 0;
+    holds_on  = 1'b1;
+    step(20);
+    fork
+      while (recording) begin
+        @(sampled);
+        trace.push_back('{cycle: cycle, rise: core_rises + 1, query: hold_q_valid, answer: hold_a_valid,
+                          hold: hold_a_hold});
+      end
+    join_none
+    step(10 + pick(10));
+    core_reset_inside(RESET_LOW_CYCLES + 1 + pick(3), low_ns, fall_rises, rise_rises);
+
+    // The last flush DELETE waits at the port, with the engine already up
+    if (stall > 0) begin
+      while (flush_next < 4095)
+        step();
+      cmd_mode = READY_LOW;
+      step(stall);
+      cmd_mode = READY_HIGH;
+    end
+    bring_up();
+    step(60);
+    recording = 1'b0;
+    step(2);
+    holds_on  = 1'b0;
+
+    assert_rise  = fall_rises + 2;
+    release_rise = rise_rises + 2;
+    first_clear  = -1;
+    answered     = 0;
+    recovery_holds = 0;
+    if (flush_accept_cycle < 0)
+      fail("flush not complete in the hold trial");
+    for (int i = 0; i + 3 < trace.size(); i++) begin
+      bit expected;
+      expected = trace[i].query && (trace[i].rise + 2 < assert_rise || trace[i].rise >= release_rise);
+      if (trace[i + 3].answer !== expected) begin
+        mismatches++;
+        if (mismatches > 8)
+          continue;
+        fail($sformatf("trial %0d: query %0d at cycle %0d (registered at edge %0d, reset edges %0d to %0d): answer %b, expected %b",
+                       trial, trace[i].query, trace[i].cycle, trace[i].rise, assert_rise, release_rise,
+                       trace[i + 3].answer, expected));
+        continue;
+      end
+      if (!expected || trace[i].rise < release_rise)
+        continue;
+      answered++;
+      if (trace[i].cycle <= flush_accept_cycle + longint'(regs.apply_cycles) - 2) begin
+        recovery_holds++;
+        if (!trace[i + 3].hold) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("trial %0d: hold 0 for the query at cycle %0d, flush accepted at %0d", trial,
+                           trace[i].cycle, flush_accept_cycle));
+        end
+      end else if (!trace[i + 3].hold) begin
+        if (first_clear < 0)
+          first_clear = trace[i].cycle;
+      end else if (first_clear >= 0) begin
+        fail($sformatf("trial %0d: hold 1 at cycle %0d after a clear answer, no lock held", trial,
+                       trace[i].cycle));
+      end
+    end
+    if (mismatches > 8)
+      fail($sformatf("trial %0d: %0d answers in all differ from the expected ones", trial, mismatches));
+    if (first_clear < 0 || first_clear > flush_accept_cycle + longint'(regs.apply_cycles) + 2)
+      fail($sformatf("trial %0d: hold answers clear from query cycle %0d, flush accepted at %0d", trial,
+                     first_clear, flush_accept_cycle));
+    note($sformatf("trial %0d: %0d answers after the release, %0d of them in recovery, clear from %0d cycles after the flush",
+                   trial, answered, recovery_holds, first_clear - flush_accept_cycle));
+    if (trial == 0)
+      $display("FIGURE hold_clear_after_flush_cycles %0d", first_clear - flush_accept_cycle);
+  endtask
+
+  task automatic run_reset_holds();
+    max_cycles = 80000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_SCAN_CTRL, 0);
+
+    // Last flush DELETE accepted at once, then held at the port
+    for (int trial = 0; trial < 4; trial++) begin
+      reset_hold_trial(trial, (trial >= 2) ? 10 + pick(20) : 0);
+      wait_quiet();
+      configure(1, 127);
+      write_register(REG_SCAN_CTRL, 0);
+    end
+
+    // Lock model again after recovery
+    holds_on = 1'b1;
+    hold_bursts(3, 6);
+    check_idle_holds();
+    check_counters(1'b0);
   endtask

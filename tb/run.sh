@@ -27,6 +27,8 @@ runs=(
   "+test=expiry_race"
   "+test=random_ready +seed=7"
   "+test=notice_cut"
+  "+test=reset_edges"
+  "+test=reset_holds"
 )
 
 # -----------------------------------------------------------------------------

@@ -146,10 +146,9 @@ set reset_ports [get_ports {core_rst_n ref_rst_n}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ref_clk  0 [get_ports ref_rst_n]
 
-# The reset pins are asynchronous. They reach the reset synchronisers, the
-# handshake outputs through an AND gate and, in scan, every register through
-# the bypass. One core period bounds them, so that a handshake output falls
-# in the cycle in which the reset is asserted.
+# The reset pins are asynchronous. They reach the first stage of the reset
+# synchronisers and, in scan, every register and the handshake outputs'
+# gates through the bypass. One core period bounds them.
 set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 # An asynchronous reset has no hold requirement
 set_false_path -hold -from $reset_ports

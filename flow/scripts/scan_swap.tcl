@@ -13,6 +13,12 @@ set left_plain {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
 
+  # The reset synchronisers stay off the chains
+  if {[regexp {^(DFF|DHL|DLL)} $master_name] && [regexp {u_(core|ref)_reset} [$inst getName]]} {
+    lappend left_plain [$inst getName]
+    continue
+  }
+
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} {
     if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
       lappend left_plain [$inst getName]
@@ -42,8 +48,7 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 910 "scan swap: $swapped registers replaced by scan flops"
 
-# The reset synchronisers' flops have an asynchronous reset and no scan twin,
-# and only they may stay without scan
+# Only the reset synchronisers' flops may stay without scan
 foreach name $left_plain {
   if {![regexp {u_(core|ref)_reset} $name]} {
     utl::error FLW 911 "register $name has no scan twin"
