@@ -72,7 +72,11 @@
       "+test=random_ready +seed=7",
       "+test=notice_cut",
       "+test=reset_edges",
-      "+test=reset_holds"
+      "+test=reset_holds",
+      "+test=requeue_reuse",
+      "+test=requeue_pair",
+      "+test=insert_rate",
+      "+test=insert_mixed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -139,7 +139,9 @@ applied its commands, so that a miss of the same flow still inside the lookup
 pipeline merges instead of inserting the flow twice. The integration notes
 give the value that covers the lookup pipeline. An entry whose linger ends
 while a miss is waiting to be offered again, or within 63 cycles after one was
-offered again, stays matchable once for a further 127 cycles.
+offered again, stays matchable once for a further 127 cycles. An entry also
+stays matchable while a miss of its tag that has not been compared with it is
+still being checked or waiting to be offered again.
 
 3.2 Hits
 --------

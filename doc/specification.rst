@@ -326,8 +326,8 @@ matches misses in every state, which is the purpose of the linger state.
    INSERTING    the chain fails (to FREE at once) or every lock of its owner
                 is released (to LINGER)
    LINGER       ``linger_cycles`` cycles with ``miss_ready`` high have passed,
-                with one extension of 127 cycles while a miss is re-queued
-                (to FREE)
+                with one extension of 127 cycles while a miss is re-queued,
+                and no pending miss of its tag holds it (to FREE)
    ===========  ==============================================================
 
 An entry lingers so that a miss of the same flow already inside the lookup
@@ -337,15 +337,30 @@ matches in its last linger cycle. The value of ``linger_cycles`` that covers a
 given lookup pipeline is derived in the Balkhash-FLE integration notes,
 section 3.
 
-A re-queued miss can carry the key of a lingering entry that it did not fail
-against. If that entry were freed before the miss reached M1 again, the miss
-would allocate and the flow would be inserted twice, a case found by the
-pipeline model (section 13). An entry whose linger ends while a miss waits in
-the re-queue register, or within 63 cycles after a re-queued miss entered M1,
-therefore lingers once more for 127 cycles (commit 1cd412f). The 127 cycles
-cover the 64-cycle re-queue wait and a check queued behind a full check queue.
-The extension is granted only once per linger, so that another flow of the
-same tag that misses all the time cannot hold an entry for ever.
+A merged or re-queued miss can carry the key of another entry of its tag, one
+that it has not been compared with. If that entry were freed before the miss
+reached M1 again, the miss would allocate and the flow would be inserted twice,
+a case found by the pipeline model (section 13). Every miss in M2, in the check
+queue or in the re-queue register therefore keeps a ``WINDOW``-bit hold mask.
+It holds the entries that matched the miss in M1, except the one it merged
+into, and every entry allocated later with its tag. An allocation of a
+different tag clears its entry's bit. A lingering entry whose bit is set in
+any hold mask stays in its last linger cycle until the bit clears. The entry
+that the miss merged into is not held, because the miss's own check decides
+whether the miss belongs to it.
+
+The hold lasts as long as the miss stays in the engine. That can be about 600
+cycles, because up to seven failing checks ahead of it in the check queue each
+wait up to 64 cycles for the re-queue register, and the miss then waits up to
+64 cycles there. A flow of the tag that keeps missing without being learned
+can hold such an entry for as long as its misses arrive. That costs a window
+entry, not correctness.
+
+An entry whose linger ends while a miss waits in the re-queue register, or
+within 63 cycles after a re-queued miss entered M1, also lingers once more for
+127 cycles (commit 1cd412f). This extension, granted once per linger, was the
+first fix. It does not cover a miss that waits behind two or more failing
+checks, which ``test=requeue_pair`` showed inserting its flow twice.
 
 6.3 Inserts
 -----------
@@ -926,8 +941,12 @@ offer, the command queue and the port. The in-flight table therefore allows
 one insert every 4 cycles at any register setting, as long as no chain waits.
 
 A kick chain takes up to 2 + ``kick_limit`` entries. While it waits for one, no
-insert starts, and the inserts behind it rewind (section 6.3), so a chain
-delays the inserts behind it only while it runs.
+insert starts, and the inserts behind it rewind (section 6.3). While it is
+undecided only one insert behind it can start, so the inserts after it refill
+the pipeline once it decides. In ``test=insert_mixed`` (``kick_limit`` 10,
+``hold_lead`` 16, ``apply_cycles`` 4, one flow in 13 into a crowded corner) the
+room inserts away from chains took 3.87 cycles each. The first two room
+inserts after each chain raise the mean over all room pairs to 4.06 cycles.
 
 The earlier start rule reserved 2 + ``kick_limit`` entries for every insert,
 so that at ``kick_limit`` 9 or 10 only one insert held locks at a time. Table
@@ -1136,8 +1155,8 @@ another owner, which the models treat as a failed chain. Their lock entries
 number exactly 2 + ``kick_limit``, so a chain never waits for an entry in
 either model. The linger extension of section 6.2 is not modelled either. The
 pipeline model frees a lingering entry only when no check and no re-queued
-miss of its tag is outstanding, and the RTL approximates this with the single
-127-cycle extension.
+miss of its tag is outstanding. The RTL does the same with the hold masks of
+section 6.2, except that a miss does not hold the entry it merged into.
 
 13.3 Decisions taken into this specification
 ---------------------------------------------
@@ -1181,7 +1200,11 @@ Port misses then hold M1 until K1's entry has been released, has lingered and
 has been freed. The re-queued miss enters M1, matches nothing, allocates and
 inserts K1 a second time. The variant pipeline_requeue_outlives_entry of Table
 22 reproduces the failure. The linger extension of section 6.2 (commit
-1cd412f) is the fix in the RTL. The testbench has no case for it yet.
+1cd412f) was the first fix in the RTL. The testbench later kept the second miss
+of K1 behind two or more failing checks of another tag, so that it reached M1
+more than 127 cycles after the extension began, and K1 was inserted twice in
+29 of 60 trials of ``test=requeue_pair``. The hold masks of section 6.2 are the
+fix, covered by ``test=requeue_pair`` and ``test=requeue_reuse``.
 
 13.5 Checks not confirmed
 -------------------------

@@ -119,6 +119,8 @@ module fle_coalesce
   logic [REC_W-1:0]         m2_record_q;
   logic                     m2_pinned_q;
   logic [WINDOW-1:0]        m2_exclude_q;
+  logic [WINDOW-1:0]        m2_alloc_onehot;
+  logic [WINDOW-1:0]        m2_hold;
 
   // Check queue
   logic [CHECK_DEPTH-1:0]   slot_valid_q;
@@ -126,6 +128,8 @@ module fle_coalesce
   logic [REC_W-1:0]         slot_record  [CHECK_DEPTH];
   logic                     slot_pinned  [CHECK_DEPTH];
   logic [WINDOW-1:0]        slot_exclude [CHECK_DEPTH];
+  logic [WINDOW-1:0]        slot_hold    [CHECK_DEPTH];
+  logic [WINDOW-1:0]        slot_hold_next [CHECK_DEPTH];
   logic [CHECK_PTR_W-1:0]   write_ptr_q;
   logic [CHECK_PTR_W-1:0]   launch_ptr_q;
   logic [CHECK_PTR_W-1:0]   retire_ptr_q;
@@ -167,6 +171,9 @@ module fle_coalesce
   logic                     requeue_free;
   logic                     requeue_load;
   logic                     requeue_clk;
+  logic                     requeue_hold_clk;
+  logic [WINDOW-1:0]        requeue_hold;
+  logic [WINDOW-1:0]        tag_pending;
 
   // Key store reads
   logic                     pop;
@@ -268,7 +275,7 @@ module fle_coalesce
 
     assign linger_last   = entry_linger_q[e] & miss_ready & (linger_count_q[e] == 8'd1);
     assign linger_extend = linger_last & linger_hold & ~extended_q;
-    assign linger_end    = linger_last & ~linger_extend;
+    assign linger_end    = linger_last & ~linger_extend & ~tag_pending[e];
 
     always_comb begin
       active_next = entry_active_q[e];
@@ -307,7 +314,7 @@ module fle_coalesce
       end else if (linger_extend) begin
         linger_count_q[e] <= LINGER_EXTEND;
         extended_q        <= 1'b1;
-      end else if (entry_linger_q[e] & miss_ready) begin
+      end else if (entry_linger_q[e] & miss_ready & ~(linger_last & tag_pending[e])) begin
         linger_count_q[e] <= linger_count_q[e] - 8'd1;
       end
     end
@@ -356,6 +363,25 @@ module fle_coalesce
 
   assign m2_merge_onehot = lowest_one(m2_match_q);
   assign m2_entry        = m2_merge_q ? encode(m2_merge_onehot) : m2_free_entry_q;
+  assign m2_alloc_onehot = {WINDOW{m2_alloc_q}} & (WINDOW'(1) << m2_free_entry_q);
+  assign m2_hold         = m2_match_q & ~m2_merge_onehot;
+
+  // ---------------------------------------------------------------------------
+  // Entries held for pending misses of their tag
+  // ---------------------------------------------------------------------------
+  // A merged or re-queued miss can still carry the key of another entry of its
+  // tag, which it has not been compared with. Such an entry must outlive the
+  // miss, or the miss allocates later and its flow is inserted twice. Each
+  // pending miss keeps a mask of these entries. An allocation sets or clears
+  // its entry's bit in every mask by tag, which also drops a bit left over
+  // from a failed chain.
+  always_comb begin
+    tag_pending = {WINDOW{m2_merge_q}} & m2_hold;
+    tag_pending = tag_pending | ({WINDOW{requeue_valid}} & requeue_hold);
+    for (int slot = 0; slot < CHECK_DEPTH; slot++) begin
+      tag_pending = tag_pending | ({WINDOW{slot_valid_q[slot]}} & slot_hold[slot]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Counter pulses
@@ -492,6 +518,10 @@ module fle_coalesce
     logic [REC_W-1:0]   record_q;
     logic               pinned_q;
     logic [WINDOW-1:0]  exclude_q;
+    logic               hold_clk;
+    logic               slot_write;
+    logic               same_tag;
+    logic [WINDOW-1:0]  hold_q;
 
     fle_icg u_slot_gate (
       .clk         (clk),
@@ -511,6 +541,24 @@ module fle_coalesce
     assign slot_record[slot]  = record_q;
     assign slot_pinned[slot]  = pinned_q;
     assign slot_exclude[slot] = exclude_q;
+
+    // Hold mask, written with the slot and updated by every allocation
+    assign slot_write = m2_merge_q & (write_ptr_q == CHECK_PTR_W'(slot));
+    assign same_tag   = record_q[TAG_LSB +: TAG_W] == m2_record_q[TAG_LSB +: TAG_W];
+
+    assign slot_hold[slot]      = hold_q;
+    assign slot_hold_next[slot] = (hold_q & ~m2_alloc_onehot) | ({WINDOW{same_tag}} & m2_alloc_onehot);
+
+    fle_icg u_hold_gate (
+      .clk         (clk),
+      .enable      (slot_write | (m2_alloc_q & slot_valid_q[slot]) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= slot_write ? m2_hold : slot_hold_next[slot];
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -675,6 +723,25 @@ module fle_coalesce
     requeue_record  <= slot_record[retire_ptr_q];
     requeue_pinned  <= slot_pinned[retire_ptr_q];
     requeue_exclude <= slot_exclude[retire_ptr_q];
+  end
+
+  logic requeue_same_tag;
+
+  assign requeue_same_tag = requeue_record[TAG_LSB +: TAG_W] == m2_record_q[TAG_LSB +: TAG_W];
+
+  fle_icg u_requeue_hold_gate (
+    .clk         (clk),
+    .enable      (requeue_load | (m2_alloc_q & requeue_valid) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (requeue_hold_clk)
+  );
+
+  always_ff @(posedge requeue_hold_clk) begin
+    if (requeue_load) begin
+      requeue_hold <= slot_hold_next[retire_ptr_q];
+    end else begin
+      requeue_hold <= (requeue_hold & ~m2_alloc_onehot) | ({WINDOW{requeue_same_tag}} & m2_alloc_onehot);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1556,6 +1556,10 @@ module balkhash_fle_tb;
       "notice_cut":   run_notice_cut();
       "reset_edges":  run_reset_edges();
       "reset_holds":  run_reset_holds();
+      "requeue_reuse": run_requeue_reuse();
+      "requeue_pair":  run_requeue_pair();
+      "insert_rate":   run_insert_rate();
+      "insert_mixed":  run_insert_mixed();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1906,3 +1906,543 @@
     check_idle_holds();
     check_counters(1'b0);
   endtask
+
+  // ===========================================================================
+  // Re-queued misses against the life of their key's entry
+  // ===========================================================================
+  // The port stays ready in these runs, so a miss offered here is presented and taken in the next cycle.
+  // The coalescing unit's re-queue wires are watched only to place the port gaps, never to decide a pass.
+  int requeue_filler = -1;
+
+  task automatic port_cycle(int id);
+    if (miss_fifo.size() != 0)
+      fail($sformatf("miss port did not take the miss of flow %0d in its cycle", miss_fifo[0].id));
+    if (id >= 0)
+      offer_miss(id, 0);
+    step();
+  endtask
+
+  function automatic bit requeue_holds(fle_flow flow);
+    return dut.requeue_valid === 1'b1 && dut.requeue_record[KEY_LSB +: KEY_W] == flow.key;
+  endfunction
+
+  function automatic bit requeue_enters(fle_flow flow);
+    return dut.m1_valid === 1'b1 && dut.m1_kind == KIND_REQUEUE && dut.m1_record[KEY_LSB +: KEY_W] == flow.key;
+  endfunction
+
+  task automatic read_miss_counts(output int allocated, output int mismatches, output int requeue_drops);
+    logic [31:0] value;
+    read_counter(CNT_MISS_ALLOCATED, value);
+    allocated = int'(value);
+    read_counter(CNT_CHECK_MISMATCH, value);
+    mismatches = int'(value);
+    read_counter(CNT_DROP_REQUEUE, value);
+    requeue_drops = int'(value);
+  endtask
+
+  function automatic void expect_single(fle_flow flow, string trial);
+    if (flow.inserts != 1)
+      fail($sformatf("%s: flow %0d inserted %0d times", trial, flow.id, flow.inserts));
+  endfunction
+
+  // Key A lingers in e1. A miss of B, of A's tag, fails against e1 and is re-queued while a miss arrives
+  // every cycle. e1 ends its linger, a new miss of B comes new_after cycles after the re-queue and the
+  // re-queued B is let into M1 gap_after cycles after it. The trials scan B's arrival across e1's last
+  // linger cycles. exact is set when e1 was free for the new miss of B, which then allocated.
+  task automatic requeue_reuse_trial(int offset, int new_after, int gap_after, output bit exact,
+                                     output bit entered);
+    fle_flow first;
+    fle_flow other;
+    int      allocated [2];
+    int      mismatches [2];
+    int      drops [2];
+    longint  start;
+    longint  loaded;
+    string   trial;
+
+    trial = $sformatf("re-queue reuse, offset %0d, new miss %0d, gap %0d", offset, new_after, gap_after);
+    exact   = 1'b0;
+    entered = 1'b0;
+    first = make_flow();
+    other = make_flow(-1, -1, first.tag);
+    read_miss_counts(allocated[0], mismatches[0], drops[0]);
+    offer_miss(first.id, 0);
+    start = cycle;
+    while (first.inserts == 0 && cycle - start < 2000)
+      step();
+
+    // Miss every cycle from the INSERT of A on
+    for (int i = 0; i < offset; i++)
+      port_cycle(requeue_filler);
+    port_cycle(other.id);
+    loaded = -1;
+    for (int i = 0; i < 40 && loaded < 0; i++) begin
+      port_cycle(requeue_filler);
+      if (requeue_holds(other))
+        loaded = cycle;
+    end
+    if (loaded >= 0) begin
+      for (int i = 1; i <= gap_after + 80; i++) begin
+        if (i == new_after)
+          port_cycle(other.id);
+        else if (i == gap_after)
+          port_cycle(-1);
+        else
+          port_cycle(requeue_filler);
+        if (requeue_enters(other) && cycle - loaded <= gap_after + 2)
+          entered = 1'b1;
+      end
+    end
+    step(300);
+
+    read_miss_counts(allocated[1], mismatches[1], drops[1]);
+    expect_single(first, trial);
+    expect_single(other, trial);
+    exact = loaded >= 0 && entered && allocated[1] - allocated[0] == 2 && mismatches[1] - mismatches[0] == 1
+            && drops[1] == drops[0];
+    if (verbose)
+      note($sformatf("%s: loaded %0d, entered %0d, allocated %0d, mismatches %0d, re-queue drops %0d", trial,
+                     loaded >= 0, entered, allocated[1] - allocated[0], mismatches[1] - mismatches[0],
+                     drops[1] - drops[0]));
+  endtask
+
+  // A holds e1 and D holds eD, of another tag. Misses B, C1..Cn (D's tag) and B follow, so that the
+  // second miss of B waits behind n failing checks, each of which holds the re-queue register for its
+  // 64 cycles. The first B is let into M1 at once and inserted from a new entry, e2. The second B is let
+  // into M1 as late as the design allows, gap_after cycles after it reached the re-queue register.
+  task automatic requeue_pair_trial(int ahead, int gap_after, output bit entered, output int waited);
+    fle_flow first;
+    fle_flow other;
+    fle_flow owner;
+    int      colliders[$];
+    longint  first_entry;
+    bit      gap_sent;
+    longint  loaded;
+    longint  start;
+    string   trial;
+
+    trial = $sformatf("re-queue pair, %0d checks ahead, gap %0d, LINGER %0d", ahead, gap_after, regs.linger);
+    entered = 1'b0;
+    waited  = 0;
+    first = make_flow();
+    other = make_flow(-1, -1, first.tag);
+    owner = make_flow();
+    for (int i = 0; i < ahead; i++)
+      colliders.push_back(make_flow(-1, -1, owner.tag).id);
+
+    // A, D, B, C1..Cn, B on consecutive cycles
+    port_cycle(first.id);
+    port_cycle(owner.id);
+    port_cycle(other.id);
+    foreach (colliders[i])
+      port_cycle(colliders[i]);
+    port_cycle(other.id);
+
+    // First B: into M1 at the first chance
+    first_entry = -1;
+    gap_sent    = 1'b0;
+    start = cycle;
+    while (first_entry < 0 && cycle - start < 100) begin
+      bit gap;
+      gap = !gap_sent && requeue_holds(other);
+      gap_sent = gap_sent | gap;
+      port_cycle(gap ? -1 : requeue_filler);
+      if (requeue_enters(other))
+        first_entry = cycle;
+    end
+    if (first_entry < 0)
+      fail($sformatf("%s: first miss of B never re-entered M1", trial));
+
+    // Second B: reaches the re-queue register after the checks ahead, then waits gap_after cycles
+    loaded = -1;
+    start = cycle;
+    while (loaded < 0 && cycle - start < 70 * (ahead + 2)) begin
+      port_cycle(requeue_filler);
+      if (requeue_holds(other))
+        loaded = cycle;
+    end
+    if (loaded >= 0) begin
+      for (int i = 1; i <= gap_after + 4; i++) begin
+        port_cycle(i == gap_after ? -1 : requeue_filler);
+        if (requeue_enters(other)) begin
+          entered = 1'b1;
+          waited  = int'(cycle - first_entry);
+        end
+      end
+    end
+    if (!entered)
+      fail($sformatf("%s: second miss of B did not re-enter M1 (re-queue register reached: %0d)", trial,
+                     loaded >= 0));
+    for (int i = 0; i < 40; i++)
+      port_cycle(requeue_filler);
+    step(400);
+    expect_single(first, trial);
+    expect_single(other, trial);
+    expect_single(owner, trial);
+    if (verbose)
+      note($sformatf("%s: second B entered M1 %0d cycles after the first", trial, waited));
+  endtask
+
+  // As above, with every re-queued B let into M1 gap_after cycles after it reached the re-queue register
+  // and every other re-queued miss left to be dropped. With shared set, D and C1..Cn have the tag of A and
+  // B, so a re-queued B merges again into D's entry, fails there too and allocates only when it re-enters
+  // M1 once more.
+  task automatic requeue_policy_trial(int ahead, bit shared, int gap_after, output int entries);
+    fle_flow first;
+    fle_flow other;
+    fle_flow owner;
+    int      colliders[$];
+    bit      held;
+    bit      left;
+    longint  loaded;
+    longint  last_entry;
+    string   trial;
+
+    trial = $sformatf("re-queue policy, %0d checks ahead, shared tag %0d, gap %0d, LINGER %0d", ahead, shared,
+                      gap_after, regs.linger);
+    entries = 0;
+    first = make_flow();
+    other = make_flow(-1, -1, first.tag);
+    owner = shared ? make_flow(-1, -1, first.tag) : make_flow();
+    for (int i = 0; i < ahead; i++)
+      colliders.push_back(make_flow(-1, -1, owner.tag).id);
+
+    port_cycle(first.id);
+    port_cycle(owner.id);
+
+    // With a shared tag, D fails against e1 and takes its own entry from the re-queue register
+    if (shared) begin
+      bit     gap_sent;
+      longint start;
+      gap_sent = 1'b0;
+      start    = cycle;
+      while (!requeue_enters(owner) && cycle - start < 100) begin
+        bit gap;
+        gap = !gap_sent && requeue_holds(owner);
+        gap_sent = gap_sent | gap;
+        port_cycle(gap ? -1 : requeue_filler);
+      end
+    end
+    port_cycle(other.id);
+    foreach (colliders[i])
+      port_cycle(colliders[i]);
+    port_cycle(other.id);
+
+    held       = 1'b0;
+    left       = 1'b0;
+    loaded     = -1;
+    last_entry = cycle;
+    while (cycle - last_entry < 200 + 70 * (ahead + 2)) begin
+      if (requeue_holds(other) && (!held || left))
+        loaded = cycle;
+      held = requeue_holds(other);
+      left = held && dut.requeue_ready === 1'b1;
+      port_cycle(held && !left && cycle + 1 - loaded == gap_after ? -1 : requeue_filler);
+      if (requeue_enters(other)) begin
+        entries++;
+        last_entry = cycle;
+      end
+    end
+    step(400);
+    expect_single(first, trial);
+    expect_single(other, trial);
+    expect_single(owner, trial);
+    if (verbose)
+      note($sformatf("%s: B entered M1 %0d times", trial, entries));
+  endtask
+
+  // Case one of two: e1 freed under a re-queued miss that excludes it, and a new miss of the same key
+  task automatic run_requeue_reuse();
+    int     exact_trials;
+    int     trials;
+    int     entered_trials;
+    int     lingers [2];
+    int     timings [2];
+    int     schedules [3][2];
+
+    max_cycles = 800000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_LEARN_CTRL, 32'h0020_0001);
+    requeue_filler = make_flow().id;
+    flows[requeue_filler].traffic_class = 4'd5;
+    lingers   = '{2, 16};
+    timings   = '{32'h0000_0103, 32'h0000_0410};
+    schedules = '{'{10, 20}, '{10, 62}, '{30, 40}};
+    exact_trials   = 0;
+    entered_trials = 0;
+    trials         = 0;
+    foreach (lingers[l]) begin
+      write_register(REG_LINGER, lingers[l]);
+      foreach (timings[t]) begin
+        write_register(REG_LOCK_TIMING, timings[t]);
+        foreach (schedules[s]) begin
+          for (int offset = 0; offset < lingers[l] + 12; offset++) begin
+            bit exact;
+            bit entered;
+            requeue_reuse_trial(offset, schedules[s][0], schedules[s][1], exact, entered);
+            trials++;
+            if (exact)
+              exact_trials++;
+            if (entered)
+              entered_trials++;
+          end
+        end
+      end
+    end
+    note($sformatf("re-queue reuse: %0d trials, %0d with the re-queued B in M1 at its gap, %0d with e1 free for the new miss",
+                   trials, entered_trials, exact_trials));
+    $display("FIGURE requeue_reuse_exact_trials %0d", exact_trials);
+    if (exact_trials == 0)
+      fail("no trial freed e1 while B was re-queued and then allocated the new miss of B");
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // Case two of two: two re-queued misses of one key, the first inserted and lingering out while the
+  // second waits behind failing checks
+  task automatic run_requeue_pair();
+    int lingers [2];
+    int timings [2];
+    int aheads [5];
+    int gaps [3];
+    int policy_aheads [3];
+    int policy_gaps [2];
+    int longest;
+    int trials;
+    int remerged;
+
+    max_cycles = 400000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_LEARN_CTRL, 32'h0020_0001);
+    requeue_filler = make_flow().id;
+    flows[requeue_filler].traffic_class = 4'd5;
+    lingers = '{2, 16};
+    timings = '{32'h0000_0103, 32'h0000_0410};
+    aheads  = '{0, 1, 2, 3, 7};
+    gaps    = '{1, 30, 62};
+    policy_aheads = '{0, 2, 7};
+    policy_gaps   = '{1, 62};
+    longest = 0;
+    trials  = 0;
+    foreach (lingers[l]) begin
+      write_register(REG_LINGER, lingers[l]);
+      foreach (timings[t]) begin
+        write_register(REG_LOCK_TIMING, timings[t]);
+        foreach (aheads[a]) begin
+          foreach (gaps[g]) begin
+            bit entered;
+            int waited;
+            requeue_pair_trial(aheads[a], gaps[g], entered, waited);
+            trials++;
+            if (waited > longest)
+              longest = waited;
+          end
+        end
+      end
+    end
+    note($sformatf("re-queue pair: %0d trials, second miss of B in M1 up to %0d cycles after the first", trials,
+                   longest));
+    $display("FIGURE requeue_pair_wait_cycles %0d", longest);
+
+    // Re-queued B let in late each time, behind checks of another tag or of its own
+    remerged = 0;
+    trials   = 0;
+    foreach (lingers[l]) begin
+      write_register(REG_LINGER, lingers[l]);
+      foreach (timings[t]) begin
+        write_register(REG_LOCK_TIMING, timings[t]);
+        for (int shared = 0; shared < 2; shared++) begin
+          foreach (policy_aheads[a]) begin
+            foreach (policy_gaps[g]) begin
+              int entries;
+              requeue_policy_trial(policy_aheads[a], shared == 1, policy_gaps[g], entries);
+              trials++;
+              if (entries >= 3)
+                remerged++;
+            end
+          end
+        end
+      end
+    end
+    note($sformatf("re-queue policy: %0d trials, %0d with B in M1 three times or more", trials, remerged));
+    $display("FIGURE requeue_remerge_trials %0d", remerged);
+    if (remerged == 0)
+      fail("no trial re-queued B a second time after it merged again");
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Insert rate at the longest lock life and the largest kick limit
+  // ===========================================================================
+  // New flows are kept coming so that at most `outstanding` of them are on their way into the table,
+  // which keeps the window below WINDOW while the inserter always has a waiting entry.
+  task automatic stream_flows(int ids[$], int outstanding, int limit);
+    int     next;
+    int     done;
+    int     progress;
+    longint still;
+    next  = 0;
+    still = cycle;
+    progress = 0;
+    forever begin
+      done = 0;
+      foreach (ids[i])
+        if (i < next && (in_table(ids[i]) || flows[ids[i]].failures > 0))
+          done++;
+      if (done == ids.size())
+        break;
+      if (done != progress) begin
+        progress = done;
+        still    = cycle;
+      end
+      if (cycle - still > limit) begin
+        fail($sformatf("inserter stalled: %0d of %0d flows done, none for %0d cycles", done, ids.size(), limit));
+        break;
+      end
+      if (next < ids.size() && next - done < outstanding && miss_fifo.size() == 0) begin
+        flows[ids[next]].first_offer = cycle;
+        offer_miss(ids[next], 0);
+        next++;
+      end
+      step();
+    end
+  endtask
+
+  // Mean cycles between INSERT commands of consecutive flows of the stream that both went into a bucket
+  // with room, leaving out the ramp at both ends and the first `settle` pairs after each other flow
+  function automatic real room_interval(int ids[$], bit room[int], int ramp, int settle, output int pairs);
+    longint total;
+    int     since;
+    total = 0;
+    pairs = 0;
+    since = settle;
+    for (int i = 0; i + 1 < ids.size() - ramp; i++) begin
+      since = room[ids[i]] ? since + 1 : 0;
+      if (i < ramp || !room[ids[i]] || !room[ids[i + 1]] || since <= settle)
+        continue;
+      total += flows[ids[i + 1]].insert_cycle - flows[ids[i]].insert_cycle;
+      pairs++;
+    end
+    return pairs > 0 ? real'(total) / real'(pairs) : 0.0;
+  endfunction
+
+  function automatic void room_flows(ref int ids[$], ref bit room[int], input int count, input int avoid[$]);
+    int buckets[$];
+    buckets = avoid;
+    distinct_buckets(buckets, avoid.size() + count, 0, 2048);
+    for (int i = avoid.size(); i < buckets.size(); i++) begin
+      ids.push_back(make_flow(buckets[i]).id);
+      room[ids[ids.size() - 1]] = 1'b1;
+    end
+  endfunction
+
+  task automatic run_insert_rate();
+    int          ids[$];
+    bit          room[int];
+    int          none[$];
+    int          moves;
+    int          fails;
+    int          pairs;
+    real         mean;
+    logic [31:0] value;
+
+    max_cycles = 60000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_KICK_LIMIT, 10);
+    write_register(REG_LOCK_TIMING, 32'h0000_0410);
+    read_register(REG_KICK_LIMIT, value);
+    read_register(REG_LOCK_TIMING, value);
+
+    // Every flow has its own empty table-0 bucket
+    room_flows(ids, room, 600, none);
+    moves = seen_moves;
+    fails = seen_fails;
+    stream_flows(ids, 20, 3000);
+    mean = room_interval(ids, room, 20, 0, pairs);
+    note($sformatf("%0d flows into buckets with room: %0.2f cycles between INSERT commands over %0d pairs",
+                   ids.size(), mean, pairs));
+    $display("FIGURE insert_cycles_room_kick10 %0.2f", mean);
+    if (seen_moves != moves || seen_fails != fails)
+      fail($sformatf("room stream made %0d moves and %0d failures", seen_moves - moves, seen_fails - fails));
+    if (pairs < 500 || mean > 4.0)
+      fail($sformatf("%0.2f cycles per insert over %0d pairs with KICK_LIMIT 10, hold_lead 16, apply_cycles 4",
+                     mean, pairs));
+    check_learned(ids);
+    check_counters(1'b0);
+  endtask
+
+  // Room inserts between kick chains into a crowded corner, at KICK_LIMIT 10. While a chain is undecided
+  // only one insert behind it may start, so the inserts behind it refill the pipeline after its decision
+  // and the first two room pairs after each corner flow are measured apart from the rest.
+  task automatic run_insert_mixed();
+    int          ids[$];
+    int          crowd[$];
+    int          buckets0[$];
+    int          buckets1[$];
+    bit          room[int];
+    int          stream[$];
+    int          moves;
+    int          fails;
+    int          chains;
+    int          pairs;
+    real         mean;
+    real         mean_all;
+    int          pairs_all;
+    int          longest;
+
+    max_cycles = 120000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_KICK_LIMIT, 10);
+    write_register(REG_LOCK_TIMING, 32'h0000_0410);
+
+    // Corner of 8 + 8 buckets, 64 slots, filled to 48
+    distinct_buckets(buckets0, 8, 0, 2048);
+    distinct_buckets(buckets1, 8, 0, 2048);
+    make_crowded_flows(crowd, 48, buckets0, buckets1);
+    learn(crowd, 6);
+    longest_chain = 0;
+
+    // One corner flow after every 12 room flows
+    room_flows(ids, room, 480, buckets0);
+    foreach (ids[i]) begin
+      stream.push_back(ids[i]);
+      if (i % 12 == 11) begin
+        int extra[$];
+        make_crowded_flows(extra, 1, buckets0, buckets1);
+        stream.push_back(extra[0]);
+        room[extra[0]] = 1'b0;
+      end
+    end
+    moves = seen_moves;
+    fails = seen_fails;
+    stream_flows(stream, 20, 3000);
+    chains = 0;
+    foreach (stream[i])
+      if (!room[stream[i]] && flows[stream[i]].inserts > 0)
+        chains++;
+    mean     = room_interval(stream, room, 20, 2, pairs);
+    mean_all = room_interval(stream, room, 20, 0, pairs_all);
+    longest  = longest_chain;
+    note($sformatf("mixed stream: %0d room flows, %0d corner flows (%0d inserted), %0d moves, longest chain %0d, %0d failed; %0.2f cycles between room INSERTs over %0d pairs, %0.2f over all %0d pairs",
+                   ids.size(), stream.size() - ids.size(), chains, seen_moves - moves, longest,
+                   seen_fails - fails, mean, pairs, mean_all, pairs_all));
+    $display("FIGURE insert_cycles_room_between_chains %0.2f", mean);
+    $display("FIGURE insert_cycles_room_all_pairs %0.2f", mean_all);
+    $display("FIGURE mixed_moves %0d", seen_moves - moves);
+    if (seen_moves == moves || longest < 2)
+      fail($sformatf("mixed stream made %0d moves, longest chain %0d", seen_moves - moves, longest));
+    if (pairs < 300 || mean > 4.0)
+      fail($sformatf("%0.2f cycles per room insert between chains over %0d pairs", mean, pairs));
+    foreach (ids[i])
+      if (!in_table(ids[i]))
+        fail($sformatf("room flow %0d not in the table", ids[i]));
+    check_learned(stream);
+    check_counters(1'b0);
+  endtask

@@ -29,6 +29,10 @@ runs=(
   "+test=notice_cut"
   "+test=reset_edges"
   "+test=reset_holds"
+  "+test=requeue_reuse"
+  "+test=requeue_pair"
+  "+test=insert_rate"
+  "+test=insert_mixed"
 )
 
 # -----------------------------------------------------------------------------
