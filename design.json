@@ -76,7 +76,8 @@
       "+test=requeue_reuse",
       "+test=requeue_pair",
       "+test=insert_rate",
-      "+test=insert_mixed"
+      "+test=insert_mixed",
+      "+test=sw_merge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,16 +132,18 @@ miss is offered only in a cycle with no new miss, and is dropped and counted
 in MISS_DROP_REQUEUE after waiting 64 cycles. A merge that finds the check
 queue full is counted in MISS_DROP_FULL.
 
-An allocated entry leads to exactly one insert attempt for its key. An entry
-stays matchable while it waits, while it is inserted, and for
-``LINGER_CYCLES`` cycles with ``miss_ready`` high after the flow table has
-applied its commands, so that a miss of the same flow still inside the lookup
-pipeline merges instead of inserting the flow twice. The integration notes
-give the value that covers the lookup pipeline. An entry whose linger ends
-while a miss is waiting to be offered again, or within 63 cycles after one was
-offered again, stays matchable once for a further 127 cycles. An entry also
-stays matchable while a miss of its tag that has not been compared with it is
-still being checked or waiting to be offered again.
+An allocated entry leads to exactly one insert attempt for its key, and to one
+more for each software insert that changes the flow after that attempt has
+taken the entry's record (section 5.1). An entry stays matchable while it
+waits, while it is inserted, and for ``LINGER_CYCLES`` cycles with
+``miss_ready`` high after the flow table has applied its commands, so that a
+miss of the same flow still inside the lookup pipeline merges instead of
+inserting the flow twice. The integration notes give the value that covers the
+lookup pipeline. An entry whose linger ends while a miss is waiting to be
+offered again, or within 63 cycles after one was offered again, stays
+matchable once for a further 127 cycles. An entry also stays matchable while a
+miss of its tag that has not been compared with it is still being checked or
+waiting to be offered again.
 
 3.2 Hits
 --------
@@ -201,7 +203,9 @@ formats are given in Table 4. Unused bits are 0.
 The flow table must apply each accepted command within ``APPLY_CYCLES``
 cycles, in the order accepted. A MOVE copies the flow at the from location to
 the to location and empties the from location. A DELETE empties every slot of
-its mask.
+its mask. An INSERT to a location that holds a flow replaces that flow. The
+engine sends one only for the same flow, with the same key, to change its
+action and pinned bit.
 
 When both candidate buckets of a new flow are full, the engine moves flows out
 of the way (a kick chain). The chain's commands leave as one uninterrupted
@@ -244,8 +248,19 @@ register's value at the cycle it executes, after every earlier WRITE.
 A software INSERT is treated as a miss with the given record, except that it
 is never dropped for waiting and it carries a pinned bit. It waits for a cycle
 with no miss offered, or takes one after 64 cycles. While it waits,
-``host_in_ready`` can fall. A software insert that merges into an entry of the
-same key does not change that entry's pinned bit.
+``host_in_ready`` can fall.
+
+A software INSERT of a flow that the engine is still learning, from a miss or
+an earlier INSERT, merges into that flow's coalescing entry and replaces its
+action and pinned bit. The entry lives until ``LINGER_CYCLES`` after the flow
+table has applied the flow's commands (section 3.1). If the flow's INSERT has
+already been sent, the engine sends a second INSERT to the flow's current
+location with the new action and pinned bit, and sets the flow's stamp to the
+current epoch. If the flow has left the table meanwhile, it is inserted
+again. If the earlier insert fails, its INSERT_FAIL is sent and the insert is
+tried once more with the software record. The engine does not look up the flow
+table, so a software INSERT of a flow whose entry has ended inserts it a
+second time.
 
 5.2 Packets to the host
 -----------------------
@@ -335,7 +350,7 @@ read returns the count at the cycle the READ executes.
    4    MISS_DROP_CLASS      learning disabled or class masked
    5    MISS_DROP_REQUEUE    re-queued miss waited 64 cycles
    6    CHECK_MISMATCH       key check failed, miss re-queued
-   7    INSERT_DONE          flow inserted (chain completed)
+   7    INSERT_DONE          INSERT command queued (chain completed)
    8    INSERT_FAILED        chain failed, INSERT_FAIL report queued
    9    MOVES                MOVE command queued
    10   HIT_DROPS            hit dropped, hit queue full

@@ -195,7 +195,8 @@ first, because its single-cycle loop sets the clock.
                                 the item that enters M1
    ``fle_coalesce``             ``WINDOW`` entries of tag and state in flops,
                                 merge, allocate or drop, allocation order, key
-                                checks with a 4-entry key cache, entry life
+                                checks with a 4-entry key cache, entry life,
+                                flow locations
    ``fle_key_store``            the four register files inside ``fle_coalesce``,
                                 inserter first on the read port
    ``fle_inserter``             two-table cuckoo insert, kick chains of up to
@@ -251,6 +252,9 @@ Nothing was padded or cut to approach the plan.
 
 The 32-row hit filters of section 6.5 later raised the register count to
 22,989 (commit 1881bce). The netlist placed in run r03 has 75,928 cells.
+The software replacement of sections 6.2 and 6.3 adds 683 registers and 32
+clock gates by count of the RTL (593 registers in ``fle_coalesce``, 90 in
+``fle_inserter``), which have not been synthesised yet.
 
 6 Pipelines
 ===========
@@ -298,6 +302,12 @@ failed, is not allocated again while a check against it is pending or while a
 re-queued miss excludes it. Its key is still needed by the check, and a new key
 in it could be that of the excluded miss.
 
+A software insert carries a new action and pinned bit, so its merge must take
+effect. When its check finds an equal key, it writes its {pinned, 0, record}
+to the key store entry. The allocation write of M2 has priority on the write
+port, and the check waits in the compare stage until the port is free. Section
+6.2 gives what happens when the inserter has already read the entry's record.
+
 A failed check waits in the compare stage until the single re-queue register is
 free, so the check queue holds its head meanwhile. A re-queued miss is offered
 to M1 only in a cycle with no port miss, and is dropped and counted after
@@ -320,15 +330,30 @@ matches misses in every state, which is the purpose of the linger state.
    ===========  ==============================================================
    State        Left when
    ===========  ==============================================================
-   FREE         a miss allocates it (to WAITING)
+   FREE         a miss allocates it (to WAITING), or a software record is
+                written to it (to WAITING, stale)
    WAITING      the inserter pops it as the oldest waiting entry (to
                 INSERTING)
    INSERTING    the chain fails (to FREE at once) or every lock of its owner
-                is released (to LINGER)
+                is released (to LINGER), in both cases to WAITING instead
+                when the entry is stale
    LINGER       ``linger_cycles`` cycles with ``miss_ready`` high have passed,
                 with one extension of 127 cycles while a miss is re-queued,
-                and no pending miss of its tag holds it (to FREE)
+                and no pending miss of its tag holds it (to FREE), or a
+                software record is written to it (to WAITING, stale)
    ===========  ==============================================================
+
+An entry is stale when a software record was written to the key store after
+the inserter read the entry's record, that is in any state but WAITING. A
+write in the cycle of the pop still counts as before the read, because the
+record is read one cycle after the pop. A stale entry joins the allocation
+order again, at once from LINGER or FREE and at the end of its chain from
+INSERTING. A failed chain is then retried with the software record, and a
+flow already sent north is replaced where it is (section 6.3). Staleness ends
+at the next pop. Rejoining entries are appended one per cycle, in cycles
+without an allocation. A FREE entry can take a software record only while the
+check against it is pending, which also keeps it from being allocated, so its
+tag is still that of the key.
 
 An entry lingers so that a miss of the same flow already inside the lookup
 pipeline merges instead of inserting the flow twice. The linger count starts
@@ -381,11 +406,11 @@ Table 9 gives the insert pipeline for a bucket with room.
           holding the other.
    I2     Read both buckets with their stamps. They lie in different banks,
           one per table.
-   I3     The responses return 3 cycles after each read is granted. Choose a
-          free slot, ``b0`` first, write {1, pinned, signature} and the current
-          epoch in one read-modify-write of both macros, and queue one INSERT.
-          The lock of the bucket left unchanged is released one cycle after
-          the decision.
+   I3     The responses return 3 cycles after each read is granted. Choose the
+          flow's own slot if it is in the table, else a free slot, ``b0``
+          first. Write {1, pinned, signature} and the current epoch in one
+          read-modify-write of both macros, and queue one INSERT. The lock of
+          the bucket left unchanged is released one cycle after the decision.
    =====  =====================================================================
 
 Inserts start one at a time and are decided in start order. Each table has a
@@ -414,6 +439,20 @@ every insert behind the chain drops its locks, one owner per cycle and oldest
 first. Their bucket reads still in flight are discarded, and they start again
 from the first one after the chain. This rewind is what keeps the start rule of
 stage I1 free of deadlock (section 6.7, rule 4).
+
+Each entry keeps the location of its flow ({valid, table, bucket, slot}). The
+INSERT that the entry's chain pushes into the command queue sets it, every
+pushed MOVE whose from location it equals moves it, and a pushed scanner
+DELETE whose bucket and mask cover it clears it, as does an allocation. Every
+such command is pushed while its owner holds the bucket (section 6.7, rule 1),
+so the location cannot change once an insert holds both its buckets. The
+inserter takes the location of its entry at the grant of the second lock. At
+the decision, when the location is valid, lies in ``b0`` or ``b1`` and holds a
+valid slot with the record's signature, the insert replaces the flow in
+place. It writes the slot with the new pinned bit and the current epoch, and
+queues one INSERT for that location with the new action, like a room insert.
+A stale entry whose flow is not in the table, because its chain failed or the
+sweep deleted the flow, is inserted as a new flow.
 
 A successful chain writes the shadow and stamps and then pushes its commands in
 consecutive cycles, the move into the free slot first and the new flow's INSERT
@@ -1145,7 +1184,9 @@ Neither model has the skid buffer, software inserts, the hit queue and filter,
 the key cache, more than one scanner lock, deferral by a full delete queue or
 overlapping kick chains, and neither detects livelock during a drain. The
 message model has chains of one kick only, and the pipeline model has no
-lookup pipeline and reads a bank row in one cycle.
+lookup pipeline and reads a bank row in one cycle. The replacement of a flow
+by a software insert (sections 6.2 and 6.3) is therefore checked by the
+testbench only.
 
 Both models were written to the earlier start rule, which reserved 2 +
 ``kick_limit`` lock entries at every start. They do not yet cover the start

@@ -45,11 +45,16 @@ package fle_model;
     bit             pinned;
     bit             by_software;
     bit             by_miss;
+    logic [31:0]    former_action;
+    bit             action_changed;
 
     // Life in the table, in bench cycles
     int             inserts;
     int             expiries;
     int             failures;
+    int             replaces;
+    logic [31:0]    failed_action;
+    bit             failed_pinned;
     longint         first_offer;
     longint         insert_cycle;
     longint         hit_cycle;
@@ -71,14 +76,26 @@ package fle_model;
       pinned        = 1'b0;
       by_software   = 1'b0;
       by_miss       = 1'b0;
+      former_action = '0;
+      action_changed = 1'b0;
       inserts       = 0;
       expiries      = 0;
       failures      = 0;
+      replaces      = 0;
+      failed_action = '0;
+      failed_pinned = 1'b0;
       first_offer   = -1;
       insert_cycle  = -1;
       hit_cycle     = -1;
       delete_cycle  = -1;
       stamp_uncertain = 1'b0;
+    endfunction
+
+    // New action of a software insert, the one before still legal in an earlier INSERT
+    function void change_action(logic [31:0] value);
+      former_action  = action;
+      action_changed = 1'b1;
+      action         = value;
     endfunction
 
     function logic [10:0] b1();
@@ -108,6 +125,8 @@ package fle_model;
   // ---------------------------------------------------------------------------
   class fle_table;
     int             slot_flow [SLOTS];
+    logic [31:0]    slot_action [SLOTS];
+    bit             slot_pinned [SLOTS];
     int             location_of [int];
     int             occupied;
 
@@ -137,15 +156,16 @@ package fle_model;
       return count;
     endfunction
 
-    // INSERT with legality checks; returns an empty string when legal
+    // INSERT with legality checks; returns an empty string when legal. An INSERT onto the location
+    // that already holds the same flow replaces its action and pinned bit.
     function string insert(fle_flow flow, int location, bit check);
       int bucket;
       bucket = bucket_of(location);
       if (check) begin
-        if (slot_flow[location] >= 0)
+        if (slot_flow[location] >= 0 && slot_flow[location] != flow.id)
           return $sformatf("INSERT of flow %0d into occupied location %0d (flow %0d)", flow.id, location,
                            slot_flow[location]);
-        if (location_of.exists(flow.id))
+        if (location_of.exists(flow.id) && location_of[flow.id] != location)
           return $sformatf("INSERT of flow %0d, already at location %0d", flow.id, location_of[flow.id]);
         if (bucket != flow.home(0) && bucket != flow.home(1))
           return $sformatf("INSERT of flow %0d into bucket %0d, not b0 %0d or b1 %0d", flow.id, bucket,
@@ -164,6 +184,12 @@ package fle_model;
       slot_flow[location] = flow.id;
       location_of[flow.id] = location;
       return "";
+    endfunction
+
+    // Action and pinned bit that an INSERT wrote
+    function void set_data(int location, logic [31:0] action, bit pinned);
+      slot_action[location] = action;
+      slot_pinned[location] = pinned;
     endfunction
 
     // MOVE with legality checks; the flow's bucket pair is given by the caller
@@ -188,7 +214,9 @@ package fle_model;
         location_of.delete(slot_flow[to_location]);
         occupied--;
       end
-      slot_flow[to_location] = slot_flow[from_location];
+      slot_flow[to_location]   = slot_flow[from_location];
+      slot_action[to_location] = slot_action[from_location];
+      slot_pinned[to_location] = slot_pinned[from_location];
       slot_flow[from_location] = -1;
       location_of[flow.id] = to_location;
       return "";

@@ -192,6 +192,15 @@ module balkhash_fle
   logic                  insert_done_ok;
   logic                  entry_released;
   logic [ENTRY_W-1:0]    entry_released_id;
+  logic                  command_push;
+  logic [30:0]           command_head;
+  logic [ENTRY_W-1:0]    command_owner;
+  logic                  delete_push;
+  logic [LOCK_W-1:0]     delete_push_bucket;
+  logic [3:0]            delete_push_mask;
+  logic [ENTRY_W-1:0]    location_entry;
+  logic                  location_valid;
+  logic [FLOW_W-1:0]     location;
 
   fle_coalesce #(
     .WINDOW (WINDOW)
@@ -224,6 +233,15 @@ module balkhash_fle
     .insert_done_ok    (insert_done_ok),
     .entry_released    (entry_released),
     .entry_released_id (entry_released_id),
+    .command_push      (command_push),
+    .command_head      (command_head),
+    .command_owner     (command_owner),
+    .delete_push       (delete_push),
+    .delete_bucket     (delete_push_bucket),
+    .delete_mask       (delete_push_mask),
+    .location_entry    (location_entry),
+    .location_valid    (location_valid),
+    .location          (location),
     .merged            (count_event[CNT_MISS_MERGED]),
     .allocated         (count_event[CNT_MISS_ALLOCATED]),
     .dropped_full      (count_event[CNT_DROP_FULL]),
@@ -344,6 +362,9 @@ module balkhash_fle
     .unlock_bucket     (unlock_bucket),
     .unlock_owner      (unlock_owner),
     .lock_free         (lock_free),
+    .location_entry    (location_entry),
+    .location_valid    (location_valid),
+    .location          (location),
     .bank_read         (ins_read),
     .bank_read_row     (ins_read_row),
     .bank_read_sub     (ins_read_sub),
@@ -490,6 +511,14 @@ module balkhash_fle
   // Command port, north
   // ---------------------------------------------------------------------------
   logic                  cmd_valid_q;
+
+  // Commands as pushed, for the flow locations of the coalescing entries
+  assign command_push       = chain_valid & chain_ready;
+  assign command_head       = chain_data[CMD_W-1 -: 31];
+  assign command_owner      = chain_owner;
+  assign delete_push        = delete_valid & delete_ready;
+  assign delete_push_bucket = delete_bucket;
+  assign delete_push_mask   = delete_mask;
 
   fle_cmd_out u_cmd_out (
     .clk            (core_clk),

@@ -43,6 +43,17 @@ module fle_coalesce
   input  logic              entry_released,
   input  logic [5:0]        entry_released_id,
 
+  // Flow locations, from the command pushes
+  input  logic              command_push,
+  input  logic [30:0]       command_head,
+  input  logic [5:0]        command_owner,
+  input  logic              delete_push,
+  input  logic [LOCK_W-1:0] delete_bucket,
+  input  logic [3:0]        delete_mask,
+  input  logic [5:0]        location_entry,
+  output logic              location_valid,
+  output logic [FLOW_W-1:0] location,
+
   // Counter pulses
   output logic              merged,
   output logic              allocated,
@@ -93,6 +104,10 @@ module fle_coalesce
   logic [7:0]               linger_count_q [WINDOW];
   logic [WINDOW-1:0]        allocatable_q;
   logic [WINDOW-1:0]        blocked;
+  logic [WINDOW-1:0]        entry_waiting_q;
+  logic [WINDOW-1:0]        stale_q;
+  logic [WINDOW-1:0]        rejoin_q;
+  logic [WINDOW-1:0]        popped;
 
   // M1 decision
   logic [TAG_W-1:0]         item_tag;
@@ -118,6 +133,7 @@ module fle_coalesce
   logic [ENTRY_W-1:0]       m2_entry;
   logic [REC_W-1:0]         m2_record_q;
   logic                     m2_pinned_q;
+  logic                     m2_software_q;
   logic [WINDOW-1:0]        m2_exclude_q;
   logic [WINDOW-1:0]        m2_alloc_onehot;
   logic [WINDOW-1:0]        m2_hold;
@@ -127,6 +143,7 @@ module fle_coalesce
   logic [ENTRY_W-1:0]       slot_entry   [CHECK_DEPTH];
   logic [REC_W-1:0]         slot_record  [CHECK_DEPTH];
   logic                     slot_pinned  [CHECK_DEPTH];
+  logic                     slot_software [CHECK_DEPTH];
   logic [WINDOW-1:0]        slot_exclude [CHECK_DEPTH];
   logic [WINDOW-1:0]        slot_hold    [CHECK_DEPTH];
   logic [WINDOW-1:0]        slot_hold_next [CHECK_DEPTH];
@@ -151,12 +168,20 @@ module fle_coalesce
   logic                     c1_from_cache_q;
   logic [1:0]               c1_line_q;
   logic                     c1_resolved_q;
+  logic                     c1_equal_q;
+  logic                     c1_equal;
+  logic                     c1_software;
   logic [KEY_W-1:0]         c1_key;
   logic [KEY_W-1:0]         reference_key;
   logic                     key_equal;
-  logic                     c1_mismatch;
   logic                     mismatch_found;
   logic                     check_complete;
+
+  // Software update of an entry's record
+  logic                     update_write;
+  logic [ENTRY_W-1:0]       update_entry;
+  logic                     update_written_q;
+  logic [ENTRY_W-1:0]       update_entry_q;
 
   // Verified-key cache
   logic [CACHE_LINES-1:0]   line_valid_q;
@@ -191,6 +216,10 @@ module fle_coalesce
   logic [ENTRY_W-1:0]       fifo_head_q;
   logic [ENTRY_W-1:0]       fifo_tail_q;
   logic [FIFO_COUNT_W-1:0]  fifo_count_q;
+  logic [WINDOW-1:0]        rejoin_onehot;
+  logic                     rejoin_append;
+  logic                     fifo_append;
+  logic [ENTRY_W-1:0]       fifo_append_entry;
 
   // ---------------------------------------------------------------------------
   // M1 merge or allocate
@@ -251,6 +280,9 @@ module fle_coalesce
     logic             released;
     logic             linger_end;
     logic             active_next;
+    logic             update_set;
+    logic             stale;
+    logic             rejoin;
 
     fle_icg u_tag_gate (
       .clk         (clk),
@@ -277,9 +309,20 @@ module fle_coalesce
     assign linger_extend = linger_last & linger_hold & ~extended_q;
     assign linger_end    = linger_last & ~linger_extend & ~tag_pending[e];
 
+    // A software record written after the entry's record was read makes the
+    // entry stale. A stale entry waits again instead of lingering or being
+    // freed, so the inserter replaces the flow with the new record. The state
+    // follows one cycle after the write, to keep the key compare off these
+    // flops, and a pop in the write cycle reads the record after the write.
+    assign update_set = update_written_q & (update_entry_q == ENTRY_W'(e)) & ~entry_waiting_q[e]
+                      & ~(pop_q & (pop_entry_q == ENTRY_W'(e)));
+    assign stale      = stale_q[e] | update_set;
+    assign rejoin     = (stale & (released | failed))
+                      | (update_set & (entry_linger_q[e] | ~entry_active_q[e]));
+
     always_comb begin
       active_next = entry_active_q[e];
-      if (alloc_onehot[e]) begin
+      if (alloc_onehot[e] | rejoin) begin
         active_next = 1'b1;
       end else if (failed | linger_end) begin
         active_next = 1'b0;
@@ -290,12 +333,30 @@ module fle_coalesce
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        entry_active_q[e] <= 1'b0;
-        entry_linger_q[e] <= 1'b0;
-        allocatable_q[e]  <= 1'b1;
+        entry_active_q[e]  <= 1'b0;
+        entry_linger_q[e]  <= 1'b0;
+        allocatable_q[e]   <= 1'b1;
+        entry_waiting_q[e] <= 1'b0;
+        stale_q[e]         <= 1'b0;
+        rejoin_q[e]        <= 1'b0;
       end else begin
         entry_active_q[e] <= active_next;
-        if (alloc_onehot[e] | linger_end) begin
+        if (alloc_onehot[e] | rejoin) begin
+          entry_waiting_q[e] <= 1'b1;
+        end else if (popped[e]) begin
+          entry_waiting_q[e] <= 1'b0;
+        end
+        if (alloc_onehot[e] | popped[e]) begin
+          stale_q[e] <= 1'b0;
+        end else if (update_set) begin
+          stale_q[e] <= 1'b1;
+        end
+        if (rejoin) begin
+          rejoin_q[e] <= 1'b1;
+        end else if (rejoin_append & rejoin_onehot[e]) begin
+          rejoin_q[e] <= 1'b0;
+        end
+        if (alloc_onehot[e] | linger_end | rejoin) begin
           entry_linger_q[e] <= 1'b0;
         end else if (released & (cfg_linger_cycles != 8'd0)) begin
           entry_linger_q[e] <= 1'b1;
@@ -358,6 +419,7 @@ module fle_coalesce
     m2_free_entry_q <= encode(free_onehot);
     m2_record_q     <= m1_record;
     m2_pinned_q     <= m1_pinned;
+    m2_software_q   <= m1_kind == KIND_SOFTWARE;
     m2_exclude_q    <= m1_exclude;
   end
 
@@ -417,10 +479,22 @@ module fle_coalesce
   end
   assign pop             = entry_pop & entry_available;
 
+  always_comb begin
+    for (int e = 0; e < WINDOW; e++) begin
+      popped[e] = pop & (entry_head == ENTRY_W'(e));
+    end
+  end
+
+  // Rejoining entries take the cycles with no allocation
+  assign rejoin_onehot     = lowest_one(rejoin_q);
+  assign rejoin_append     = ~m2_alloc_q & (|rejoin_q);
+  assign fifo_append       = m2_alloc_q | rejoin_append;
+  assign fifo_append_entry = m2_alloc_q ? m2_entry : encode(rejoin_onehot);
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < WINDOW; index++) begin
-      if (m2_alloc_q & (fifo_tail_q == ENTRY_W'(index))) begin
-        fifo_q[index] <= m2_entry;
+      if (fifo_append & (fifo_tail_q == ENTRY_W'(index))) begin
+        fifo_q[index] <= fifo_append_entry;
       end
     end
   end
@@ -431,13 +505,13 @@ module fle_coalesce
       fifo_tail_q  <= '0;
       fifo_count_q <= '0;
     end else begin
-      if (m2_alloc_q) begin
+      if (fifo_append) begin
         fifo_tail_q <= next_fifo_index(fifo_tail_q);
       end
       if (pop) begin
         fifo_head_q <= next_fifo_index(fifo_head_q);
       end
-      fifo_count_q <= fifo_count_q + FIFO_COUNT_W'(m2_alloc_q) - FIFO_COUNT_W'(pop);
+      fifo_count_q <= fifo_count_q + FIFO_COUNT_W'(fifo_append) - FIFO_COUNT_W'(pop);
     end
   end
 
@@ -458,12 +532,24 @@ module fle_coalesce
     pop_entry_q <= entry_head;
   end
 
+  // The allocation write has priority, and a software update waits in C1
+  assign update_entry = slot_entry[retire_ptr_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_written_q <= 1'b0;
+    end else begin
+      update_written_q <= update_write;
+    end
+    update_entry_q <= update_entry;
+  end
+
   fle_key_store u_key_store (
     .clk           (clk),
-    .write         (m2_alloc_q),
-    .write_entry   (m2_entry),
-    .write_record  (m2_record_q),
-    .write_pinned  (m2_pinned_q),
+    .write         (m2_alloc_q | update_write),
+    .write_entry   (m2_alloc_q ? m2_entry : update_entry),
+    .write_record  (m2_alloc_q ? m2_record_q : slot_record[retire_ptr_q]),
+    .write_pinned  (m2_alloc_q ? m2_pinned_q : slot_pinned[retire_ptr_q]),
     .record_read   (pop_q),
     .record_entry  (pop_entry_q),
     .check_read    (check_read),
@@ -517,6 +603,7 @@ module fle_coalesce
     logic [ENTRY_W-1:0] entry_q;
     logic [REC_W-1:0]   record_q;
     logic               pinned_q;
+    logic               software_q;
     logic [WINDOW-1:0]  exclude_q;
     logic               hold_clk;
     logic               slot_write;
@@ -531,16 +618,18 @@ module fle_coalesce
     );
 
     always_ff @(posedge slot_clk) begin
-      entry_q   <= m2_entry;
-      record_q  <= m2_record_q;
-      pinned_q  <= m2_pinned_q;
-      exclude_q <= m2_exclude_q | m2_merge_onehot;
+      entry_q    <= m2_entry;
+      record_q   <= m2_record_q;
+      pinned_q   <= m2_pinned_q;
+      software_q <= m2_software_q;
+      exclude_q  <= m2_exclude_q | m2_merge_onehot;
     end
 
-    assign slot_entry[slot]   = entry_q;
-    assign slot_record[slot]  = record_q;
-    assign slot_pinned[slot]  = pinned_q;
-    assign slot_exclude[slot] = exclude_q;
+    assign slot_entry[slot]    = entry_q;
+    assign slot_record[slot]   = record_q;
+    assign slot_pinned[slot]   = pinned_q;
+    assign slot_software[slot] = software_q;
+    assign slot_exclude[slot]  = exclude_q;
 
     // Hold mask, written with the slot and updated by every allocation
     assign slot_write = m2_merge_q & (write_ptr_q == CHECK_PTR_W'(slot));
@@ -614,9 +703,10 @@ module fle_coalesce
 
   assign cache_hit = |line_hit;
 
-  // C1 surely empties this cycle when the re-queue register can take a miss
+  // C1 surely empties this cycle when the re-queue register can take a miss,
+  // unless it holds a software insert that may wait for the write port
   assign requeue_free = ~requeue_valid | requeue_ready;
-  assign compare_free = ~c1_valid_q | requeue_free;
+  assign compare_free = ~c1_valid_q | (requeue_free & ~(c1_software & m2_alloc_q));
   assign check_read   = launch_waiting & compare_free & ~cache_hit;
   assign launch        = launch_waiting & compare_free & (cache_hit | check_granted);
 
@@ -626,16 +716,20 @@ module fle_coalesce
   assign c1_key        = slot_record[retire_ptr_q][KEY_LSB +: KEY_W];
   assign reference_key = c1_from_cache_q ? line_key[c1_line_q] : read_record[KEY_LSB +: KEY_W];
   assign key_equal     = c1_key == reference_key;
+  assign c1_software   = slot_software[retire_ptr_q];
 
-  assign c1_mismatch    = c1_resolved_q | ~key_equal;
+  // The read data lasts one cycle, so a held compare keeps its result
+  assign c1_equal       = c1_resolved_q ? c1_equal_q : key_equal;
   assign mismatch_found = c1_valid_q & ~c1_resolved_q & ~key_equal;
-  assign requeue_load   = c1_valid_q & c1_mismatch & requeue_free;
-  assign check_complete = c1_valid_q & (~c1_mismatch | requeue_free);
+  assign requeue_load   = c1_valid_q & ~c1_equal & requeue_free;
+  assign update_write   = c1_valid_q & c1_equal & c1_software & ~m2_alloc_q;
+  assign check_complete = c1_valid_q & (c1_equal ? (~c1_software | ~m2_alloc_q) : requeue_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid_q      <= 1'b0;
       c1_resolved_q   <= 1'b0;
+      c1_equal_q      <= 1'b0;
       c1_from_cache_q <= 1'b0;
       c1_line_q       <= '0;
     end else if (launch) begin
@@ -648,6 +742,7 @@ module fle_coalesce
       c1_resolved_q   <= 1'b0;
     end else if (c1_valid_q) begin
       c1_resolved_q   <= 1'b1;
+      c1_equal_q      <= c1_equal;
     end
   end
 
@@ -751,6 +846,70 @@ module fle_coalesce
       requeue_valid <= 1'b1;
     end else if (requeue_ready) begin
       requeue_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flow locations
+  // ---------------------------------------------------------------------------
+  // Every command that changes a flow is pushed while its owner holds the
+  // bucket, so an insert that holds both buckets of its flow sees a final
+  // location.
+  logic                     insert_push;
+  logic                     move_push;
+  logic [FLOW_W-1:0]        command_from;
+  logic [FLOW_W-1:0]        command_to;
+  logic [WINDOW-1:0]        location_valid_q;
+  logic [FLOW_W-1:0]        location_q [WINDOW];
+
+  // Head of a command: opcode, INSERT location or MOVE from, MOVE to
+  assign insert_push  = command_push & (command_head[30:28] == CMD_INSERT);
+  assign move_push    = command_push & (command_head[30:28] == CMD_MOVE);
+  assign command_from = command_head[27:14];
+  assign command_to   = command_head[13:0];
+
+  for (genvar e = 0; e < WINDOW; e++) begin : g_location
+    logic              location_clk;
+    logic              inserted_here;
+    logic              moved_here;
+    logic              deleted_here;
+    logic [FLOW_W-1:0] here_q;
+
+    assign inserted_here = insert_push & (command_owner == ENTRY_W'(e));
+    assign moved_here    = move_push & location_valid_q[e] & (location_q[e] == command_from);
+    assign deleted_here  = delete_push & location_valid_q[e]
+                         & (location_q[e][FLOW_W-1:2] == delete_bucket) & delete_mask[location_q[e][1:0]];
+
+    fle_icg u_location_gate (
+      .clk         (clk),
+      .enable      (inserted_here | moved_here | rst),
+      .test_enable (scan_en),
+      .gated_clk   (location_clk)
+    );
+
+    always_ff @(posedge location_clk) begin
+      here_q <= inserted_here ? command_from : command_to;
+    end
+
+    assign location_q[e] = here_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        location_valid_q[e] <= 1'b0;
+      end else if (inserted_here) begin
+        location_valid_q[e] <= 1'b1;
+      end else if (alloc_onehot[e] | deleted_here) begin
+        location_valid_q[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    location_valid = 1'b0;
+    location       = '0;
+    for (int e = 0; e < WINDOW; e++) begin
+      location_valid = location_valid | ((location_entry == ENTRY_W'(e)) & location_valid_q[e]);
+      location       = location | ({FLOW_W{location_entry == ENTRY_W'(e)}} & location_q[e]);
     end
   end
 

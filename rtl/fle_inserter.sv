@@ -33,6 +33,11 @@ module fle_inserter
   output logic [5:0]               unlock_owner,
   input  logic [4:0]               lock_free,
 
+  // Location of an entry's flow
+  output logic [5:0]               location_entry,
+  input  logic                     location_valid,
+  input  logic [FLOW_W-1:0]        location,
+
   // Bank reads and writes
   output logic [3:0]               bank_read,
   output logic [3:0][7:0]          bank_read_row,
@@ -129,6 +134,8 @@ module fle_inserter
   logic [CONTEXTS-1:0][1:0]          context_kind;
   logic [CONTEXTS-1:0][FLOW_W-1:0]   context_location;
   logic [CONTEXTS-1:0][4:0]          context_lead;
+  logic [CONTEXTS-1:0]               context_found;
+  logic [CONTEXTS-1:0][FLOW_W-1:0]   context_found_location;
 
   logic [CONTEXT_W-1:0]              fill_pointer;
   logic [CONTEXT_W-1:0]              start_pointer;
@@ -256,6 +263,17 @@ module fle_inserter
     end
     if (start_lock_request & lock_granted) begin
       lead_load[start_pointer] = 1'b1;
+    end
+  end
+
+  // Location of the flow when both its buckets are held, which no other
+  // owner can change before the decision
+  assign location_entry = context_entry[start_index];
+
+  always_ff @(posedge clk) begin
+    if (start_lock_request & start_lock_last & lock_granted) begin
+      context_found[start_pointer]          <= location_valid;
+      context_found_location[start_pointer] <= location;
     end
   end
 
@@ -498,6 +516,10 @@ module fle_inserter
   logic [BUCKET_W-1:0]               decide_bucket1;
   logic                              room0;
   logic                              room1;
+  logic                              in_place;
+  logic [FLOW_W-1:0]                 found_location;
+  logic                              found_table;
+  logic [SLOT_W-1:0]                 found_word;
   logic                              decide_room;
   logic                              decide_fail;
   logic                              decide_kick;
@@ -516,14 +538,25 @@ module fle_inserter
                         & (kick_engine_free | (kick_state == KICK_HOLD));
   assign room0          = any_free(queue_head[0][63:0]);
   assign room1          = any_free(queue_head[1][63:0]);
-  assign decide_room    = decide_ready & (room0 | room1);
-  assign decide_fail    = decide_ready & ~room0 & ~room1 & (cfg_kick_limit == 4'd0);
-  assign decide_kick    = decide_ready & ~room0 & ~room1 & (cfg_kick_limit != 4'd0) & kick_engine_free;
+
+  // A flow already in the table is replaced where it is
+  assign found_location = context_found_location[decide_index];
+  assign found_table    = found_location[FLOW_W-1];
+  assign found_word     = queue_head[found_table][SLOT_W * found_location[1:0] +: SLOT_W];
+  assign in_place       = context_found[decide_index]
+                        & (found_location[FLOW_W-2:2] == (found_table ? decide_bucket1 : decide_bucket0))
+                        & found_word[SLOT_VALID]
+                        & (found_word[SIG_W-1:0] == context_record[decide_index][SIG_LSB +: SIG_W]);
+
+  assign decide_room    = decide_ready & (in_place | room0 | room1);
+  assign decide_fail    = decide_ready & ~in_place & ~room0 & ~room1 & (cfg_kick_limit == 4'd0);
+  assign decide_kick    = decide_ready & ~in_place & ~room0 & ~room1 & (cfg_kick_limit != 4'd0) & kick_engine_free;
   assign decide_abort   = decide_fail;
   assign queue_pop      = decide_room | decide_fail | decide_kick;
 
-  assign decide_location = room0 ? {1'b0, decide_bucket0, first_free(queue_head[0][63:0])}
-                         :         {1'b1, decide_bucket1, first_free(queue_head[1][63:0])};
+  assign decide_location = in_place ? found_location
+                         : room0    ? {1'b0, decide_bucket0, first_free(queue_head[0][63:0])}
+                         :            {1'b1, decide_bucket1, first_free(queue_head[1][63:0])};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -565,7 +598,7 @@ module fle_inserter
     end else begin
       unlock <= decide_room;
     end
-    unlock_bucket <= room0 ? {1'b1, decide_bucket1} : {1'b0, decide_bucket0};
+    unlock_bucket <= decide_location[FLOW_W-1] ? {1'b0, decide_bucket0} : {1'b1, decide_bucket1};
     unlock_owner  <= context_entry[decide_index];
   end
 

@@ -249,6 +249,8 @@ module balkhash_fle_tb;
   int               seen_sw_inserts = 0;
   int               seen_class_drops = 0;
   int               seen_inserts = 0;
+  // INSERTs of an entry that a software insert made stale, without an allocation of their own
+  int               seen_reinserts = 0;
   int               seen_moves = 0;
   int               seen_deletes = 0;
   int               seen_reports = 0;
@@ -689,6 +691,7 @@ module balkhash_fle_tb;
     logic [3:0]  mask;
     string       message;
     fle_flow     flow;
+    bit          replace;
 
     opcode = data[223:221];
     if (verbose && flush_next >= 4096)
@@ -716,7 +719,8 @@ module balkhash_fle_tb;
           return;
         end
         flow = by_key[data[159:0]];
-        if (data[205:192] != flow.signature || data[191:160] != flow.action)
+        if (data[205:192] != flow.signature
+            || (data[191:160] != flow.action && !(flow.action_changed && data[191:160] == flow.former_action)))
           fail($sformatf("INSERT of flow %0d with signature %h action %h, expected %h %h", flow.id, data[205:192],
                          data[191:160], flow.signature, flow.action));
         if (pinned_expect.exists(flow.id) && data[206] != pinned_expect[flow.id])
@@ -732,6 +736,7 @@ module balkhash_fle_tb;
           longest_chain = chain_moves;
         if (chain_moves > int'(regs.kick_limit))
           fail($sformatf("kick chain of %0d moves, KICK_LIMIT %0d", chain_moves, regs.kick_limit));
+        replace = table_model.slot_flow[location] == flow.id;
         message = table_model.insert(flow, location, 1'b1);
         if (message != "") begin
           if (expect_double && in_table(flow.id)) begin
@@ -743,11 +748,16 @@ module balkhash_fle_tb;
           chain_open  = 1'b0;
           return;
         end
+        table_model.set_data(location, data[191:160], data[206]);
         view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 1, first: location, second: 0,
                                  id: flow.id});
         if (verbose)
-          note($sformatf("flow %0d inserted at %0d", flow.id, location));
-        flow.inserts++;
+          note($sformatf("flow %0d %s at %0d", flow.id, replace ? "replaced" : "inserted", location));
+        if (replace) begin
+          flow.replaces++;
+          seen_reinserts++;
+        end else
+          flow.inserts++;
         flow.insert_cycle    = cycle;
         flow.stamp_uncertain = 1'b0;
         seen_inserts++;
@@ -905,8 +915,13 @@ module balkhash_fle_tb;
           return;
         end
         flow = by_key[record[159:0]];
-        if (record != flow.record())
+        if (record != flow.record() && !(flow.action_changed && record[ACTION_LSB +: ACTION_W] == flow.former_action
+                                         && record[KEY_W-1:0] == flow.record()[KEY_W-1:0]
+                                         && record[REC_W-1:ACTION_LSB+ACTION_W]
+                                            == flow.record()[REC_W-1:ACTION_LSB+ACTION_W]))
           fail($sformatf("INSERT_FAIL record of flow %0d differs: %h", flow.id, record));
+        flow.failed_action = record[ACTION_LSB +: ACTION_W];
+        flow.failed_pinned = head[48];
         if (in_table(flow.id))
           fail($sformatf("INSERT_FAIL of flow %0d that is in the table", flow.id));
         flow.failures++;
@@ -1273,6 +1288,7 @@ module balkhash_fle_tb;
     seen_sw_inserts  = 0;
     seen_class_drops = 0;
     seen_inserts     = 0;
+    seen_reinserts   = 0;
     seen_moves       = 0;
     seen_deletes     = 0;
     seen_reports     = 0;
@@ -1428,9 +1444,9 @@ module balkhash_fle_tb;
       fail($sformatf("EXPIRED %0d, %0d scan DELETE commands", count[CNT_EXPIRED], seen_deletes));
     if (count[CNT_HOST_ERRORS] != seen_host_errors)
       fail($sformatf("HOST_ERRORS %0d, %0d bad packets sent", count[CNT_HOST_ERRORS], seen_host_errors));
-    if (count[CNT_MISS_ALLOCATED] != count[CNT_INSERT_DONE] + count[CNT_INSERT_FAILED])
-      fail($sformatf("MISS_ALLOCATED %0d, INSERT_DONE %0d plus INSERT_FAILED %0d", count[CNT_MISS_ALLOCATED],
-                     count[CNT_INSERT_DONE], count[CNT_INSERT_FAILED]));
+    if (count[CNT_MISS_ALLOCATED] + seen_reinserts != count[CNT_INSERT_DONE] + count[CNT_INSERT_FAILED])
+      fail($sformatf("MISS_ALLOCATED %0d plus %0d reinserts, INSERT_DONE %0d plus INSERT_FAILED %0d",
+                     count[CNT_MISS_ALLOCATED], seen_reinserts, count[CNT_INSERT_DONE], count[CNT_INSERT_FAILED]));
     outcomes = int'(count[CNT_MISS_MERGED] + count[CNT_MISS_ALLOCATED] + count[CNT_DROP_FULL]
                     + count[CNT_DROP_CLASS]);
     expected_outcomes = seen_accepted + seen_sw_inserts + int'(count[CNT_CHECK_MISMATCH])
@@ -1560,6 +1576,7 @@ module balkhash_fle_tb;
       "requeue_pair":  run_requeue_pair();
       "insert_rate":   run_insert_rate();
       "insert_mixed":  run_insert_mixed();
+      "sw_merge":     run_sw_merge();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

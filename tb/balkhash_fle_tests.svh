@@ -605,16 +605,18 @@
     write_register(REG_LEARN_CTRL, 32'h0000_0001);
     check_counters(1'b0);
 
-    // A software insert merging into a missed flow keeps the entry's pinned bit
+    // A software insert merging into a missed flow sets its pinned bit
     first = make_flow();
     offer_miss(first.id, 0);
     step(2);
     send_insert(first, 1'b1);
-    pinned_expect[first.id] = 0;
     second = make_flow();
     send_insert(second, 1'b1);
     learn_one(first.id);
     learn_one(second.id);
+    wait_quiet();
+    if (!in_table(first.id) || !table_model.slot_pinned[table_model.find(first.id)])
+      fail($sformatf("flow %0d not pinned after a merged software insert", first.id));
 
     // New key every cycle, then with software inserts
     flood_on     = 1'b1;
@@ -2445,4 +2447,260 @@
         fail($sformatf("room flow %0d not in the table", ids[i]));
     check_learned(stream);
     check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
+  // Software insert merging into the entry of a missed flow
+  // ===========================================================================
+  // A flow whose two buckets are empty in the table and in the lookup view
+  function automatic fle_flow fresh_flow();
+    fle_flow flow;
+    do
+      flow = make_flow();
+    while (!pair_empty(int'(flow.b0), int'(flow.b1())));
+    return flow;
+  endfunction
+
+  // A miss of the flow allocates an entry; a software INSERT of the same key with another action and
+  // the pinned bit set is sent after the given number of cycles or, with a negative gap, 40 cycles
+  // later. Fillers offered before the miss keep the inserter's locks and contexts busy while the
+  // command port is stalled. The port is released the given number of cycles after the software
+  // insert was taken, or before it was sent when negative.
+  task automatic sw_merge_case(string name, fle_flow flow, int fillers, int gap, bit stall, int hold,
+                               ref int others[$]);
+    int     ids[$];
+    longint start;
+    if (stall)
+      cmd_mode = READY_LOW;
+    make_flows(ids, fillers);
+    foreach (ids[i]) begin
+      offer_miss(ids[i], 0);
+      others.push_back(ids[i]);
+    end
+    step(fillers + 40);
+    offer_miss(flow.id, 0);
+    step(gap >= 0 ? gap : 40);
+    if (hold < 0) begin
+      cmd_mode = READY_HIGH;
+      step(-hold);
+    end
+    flow.change_action(rand32());
+    send_insert(flow, 1'b1);
+    start = cycle;
+    while (host_in_queue.size() > 0)
+      step();
+    if (hold > 0)
+      step(hold);
+    cmd_mode = READY_HIGH;
+    while (!in_view(flow.id) && flow.failures == 0 && cycle - start < 20000)
+      step();
+    wait_quiet();
+  endtask
+
+  // The table holds the flow once, with the software action and pinned bit
+  function automatic void sw_merge_check(string name, fle_flow flow, int replaces);
+    int location;
+    location = table_model.find(flow.id);
+    if (location < 0) begin
+      fail($sformatf("software merge %s: flow %0d not in the table", name, flow.id));
+      return;
+    end
+    if (table_model.slot_action[location] != flow.action || !table_model.slot_pinned[location])
+      fail($sformatf("software merge %s: flow %0d holds action %h pinned %0d, the software insert gave %h pinned 1",
+                     name, flow.id, table_model.slot_action[location], table_model.slot_pinned[location],
+                     flow.action));
+    if (flow.inserts != 1 || (replaces >= 0 && flow.replaces != replaces))
+      fail($sformatf("software merge %s: flow %0d inserted %0d times and replaced %0d times, expected 1 and %0d",
+                     name, flow.id, flow.inserts, flow.replaces, replaces));
+  endfunction
+
+  // Seven flows of a pair that shares b0 with the flow fill both buckets, so the flow is the only
+  // eligible victim of a new flow of that pair. The shadow must keep it in place as pinned.
+  task automatic sw_merge_pinned(string name, fle_flow flow);
+    int      crowd[$];
+    int      bucket;
+    int      fold;
+    int      place;
+    int      moves;
+    fle_flow newcomer;
+    bucket = int'(flow.b0);
+    place  = table_model.find(flow.id);
+    if (place < 0 || place >> 2 != bucket) begin
+      fail($sformatf("software merge %s: flow %0d at %0d, not in its b0 %0d", name, flow.id, place, bucket));
+      return;
+    end
+    do
+      fold = pick(2048);
+    while (fold == int'(fold11(flow.signature)) || table_model.bucket_fill(2048 + (bucket ^ fold)) != 0
+           || view_model.bucket_fill(2048 + (bucket ^ fold)) != 0);
+    for (int i = 0; i < 7; i++)
+      crowd.push_back(make_flow(bucket, fold).id);
+    learn(crowd, 2);
+    if (table_model.bucket_fill(bucket) != 4 || table_model.bucket_fill(2048 + (bucket ^ fold)) != 4) begin
+      fail($sformatf("software merge %s: pair %0d and %0d holds %0d and %0d flows", name, bucket, bucket ^ fold,
+                     table_model.bucket_fill(bucket), table_model.bucket_fill(2048 + (bucket ^ fold))));
+      return;
+    end
+    newcomer = make_flow(bucket, fold);
+    moves    = seen_moves;
+    learn_one(newcomer.id);
+    if (seen_moves != moves || table_model.find(flow.id) != place || newcomer.failures != 1)
+      fail($sformatf("software merge %s: pinned flow %0d moved from %0d to %0d, %0d moves, new flow failed %0d times",
+                     name, flow.id, place, table_model.find(flow.id), seen_moves - moves, newcomer.failures));
+  endtask
+
+  task automatic run_sw_merge();
+    int      others[$];
+    int      merged[$];
+    fle_flow flow;
+    fle_flow waiting;
+    fle_flow popped;
+    fle_flow decided;
+    fle_flow lingering;
+    fle_flow moving;
+    fle_flow expiring;
+    fle_flow failing;
+    fle_flow newcomer;
+    int      pair[$];
+    int      crowd[$];
+    int      fold;
+    int      place;
+    longint  start;
+
+    max_cycles = 150000;
+    power_on();
+    configure(2, 120);
+    write_register(REG_LINGER, 250);
+
+    // Waiting: the inserter is full, so the entry is not popped before the merge
+    waiting = fresh_flow();
+    sw_merge_case("waiting", waiting, 24, -1, 1'b1, 40, others);
+    sw_merge_check("waiting", waiting, 0);
+
+    // Inserting, popped but not started: the fillers hold every lock the start rule allows
+    popped = fresh_flow();
+    sw_merge_case("popped", popped, 12, -1, 1'b1, 40, others);
+    sw_merge_check("popped", popped, 1);
+
+    // Inserting, decided: its INSERT waits at the stalled command port
+    decided = fresh_flow();
+    sw_merge_case("decided", decided, 0, -1, 1'b1, 40, others);
+    sw_merge_check("decided", decided, 1);
+
+    // Linger: the INSERT is applied and the locks released before the merge
+    lingering = fresh_flow();
+    offer_miss(lingering.id, 0);
+    start = cycle;
+    while (!in_table(lingering.id) && cycle - start < 2000)
+      step();
+    step(int'(regs.apply_cycles) + 12);
+    lingering.change_action(rand32());
+    send_insert(lingering, 1'b1);
+    while (host_in_queue.size() > 0)
+      step();
+    wait_quiet();
+    sw_merge_check("lingering", lingering, 1);
+
+    // Every gap from the miss to the software insert, across the pop and the decision
+    for (int gap = 0; gap < 24; gap++) begin
+      flow = fresh_flow();
+      merged.push_back(flow.id);
+      sw_merge_case($sformatf("gap %0d", gap), flow, 0, gap, 1'b0, 0, others);
+      sw_merge_check($sformatf("gap %0d", gap), flow, -1);
+    end
+
+    // Every release of a stalled command port around the software insert, so that the entry is
+    // popped before, at and after the software record is written
+    for (int hold = -30; hold < 10; hold++) begin
+      flow = fresh_flow();
+      merged.push_back(flow.id);
+      sw_merge_case($sformatf("release %0d", hold), flow, 17, -1, 1'b1, hold, others);
+      sw_merge_check($sformatf("release %0d", hold), flow, -1);
+    end
+
+    // Moved: while the entry lingers, a new flow of a full pair that shares b0 moves the flow, its
+    // only eligible victim, and the software insert must find it at its new place
+    moving = fresh_flow();
+    learn_one(moving.id);
+    do
+      fold = pick(2048);
+    while (fold == int'(fold11(moving.signature)) || table_model.bucket_fill(2048 + (int'(moving.b0) ^ fold)) != 0
+           || view_model.bucket_fill(2048 + (int'(moving.b0) ^ fold)) != 0);
+    for (int i = 0; i < 7; i++)
+      crowd.push_back(make_flow(int'(moving.b0), fold).id);
+    learn(crowd, 2);
+    newcomer = make_flow(int'(moving.b0), fold);
+    learn_one(newcomer.id);
+    place = table_model.find(moving.id);
+    if (place >> 2 != 2048 + int'(moving.b1()))
+      fail($sformatf("software merge moved: flow %0d at %0d, not moved to its b1 %0d", moving.id, place,
+                     moving.b1()));
+    moving.change_action(rand32());
+    send_insert(moving, 1'b1);
+    while (host_in_queue.size() > 0)
+      step();
+    wait_quiet();
+    sw_merge_check("moved", moving, 1);
+    if (table_model.find(moving.id) != place)
+      fail($sformatf("software merge moved: flow %0d replaced at %0d, it was at %0d", moving.id,
+                     table_model.find(moving.id), place));
+
+    // Failed: the software record lands while the entry is popped, and its chain then fails for want
+    // of a victim. The entry is retried with the software record, which fails again.
+    failing = fresh_flow();
+    fold = 1 + pick(2047);
+    while (!pair_empty(int'(failing.b0), int'(failing.b0) ^ fold))
+      fold = 1 + pick(2047);
+    fill_pair(int'(failing.b0), fold, pair);
+    failing.signature = signature_with_fold(fold);
+    sw_merge_case("failed", failing, 12, -1, 1'b1, 40, others);
+    if (failing.failures != 2 || in_table(failing.id) || failing.failed_action != failing.action
+        || !failing.failed_pinned)
+      fail($sformatf("software merge failed: flow %0d failed %0d times, last with action %h pinned %0d, expected 2 with %h pinned 1",
+                     failing.id, failing.failures, failing.failed_action, failing.failed_pinned, failing.action));
+    seen_reinserts++;
+
+    // The shadow keeps each merged flow pinned
+    sw_merge_pinned("waiting", waiting);
+    sw_merge_pinned("popped", popped);
+    sw_merge_pinned("decided", decided);
+    sw_merge_pinned("lingering", lingering);
+
+    // Expired: the sweep deletes the flow while its entry lingers, so the software insert inserts it
+    // anew. The flow lies in row 0, which the sweep reads first, and misses just before an advance.
+    write_register(REG_IDLE_TIMEOUT, 1);
+    do
+      expiring = make_flow(pick(4));
+    while (!pair_empty(int'(expiring.b0), int'(expiring.b1())));
+    wait_epoch_advance();
+    step(int'(epoch_cycles()) - 120);
+    offer_miss(expiring.id, 0);
+    start = cycle;
+    while (expiring.expiries == 0 && cycle - start < 600)
+      step();
+    if (expiring.expiries == 0 || expiring.inserts != 1)
+      fail($sformatf("software merge expired: flow %0d inserted %0d times, expired %0d times in %0d cycles",
+                     expiring.id, expiring.inserts, expiring.expiries, cycle - start));
+    expiring.change_action(rand32());
+    send_insert(expiring, 1'b1);
+    while (host_in_queue.size() > 0)
+      step();
+    while (!in_table(expiring.id) && cycle - start < 2000)
+      step();
+    if (expiring.inserts != 2 || expiring.replaces != 0)
+      fail($sformatf("software merge expired: flow %0d inserted %0d times and replaced %0d times, expected 2 and 0",
+                     expiring.id, expiring.inserts, expiring.replaces));
+    else if (table_model.slot_action[table_model.find(expiring.id)] != expiring.action
+             || !table_model.slot_pinned[table_model.find(expiring.id)])
+      fail($sformatf("software merge expired: flow %0d inserted again without the software action or pinned bit",
+                     expiring.id));
+    note($sformatf("software merge expired: flow %0d deleted at %0d, inserted again at %0d", expiring.id,
+                   expiring.delete_cycle, expiring.insert_cycle));
+    seen_reinserts++;
+    write_register(REG_IDLE_TIMEOUT, 120);
+    step(200);
+    check_learned(others);
+    check_learned(merged);
+    check_counters(1'b0);
+    drain();
   endtask

@@ -33,6 +33,7 @@ runs=(
   "+test=requeue_pair"
   "+test=insert_rate"
   "+test=insert_mixed"
+  "+test=sw_merge"
 )
 
 # -----------------------------------------------------------------------------
