@@ -12,7 +12,8 @@ concrete cases through it and recomputing its budgets. Table 1 gives every
 fault that was shown with a failing case, the fix that the Balkhash-FLE
 specification now carries and the bench run or flow run that covers it.
 Findings 14 to 17 came later, from the testbench and the protocol models, and
-are kept in the same way. No requirement was relaxed.
+findings 18 to 24 from a second review of the plan after RTL freeze. Each of
+them is kept in the same way. No requirement was relaxed.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -88,8 +89,8 @@ are kept in the same way. No requirement was relaxed.
      - Handshake outputs are cleared in the cycle that the reset is asserted,
        and every clock gate's enable includes the reset. After the reset the
        engine clears its macros, deletes all 4,096 buckets, discards
-       ``host_in`` beats up to the first last beat and sends RESET_NOTICE
-       first.
+       ``host_in`` beats up to the first last beat and sends RESYNC and
+       RESET_NOTICE first (finding 24).
      - ``test=resets`` (core reset during a miss handshake, a host_in
        packet and a host_out packet, and the reference reset alone)
    * - 7
@@ -176,8 +177,8 @@ are kept in the same way. No requirement was relaxed.
      - An entry whose linger ends while a miss is re-queued, or within 63
        cycles of one entering M1, lingers once more for 127 cycles (commit
        1cd412f).
-     - Murphi model pipeline.m (found while writing it). The testbench has no
-       case for it yet.
+     - Murphi model pipeline.m (found while writing it), ``test=requeue_pair``
+       (finding 18)
    * - 16
      - Hits are dropped where an epoch advance, a sweep start and an insert
        burst coincide, and an 8-row filter cannot hold 32 hot flows per bank
@@ -195,3 +196,80 @@ are kept in the same way. No requirement was relaxed.
        tail. The testbench was corrected (commit 4ab8d8a) and the design is
        unchanged.
      - ``test=resets``
+   * - 18
+     - Two misses of key K fail against another entry of K's tag. The second
+       waits behind failing checks that each hold the re-queue register for
+       64 cycles, reaches M1 after K's new entry has used its single linger
+       extension, allocates, and K is inserted twice.
+     - high
+     - Every miss in M2, in the check queue and in the re-queue register
+       keeps a mask of the other entries of its tag, updated at each
+       allocation. A lingering entry whose bit is set is not freed.
+     - ``test=requeue_pair`` (37 double inserts in 108 trials before the
+       fix, none after)
+   * - 19
+     - An entry that a re-queued miss of key B excludes is freed and
+       allocated again by a new miss of B, the re-queued miss skips it and
+       allocates a second entry, and B is inserted twice.
+     - high
+     - None needed. An entry that a re-queued miss excludes is not allocated
+       again, so the new miss takes another entry and the re-queued miss
+       merges into it.
+     - ``test=requeue_reuse`` (252 trials, 48 of them the exact sequence)
+   * - 20
+     - Reserving 2 + ``kick_limit`` locks at each start would hold inserts to
+       one per 20 cycles at ``kick_limit`` 10 even when every bucket has
+       room.
+     - high
+     - None needed. The start rule takes two free locks since finding 14.
+       After a kick chain the first two room inserts refill the pipeline,
+       which the specification states (4.06 cycles over all room inserts of
+       that run, 3.87 away from the chains).
+     - ``test=insert_rate`` (3.86 cycles per insert at ``kick_limit`` 10,
+       ``hold_lead`` 16, ``apply_cycles`` 4), ``test=insert_mixed``
+   * - 21
+     - A software INSERT of key K merges into the entry of a pending miss of
+       K. Its key check passes and nothing more happens, so the flow table
+       keeps the miss's action and K stays unpinned and can be evicted.
+     - high
+     - An equal key check of a software insert writes its record and pinned
+       bit into the key store. An entry whose record the inserter has
+       already read becomes stale and waits again. Each entry tracks its
+       flow's location from the pushed commands, and a stale entry's insert
+       rewrites that slot in place and sends one INSERT there.
+     - ``test=sw_merge`` (waiting, popped, decided, lingering, moved and
+       deleted while lingering, failed chain)
+   * - 22
+     - ``core_rst_n`` falling inside the clock period cleared the reset
+       synchroniser at once, and the handshake outputs were ANDed with the
+       raw pin, so ``cmd_valid`` and the other handshake outputs, the core's
+       resets and the clock-gate enables changed inside setup windows that no
+       timing check covers.
+     - high
+     - The synchronisers sample the pin with two flops for both edges, and
+       the handshake outputs are gated by the last stage, the registered
+       reset of the core. Each reset pin must stay low for 3 cycles of its
+       clock.
+     - ``test=reset_edges`` (10 core and 6 reference resets inside the
+       period, probes on every handshake output, synchroniser output and
+       clock-gate enable)
+   * - 23
+     - A core reset left hold queries unanswered during the 256 clear cycles
+       and 4,096 flush deletes, and a query registered just before the reset
+       lost its answer, so the lookup pipeline either hangs or reads buckets
+       that the flow table is still deleting.
+     - high
+     - Queries are answered from the end of the reset with hold until
+       ``apply_cycles`` after the last flush DELETE is accepted. A query lost
+       in the reset itself counts as held and is presented again.
+     - ``test=reset_holds`` (queries every cycle across 4 core resets)
+   * - 24
+     - A core reset that cuts an INSERT_FAIL after the host took 1 to 3 of
+       its beats leaves the host, which is not reset, inside that packet. It
+       takes RESET_NOTICE as the packet's tail, sends no NOP, and the
+       engine's discard swallows its next packet.
+     - high
+     - RESYNC, a four-beat packet, goes ahead of RESET_NOTICE. A cut packet
+       then ends at five beats or more and is discarded by length. A one-beat
+       marker fails when three beats were taken.
+     - ``test=notice_cut`` (0 to 3 beats taken), ``test=resets``
