@@ -132,6 +132,10 @@ if {$fle_mode eq "flow"} {
   # registers are bounded by one core period instead of being timed against
   # an unrelated ref_clk edge.
   set_max_delay -ignore_clock_latency -from [get_ports {scan_en scan_mode}] -to [get_clocks ref_clk] $core_period
+  # scan_mode reaches the handshake outputs through the reset bypass. Both
+  # sign-off modes hold it constant, so the layout bounds those paths by the
+  # shift period, as it does the reset pins', not by the output budgets.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_mode] -to [all_outputs] 10000
 }
 
 # -----------------------------------------------------------------------------
@@ -148,8 +152,14 @@ set_input_delay -clock ref_clk  0 [get_ports ref_rst_n]
 
 # The reset pins are asynchronous. They reach the first stage of the reset
 # synchronisers and, in scan, every register and the handshake outputs'
-# gates through the bypass. One core period bounds them.
-set_max_delay -ignore_clock_latency -from $reset_ports $core_period
+# gates through the bypass. One core period bounds them. The layout leaves
+# scan_mode free, so there the bypass paths take the shift period, the only
+# mode in which they exist.
+set reset_bound $core_period
+if {$fle_mode eq "flow"} {
+  set reset_bound 10000
+}
+set_max_delay -ignore_clock_latency -from $reset_ports $reset_bound
 # An asynchronous reset has no hold requirement
 set_false_path -hold -from $reset_ports
 
