@@ -173,9 +173,9 @@ The block has full scan. Table 3 gives the scan ports, and Table 4 the modes.
    shift   1          1            both clocks 10 ns, scan ports 3 ns each way
    ======  =========  ===========  ===============================================
 
-K is 40. The 22,985 scan flops form 39 ``core_clk`` chains of 589 or 590
-flops and one ``ref_clk`` chain of 10, so a full load takes 590 shift cycles
-(5.9 us at 100 MHz). The ``ref_clk`` chain must be clocked with ``ref_clk``
+K is 40. The 23,964 scan flops form 39 ``core_clk`` chains of 614 or 615
+flops and one ``ref_clk`` chain of 10, so a full load takes 615 shift cycles
+(6.15 us at 100 MHz). The ``ref_clk`` chain must be clocked with ``ref_clk``
 during shift. In scan mode
 the reset pins act at once, so the tester must hold ``core_rst_n`` and
 ``ref_rst_n`` high while it shifts, except to test the resets.

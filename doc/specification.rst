@@ -252,9 +252,11 @@ Nothing was padded or cut to approach the plan.
 
 The 32-row hit filters of section 6.5 later raised the register count to
 22,989 (commit 1881bce). The netlist placed in run r03 has 75,928 cells.
-The software replacement of sections 6.2 and 6.3 adds 683 registers and 32
-clock gates by count of the RTL (593 registers in ``fle_coalesce``, 90 in
-``fle_inserter``), which have not been synthesised yet.
+The fixes for findings 18 to 24 of the design review, made after RTL
+freeze, raised the netlist to 86,403 cells and 23,968 registers (commit
+869bf20). Most of the 979 new registers hold the software replacement of
+sections 6.2 and 6.3 (the location of each entry's flow and the stale state)
+and the tag hold masks of the check queue (section 6.2).
 
 6 Pipelines
 ===========
@@ -703,12 +705,12 @@ are swapped in after the floorplan, and the chains are stitched by location
 after global placement. There are K chains (``SCAN_CHAINS``) of at most 700
 flops, each in one clock domain, so the ``ref_clk`` flops form a chain of their
 own. No chain ends on the first stage of a synchroniser, so that the stage's
-output drives only the second stage. The netlist has 22,989 registers (commit
-1881bce), of which the four synchroniser flops of the two ``fle_reset_sync``
-are not scanned. The 22,975 ``core_clk`` scan flops need at least
-33 chains of 700, so 34 chains with the ``ref_clk`` chain. K is set to 40 to
-leave room, which gives 39 ``core_clk`` chains of 589 or 590 flops and one
-``ref_clk`` chain of 10 (run r03). Table 11 gives the modes.
+output drives only the second stage. The netlist has 23,968 registers (commit
+869bf20), of which the four synchroniser flops of the two ``fle_reset_sync``
+are not scanned. The 23,954 ``core_clk`` scan flops need at least 35 chains
+of 700, so 36 chains with the ``ref_clk`` chain. K is set to 40 to leave room,
+which gives 39 ``core_clk`` chains of 614 or 615 flops and one ``ref_clk``
+chain of 10 (run r10). Table 11 gives the modes.
 
 .. table:: Table 11. Modes
 
@@ -782,8 +784,12 @@ within the 43% to 47% that the floorplan check allows, the core lies
 2.16 um inside the die on each side, and the height is the width over 1.2,
 rounded down. A narrower die would start above the 45% of the requirements
 (a 288 um die gives about 48%). From here on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit. Coordinates
-below are in um from the lower-left corner of the die.
+a report, a review or a failing test, written in its commit. The second
+review of the plan (design review findings 18 to 24) changed the RTL in
+commits 88eb7cd, 5760737, a3e0ba5 and 7059ee9, each with the bench run that
+failed before it. The netlist of commit 869bf20 starts at 44.3% in the fixed
+outline (run r10), inside the floorplan check's range, so the outline was
+kept. Coordinates below are in um from the lower-left corner of the die.
 
 8.2 Macros and channels
 -----------------------
