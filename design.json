@@ -62,22 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
+      "+test=reset_timing",
       "+test=stamps",
       "+test=sweeps",
       "+test=coalesce",
+      "+test=sw_merge",
       "+test=linger",
       "+test=linger_over",
       "+test=kicks",
       "+test=expiry_race",
-      "+test=random_ready +seed=7",
-      "+test=notice_cut",
-      "+test=reset_edges",
-      "+test=reset_holds",
-      "+test=requeue_reuse",
-      "+test=requeue_pair",
-      "+test=insert_rate",
-      "+test=insert_mixed",
-      "+test=sw_merge"
+      "+test=random_ready +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,8 @@
 `timescale 1ns/1ps
 
 // =============================================================================
-// Edge probe, bound into the reset synchronisers and the clock gates
+// Edge probe, bound into the reset synchronisers and the clock gates by the
+// probe bench
 // =============================================================================
 package fle_edge_watch;
   bit      armed      = 1'b0;
@@ -150,6 +151,15 @@ module balkhash_fle_tb;
   string            test_name = "workload";
   longint           cycle = 0;
   longint           max_cycles = 400000;
+  longint           watchdog_start = 0;
+
+  // Views of the coalescing unit, driven only by the probe bench
+  bit               probe_bench = 1'b0;
+  bit               requeue_view_valid = 1'b0;
+  bit               requeue_view_ready = 1'b0;
+  logic [KEY_W-1:0] requeue_view_key = '0;
+  bit               m1_view_requeue = 1'b0;
+  logic [KEY_W-1:0] m1_view_key = '0;
   int               errors = 0;
   bit               verbose = 1'b0;
   int unsigned      seed = 1;
@@ -1186,8 +1196,6 @@ module balkhash_fle_tb;
     end
   end
 
-  bind fle_reset_sync fle_edge_probe u_reset_probe (.clk(clk), .watched(reset_sync_n));
-  bind fle_icg fle_edge_probe #(.TIMED_INPUTS(1'b1)) u_enable_probe (.clk(clk), .watched(enable));
 
   initial begin
     foreach (lock_start[i]) begin
@@ -1199,7 +1207,7 @@ module balkhash_fle_tb;
       cycle++;
       if (cycle == 2)
         fle_edge_watch::armed = 1'b1;
-      if (cycle > max_cycles) begin
+      if (cycle - watchdog_start > max_cycles) begin
         fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
         $display("BENCH FAIL");
         $finish(0);
@@ -1342,6 +1350,9 @@ module balkhash_fle_tb;
   // Both resets asserted with an edge at time 0; the reference reset spans five ref_clk periods
   task automatic power_on();
     core_reset_request = 1'b1;
+    // A later part of a run: the reset takes effect at the second edge
+    if (cycle > 2)
+      step(2);
     in_reset = 1'b1;
     bench_reset_state(1'b0);
     step(48);
@@ -1529,6 +1540,11 @@ module balkhash_fle_tb;
                        answers[i].bucket1));
   endtask
 
+  // The watchdog counts each part of a run from its start
+  task automatic next_part();
+    watchdog_start = cycle;
+  endtask
+
   task automatic finish_run();
     if (errors == 0)
       $display("BENCH PASS");
@@ -1558,26 +1574,37 @@ module balkhash_fle_tb;
     foreach (hits_sent_bank[i])
       hits_sent_bank[i] = 0;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
+    // Some runs hold several parts, each from its own core reset
     case (test_name)
-      "workload":     run_workload();
-      "resets":       run_resets();
-      "stamps":       run_stamps();
-      "sweeps":       run_sweeps();
-      "coalesce":     run_coalesce();
-      "linger":       run_linger(0);
-      "linger_over":  run_linger(1);
-      "kicks":        run_kicks();
-      "expiry_race":  run_expiry_race();
-      "random_ready": run_random_ready();
-      "notice_cut":   run_notice_cut();
-      "reset_edges":  run_reset_edges();
-      "reset_holds":  run_reset_holds();
+      "workload":      run_workload();
+      "resets": begin
+        run_resets();
+        next_part();
+        run_notice_cut();
+      end
+      "reset_timing": begin
+        run_reset_edges();
+        next_part();
+        run_reset_holds();
+      end
+      "stamps":        run_stamps();
+      "sweeps":        run_sweeps();
+      "coalesce":      run_coalesce();
+      "sw_merge":      run_sw_merge();
+      "linger":        run_linger(0);
+      "linger_over":   run_linger(1);
+      "kicks": begin
+        run_kicks();
+        next_part();
+        run_insert_rate();
+        next_part();
+        run_insert_mixed();
+      end
+      "expiry_race":   run_expiry_race();
+      "random_ready":  run_random_ready();
       "requeue_reuse": run_requeue_reuse();
       "requeue_pair":  run_requeue_pair();
-      "insert_rate":   run_insert_rate();
-      "insert_mixed":  run_insert_mixed();
-      "sw_merge":     run_sw_merge();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

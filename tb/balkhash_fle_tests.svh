@@ -1914,6 +1914,7 @@
   // ===========================================================================
   // The port stays ready in these runs, so a miss offered here is presented and taken in the next cycle.
   // The coalescing unit's re-queue wires are watched only to place the port gaps, never to decide a pass.
+  // The probe bench drives those views, so these runs need it.
   int requeue_filler = -1;
 
   task automatic port_cycle(int id);
@@ -1925,11 +1926,11 @@
   endtask
 
   function automatic bit requeue_holds(fle_flow flow);
-    return dut.requeue_valid === 1'b1 && dut.requeue_record[KEY_LSB +: KEY_W] == flow.key;
+    return requeue_view_valid && requeue_view_key == flow.key;
   endfunction
 
   function automatic bit requeue_enters(fle_flow flow);
-    return dut.m1_valid === 1'b1 && dut.m1_kind == KIND_REQUEUE && dut.m1_record[KEY_LSB +: KEY_W] == flow.key;
+    return m1_view_requeue && m1_view_key == flow.key;
   endfunction
 
   task automatic read_miss_counts(output int allocated, output int mismatches, output int requeue_drops);
@@ -2138,7 +2139,7 @@
       if (requeue_holds(other) && (!held || left))
         loaded = cycle;
       held = requeue_holds(other);
-      left = held && dut.requeue_ready === 1'b1;
+      left = held && requeue_view_ready;
       port_cycle(held && !left && cycle + 1 - loaded == gap_after ? -1 : requeue_filler);
       if (requeue_enters(other)) begin
         entries++;
@@ -2161,6 +2162,11 @@
     int     lingers [2];
     int     timings [2];
     int     schedules [3][2];
+
+    if (!probe_bench) begin
+      fail("this run needs the probe bench, which drives the re-queue views");
+      return;
+    end
 
     max_cycles = 800000;
     power_on();
@@ -2214,6 +2220,11 @@
     int longest;
     int trials;
     int remerged;
+
+    if (!probe_bench) begin
+      fail("this run needs the probe bench, which drives the re-queue views");
+      return;
+    end
 
     max_cycles = 400000;
     power_on();

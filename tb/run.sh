@@ -18,22 +18,18 @@ threads="${BENCH_THREADS:-4}"
 runs=(
   "+test=workload"
   "+test=resets"
+  "+test=reset_timing"
   "+test=stamps"
   "+test=sweeps"
   "+test=coalesce"
+  "+test=sw_merge"
   "+test=linger"
   "+test=linger_over"
   "+test=kicks"
   "+test=expiry_race"
   "+test=random_ready +seed=7"
-  "+test=notice_cut"
-  "+test=reset_edges"
-  "+test=reset_holds"
   "+test=requeue_reuse"
   "+test=requeue_pair"
-  "+test=insert_rate"
-  "+test=insert_mixed"
-  "+test=sw_merge"
 )
 
 # -----------------------------------------------------------------------------
@@ -44,13 +40,13 @@ for file in "$root"/rtl/*.sv; do
   [ "$(basename "$file")" = "fle_pkg.sv" ] || sources+=("$file")
 done
 sources+=("$root"/model/*.sv)
-sources+=("$root/tb/balkhash_fle_tb.sv")
+sources+=("$root/tb/balkhash_fle_tb.sv" "$root/tb/balkhash_fle_probe_tb.sv")
 
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 if ! verilator --binary --timing -j "$threads" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
-      --top-module balkhash_fle_tb -I"$root/tb" -Mdir "$build/obj" -o balkhash_fle_tb \
+      --top-module balkhash_fle_probe_tb -I"$root/tb" -Mdir "$build/obj" -o balkhash_fle_tb \
       "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
   echo "0 passed, ${#runs[@]} failed"

@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// balkhash_fle_probe_tb.sv : testbench with probes inside the design
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+// The sign-off bench sees the design only at its ports. This top adds what a
+// few checks need from inside: edge probes on the reset synchronisers and the
+// clock gates, and views of the re-queue register and M1, which place port
+// gaps in the re-queue runs.
+module balkhash_fle_probe_tb;
+  import fle_pkg::*;
+
+  balkhash_fle_tb bench ();
+
+  bind fle_reset_sync fle_edge_probe u_reset_probe (.clk(clk), .watched(reset_sync_n));
+  bind fle_icg fle_edge_probe #(.TIMED_INPUTS(1'b1)) u_enable_probe (.clk(clk), .watched(enable));
+
+  initial
+    bench.probe_bench = 1'b1;
+
+  // Re-queue views
+  always @* begin
+    bench.requeue_view_valid = bench.dut.requeue_valid === 1'b1;
+    bench.requeue_view_ready = bench.dut.requeue_ready === 1'b1;
+    bench.requeue_view_key   = bench.dut.requeue_record[KEY_LSB +: KEY_W];
+    bench.m1_view_requeue    = bench.dut.m1_valid === 1'b1 && bench.dut.m1_kind == KIND_REQUEUE;
+    bench.m1_view_key        = bench.dut.m1_record[KEY_LSB +: KEY_W];
+  end
+
+endmodule
