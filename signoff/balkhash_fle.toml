@@ -96,13 +96,13 @@ reason = "the microsecond tick counted in a 3-bit Gray code, one bit changing a 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to     = ["u_core_reset.stage1"]
 modes  = ["func"]
 reason = "assertion and release synchronised to core_clk by two flops without a reset; in scan the pin drives the reset directly"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ref_rst_n"]
-to     = ["u_ref_reset.stage1", "u_ref_reset.stage2"]
+to     = ["u_ref_reset.stage1"]
 modes  = ["func"]
 reason = "assertion and release synchronised to ref_clk by two flops without a reset; in scan the pin drives the reset directly"
