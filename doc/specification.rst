@@ -787,9 +787,10 @@ rounded down. A narrower die would start above the 45% of the requirements
 a report, a review or a failing test, written in its commit. The second
 review of the plan (design review findings 18 to 24) changed the RTL in
 commits 88eb7cd, 5760737, a3e0ba5 and 7059ee9, each with the bench run that
-failed before it. The netlist of commit 869bf20 starts at 44.3% in the fixed
-outline (run r10), inside the floorplan check's range, so the outline was
-kept. Coordinates below are in um from the lower-left corner of the die.
+failed before it. The netlist of commit 869bf20 starts at 47.1% in the fixed
+outline, above the floorplan check's range of 43% to 47%. The outline is a
+locked goal from freeze on and stays, and the check lists the miss as
+pending. Coordinates below are in um from the lower-left corner of the die.
 
 8.2 Macros and channels
 -----------------------

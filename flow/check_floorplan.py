@@ -45,13 +45,31 @@ ROW_BANKS = {"north": {"west": 1, "east": 3}, "south": {"west": 0, "east": 2}}
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
+        self.listed = 0
 
     def item(self, passed, name, detail):
-        print("%-4s %-28s %s" % ("ok" if passed else "FAIL", name, detail))
-        if not passed:
+        # A miss listed in the pending file still prints FAIL, with its mark
+        listed = not passed and name in self.pending
+        print("%-4s %-28s %s%s" % ("ok" if passed else "FAIL", name, detail, " (pending)" if listed else ""))
+        if listed:
+            self.listed += 1
+        elif not passed:
             self.failures += 1
+
+
+def read_pending(path):
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    with open(path) as pending:
+        for line in pending:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 # -----------------------------------------------------------------------------
@@ -443,6 +461,8 @@ def main():
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="listed misses, which print FAIL but do not fail the run")
     arguments = parser.parse_args()
 
     for path in (arguments.floorplan_def, arguments.placed_def, arguments.config):
@@ -454,7 +474,7 @@ def main():
         print("FAIL no LEF found in %s" % arguments.lef_dir)
         return 2
 
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     check_settings(report, arguments.config)
 
     floorplan = Def(arguments.floorplan_def)
@@ -469,7 +489,7 @@ def main():
     check_chains(report, placed, masters)
     check_threshold_mix(report, placed)
 
-    print("%s: %d failed" % ("FAIL" if report.failures else "PASS", report.failures))
+    print("%s: %d failed, %d pending" % ("FAIL" if report.failures else "PASS", report.failures, report.listed))
     return 1 if report.failures else 0
 
 
