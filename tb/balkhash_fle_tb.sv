@@ -152,6 +152,7 @@ module balkhash_fle_tb;
   longint           cycle = 0;
   longint           max_cycles = 400000;
   longint           watchdog_start = 0;
+  bit               run_start = 1'b0;
 
   // Views of the coalescing unit, driven only by the probe bench
   bit               probe_bench = 1'b0;
@@ -1574,39 +1575,135 @@ module balkhash_fle_tb;
     foreach (hits_sent_bank[i])
       hits_sent_bank[i] = 0;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
-    // Some runs hold several parts, each from its own core reset
-    case (test_name)
-      "workload":      run_workload();
-      "resets": begin
-        run_resets();
-        next_part();
-        run_notice_cut();
-      end
-      "reset_timing": begin
-        run_reset_edges();
-        next_part();
-        run_reset_holds();
-      end
-      "stamps":        run_stamps();
-      "sweeps":        run_sweeps();
-      "coalesce":      run_coalesce();
-      "sw_merge":      run_sw_merge();
-      "linger":        run_linger(0);
-      "linger_over":   run_linger(1);
-      "kicks": begin
-        run_kicks();
-        next_part();
-        run_insert_rate();
-        next_part();
-        run_insert_mixed();
-      end
-      "expiry_race":   run_expiry_race();
-      "random_ready":  run_random_ready();
-      "requeue_reuse": run_requeue_reuse();
-      "requeue_pair":  run_requeue_pair();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
+                            "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
+                            "requeue_pair"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    run_start = 1'b1;
+  end
+
+  // One initial block for each run, so that each compiles into a function of
+  // its own. Some runs hold several parts, each from its own core reset.
+  initial begin
+    wait (run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "resets") begin
+      run_resets();
+      next_part();
+      run_notice_cut();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reset_timing") begin
+      run_reset_edges();
+      next_part();
+      run_reset_holds();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "stamps") begin
+      run_stamps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "sweeps") begin
+      run_sweeps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "coalesce") begin
+      run_coalesce();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "sw_merge") begin
+      run_sw_merge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "linger") begin
+      run_linger(0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "linger_over") begin
+      run_linger(1);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "kicks") begin
+      run_kicks();
+      next_part();
+      run_insert_rate();
+      next_part();
+      run_insert_mixed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "expiry_race") begin
+      run_expiry_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "random_ready") begin
+      run_random_ready();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "requeue_reuse") begin
+      run_requeue_reuse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "requeue_pair") begin
+      run_requeue_pair();
+      finish_run();
+    end
   end
 
 endmodule
