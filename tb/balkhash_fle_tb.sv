@@ -1041,7 +1041,10 @@ module balkhash_fle_tb;
       edge_reported = fle_edge_watch::count;
     end
 
-    // Transfers go on until the internal reset asserts, two rising edges after the pin falls
+    // Transfers go on until the internal reset asserts, two rising edges after the pin falls.
+    // At power-up the outputs are undefined until then, so nothing is sampled.
+    if (!core_rst_n && reset_edges < 2 && cycle <= 2)
+      return;
     if (!core_rst_n && reset_edges >= 2) begin
       if (miss_ready !== 1'b0 || host_in_ready !== 1'b0 || cmd_valid !== 1'b0 || host_out_valid !== 1'b0
           || hold_a_valid !== 1'b0)
