@@ -26,14 +26,15 @@ global routing has run. A dash marks a figure that the run did not reach.
    r07  4f07cae  sign-off        +139.1  0       +11.7    0.0%      13,381  83,692  70,478 (49.5%)
    r08  df8fc56  sign-off, part  +85.4   0       +3.8     --        0       83,692  70,478 (49.5%)
    r09  a21373a  sign-off        +85.4   0       +3.8     0.0%      0       83,680  70,478 (49.5%)
+   r10  869bf20  sign-off        +62.0   0       -4.1     4 tracks  0       86,391  70,478 (50.6%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
 buffers come on top (93,715 standard cells placed in r03). The records of
 the runs are r01_first_synthesis.rst, r02_first_placement.rst
 r03_outline_45.rst, r04_first_route.rst, r05_first_gds.rst and
-r06_first_signoff.rst, r07_frozen_signoff.rst, r08_power_grid.rst and
-r09_whole_signoff.rst. r08 ran only drc, ir and slack. From r04 on, slack is with propagated clocks and
+r06_first_signoff.rst, r07_frozen_signoff.rst, r08_power_grid.rst,
+r09_whole_signoff.rst and r10_review_fixes.rst. r08 ran only drc, ir and slack. From r04 on, slack is with propagated clocks and
 extracted parasitics, the worst path being the reset to the handshake
 outputs; the core_clk register paths had +60.9 ps in r05. Overflow from r05
 on is the share of the die over global-route capacity.
