@@ -145,8 +145,8 @@ check_floorplan:
 EQ_DIR    = $(BUILD_DIR)/eqcheck_synth
 comma     = ,
 
-.PHONY: eqcheck_synth
-eqcheck_synth: $(SYNTH_NETLIST)
+.PHONY: equiv_synth
+equiv_synth: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top balkhash_fle $(addprefix --lib ,$(SLOW_LIBS)) \
@@ -186,8 +186,8 @@ eqcheck_synth: $(SYNTH_NETLIST)
 # after 29 min and, with the guards, once after its 600 s budget.
 EQ_PLACE_DIR = $(BUILD_DIR)/eqcheck_place
 
-.PHONY: eqcheck_place
-eqcheck_place: place_gp
+.PHONY: equiv_place
+equiv_place: place_gp
 	rm -rf $(EQ_PLACE_DIR)
 	mkdir -p $(EQ_PLACE_DIR)/in
 	( echo "read_db $(GP_DB)"; \
