@@ -45,7 +45,7 @@ check lint make lint
 check place_gp         make place_gp BUILD=$build NUM_CORES=8
 check flow_checks      make flow_checks BUILD=$build NUM_CORES=8
 check flow_checks_case make flow_checks_case BUILD=$build NUM_CORES=8
-check equivalence      make eqcheck_place BUILD=$build NUM_CORES=8
+check equivalence      make equiv_place BUILD=$build NUM_CORES=8
 check early            signoff run "$config" --early "$build/gp.def" --out build/signoff/ci_early
 
 # Global placement leaves cells overlapping the keep-out until they are
