@@ -104,3 +104,9 @@ max = 2048
 [[goal]]
 figure = "bench_hold_latency_cycles" # longest hold answer after its query
 max = 3
+
+# Outline, fixed at RTL freeze: 1.2:1, 45% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 75500
+max = 76400
