@@ -26,6 +26,15 @@ grt: cts
 route: grt
 	$(LAYOUT) route
 
+# Detailed routing saves the full route as 5_2_route_full.odb and repairs
+# timing on it (tools/route_repair.tcl). This reruns that repair alone, and
+# the stages after it.
+.PHONY: route_repair
+route_repair:
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(LAYOUT) RUN_SCRIPT=$(abspath tools/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair run
+	$(LAYOUT) route
+
 # -----------------------------------------------------------------------------
 # Fill, final report and GDS merge
 # -----------------------------------------------------------------------------
