@@ -16,7 +16,7 @@ import sys
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-KEEP_OUT = (82.0, 116.0, 102.0, 140.0)
+KEEP_OUT = (110.0, 136.0, 130.0, 160.0)
 KEEP_OUT_LAYERS = ("M1", "M2", "M3", "M4")
 # Starting utilisation of 45%, with scan flops and taps, within two points
 UTILISATION_RANGE = (43.0, 47.0)

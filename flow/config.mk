@@ -44,7 +44,7 @@ export OR_SEED    = 7
 # Floorplan
 # -----------------------------------------------------------------------------
 # Outline 1.2:1 from its width, recomputed from the frozen netlist
-export DIE_WIDTH ?= 296
+export DIE_WIDTH ?= 302
 DIE_HEIGHT       := $(shell echo "$(DIE_WIDTH) / 1.2" | bc)
 CORE_MARGIN       = 2.16
 
@@ -95,6 +95,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 # 10 ps left 1.8 ps at the fast corner after extraction
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Timing is repaired once more on the extracted full route, and the touched
+# nets are routed again
+export POST_DETAIL_ROUTE_TCL = $(FLE_ROOT)/tools/route_repair.tcl
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -24,7 +24,7 @@ ASPECT_TOLERANCE = 0.01
 START_UTILISATION_PCT = (43.0, 47.0)
 KEEP_OUT_SIZE = (20.0, 24.0)
 KEEP_OUT_LAYERS = ("M1", "M2", "M3", "M4")
-DEFAULT_KEEP_OUT = (82.0, 116.0, 102.0, 140.0)
+DEFAULT_KEEP_OUT = (110.0, 136.0, 130.0, 160.0)
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")

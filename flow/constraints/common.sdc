@@ -27,6 +27,12 @@ set macro_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeregfi
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
 
+# Their 50 ps hold requirement comes from the typical view at every corner,
+# so hold at their inputs keeps a tenth of it, 5 ps, above the uncertainty
+set macro_instances  [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set macro_clock_pins [get_pins -of_objects $macro_instances -filter "direction == input && is_clock"]
+set_clock_uncertainty -hold 13 $macro_clock_pins
+
 # -----------------------------------------------------------------------------
 # Scan control
 # -----------------------------------------------------------------------------

@@ -136,9 +136,10 @@ if {[llength $key_files] != 4} {
   utl::error FLW 904 "expected four key store register files"
 }
 
-# Once on their pin tracks the register files no longer abut, so they stand
-# apart by M4's spacing to wide metal, which their M4 obstructions are
-set key_gap 0.072
+# The column's M1 to M4 obstructions wall off the horizontal M2 and M4
+# tracks over its height, and global routing overflowed on M6 above it, so
+# the register files stand 4.32 um (16 rows) apart to let those tracks through
+set key_gap 4.32
 
 set y $key_column_y
 foreach inst $key_files {
@@ -153,7 +154,7 @@ foreach inst $key_files {
 # No cells and no M1 to M4 wires inside it. Rows are cut around it as well,
 # so that no rail or tap lands there. It sits on the densest 20 x 24 um window
 # of the power-density map of the first routed layout (make power_map).
-set keep_out {82.0 116.0 102.0 140.0}
+set keep_out {110.0 136.0 130.0 160.0}
 lassign $keep_out keep_left keep_bottom keep_right keep_top
 
 odb::dbBlockage_create $block [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]
