@@ -757,47 +757,41 @@ netlist at the same aspect ratio, with the width raised until the placed
 netlist with its scan flops and taps started at 45%. Table 13 compares the two
 outlines.
 
-.. table:: Table 13. Planned and recomputed outline
+.. table:: Table 13. Planned and recomputed outlines
 
-   ===================================  ================  ================
-   Item                                 Plan (run r02)    Built (run r03)
-   ===================================  ================  ================
-   Die (um)                             262 x 218         296 x 246
-   Die area (um2)                       57,116            72,816
-   Core area (um2)                      55,061            70,478
-   Cells of the synthesised netlist     63,913            75,928
-   Starting utilisation                 54.5%             45.5%
-   ===================================  ================  ================
+   ===================================  ==============  ==============  ==============
+   Item                                 Plan (r02)      Built (r03)     Frozen (r11)
+   ===================================  ==============  ==============  ==============
+   Die (um)                             262 x 218       296 x 246       302 x 251
+   Die area (um2)                       57,116          72,816          75,802
+   Core area (um2)                      55,061          70,478          73,373 (rows)
+   Cells of the synthesised netlist     63,913          75,928          86,403
+   Starting utilisation                 54.5%           45.5%           45.3%
+   ===================================  ==============  ==============  ==============
 
-The height is the width divided by 1.2, rounded down to 246 um, and the core
-lies 2.16 um inside the die on every side. The floorplan check holds the
-starting utilisation to 43% to 47% (commit 6a4c46f).
+In run r03 the height is the width divided by 1.2, rounded down to 246 um,
+and the core lies 2.16 um inside the die on every side. The floorplan check
+holds the starting utilisation to 43% to 47% (commit 6a4c46f).
 
-The RTL was frozen at commit ca1afeb. Its two changes after run r03 (a
-filter entry without lanes holds no row, and guarded array reads) add no
-register, but the synthesised netlist grew from 75,928 to 83,692 cells
-(22,989 registers, 30,270 um2 with the macros, run r07). The outline is fixed
-at 296 x 246 um, a die area (die_area_um2) of 296 x 246 = 72,816 um2, derived
-as follows. The synthesised netlist with its scan flops and taps covers
-45.5% (r03) and 46.1% (r07) of a core of 291.65 x 241.65 um (70,478 um2), both
-within the 43% to 47% that the floorplan check allows, the core lies
-2.16 um inside the die on each side, and the height is the width over 1.2,
-rounded down. A narrower die would start above the 45% of the requirements
-(a 288 um die gives about 48%). From here on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit. The second
-review of the plan (design review findings 18 to 24) changed the RTL in
-commits 88eb7cd, 5760737, a3e0ba5 and 7059ee9, each with the bench run that
-failed before it. The netlist of commit 869bf20 starts at 47.1% in the fixed
-outline, above the floorplan check's range of 43% to 47%. The outline is a
-locked goal from freeze on and stays, and the check lists the miss as
-pending. Coordinates below are in um from the lower-left corner of the die.
+The RTL was frozen at commit ca1afeb, on a 296 x 246 um die (72,816 um2),
+where the netlist of run r07 started at 46.1%. The fixes for design review
+findings 18 to 24 (commits 88eb7cd, 5760737, a3e0ba5 and 7059ee9) raised
+the netlist to 86,403 cells and 23,968 registers, which started at 47.1% in
+that outline (run r10). The outline was therefore derived once more from
+this netlist, which is frozen at commit 32ca38a, by the same rule. With its
+scan flops, taps and the macros it covers 33,220 um2 after the floorplan.
+At 45% that asks for 73,822 um2 of core, and a 1.2:1 die whose core lies
+2.16 um inside it on each side gives that at a width of 302.4 um. The width
+is rounded down to 302 um and the height, 302 / 1.2, to 251 um, which
+starts at 45.3% of the 73,373 um2 of rows (run r11, last column of Table 13).
+Coordinates below are in um from the lower-left corner of the die.
 
 8.2 Macros and channels
 -----------------------
 
 The eight large macros fill the east 140 um of the core in two rows, flush
-with the north and south core edges, so that the rows span x 153.84 to 293.84
-and lie at y 2.16 to 86.16 and y 159.84 to 243.84. The north row holds banks 1
+with the north and south core edges, so that the rows span x 159.84 to 299.84
+and lie at y 2.16 to 86.16 and y 164.64 to 248.64 (run r11). The north row holds banks 1
 and 3, and the south row banks 0 and 2. Table 14 gives one row from west to
 east, with offsets measured west from the east core edge. Every macro has its
 pins on one long side, so the mirrored (MY) macros face east and the others
@@ -820,22 +814,25 @@ The two stamp macros of a row abut back to back. Each channel is 20.03 um wide
 and 84 um tall and holds its bank controller, so that the 768 data pins of each
 shadow and stamp pair (256 + 128 bits each way) stay local, with the hold
 buffers of those pins. The floorplan refuses a channel under 20 um. The channel
-mouths open on the middle channel between the rows, 246 - 2 x 84 - 2 x 2.16 =
-73.68 um tall, which carries bucket data, hits and scan results west to the
+mouths open on the middle channel between the rows, 164.64 - 86.16 = 78.48 um
+tall, which carries bucket data, hits and scan results west to the
 inserter and the scanner. Global placement keeps logic out of the middle
-channel from the west edge of the macro rows (x 153.84) to the east core
-edge, to leave its tracks to those buses,
-while repair and legalisation may still use it. The west 151.68 um of the core
+channel from the west edge of the macro rows (x 159.84) to the east core
+edge, to leave its tracks to those buses, while repair and legalisation may
+still use it. The west 157.68 um of the core
 hold the standard-cell units, with the command port in the north and the host
 interface in the south, next to their pins.
 
 The four register files stand in one column beside ``fle_coalesce``, west of
 the keep-out at x 60, from y 30 upwards, mirrored (MY) so that their pins face
 east. Each macro's bottom edge lies on the 0.048 um grid on which its M4 pins
-meet the M4 tracks, and the register files stand 0.072 um apart for the
-wide-metal spacing of their M4 obstructions (run r04), so the column is 8.36
-um wide and about 112.2 um tall. The macro rows are snapped to the same grid,
-which moves the north row 0.018 um down.
+meet the M4 tracks. Their M1 to M4 obstructions close the horizontal M2 and
+M4 tracks over the whole column, and in run r11 global routing first
+overflowed on M6 above it (one track at x 66, y 92). The register files
+therefore stand 4.32 um (16 rows) apart, which opens three passages for
+those tracks, and the column is 8.36 um wide and 125.1 um tall (y 30.00 to
+155.06). The macro rows are snapped to the same grid, which moves the north
+row 0.2 um down.
 
 8.3 Keep-out
 ------------
@@ -847,38 +844,42 @@ the first complete layout (run r05): ``make power_map`` reports each
 instance's power at SS with every input toggling in a fifth of the cycles,
 spreads the specification's macro powers over the macros, and searches the
 20 x 24 um window off the macros with the most power. That window, and the
-keep-out since commit 4f07cae, is x 82 to 102, y 116 to 140, at 3.73 mW per
-1,000 um2 against a die mean of 1.69 (an estimate, because the activity is
-vectorless and the macro powers are the specification's). It lies between the
-register-file column and the macro rows, off the die centre (x 148, y 123),
-among the coalescing, inserter and in-flight logic. It is a hard placement
+keep-out from commit 4f07cae, was x 82 to 102, y 116 to 140, at 3.73 mW per
+1,000 um2 against a die mean of 1.69. On the placement of the frozen netlist
+in the 302 x 251 um outline (run r11) the peak had moved, so the keep-out
+moved with it to x 110 to 130, y 136 to 160, at 4.23 mW per 1,000 um2
+against a die mean of 1.59 (an estimate, because the activity is vectorless
+and the macro powers are the specification's). It lies between the
+register-file column and the macro rows, north-west of the die centre (x 151,
+y 125.5), among the coalescing, inserter and in-flight logic. It is a hard placement
 blockage and an M1 to M4 routing obstruction, and the standard-cell rows are
 cut around it, so the M1 rails and M2 followpins stop at its edges.
 
 8.4 Pins
 --------
 
-Table 15 gives the pins by interface as placed in run r03. West and east pins
-use the horizontal layers and north and south pins the vertical ones. The west
-regions are fractions of the die height (0.64 to 0.82, 0.20 to 0.62 and 0.08 to
-0.18), so that the hold pins face the in-flight table and the miss and hit pins
-the coalescing queue.
+Table 15 gives the pins by interface as placed in run r11. West and east
+pins may use M4 and M6 and north and south pins M5 and M7, and the pin placer
+put them all on M4 and M5. The west regions are fractions of the die height
+(0.64 to 0.82, 0.20 to 0.62 and 0.08 to 0.18), so that the hold pins face the
+in-flight table and the miss and hit pins the coalescing queue, and the east
+region is 0.42 to 0.58 of it.
 
 .. table:: Table 15. Pins by interface
 
    ======  ==========================  ===========  ===================  ========
-   Edge    Interfaces                  Pins         Span (um)            Layers
+   Edge    Interfaces                  Pins         Span (um)            Layer
    ======  ==========================  ===========  ===================  ========
-   West    hold query and answer       25           y 157.44-201.72      M4, M6
-   West    misses                      242          y 49.20-152.52       M4, M6
-   West    hits                        15           y 19.68-44.28        M4, M6
-   North   commands                    226          x 10-115             M5, M7
-   South   host to engine, engine to   134          x 10-115             M5, M7
+   West    hold query and answer       25           y 160.72-163.02      M4
+   West    misses                      242          y 67.50-128.84       M4
+   West    hits                        15           y 22.38-45.13        M4
+   North   commands                    226          x 49.16-79.21        M5
+   South   host to engine, engine to   134          x 28.33-76.81        M5
            host
-   East    clocks, resets, scan        6 + 2K = 86  y 103.32-142.68      M4, M6
+   East    clocks, resets, scan        6 + 2K = 86  y 105.52-145.55      M4
    ======  ==========================  ===========  ===================  ========
 
-The east pins sit between the macro rows (y 86.16 to 159.84), in the mouth of
+The east pins sit between the macro rows (y 86.16 to 164.64), in the mouth of
 the middle channel, because the shadow macros of banks 2 and 3 cover the rest
 of the east edge.
 
