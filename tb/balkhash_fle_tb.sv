@@ -1645,6 +1645,12 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "sw_merge") begin
       run_sw_merge();
+      next_part();
+      run_sw_revival();
+      next_part();
+      run_sw_order();
+      next_part();
+      run_sw_requeue();
       finish_run();
     end
   end

@@ -2715,3 +2715,316 @@
     check_counters(1'b0);
     drain();
   endtask
+
+  // ===========================================================================
+  // Software inserts whose key check outlives their entry
+  // ===========================================================================
+  // Misses of this flow take every port cycle and are dropped in M1 by their class, so that a re-queued
+  // miss finds no idle cycle
+  int stream_filler = -1;
+
+  task automatic stream_cycles(int count);
+    repeat (count) begin
+      if (miss_fifo.size() == 0)
+        offer_miss(stream_filler, 0);
+      step();
+    end
+  endtask
+
+  // The given misses on consecutive cycles, inside the stream
+  task automatic present(int ids[$]);
+    foreach (ids[i])
+      offer_miss(ids[i], 0);
+    while (miss_fifo.size() > 0)
+      step();
+  endtask
+
+  task automatic send_insert_streamed(fle_flow flow);
+    flow.change_action(rand32());
+    send_insert(flow, 1'b1);
+    while (host_in_queue.size() > 0)
+      stream_cycles(1);
+  endtask
+
+  function automatic fle_flow fresh_flow_of_tag(int tag);
+    fle_flow flow;
+    do
+      flow = make_flow(-1, -1, tag);
+    while (!pair_empty(int'(flow.b0), int'(flow.b1())));
+    return flow;
+  endfunction
+
+  // Table-0 bucket `bucket` and table-1 bucket `bucket ^ fold` are filled, so that a flow of that pair
+  // finds no room, and every flow in them can still be moved on. The table-1 bucket is filled by flows
+  // whose own table-0 bucket is already full.
+  task automatic fill_corner(output int bucket, output int fold);
+    int near;
+    int far;
+    int other;
+    int fill[$];
+    do begin
+      near  = pick(2048);
+      far   = pick(2048);
+      other = pick(2048);
+    end while (near == other || table_model.bucket_fill(near) != 0 || view_model.bucket_fill(near) != 0
+               || table_model.bucket_fill(other) != 0 || view_model.bucket_fill(other) != 0
+               || table_model.bucket_fill(2048 + far) != 0 || view_model.bucket_fill(2048 + far) != 0);
+    for (int side = 0; side < 2; side++) begin
+      int base;
+      base = side == 0 ? other : near;
+      for (int i = 0; i < 4; i++) begin
+        int spread;
+        do
+          spread = 1 + pick(2047);
+        while ((base ^ spread) == far || table_model.bucket_fill(2048 + (base ^ spread)) != 0
+               || view_model.bucket_fill(2048 + (base ^ spread)) != 0);
+        fill.push_back(make_flow(base, spread).id);
+        learn_one(fill[fill.size() - 1]);
+      end
+      if (side == 0)
+        for (int i = 0; i < 4; i++) begin
+          fill.push_back(make_flow(other, other ^ far).id);
+          learn_one(fill[fill.size() - 1]);
+        end
+    end
+    if (table_model.bucket_fill(near) != 4 || table_model.bucket_fill(2048 + far) != 4)
+      fail($sformatf("corner buckets %0d and %0d hold %0d and %0d flows", near, far, table_model.bucket_fill(near),
+                     table_model.bucket_fill(2048 + far)));
+    bucket = near;
+    fold   = near ^ far;
+  endtask
+
+  // The corner is filled with a short linger, so that its entries are free again before the trial
+  task automatic fill_corner_settled(output int bucket, output int fold);
+    write_register(REG_LINGER, 16);
+    fill_corner(bucket, fold);
+    wait_quiet(100);
+    write_register(REG_LINGER, 250);
+  endtask
+
+  // Fillers behind a stalled command port take every lock and context of the inserter that the start
+  // rule allows (17 entries), so that the subject's entry waits.
+  // The subject's miss is followed by seven misses of another tag, which merge into the owner's entry
+  // and fail their key checks. Under gapless misses each of them holds the re-queue register for 64
+  // cycles, so that a check queued behind them completes about 400 cycles later.
+  task automatic queue_behind_failures(fle_flow subject, ref int others[$]);
+    int      ids[$];
+    fle_flow owner;
+    cmd_mode = READY_LOW;
+    make_flows(ids, 20);
+    foreach (ids[i])
+      others.push_back(ids[i]);
+    owner = fresh_flow();
+    others.push_back(owner.id);
+    ids.push_back(owner.id);
+    ids.push_back(subject.id);
+    for (int i = 0; i < 7; i++)
+      ids.push_back(make_flow(-1, -1, owner.tag).id);
+    present(ids);
+  endtask
+
+  // The software INSERT that waited 64 cycles takes M1 over the stream and merges into the subject's
+  // waiting entry. The command port is released after that.
+  task automatic merge_then_release(fle_flow flow);
+    send_insert_streamed(flow);
+    stream_cycles(100);
+    cmd_mode = READY_HIGH;
+  endtask
+
+  function automatic void expect_software_state(string trial, fle_flow flow);
+    int location;
+    location = table_model.find(flow.id);
+    if (location < 0)
+      fail($sformatf("%s: flow %0d not in the table (INSERT_FAIL %0d times)", trial, flow.id, flow.failures));
+    else if (table_model.slot_action[location] != flow.action || !table_model.slot_pinned[location])
+      fail($sformatf("%s: flow %0d holds action %h pinned %0d, the last software INSERT gave %h pinned 1", trial,
+                     flow.id, table_model.slot_action[location], table_model.slot_pinned[location], flow.action));
+    if (flow.inserts != 1)
+      fail($sformatf("%s: flow %0d inserted %0d times", trial, flow.id, flow.inserts));
+  endfunction
+
+  // Case one: F's entry fails its chain while the check of a software INSERT of F is still queued. A new
+  // miss of F, or a host retry after the INSERT_FAIL, takes a second entry, which inserts F. The late
+  // check must not revive the first entry and insert F again.
+  task automatic sw_revival_trial(bit retry, ref int others[$]);
+    fle_flow flow;
+    int      bucket;
+    int      fold;
+    longint  start;
+    string   trial;
+
+    trial = retry ? "software revival, host retry" : "software revival, new miss";
+    fill_corner_settled(bucket, fold);
+    flow = make_flow(bucket, fold);
+    write_register(REG_KICK_LIMIT, 0);
+    queue_behind_failures(flow, others);
+    merge_then_release(flow);
+
+    start = cycle;
+    while (flow.failures == 0 && cycle - start < 600)
+      stream_cycles(1);
+    if (flow.failures != 1 || flow.failed_action != flow.former_action || flow.failed_pinned) begin
+      fail($sformatf("%s: flow %0d failed %0d times, last with action %h pinned %0d, expected once with the miss action %h",
+                     trial, flow.id, flow.failures, flow.failed_action, flow.failed_pinned, flow.former_action));
+      cmd_mode = READY_HIGH;
+      return;
+    end
+    note($sformatf("%s: INSERT_FAIL of flow %0d %0d cycles after the release", trial, flow.id, cycle - start));
+    send_write(REG_KICK_LIMIT, 8);
+    if (retry)
+      send_insert_streamed(flow);
+    stream_cycles(8);
+    if (!retry)
+      offer_miss(flow.id, 0);
+    stream_cycles(600);
+    wait_quiet();
+    expect_software_state(trial, flow);
+  endtask
+
+  task automatic run_sw_revival();
+    int others[$];
+
+    max_cycles = 60000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_LINGER, 250);
+    write_register(REG_LEARN_CTRL, 32'h0020_0001);
+    stream_filler = make_flow().id;
+    flows[stream_filler].traffic_class = 4'd5;
+    sw_revival_trial(1'b0, others);
+    sw_revival_trial(1'b1, others);
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
+    check_learned(others);
+    check_counters(1'b0);
+  endtask
+
+  // Case two, first part: F's own entry lies above the entry of a key of its tag. The INSERT merges
+  // into the lower entry, fails there, is re-queued and merges into F's entry, where it must still
+  // write its action and pinned bit.
+  task automatic sw_requeued_kind_trial(ref int others[$]);
+    fle_flow holder;
+    fle_flow flow;
+    holder = fresh_flow();
+    flow   = fresh_flow_of_tag(holder.tag);
+    others.push_back(holder.id);
+    offer_miss(holder.id, 0);
+    offer_miss(flow.id, 0);
+    step(4);
+    flow.change_action(rand32());
+    send_insert(flow, 1'b1);
+    while (host_in_queue.size() > 0)
+      step();
+    wait_quiet();
+    expect_software_state("software insert re-queued into its own entry", flow);
+  endtask
+
+  // Case two: INSERT(F, A1) merges into the entry of K, a key of F's tag, and its check waits. K's chain
+  // fails, and INSERT(F, A2), sent after the INSERT_FAIL, allocates an entry of its own. A1's check
+  // then fails against K and A1 is re-queued. F must keep A2.
+  task automatic sw_order_trial(ref int others[$]);
+    fle_flow holder;
+    fle_flow flow;
+    int      bucket;
+    int      fold;
+    int      allocated [2];
+    int      mismatches [2];
+    int      drops [2];
+    longint  start;
+    string   trial;
+
+    trial = "software order";
+    fill_corner_settled(bucket, fold);
+    holder = make_flow(bucket, fold);
+    flow   = fresh_flow_of_tag(holder.tag);
+    write_register(REG_KICK_LIMIT, 0);
+    read_miss_counts(allocated[0], mismatches[0], drops[0]);
+    queue_behind_failures(holder, others);
+    merge_then_release(flow);
+
+    start = cycle;
+    while (holder.failures == 0 && cycle - start < 600)
+      stream_cycles(1);
+    if (holder.failures != 1 || flow.failures != 0 || in_table(flow.id)) begin
+      fail($sformatf("%s: holder %0d failed %0d times, flow %0d failed %0d times and is in the table %0d",
+                     trial, holder.id, holder.failures, flow.id, flow.failures, in_table(flow.id)));
+      cmd_mode = READY_HIGH;
+      return;
+    end
+    send_write(REG_KICK_LIMIT, 8);
+    send_insert_streamed(flow);
+    stream_cycles(600);
+    wait_quiet();
+    read_miss_counts(allocated[1], mismatches[1], drops[1]);
+    note($sformatf("%s: %0d allocations, %0d failed checks, %0d re-queue drops, flow %0d inserted %0d and replaced %0d times",
+                   trial, allocated[1] - allocated[0], mismatches[1] - mismatches[0], drops[1] - drops[0], flow.id,
+                   flow.inserts, flow.replaces));
+    expect_software_state(trial, flow);
+  endtask
+
+  task automatic run_sw_order();
+    int others[$];
+
+    max_cycles = 60000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_LINGER, 250);
+    sw_requeued_kind_trial(others);
+    write_register(REG_LEARN_CTRL, 32'h0020_0001);
+    stream_filler = make_flow().id;
+    flows[stream_filler].traffic_class = 4'd5;
+    sw_order_trial(others);
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
+    check_learned(others);
+    check_counters(1'b0);
+  endtask
+
+  // Case three: under gapless misses a software INSERT takes M1 after its 64-cycle wait, merges into the
+  // lingering entry of a key of its tag and fails the check. Its re-queued copy must reach M1 and the
+  // flow the table while the misses go on, never be dropped.
+  task automatic run_sw_requeue();
+    int          others[$];
+    fle_flow     holder;
+    fle_flow     flow;
+    logic [31:0] drops [2];
+    longint      start;
+    longint      waited;
+    bit          applied;
+    string       trial;
+
+    max_cycles = 60000;
+    power_on();
+    configure(1, 127);
+    write_register(REG_LINGER, 250);
+    write_register(REG_LEARN_CTRL, 32'h0020_0001);
+    stream_filler = make_flow().id;
+    flows[stream_filler].traffic_class = 4'd5;
+    trial = "software insert re-queued under gapless misses";
+
+    for (int trial_index = 0; trial_index < 4; trial_index++) begin
+      holder = fresh_flow();
+      flow   = fresh_flow_of_tag(holder.tag);
+      others.push_back(holder.id);
+      read_counter(CNT_DROP_REQUEUE, drops[0]);
+      offer_miss(holder.id, 0);
+      stream_cycles(30 + 20 * trial_index);
+      send_insert_streamed(flow);
+      start = cycle;
+      while (!in_table(flow.id) && flow.failures == 0 && cycle - start < 400)
+        stream_cycles(1);
+      applied = in_table(flow.id) || flow.failures > 0;
+      waited  = cycle - start;
+      stream_cycles(20);
+      wait_quiet();
+      read_counter(CNT_DROP_REQUEUE, drops[1]);
+      if (!applied)
+        fail($sformatf("%s: flow %0d not inserted or reported within %0d cycles of gapless misses, in the table %0d afterwards, INSERT_FAIL %0d, MISS_DROP_REQUEUE +%0d",
+                       trial, flow.id, waited, in_table(flow.id), flow.failures, drops[1] - drops[0]));
+      else
+        note($sformatf("%s: flow %0d in the table %0d cycles after its INSERT was taken", trial, flow.id,
+                       flow.insert_cycle - start));
+      expect_software_state(trial, flow);
+    end
+    write_register(REG_LEARN_CTRL, 32'h0000_0001);
+    check_learned(others);
+    check_counters(1'b0);
+  endtask
