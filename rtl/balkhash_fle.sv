@@ -145,6 +145,7 @@ module balkhash_fle
   logic                  requeue_valid;
   logic [REC_W-1:0]      requeue_record;
   logic                  requeue_pinned;
+  logic                  requeue_software;
   logic [WINDOW-1:0]     requeue_exclude;
   logic                  requeue_ready;
   logic                  sw_insert_valid;
@@ -164,6 +165,7 @@ module balkhash_fle
     .requeue_valid    (requeue_valid),
     .requeue_record   (requeue_record),
     .requeue_pinned   (requeue_pinned),
+    .requeue_software (requeue_software),
     .requeue_exclude  (requeue_exclude),
     .requeue_ready    (requeue_ready),
     .sw_insert_valid  (sw_insert_valid),
@@ -220,6 +222,7 @@ module balkhash_fle
     .requeue_valid     (requeue_valid),
     .requeue_record    (requeue_record),
     .requeue_pinned    (requeue_pinned),
+    .requeue_software  (requeue_software),
     .requeue_exclude   (requeue_exclude),
     .requeue_ready     (requeue_ready),
     .entry_available   (entry_available),

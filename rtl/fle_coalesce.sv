@@ -27,6 +27,7 @@ module fle_coalesce
   output logic              requeue_valid,
   output logic [REC_W-1:0]  requeue_record,
   output logic              requeue_pinned,
+  output logic              requeue_software,
   output logic [WINDOW-1:0] requeue_exclude,
   input  logic              requeue_ready,
 
@@ -419,7 +420,7 @@ module fle_coalesce
     m2_free_entry_q <= encode(free_onehot);
     m2_record_q     <= m1_record;
     m2_pinned_q     <= m1_pinned;
-    m2_software_q   <= m1_kind == KIND_SOFTWARE;
+    m2_software_q   <= (m1_kind == KIND_SOFTWARE) | ((m1_kind == KIND_REQUEUE) & requeue_software);
     m2_exclude_q    <= m1_exclude;
   end
 
@@ -815,9 +816,10 @@ module fle_coalesce
   );
 
   always_ff @(posedge requeue_clk) begin
-    requeue_record  <= slot_record[retire_ptr_q];
-    requeue_pinned  <= slot_pinned[retire_ptr_q];
-    requeue_exclude <= slot_exclude[retire_ptr_q];
+    requeue_record   <= slot_record[retire_ptr_q];
+    requeue_pinned   <= slot_pinned[retire_ptr_q];
+    requeue_software <= slot_software[retire_ptr_q];
+    requeue_exclude  <= slot_exclude[retire_ptr_q];
   end
 
   logic requeue_same_tag;

@@ -19,6 +19,7 @@ module fle_miss_in
   input  logic              requeue_valid,
   input  logic [REC_W-1:0]  requeue_record,
   input  logic              requeue_pinned,
+  input  logic              requeue_software,
   input  logic [WINDOW-1:0] requeue_exclude,
   output logic              requeue_ready,
 
@@ -64,6 +65,7 @@ module fle_miss_in
   logic             sw_capture;
 
   logic [5:0]       requeue_wait_q;
+  logic             requeue_force_q;
   logic             requeue_drop;
 
   logic             take_miss;
@@ -97,13 +99,14 @@ module fle_miss_in
   // M1 arbitration
   // ---------------------------------------------------------------------------
   // Misses first, oldest in the skid buffer first. A software insert that has
-  // waited 64 cycles takes the cycle and the miss goes to the skid buffer.
-  // Each select is a single gate of flops, because the tag leaves on the M1
-  // merge-or-allocate path. The force flag is set only while an insert is held.
-  assign select_skid   = skid_busy_q & ~sw_force_q;
-  assign select_port   = port_miss & ~skid_busy_q & ~sw_force_q;
-  assign take_requeue  = requeue_valid & ~skid_busy_q & ~port_miss & ~sw_force_q;
-  assign take_software = sw_force_q | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid);
+  // waited 64 cycles, new or re-queued, takes the cycle and the miss goes to
+  // the skid buffer. Each select is a single gate of flops, because the tag
+  // leaves on the M1 merge-or-allocate path. A force flag is set only while
+  // its item is held, and the re-queued item goes first when both are set.
+  assign select_skid   = skid_busy_q & ~sw_force_q & ~requeue_force_q;
+  assign select_port   = port_miss & ~skid_busy_q & ~sw_force_q & ~requeue_force_q;
+  assign take_requeue  = requeue_force_q | (requeue_valid & ~skid_busy_q & ~port_miss & ~sw_force_q);
+  assign take_software = (sw_force_q & ~requeue_force_q) | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid);
   assign take_miss     = select_skid | select_port;
 
   assign m1_valid = take_miss | take_requeue | take_software;
@@ -178,10 +181,21 @@ module fle_miss_in
   // Re-queued misses
   // ---------------------------------------------------------------------------
   // The coalescing unit holds the re-queued miss in its output register, so
-  // only the wait is counted here.
-  assign requeue_drop    = requeue_valid & ~take_requeue & (requeue_wait_q == WAIT_LAST);
+  // only the wait is counted here. A re-queued software insert is never
+  // dropped, it is forced into M1 instead.
+  assign requeue_drop    = requeue_valid & ~requeue_software & ~take_requeue & (requeue_wait_q == WAIT_LAST);
   assign requeue_ready   = take_requeue | requeue_drop;
   assign requeue_dropped = requeue_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requeue_force_q <= 1'b0;
+    end else if (take_requeue) begin
+      requeue_force_q <= 1'b0;
+    end else if (requeue_valid & requeue_software & (requeue_wait_q == WAIT_LAST)) begin
+      requeue_force_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
