@@ -146,6 +146,7 @@ module balkhash_fle
   logic [REC_W-1:0]      requeue_record;
   logic                  requeue_pinned;
   logic                  requeue_software;
+  logic                  software_busy;
   logic [WINDOW-1:0]     requeue_exclude;
   logic                  requeue_ready;
   logic                  sw_insert_valid;
@@ -172,6 +173,7 @@ module balkhash_fle
     .sw_insert_record (sw_insert_record),
     .sw_insert_pinned (sw_insert_pinned),
     .sw_insert_ready  (sw_insert_ready),
+    .software_busy    (software_busy),
     .m1_valid         (m1_valid),
     .m1_record        (m1_record),
     .m1_pinned        (m1_pinned),
@@ -225,6 +227,7 @@ module balkhash_fle
     .requeue_software  (requeue_software),
     .requeue_exclude   (requeue_exclude),
     .requeue_ready     (requeue_ready),
+    .software_busy     (software_busy),
     .entry_available   (entry_available),
     .entry_pop         (entry_pop),
     .record_valid      (record_valid),

@@ -30,6 +30,7 @@ module fle_coalesce
   output logic              requeue_software,
   output logic [WINDOW-1:0] requeue_exclude,
   input  logic              requeue_ready,
+  output logic              software_busy,
 
   // Inserter
   output logic              entry_available,
@@ -443,6 +444,31 @@ module fle_coalesce
     tag_pending = tag_pending | ({WINDOW{requeue_valid}} & requeue_hold);
     for (int slot = 0; slot < CHECK_DEPTH; slot++) begin
       tag_pending = tag_pending | ({WINDOW{slot_valid_q[slot]}} & slot_hold[slot]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Software insert past M1
+  // ---------------------------------------------------------------------------
+  // A merged software insert is pending in M2, in the check queue or in the
+  // re-queue register until its check writes the entry or it allocates. The
+  // flag is registered off the M1 select. Its one-cycle lag is safe, because
+  // the next software insert is offered two cycles after the last one at the
+  // earliest, and the item moves between the three places without a gap.
+  logic software_pending;
+
+  always_comb begin
+    software_pending = (m2_merge_q & m2_software_q) | (requeue_valid & requeue_software);
+    for (int slot = 0; slot < CHECK_DEPTH; slot++) begin
+      software_pending = software_pending | (slot_valid_q[slot] & slot_software[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      software_busy <= 1'b0;
+    end else begin
+      software_busy <= software_pending;
     end
   end
 

@@ -28,6 +28,7 @@ module fle_miss_in
   input  logic [REC_W-1:0]  sw_insert_record,
   input  logic              sw_insert_pinned,
   output logic              sw_insert_ready,
+  input  logic              software_busy,
 
   // Item offered to M1
   output logic              m1_valid,
@@ -106,7 +107,8 @@ module fle_miss_in
   assign select_skid   = skid_busy_q & ~sw_force_q & ~requeue_force_q;
   assign select_port   = port_miss & ~skid_busy_q & ~sw_force_q & ~requeue_force_q;
   assign take_requeue  = requeue_force_q | (requeue_valid & ~skid_busy_q & ~port_miss & ~sw_force_q);
-  assign take_software = (sw_force_q & ~requeue_force_q) | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid);
+  assign take_software = (sw_force_q & ~requeue_force_q)
+                       | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid & ~software_busy);
   assign take_miss     = select_skid | select_port;
 
   assign m1_valid = take_miss | take_requeue | take_software;
@@ -210,6 +212,9 @@ module fle_miss_in
   // ---------------------------------------------------------------------------
   // Software inserts
   // ---------------------------------------------------------------------------
+  // One software insert at a time past M1, so that two inserts of one flow
+  // take effect in the order they arrived. The wait stops while the one
+  // before is still being merged, so the force flag is never set then.
   assign sw_insert_ready = engine_ready_q & ~sw_valid_q;
   assign sw_capture      = sw_insert_valid & sw_insert_ready;
 
@@ -232,7 +237,7 @@ module fle_miss_in
     end else if (take_software) begin
       sw_valid_q <= 1'b0;
       sw_force_q <= 1'b0;
-    end else if (sw_valid_q & ~sw_force_q) begin
+    end else if (sw_valid_q & ~sw_force_q & ~software_busy) begin
       sw_wait_q  <= sw_wait_q + 6'd1;
       sw_force_q <= sw_wait_q == WAIT_LAST;
     end
