@@ -173,11 +173,18 @@ module fle_coalesce
   logic                     c1_equal_q;
   logic                     c1_equal;
   logic                     c1_software;
+  logic                     c1_entry_ended;
+  logic                     c1_resend;
+  logic                     c1_write;
   logic [KEY_W-1:0]         c1_key;
   logic [KEY_W-1:0]         reference_key;
   logic                     key_equal;
   logic                     mismatch_found;
   logic                     check_complete;
+
+  // Flow of each entry
+  logic [WINDOW-1:0]        location_valid_q;
+  logic [FLOW_W-1:0]        location_q [WINDOW];
 
   // Software update of an entry's record
   logic                     update_write;
@@ -745,12 +752,28 @@ module fle_coalesce
   assign key_equal     = c1_key == reference_key;
   assign c1_software   = slot_software[retire_ptr_q];
 
-  // The read data lasts one cycle, so a held compare keeps its result
+  // A software insert whose entry has ended without a flow in the table (its
+  // chain failed, or the flow was deleted) is re-queued and not written. A
+  // miss of the flow may already have taken another entry, and a revived
+  // entry would insert the flow a second time.
+  always_comb begin
+    c1_entry_ended = 1'b0;
+    for (int e = 0; e < WINDOW; e++) begin
+      c1_entry_ended = c1_entry_ended
+                     | ((update_entry == ENTRY_W'(e)) & ~entry_active_q[e] & ~location_valid_q[e]);
+    end
+  end
+
+  assign c1_resend = c1_software & c1_entry_ended;
+
+  // The read data lasts one cycle, so a held compare keeps its result. A
+  // re-queue is counted once, a resend when it leaves C1.
   assign c1_equal       = c1_resolved_q ? c1_equal_q : key_equal;
-  assign mismatch_found = c1_valid_q & ~c1_resolved_q & ~key_equal;
-  assign requeue_load   = c1_valid_q & ~c1_equal & requeue_free;
-  assign update_write   = c1_valid_q & c1_equal & c1_software & ~m2_alloc_q;
-  assign check_complete = c1_valid_q & (c1_equal ? (~c1_software | ~m2_alloc_q) : requeue_free);
+  assign c1_write       = c1_equal & ~c1_resend;
+  assign mismatch_found = (c1_valid_q & ~c1_resolved_q & ~key_equal) | (requeue_load & c1_equal);
+  assign requeue_load   = c1_valid_q & ~c1_write & requeue_free;
+  assign update_write   = c1_valid_q & c1_write & c1_software & ~m2_alloc_q;
+  assign check_complete = c1_valid_q & (c1_write ? (~c1_software | ~m2_alloc_q) : requeue_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -887,8 +910,6 @@ module fle_coalesce
   logic                     move_push;
   logic [FLOW_W-1:0]        command_from;
   logic [FLOW_W-1:0]        command_to;
-  logic [WINDOW-1:0]        location_valid_q;
-  logic [FLOW_W-1:0]        location_q [WINDOW];
 
   // Head of a command: opcode, INSERT location or MOVE from, MOVE to
   assign insert_push  = command_push & (command_head[30:28] == CMD_INSERT);
