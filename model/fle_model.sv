@@ -98,6 +98,12 @@ package fle_model;
       action         = value;
     endfunction
 
+    // The last software INSERT taken decides the flow's action and pinned bit. The engine takes one
+    // at a time, so an older INSERT never writes after a newer one.
+    function bit holds_software_state(logic [31:0] slot_action, bit slot_pinned);
+      return by_software && slot_action == action && slot_pinned == pinned;
+    endfunction
+
     function logic [10:0] b1();
       return other_bucket(b0, signature);
     endfunction

@@ -2836,9 +2836,10 @@
     location = table_model.find(flow.id);
     if (location < 0)
       fail($sformatf("%s: flow %0d not in the table (INSERT_FAIL %0d times)", trial, flow.id, flow.failures));
-    else if (table_model.slot_action[location] != flow.action || !table_model.slot_pinned[location])
-      fail($sformatf("%s: flow %0d holds action %h pinned %0d, the last software INSERT gave %h pinned 1", trial,
-                     flow.id, table_model.slot_action[location], table_model.slot_pinned[location], flow.action));
+    else if (!flow.holds_software_state(table_model.slot_action[location], table_model.slot_pinned[location]))
+      fail($sformatf("%s: flow %0d holds action %h pinned %0d, the last software INSERT gave %h pinned %0d", trial,
+                     flow.id, table_model.slot_action[location], table_model.slot_pinned[location], flow.action,
+                     flow.pinned));
     if (flow.inserts != 1)
       fail($sformatf("%s: flow %0d inserted %0d times", trial, flow.id, flow.inserts));
   endfunction
@@ -2999,6 +3000,7 @@
     stream_filler = make_flow().id;
     flows[stream_filler].traffic_class = 4'd5;
     trial = "software insert re-queued under gapless misses";
+    ready_low_max = 0;
 
     for (int trial_index = 0; trial_index < 4; trial_index++) begin
       holder = fresh_flow();
@@ -3024,6 +3026,9 @@
                        flow.insert_cycle - start));
       expect_software_state(trial, flow);
     end
+    note($sformatf("%s: miss_ready low for at most %0d cycles", trial, ready_low_max));
+    if (ready_low_max > 1)
+      fail($sformatf("%s: miss_ready low for %0d cycles", trial, ready_low_max));
     write_register(REG_LEARN_CTRL, 32'h0000_0001);
     check_learned(others);
     check_counters(1'b0);
