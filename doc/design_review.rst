@@ -11,9 +11,11 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Table 1 gives every
 fault that was shown with a failing case, the fix that the Balkhash-FLE
 specification now carries and the bench run or flow run that covers it.
-Findings 14 to 17 came later, from the testbench and the protocol models, and
-findings 18 to 24 from a second review of the plan after RTL freeze. Each of
-them is kept in the same way. No requirement was relaxed.
+Findings 14 to 17 came later, from the testbench and the protocol models,
+findings 18 to 24 from a second review of the plan after RTL freeze, and
+findings 25 to 27 from a review of the specification against the requirements
+after those fixes. Each of them is kept in the same way. No requirement was
+relaxed.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -273,3 +275,52 @@ them is kept in the same way. No requirement was relaxed.
        then ends at five beats or more and is discarded by length. A one-beat
        marker fails when three beats were taken.
      - ``test=notice_cut`` (0 to 3 beats taken), ``test=resets``
+   * - 25
+     - A software INSERT of F merges into F's entry, whose chain then fails,
+       and its key check, queued behind failing checks, completes only after
+       the entry is FREE. A new miss of F, or a host retry after the
+       INSERT_FAIL, takes a second entry and inserts F. The late check wrote
+       the FREE entry, which waited again as stale and inserted F a second
+       time.
+     - high
+     - Fixed (commit b369e0e). A software check that finds its entry free
+       and without a flow location re-queues the insert instead of writing
+       it. The insert then merges into F's newer entry, which its hold mask
+       keeps, or allocates one. The host retry was already fixed by the rule
+       of finding 26.
+     - ``test=sw_merge``, revival trials. Before the fix: ``INSERT of flow
+       871, already at location 5561`` (new miss) and ``INSERT of flow 912,
+       already at location 4736`` (host retry). After it, F is inserted once
+       with the software action and pinned bit in both.
+   * - 26
+     - INSERT(F, A1) merges into the entry of another key of F's tag, which
+       fails its chain before A1's check runs. INSERT(F, A2) allocates an
+       entry of its own, and A1, re-queued after its check fails, merges
+       there and writes the older action.
+     - medium
+     - Fixed (commit c166ef9). As stated the case did not occur, because the
+       re-queue register dropped the software kind: A1 wrote nothing and was
+       dropped after 64 cycles. That loss was a fault of its own, as a lone
+       INSERT re-queued into its own entry lost its action and pinned bit.
+       Once the kind was kept (commit abb90b6) the reverse order appeared.
+       Only one software insert is now past M1 at a time, and the next waits
+       until it has allocated an entry or written its record.
+     - ``test=sw_merge``, order trials. Before the fixes: ``flow 942 holds
+       action 3513ad92 pinned 0, the last software INSERT gave 5d3a2da1
+       pinned 1`` (re-queued INSERT), the reverse-order trial passing. After
+       commit abb90b6: ``flow 957 holds action b6a02070 pinned 1, the last
+       software INSERT gave 62cb3d98 pinned 1``. After commit c166ef9, none.
+   * - 27
+     - Under gapless misses a software INSERT takes M1 after its 64-cycle
+       wait, merges into the entry of another key of its tag and fails its
+       check. Its re-queued copy finds no idle cycle and is dropped after 64
+       cycles, counted but with no INSERT_FAIL.
+     - medium
+     - Fixed (commit abb90b6). The re-queue register keeps the software
+       kind, and a re-queued software insert takes M1 after 64 cycles like a
+       new one and is never dropped.
+     - ``test=sw_merge``, re-queue trials. Before the fix, 4 of 4 trials:
+       ``not inserted or reported within 400 cycles of gapless misses, in the
+       table 0 afterwards, INSERT_FAIL 0, MISS_DROP_REQUEUE +1``. After it,
+       the flow is in the table 153 cycles after its INSERT was taken, with
+       ``miss_ready`` low for at most one cycle.

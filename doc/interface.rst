@@ -107,8 +107,9 @@ the engine uses as given.
 ``miss_ready`` is high whenever the engine is out of reset and initialised
 (section 7). A full coalescing window does not lower it: a miss that finds no
 entry is dropped and counted. One miss is accepted per cycle. ``miss_ready``
-falls for a cycle only when a software insert that has waited 64 cycles takes
-the coalescing stage over a stream of misses with no idle cycle.
+falls for a cycle only when a software insert that has waited 64 cycles, new
+or offered again after a failed key check, takes the coalescing stage over a
+stream of misses with no idle cycle.
 
 Each accepted miss has exactly one of the outcomes of Table 3, in the cycle
 after it is registered.
@@ -129,8 +130,9 @@ A merged miss is then compared with the full key of its entry. If the keys
 differ (two flows share a tag), the miss is counted in CHECK_MISMATCH and
 offered again, excluding every entry that it has failed against. A re-queued
 miss is offered only in a cycle with no new miss, and is dropped and counted
-in MISS_DROP_REQUEUE after waiting 64 cycles. A merge that finds the check
-queue full is counted in MISS_DROP_FULL.
+in MISS_DROP_REQUEUE after waiting 64 cycles. A re-queued software insert is
+not dropped and takes a cycle after waiting 64 cycles. A merge that finds the
+check queue full is counted in MISS_DROP_FULL.
 
 An allocated entry leads to exactly one insert attempt for its key, and to one
 more for each software insert that changes the flow after that attempt has
@@ -246,9 +248,13 @@ WRITE takes effect before any later packet is executed. A READ returns the
 register's value at the cycle it executes, after every earlier WRITE.
 
 A software INSERT is treated as a miss with the given record, except that it
-is never dropped for waiting and it carries a pinned bit. It waits for a cycle
-with no miss offered, or takes one after 64 cycles. While it waits,
-``host_in_ready`` can fall.
+is never dropped for waiting, also when it is offered again after a failed key
+check, and it carries a pinned bit. It waits for a cycle with no miss offered,
+or takes one after 64 cycles. The engine merges one software INSERT at a time,
+so an INSERT also waits until the one before has allocated a coalescing entry
+or written its record there. Two INSERTs of one flow therefore take effect in
+the order they were sent, and the later action and pinned bit stay. While an
+INSERT waits, ``host_in_ready`` can fall and the packets behind it wait too.
 
 A software INSERT of a flow that the engine is still learning, from a miss or
 an earlier INSERT, merges into that flow's coalescing entry and replaces its
@@ -258,8 +264,9 @@ already been sent, the engine sends a second INSERT to the flow's current
 location with the new action and pinned bit, and sets the flow's stamp to the
 current epoch. If the flow has left the table meanwhile, it is inserted
 again. If the earlier insert fails, its INSERT_FAIL is sent and the insert is
-tried once more with the software record. The engine does not look up the flow
-table, so a software INSERT of a flow whose entry has ended inserts it a
+tried once more with the software record, from a new entry when the INSERT
+reaches the flow's entry after the failure. The engine does not look up the
+flow table, so a software INSERT of a flow whose entry has ended inserts it a
 second time.
 
 5.2 Packets to the host
@@ -349,7 +356,8 @@ read returns the count at the cycle the READ executes.
    3    MISS_DROP_FULL       no free entry, or check queue full
    4    MISS_DROP_CLASS      learning disabled or class masked
    5    MISS_DROP_REQUEUE    re-queued miss waited 64 cycles
-   6    CHECK_MISMATCH       key check failed, miss re-queued
+   6    CHECK_MISMATCH       item re-queued, its key check failed or its
+                             entry ended without its flow (software insert)
    7    INSERT_DONE          INSERT command queued (chain completed)
    8    INSERT_FAILED        chain failed, INSERT_FAIL report queued
    9    MOVES                MOVE command queued

@@ -309,11 +309,24 @@ effect. When its check finds an equal key, it writes its {pinned, 0, record}
 to the key store entry. The allocation write of M2 has priority on the write
 port, and the check waits in the compare stage until the port is free. Section
 6.2 gives what happens when the inserter has already read the entry's record.
+An entry that is free and holds no flow location, because its chain failed or
+the sweep deleted its flow, is not written. The software insert is re-queued
+instead, as after a failed check, because a miss of the flow may already have
+allocated another entry, and the written entry would then insert the flow a
+second time.
+
+Only one software insert is past M1 at a time. The next one waits in its
+register until the one before has allocated an entry or written its record,
+and its 64-cycle wait stops meanwhile. Two software inserts of one flow
+therefore take effect in the order they arrived, also when the first is
+re-queued.
 
 A failed check waits in the compare stage until the single re-queue register is
-free, so the check queue holds its head meanwhile. A re-queued miss is offered
-to M1 only in a cycle with no port miss, and is dropped and counted after
-waiting 64 cycles.
+free, so the check queue holds its head meanwhile. The register keeps the
+item's pinned bit and whether it is a software insert. A re-queued miss is
+offered to M1 only in a cycle with no port miss, and is dropped and counted
+after waiting 64 cycles. A re-queued software insert is never dropped. Like a
+new one, it takes M1 after waiting 64 cycles.
 
 The outcomes and drops seen at the port are given in the Balkhash-FLE interface
 datasheet, section 3.1. A class drop is decided in M1, and a merge that finds
@@ -333,7 +346,8 @@ matches misses in every state, which is the purpose of the linger state.
    State        Left when
    ===========  ==============================================================
    FREE         a miss allocates it (to WAITING), or a software record is
-                written to it (to WAITING, stale)
+                written to it while it holds its flow's location (to
+                WAITING, stale)
    WAITING      the inserter pops it as the oldest waiting entry (to
                 INSERTING)
    INSERTING    the chain fails (to FREE at once) or every lock of its owner
@@ -355,7 +369,8 @@ flow already sent north is replaced where it is (section 6.3). Staleness ends
 at the next pop. Rejoining entries are appended one per cycle, in cycles
 without an allocation. A FREE entry can take a software record only while the
 check against it is pending, which also keeps it from being allocated, so its
-tag is still that of the key.
+tag is still that of the key. It takes the record only when it lingered out
+with its flow still in the table (section 6.1).
 
 An entry lingers so that a miss of the same flow already inside the lookup
 pipeline merges instead of inserting the flow twice. The linger count starts
