@@ -145,6 +145,8 @@ module balkhash_fle
   logic                  requeue_valid;
   logic [REC_W-1:0]      requeue_record;
   logic                  requeue_pinned;
+  logic                  requeue_software;
+  logic                  software_busy;
   logic [WINDOW-1:0]     requeue_exclude;
   logic                  requeue_ready;
   logic                  sw_insert_valid;
@@ -164,12 +166,14 @@ module balkhash_fle
     .requeue_valid    (requeue_valid),
     .requeue_record   (requeue_record),
     .requeue_pinned   (requeue_pinned),
+    .requeue_software (requeue_software),
     .requeue_exclude  (requeue_exclude),
     .requeue_ready    (requeue_ready),
     .sw_insert_valid  (sw_insert_valid),
     .sw_insert_record (sw_insert_record),
     .sw_insert_pinned (sw_insert_pinned),
     .sw_insert_ready  (sw_insert_ready),
+    .software_busy    (software_busy),
     .m1_valid         (m1_valid),
     .m1_record        (m1_record),
     .m1_pinned        (m1_pinned),
@@ -220,8 +224,10 @@ module balkhash_fle
     .requeue_valid     (requeue_valid),
     .requeue_record    (requeue_record),
     .requeue_pinned    (requeue_pinned),
+    .requeue_software  (requeue_software),
     .requeue_exclude   (requeue_exclude),
     .requeue_ready     (requeue_ready),
+    .software_busy     (software_busy),
     .entry_available   (entry_available),
     .entry_pop         (entry_pop),
     .record_valid      (record_valid),

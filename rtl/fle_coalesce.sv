@@ -27,8 +27,10 @@ module fle_coalesce
   output logic              requeue_valid,
   output logic [REC_W-1:0]  requeue_record,
   output logic              requeue_pinned,
+  output logic              requeue_software,
   output logic [WINDOW-1:0] requeue_exclude,
   input  logic              requeue_ready,
+  output logic              software_busy,
 
   // Inserter
   output logic              entry_available,
@@ -171,11 +173,18 @@ module fle_coalesce
   logic                     c1_equal_q;
   logic                     c1_equal;
   logic                     c1_software;
+  logic                     c1_entry_ended;
+  logic                     c1_resend;
+  logic                     c1_write;
   logic [KEY_W-1:0]         c1_key;
   logic [KEY_W-1:0]         reference_key;
   logic                     key_equal;
   logic                     mismatch_found;
   logic                     check_complete;
+
+  // Flow of each entry
+  logic [WINDOW-1:0]        location_valid_q;
+  logic [FLOW_W-1:0]        location_q [WINDOW];
 
   // Software update of an entry's record
   logic                     update_write;
@@ -419,7 +428,7 @@ module fle_coalesce
     m2_free_entry_q <= encode(free_onehot);
     m2_record_q     <= m1_record;
     m2_pinned_q     <= m1_pinned;
-    m2_software_q   <= m1_kind == KIND_SOFTWARE;
+    m2_software_q   <= (m1_kind == KIND_SOFTWARE) | ((m1_kind == KIND_REQUEUE) & requeue_software);
     m2_exclude_q    <= m1_exclude;
   end
 
@@ -442,6 +451,31 @@ module fle_coalesce
     tag_pending = tag_pending | ({WINDOW{requeue_valid}} & requeue_hold);
     for (int slot = 0; slot < CHECK_DEPTH; slot++) begin
       tag_pending = tag_pending | ({WINDOW{slot_valid_q[slot]}} & slot_hold[slot]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Software insert past M1
+  // ---------------------------------------------------------------------------
+  // A merged software insert is pending in M2, in the check queue or in the
+  // re-queue register until its check writes the entry or it allocates. The
+  // flag is registered off the M1 select. Its one-cycle lag is safe, because
+  // the next software insert is offered two cycles after the last one at the
+  // earliest, and the item moves between the three places without a gap.
+  logic software_pending;
+
+  always_comb begin
+    software_pending = (m2_merge_q & m2_software_q) | (requeue_valid & requeue_software);
+    for (int slot = 0; slot < CHECK_DEPTH; slot++) begin
+      software_pending = software_pending | (slot_valid_q[slot] & slot_software[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      software_busy <= 1'b0;
+    end else begin
+      software_busy <= software_pending;
     end
   end
 
@@ -718,12 +752,28 @@ module fle_coalesce
   assign key_equal     = c1_key == reference_key;
   assign c1_software   = slot_software[retire_ptr_q];
 
-  // The read data lasts one cycle, so a held compare keeps its result
+  // A software insert whose entry has ended without a flow in the table (its
+  // chain failed, or the flow was deleted) is re-queued and not written. A
+  // miss of the flow may already have taken another entry, and a revived
+  // entry would insert the flow a second time.
+  always_comb begin
+    c1_entry_ended = 1'b0;
+    for (int e = 0; e < WINDOW; e++) begin
+      c1_entry_ended = c1_entry_ended
+                     | ((update_entry == ENTRY_W'(e)) & ~entry_active_q[e] & ~location_valid_q[e]);
+    end
+  end
+
+  assign c1_resend = c1_software & c1_entry_ended;
+
+  // The read data lasts one cycle, so a held compare keeps its result. A
+  // re-queue is counted once, a resend when it leaves C1.
   assign c1_equal       = c1_resolved_q ? c1_equal_q : key_equal;
-  assign mismatch_found = c1_valid_q & ~c1_resolved_q & ~key_equal;
-  assign requeue_load   = c1_valid_q & ~c1_equal & requeue_free;
-  assign update_write   = c1_valid_q & c1_equal & c1_software & ~m2_alloc_q;
-  assign check_complete = c1_valid_q & (c1_equal ? (~c1_software | ~m2_alloc_q) : requeue_free);
+  assign c1_write       = c1_equal & ~c1_resend;
+  assign mismatch_found = (c1_valid_q & ~c1_resolved_q & ~key_equal) | (requeue_load & c1_equal);
+  assign requeue_load   = c1_valid_q & ~c1_write & requeue_free;
+  assign update_write   = c1_valid_q & c1_write & c1_software & ~m2_alloc_q;
+  assign check_complete = c1_valid_q & (c1_write ? (~c1_software | ~m2_alloc_q) : requeue_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -815,9 +865,10 @@ module fle_coalesce
   );
 
   always_ff @(posedge requeue_clk) begin
-    requeue_record  <= slot_record[retire_ptr_q];
-    requeue_pinned  <= slot_pinned[retire_ptr_q];
-    requeue_exclude <= slot_exclude[retire_ptr_q];
+    requeue_record   <= slot_record[retire_ptr_q];
+    requeue_pinned   <= slot_pinned[retire_ptr_q];
+    requeue_software <= slot_software[retire_ptr_q];
+    requeue_exclude  <= slot_exclude[retire_ptr_q];
   end
 
   logic requeue_same_tag;
@@ -859,8 +910,6 @@ module fle_coalesce
   logic                     move_push;
   logic [FLOW_W-1:0]        command_from;
   logic [FLOW_W-1:0]        command_to;
-  logic [WINDOW-1:0]        location_valid_q;
-  logic [FLOW_W-1:0]        location_q [WINDOW];
 
   // Head of a command: opcode, INSERT location or MOVE from, MOVE to
   assign insert_push  = command_push & (command_head[30:28] == CMD_INSERT);

@@ -19,6 +19,7 @@ module fle_miss_in
   input  logic              requeue_valid,
   input  logic [REC_W-1:0]  requeue_record,
   input  logic              requeue_pinned,
+  input  logic              requeue_software,
   input  logic [WINDOW-1:0] requeue_exclude,
   output logic              requeue_ready,
 
@@ -27,6 +28,7 @@ module fle_miss_in
   input  logic [REC_W-1:0]  sw_insert_record,
   input  logic              sw_insert_pinned,
   output logic              sw_insert_ready,
+  input  logic              software_busy,
 
   // Item offered to M1
   output logic              m1_valid,
@@ -64,6 +66,7 @@ module fle_miss_in
   logic             sw_capture;
 
   logic [5:0]       requeue_wait_q;
+  logic             requeue_force_q;
   logic             requeue_drop;
 
   logic             take_miss;
@@ -97,13 +100,15 @@ module fle_miss_in
   // M1 arbitration
   // ---------------------------------------------------------------------------
   // Misses first, oldest in the skid buffer first. A software insert that has
-  // waited 64 cycles takes the cycle and the miss goes to the skid buffer.
-  // Each select is a single gate of flops, because the tag leaves on the M1
-  // merge-or-allocate path. The force flag is set only while an insert is held.
-  assign select_skid   = skid_busy_q & ~sw_force_q;
-  assign select_port   = port_miss & ~skid_busy_q & ~sw_force_q;
-  assign take_requeue  = requeue_valid & ~skid_busy_q & ~port_miss & ~sw_force_q;
-  assign take_software = sw_force_q | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid);
+  // waited 64 cycles, new or re-queued, takes the cycle and the miss goes to
+  // the skid buffer. Each select is a single gate of flops, because the tag
+  // leaves on the M1 merge-or-allocate path. A force flag is set only while
+  // its item is held, and the re-queued item goes first when both are set.
+  assign select_skid   = skid_busy_q & ~sw_force_q & ~requeue_force_q;
+  assign select_port   = port_miss & ~skid_busy_q & ~sw_force_q & ~requeue_force_q;
+  assign take_requeue  = requeue_force_q | (requeue_valid & ~skid_busy_q & ~port_miss & ~sw_force_q);
+  assign take_software = (sw_force_q & ~requeue_force_q)
+                       | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid & ~software_busy);
   assign take_miss     = select_skid | select_port;
 
   assign m1_valid = take_miss | take_requeue | take_software;
@@ -178,10 +183,21 @@ module fle_miss_in
   // Re-queued misses
   // ---------------------------------------------------------------------------
   // The coalescing unit holds the re-queued miss in its output register, so
-  // only the wait is counted here.
-  assign requeue_drop    = requeue_valid & ~take_requeue & (requeue_wait_q == WAIT_LAST);
+  // only the wait is counted here. A re-queued software insert is never
+  // dropped, it is forced into M1 instead.
+  assign requeue_drop    = requeue_valid & ~requeue_software & ~take_requeue & (requeue_wait_q == WAIT_LAST);
   assign requeue_ready   = take_requeue | requeue_drop;
   assign requeue_dropped = requeue_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requeue_force_q <= 1'b0;
+    end else if (take_requeue) begin
+      requeue_force_q <= 1'b0;
+    end else if (requeue_valid & requeue_software & (requeue_wait_q == WAIT_LAST)) begin
+      requeue_force_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,6 +212,9 @@ module fle_miss_in
   // ---------------------------------------------------------------------------
   // Software inserts
   // ---------------------------------------------------------------------------
+  // One software insert at a time past M1, so that two inserts of one flow
+  // take effect in the order they arrived. The wait stops while the one
+  // before is still being merged, so the force flag is never set then.
   assign sw_insert_ready = engine_ready_q & ~sw_valid_q;
   assign sw_capture      = sw_insert_valid & sw_insert_ready;
 
@@ -218,7 +237,7 @@ module fle_miss_in
     end else if (take_software) begin
       sw_valid_q <= 1'b0;
       sw_force_q <= 1'b0;
-    end else if (sw_valid_q & ~sw_force_q) begin
+    end else if (sw_valid_q & ~sw_force_q & ~software_busy) begin
       sw_wait_q  <= sw_wait_q + 6'd1;
       sw_force_q <= sw_wait_q == WAIT_LAST;
     end
