@@ -163,6 +163,18 @@ foreach layer_name {M1 M2 M3 M4} {
     [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]
 }
 
+# Cells packed against its edges left global routing too few tracks to climb
+# over it on M6 (run r12), so global placement keeps a 2 um ring around it
+# free. The ring is soft, because the row ends there hold fixed end caps.
+set keep_halo 2.0
+foreach {x1 y1 x2 y2} [list \
+    [expr {$keep_left - $keep_halo}] [expr {$keep_bottom - $keep_halo}] $keep_left [expr {$keep_top + $keep_halo}] \
+    $keep_right [expr {$keep_bottom - $keep_halo}] [expr {$keep_right + $keep_halo}] [expr {$keep_top + $keep_halo}] \
+    $keep_left [expr {$keep_bottom - $keep_halo}] $keep_right $keep_bottom \
+    $keep_left $keep_top $keep_right [expr {$keep_top + $keep_halo}]] {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+}
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= [um $keep_bottom] || [$box yMin] >= [um $keep_top]} continue

@@ -25,9 +25,12 @@ add_pdn_connect -grid core_grid -layers {M2 M5}
 # The mesh lands on the M5 straps through stacked vias. There are no M6
 # straps, because the stack is left out wherever one of the other net lies
 # under an M8 strap, which cut some M8 straps off from the cells below.
-# Seven rows at a 0.08 um pitch keep the M6 pads under the 0.64 um width
-# limit and the V6 and V7 cuts 48 nm apart, where the deck asks for 45.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
+# A 0.08 um pitch keeps the V6 and V7 cuts 48 nm apart, where the deck asks
+# for 45. Each stack takes the M6 and M7 tracks under its pads, and at seven
+# rows (0.56 um) it closed whole global-routing cells on M6, the only free
+# horizontal layer over the macros, where global routing overflowed by one
+# or two tracks (runs r12 to r14). Four rows leave most of those tracks.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
 # The default via array between M8 and M9 breaks the spacing rules, so the
 # cuts get an explicit pitch
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -48,7 +51,7 @@ add_pdn_stripe -grid key_store_grid -layer M5 -width 0.312 -spacing 0.288 -pitch
 # Two cuts keep the M4 landing 24 nm tall. A wider array fills the 96 nm
 # rail, an even multiple of the M4 width that the deck rejects (M4.W.3).
 add_pdn_connect -grid key_store_grid -layers {M4 M5} -max_columns 2
-add_pdn_connect -grid key_store_grid -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
+add_pdn_connect -grid key_store_grid -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
 
 # -----------------------------------------------------------------------------
 # SRAMs
