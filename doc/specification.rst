@@ -952,8 +952,9 @@ are estimates, because they rest on the typical-only views.
    Bank register to macro input       1,141 ps less 50 x 1.1 = 55 ps setup and
                                       the launch flop's clock to output
                                       (estimate)
-   Hold on macro inputs               50 ps hold plus 8 ps uncertainty, about
-                                      five buffers per input (estimate)
+   Hold on macro inputs               50 ps hold plus 13 ps uncertainty (8 ps
+                                      and a 5 ps margin), about five buffers
+                                      per input (estimate)
    Placed timing                      within 5% of the period (59 ps), with scan
                                       flops, clock gates, OCV and uncertainty
    Scan ports in shift                3 ns each way of the 10 ns period
@@ -965,6 +966,25 @@ mask pins of the register files are tied and need no repair, which leaves 1,928
 inputs and about 9,600 hold buffers. Room is kept for 11,000, about 800 um2 of
 buffers, in the bank channels and around the register files (estimate). They
 are placed after synthesis and are not part of the 50,000 planned cells.
+
+The macros' hold margin is derived as follows. Their views are typical only,
+so the 50 ps hold requirement of every input holds unchanged at the FF
+corner, while the 10% instance derate of the constraints acts on their
+delays and not on that requirement. A tenth of it, 5 ps, is kept on top of
+the 8 ps hold uncertainty: the constraints give the macros' clock pins a hold
+uncertainty of 13 ps, so the layout repairs to it and sign-off times it.
+The layout repairs hold with a 15 ps margin on placement and global-route
+estimates, and once more with a 3 ps margin on the extracted full route
+(the layout's stage after detailed routing), which covers
+the step from the layout's extraction to sign-off's (0.2 ps on the worst
+macro input in run r10, 0.8 ps on the worst hold path in run r11).
+
+Each macro's clock pin has a leaf of its own, driven by a copy of the nearest
+register leaf's driver. At FF it is clocked about 40 ps after the registers
+that feed it (run r15: 243.1 ps at bank 2's shadow macro against 203.8 ps at
+its write-enable register), so each macro input needs about 50 + 13 + 40 ps
+less the register's clock to output of data delay, which is why it takes
+several buffers.
 
 11 Throughput
 =============
