@@ -81,6 +81,36 @@ The table-1 bucket of a flow is ``b1 = b0 ^ fold11(signature)``, where
 ``fold11(s) = s[10:0] ^ {8'b0, s[13:11]}``. The lookup pipeline and the engine
 must use the same function.
 
+2.3 Output values while valid is low
+------------------------------------
+
+Each output that a valid qualifies has a defined value in the cycles in which
+that valid is low, given in Table 1a. The output flops are loaded only with a
+word that is offered, so a bundle holds the last word it offered. A core reset
+loads the reset values of Table 1a from the second rising edge after the reset
+takes effect until the engine offers its first word, which is the same value.
+``miss_ready``, ``host_in_ready`` and the valids themselves are meaningful in
+every cycle.
+
+.. table:: Table 1a. Outputs while their valid is low
+
+   ==============  ==============  ==============================  ===============================
+   Output          Qualified by    Value while valid is low        Value in a core reset
+   ==============  ==============  ==============================  ===============================
+   hold_a_hold     hold_a_valid    0                               0
+   cmd_data        cmd_valid       last command offered            DELETE of bucket 0, mask 1111
+   host_out_data   host_out_valid  last beat offered               first RESYNC beat (0x84 in
+                                                                   [63:56], all else 0)
+   host_out_last   host_out_valid  last beat's value               0
+   ==============  ==============  ==============================  ===============================
+
+In the cycle that starts at the edge at which a core reset takes effect, all
+four outputs are undefined, and ``hold_a_hold`` can carry the answer that the
+fall of ``hold_a_valid`` withheld. ``cmd_data``, ``host_out_data`` and
+``host_out_last`` are also undefined in the next cycle, in which they are
+loaded from the state before the reset. At power-up they are undefined until
+the reset values apply.
+
 3 Lookup pipeline interface (west)
 ==================================
 
