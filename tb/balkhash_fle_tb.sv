@@ -294,6 +294,13 @@ module balkhash_fle_tb;
 
   localparam longint NEVER = 64'sd1 << 60;
 
+  // Idle output monitors: core_rst_n at the last four rising edges, newest in bit 0
+  logic [3:0]       pin_history = '0;
+  int               idle_edges = 0;
+  logic [CMD_W-1:0] idle_cmd_data = '0;
+  logic [63:0]      idle_host_out_data = '0;
+  logic             idle_host_out_last = 1'b0;
+
   // Engine-to-host packet that ends a packet cut by a core reset
   localparam logic [7:0] PKT_RESYNC = 8'h84;
 
@@ -1024,6 +1031,49 @@ module balkhash_fle_tb;
   endfunction
 
   // ===========================================================================
+  // Idle values of the output bundles
+  // ===========================================================================
+  // The values of the interface datasheet, section 2.3, while valid is low. The
+  // output flops load at edge e with the internal reset of edge e - 1, which
+  // is core_rst_n as sampled at edge e - 2, so pin_history[2] tells a normal
+  // load and pin_history[3] whether the state it loaded from was reset too.
+  function automatic void monitor_idle_outputs();
+    bit               reset_load;
+    bit               normal_load;
+    logic [CMD_W-1:0] flush_first;
+
+    if (idle_edges < 4)
+      return;
+    reset_load  = !pin_history[2] && !pin_history[3];
+    normal_load = pin_history[1] && pin_history[2];
+    flush_first = {CMD_DELETE, 12'd0, 4'hF, 205'd0};
+
+    // Hold answer
+    if (hold_a_hold !== 1'b0 && (!pin_history[2] || (hold_a_valid !== 1'b1 && pin_history[1])))
+      fail($sformatf("idle hold_a_hold is %b with hold_a_valid %b", hold_a_hold, hold_a_valid));
+
+    // Commands
+    if (reset_load && cmd_data !== flush_first)
+      fail($sformatf("cmd_data in reset is %h, not the first flush DELETE", cmd_data));
+    else if (normal_load && cmd_valid !== 1'b1 && cmd_data !== idle_cmd_data)
+      fail($sformatf("idle cmd_data changed from %h to %h", idle_cmd_data, cmd_data));
+
+    // Packets to the host
+    if (reset_load && (host_out_data !== {PKT_RESYNC, 56'd0} || host_out_last !== 1'b0))
+      fail($sformatf("host_out in reset is %h last %b, not the first RESYNC beat", host_out_data, host_out_last));
+    else if (normal_load && host_out_valid !== 1'b1
+             && (host_out_data !== idle_host_out_data || host_out_last !== idle_host_out_last))
+      fail($sformatf("idle host_out changed from %h last %b to %h last %b", idle_host_out_data,
+                     idle_host_out_last, host_out_data, host_out_last));
+  endfunction
+
+  function automatic void record_idle_outputs();
+    idle_cmd_data      = cmd_data;
+    idle_host_out_data = host_out_data;
+    idle_host_out_last = host_out_last;
+  endfunction
+
+  // ===========================================================================
   // Sample, a quarter period before the rising edge
   // ===========================================================================
   function automatic void sample();
@@ -1040,6 +1090,9 @@ module balkhash_fle_tb;
       fle_edge_watch::messages.delete();
       edge_reported = fle_edge_watch::count;
     end
+
+    monitor_idle_outputs();
+    record_idle_outputs();
 
     // Transfers go on until the internal reset asserts, two rising edges after the pin falls.
     // At power-up the outputs are undefined until then, so nothing is sampled.
@@ -1184,6 +1237,9 @@ module balkhash_fle_tb;
     core_rise_time = $realtime;
     if (!core_rst_n)
       reset_edges++;
+    pin_history = {pin_history[2:0], core_rst_n};
+    if (idle_edges < 4)
+      idle_edges++;
   end
 
   always @(negedge core_rst_n)
@@ -1603,6 +1659,8 @@ module balkhash_fle_tb;
       run_resets();
       next_part();
       run_notice_cut();
+      next_part();
+      run_notice_reports();
       finish_run();
     end
   end
@@ -1621,6 +1679,8 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "stamps") begin
       run_stamps();
+      next_part();
+      run_filter_rows();
       finish_run();
     end
   end

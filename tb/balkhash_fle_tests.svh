@@ -436,6 +436,85 @@
   endtask
 
   // ===========================================================================
+  // Stamped-flow filter over every row of one bank
+  // ===========================================================================
+  // Two flows in each of the 256 rows of bank 3, one in lane 0 and one in lane
+  // 4: a full table-0 bucket sends them to table 1, into buckets 1024 + 4 * row
+  // and the next. Each is hit once, two epochs after the last insert and in a
+  // single epoch, and must then live IDLE_TIMEOUT epochs from its hit. A filter
+  // entry that took the lane of another row would drop the hit and leave the
+  // insert stamp, so the flow would expire early. The first hit of each lane
+  // goes to a different row, so no row can escape with a first hit.
+  task automatic run_filter_rows();
+    int blockers[$];
+    int rows[2][$];
+    int order[$];
+    int bucket0;
+    int first_epoch;
+    int last_epoch;
+    int now;
+
+    max_cycles  = 60000;
+    hits_credit = 1'b1;
+    power_on();
+    configure(4, 6);
+    bucket0 = pick(2048);
+    for (int i = 0; i < 4; i++)
+      blockers.push_back(make_flow(bucket0).id);
+    learn(blockers, 1);
+    read_epoch(first_epoch);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int row = 0; row < 256; row++)
+        rows[lane].push_back(make_flow(bucket0, bucket0 ^ (1024 + 4 * row + lane)).id);
+      learn(rows[lane], 1, 20000);
+    end
+    read_epoch(last_epoch);
+    for (int lane = 0; lane < 2; lane++)
+      foreach (rows[lane][row])
+        if (view_model.find(rows[lane][row]) != (2048 + 1024 + 4 * row + lane) * 4) begin
+          fail($sformatf("filter rows: flow %0d at %0d, not in lane %0d of row %0d of bank 3", rows[lane][row],
+                         view_model.find(rows[lane][row]), 4 * lane, row));
+          return;
+        end
+    if (last_epoch - first_epoch > 3)
+      fail($sformatf("filter rows: learning took epochs %0d to %0d", first_epoch, last_epoch));
+
+    // Hits every third cycle, from an advance two epochs on, with sweeps off so that none is dropped
+    order.push_back(rows[0][0]);
+    for (int row = 1; row < 256; row++)
+      order.push_back(rows[1][row]);
+    order.push_back(rows[1][0]);
+    for (int row = 1; row < 256; row++)
+      order.push_back(rows[0][row]);
+    write_register(REG_SCAN_CTRL, 0);
+    do begin
+      step(20);
+      read_epoch(now);
+    end while (now < last_epoch + 2);
+    foreach (order[i]) begin
+      hit_script.push_back(order[i]);
+      repeat (2)
+        hit_script.push_back(-1);
+    end
+    while (hit_script.size() > 0)
+      step();
+    read_epoch(now);
+    if (now != last_epoch + 2)
+      fail($sformatf("filter rows: hits ended in epoch %0d, started in %0d", now, last_epoch + 2));
+    write_register(REG_SCAN_CTRL, 1);
+
+    // An early expiry fails in the DELETE check
+    do begin
+      step(500);
+      read_epoch(now);
+    end while (now < last_epoch + 7);
+    foreach (order[i])
+      if (flows[order[i]].expiries != 0)
+        fail($sformatf("filter rows: flow %0d expired after its hit", order[i]));
+    check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
   // Sweep length under load and an expiry storm
   // ===========================================================================
   task automatic run_sweeps();
@@ -1647,6 +1726,50 @@
   endtask
 
   // ===========================================================================
+  // Expiry reports that wait behind RESYNC and RESET_NOTICE
+  // ===========================================================================
+  // The host holds host_out_ready low from a core reset on, so RESYNC and the
+  // notice stay pending while a few flows are learned and expire. Their
+  // EXPIRED reports queue behind the notice and must all follow it.
+  task automatic run_notice_reports();
+    int     ids[$];
+    longint start;
+
+    max_cycles = 30000;
+    host_out_mode = READY_LOW;
+    core_reset(RESET_LOW_CYCLES, 1'b0);
+    start = cycle;
+    while (!engine_up && cycle - start < 6000)
+      step();
+    if (!engine_up)
+      fail("engine not up with host_out stalled");
+    write_register(REG_EPOCH_US, 1);
+    write_register(REG_IDLE_TIMEOUT, 1);
+
+    make_flows(ids, 3);
+    learn(ids, 1, 4000);
+    start = cycle;
+    while (table_model.occupied > 0 && cycle - start < 8000)
+      step();
+    if (seen_deletes == 0 || notice_seen || seen_reports != 0)
+      fail($sformatf("%0d scan DELETEs and %0d EXPIRED reports before the notice, notice seen %0d", seen_deletes,
+                     seen_reports, notice_seen));
+
+    host_out_mode = READY_HIGH;
+    start = cycle;
+    while (!notice_seen && cycle - start < 100)
+      step();
+    if (!notice_seen)
+      fail("no RESET_NOTICE once host_out_ready rose");
+    send_beat({PKT_NOP, 56'd0}, 1'b1);
+    wait_quiet();
+    if (seen_reports != seen_deletes)
+      fail($sformatf("%0d EXPIRED reports for %0d scan DELETEs queued behind the notice", seen_reports,
+                     seen_deletes));
+    check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
   // Resets asserted inside the clock period, with traffic running
   // ===========================================================================
   // A fraction of the period after a sample instant that misses the rising
@@ -2560,6 +2683,40 @@
                      name, flow.id, place, table_model.find(flow.id), seen_moves - moves, newcomer.failures));
   endtask
 
+  // Every coalescing entry: with all entries free, a burst of misses of new flows takes the entries in
+  // order, one flow each. Each flow gets a software INSERT once it is in the table, while its entry
+  // lingers, so the second INSERT must go to the location that the entry recorded.
+  task automatic sw_merge_every_entry(ref int others[$]);
+    fle_flow burst[$];
+    longint  start;
+
+    wait_quiet();
+    step(int'(regs.linger) + 40);
+    for (int entry = 0; entry < 32; entry++) begin
+      burst.push_back(fresh_flow());
+      offer_miss(burst[entry].id, 0);
+      others.push_back(burst[entry].id);
+    end
+
+    start = cycle;
+    foreach (burst[entry]) begin
+      while (!in_view(burst[entry].id) && cycle - start < 4000)
+        step();
+      if (!in_view(burst[entry].id)) begin
+        fail($sformatf("software merge entry %0d: flow %0d not learned", entry, burst[entry].id));
+        return;
+      end
+      burst[entry].change_action(rand32());
+      send_insert(burst[entry], 1'b1);
+    end
+    while (host_in_queue.size() > 0)
+      step();
+    wait_quiet();
+
+    foreach (burst[entry])
+      sw_merge_check($sformatf("entry %0d", entry), burst[entry], 1);
+  endtask
+
   task automatic run_sw_merge();
     int      others[$];
     int      merged[$];
@@ -2676,6 +2833,9 @@
     sw_merge_pinned("popped", popped);
     sw_merge_pinned("decided", decided);
     sw_merge_pinned("lingering", lingering);
+
+    // A software update in each coalescing entry
+    sw_merge_every_entry(others);
 
     // Expired: the sweep deletes the flow while its entry lingers, so the software insert inserts it
     // anew. The flow lies in row 0, which the sweep reads first, and misses just before an advance.
