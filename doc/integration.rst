@@ -173,7 +173,7 @@ The block has full scan. Table 3 gives the scan ports, and Table 4 the modes.
    shift   1          1            both clocks 10 ns, scan ports 3 ns each way
    ======  =========  ===========  ===============================================
 
-K is 40. The 23,964 scan flops form 39 ``core_clk`` chains of 614 or 615
+K is 40. The 23,967 scan flops form 39 ``core_clk`` chains of 614 or 615
 flops and one ``ref_clk`` chain of 10, so a full load takes 615 shift cycles
 (6.15 us at 100 MHz). The ``ref_clk`` chain must be clocked with ``ref_clk``
 during shift. In scan mode
@@ -211,8 +211,11 @@ macro arcs in every view are estimates.
 8 Floorplan
 ===========
 
-The block is 296 x 246 um (1.2:1), with its origin at the lower-left corner. It
-uses M1 to M7 for signals. M8 and M9 carry only its power mesh, on which the
+The block is 302 x 251 um (1.2:1, 75,802 um2), with its origin at the
+lower-left corner. Its netlist holds 86,715 cells and 23,971 registers after
+synthesis and about 117,000 cells placed with taps, the clock tree and repair
+buffers (run r15), against the 50,000 cells of the first plan, for the reasons
+given in the specification, section 5. It uses M1 to M7 for signals. M8 and M9 carry only its power mesh, on which the
 supply enters at the chip's bump points. The static IR drop inside the block is
 held to 3% of 0.63 V (18.9 mV per rail) from the M9 mesh down, so the chip's
 drop to that mesh must be budgeted outside it. Table 6 gives the pin edges.
@@ -222,15 +225,15 @@ drop to that mesh must be budgeted outside it. Table 6 gives the pin edges.
    ======  ==============================================  ===============  ========
    Edge    Interfaces                                      Span (um)        Layers
    ======  ==============================================  ===============  ========
-   West    hold query and answer                           y 157.44-201.72  M4, M6
-   West    misses                                          y 49.20-152.52   M4, M6
-   West    hits                                            y 19.68-44.28    M4, M6
-   North   commands to the flow table                      x 10-115         M5, M7
-   South   host queues, both directions                    x 10-115         M5, M7
-   East    clocks, resets, scan                            y 103.32-142.68  M4, M6
+   West    hold query and answer                           y 160.72-163.02  M4
+   West    misses                                          y 67.50-128.84   M4
+   West    hits                                            y 22.38-45.13    M4
+   North   commands to the flow table                      x 49.16-79.21    M5
+   South   host queues, both directions                    x 28.33-76.81    M5
+   East    clocks, resets, scan                            y 105.52-145.55  M4
    ======  ==============================================  ===============  ========
 
-The block keeps out of a 20 x 24 um area at x 98 to 118, y 97 to 121, for the
+The block keeps out of a 20 x 24 um area at x 110 to 130, y 136 to 160, for the
 chip's thermal and process monitor at the block's hot spot. It holds no cells
 of the block and no M1 to M4 metal, and the chip may place the monitor there
 and route it on M1 to M4. The position is fixed when the block's RTL is frozen.

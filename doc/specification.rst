@@ -29,8 +29,9 @@ every accepted command has been applied, and the rules of section 6.7 keep it
 so while lookups continue.
 
 The block is one flat level in the ASAP7 PDK with 12 SRAM macros, timed at
-850 MHz at SS, 0.63 V, 100 C. It was planned at about 50,000 standard cells,
-and its synthesis in run r03 gave 75,928 (section 5). It is not split into
+850 MHz at SS, 0.63 V, 100 C. It was planned at about 50,000 standard cells.
+Its frozen netlist has 86,715 cells and 23,971 registers after synthesis
+(run r15), for the reasons that section 5 gives. It is not split into
 a hierarchy because no unit is large enough to repay its own views, budgets and
 share of the IR-drop limit, and because both late changes (section 12) touch
 the two most central units.
@@ -254,7 +255,8 @@ The 32-row hit filters of section 6.5 later raised the register count to
 22,989 (commit 1881bce). The netlist placed in run r03 has 75,928 cells.
 The fixes for findings 18 to 24 of the design review, made after RTL
 freeze, raised the netlist to 86,403 cells and 23,968 registers (commit
-869bf20). Most of the 979 new registers hold the software replacement of
+869bf20), and those for findings 25 to 27 to 86,715 cells and 23,971
+registers (run r15). Most of the 979 new registers hold the software replacement of
 sections 6.2 and 6.3 (the location of each entry's flow and the stale state)
 and the tag hold masks of the check queue (section 6.2).
 
@@ -720,12 +722,12 @@ are swapped in after the floorplan, and the chains are stitched by location
 after global placement. There are K chains (``SCAN_CHAINS``) of at most 700
 flops, each in one clock domain, so the ``ref_clk`` flops form a chain of their
 own. No chain ends on the first stage of a synchroniser, so that the stage's
-output drives only the second stage. The netlist has 23,968 registers (commit
-869bf20), of which the four synchroniser flops of the two ``fle_reset_sync``
-are not scanned. The 23,954 ``core_clk`` scan flops need at least 35 chains
+output drives only the second stage. The netlist has 23,971 registers (run
+r15), of which the four synchroniser flops of the two ``fle_reset_sync``
+are not scanned. The 23,957 ``core_clk`` scan flops need at least 35 chains
 of 700, so 36 chains with the ``ref_clk`` chain. K is set to 40 to leave room,
 which gives 39 ``core_clk`` chains of 614 or 615 flops and one ``ref_clk``
-chain of 10 (run r10). Table 11 gives the modes.
+chain of 10 (run r15). Table 11 gives the modes.
 
 .. table:: Table 11. Modes
 
@@ -799,6 +801,8 @@ At 45% that asks for 73,822 um2 of core, and a 1.2:1 die whose core lies
 2.16 um inside it on each side gives that at a width of 302.4 um. The width
 is rounded down to 302 um and the height, 302 / 1.2, to 251 um, which
 starts at 45.3% of the 73,373 um2 of rows (run r11, last column of Table 13).
+The fixes for design review findings 25 to 27 then added 312 cells and three
+registers; that netlist covers 33,250 um2 and also starts at 45.3% (run r15).
 Coordinates below are in um from the lower-left corner of the die.
 
 8.2 Macros and channels
@@ -868,7 +872,10 @@ and the macro powers are the specification's). It lies between the
 register-file column and the macro rows, north-west of the die centre (x 151,
 y 125.5), among the coalescing, inserter and in-flight logic. It is a hard placement
 blockage and an M1 to M4 routing obstruction, and the standard-cell rows are
-cut around it, so the M1 rails and M2 followpins stop at its edges.
+cut around it, so the M1 rails and M2 followpins stop at its edges. Global
+placement keeps a 2 um ring around it free (a soft blockage), because cells
+packed against its edges left global routing too few M6 tracks to climb over
+it (run r12).
 
 8.4 Pins
 --------
@@ -878,7 +885,8 @@ pins may use M4 and M6 and north and south pins M5 and M7, and the pin placer
 put them all on M4 and M5. The west regions are fractions of the die height
 (0.64 to 0.82, 0.20 to 0.62 and 0.08 to 0.18), so that the hold pins face the
 in-flight table and the miss and hit pins the coalescing queue, and the east
-region is 0.42 to 0.58 of it.
+region is 0.42 to 0.58 of it. Pins stand at least four tracks apart, because
+at two the 240 miss data pins filled M4 at the top of their span (run r12).
 
 .. table:: Table 15. Pins by interface
 
