@@ -885,8 +885,9 @@ pins may use M4 and M6 and north and south pins M5 and M7, and the pin placer
 put them all on M4 and M5. The west regions are fractions of the die height
 (0.64 to 0.82, 0.20 to 0.62 and 0.08 to 0.18), so that the hold pins face the
 in-flight table and the miss and hit pins the coalescing queue, and the east
-region is 0.42 to 0.58 of it. Pins stand at least four tracks apart, because
-at two the 240 miss data pins filled M4 at the top of their span (run r12).
+region is 0.42 to 0.58 of it. The floorplan places the pins in these regions,
+and the flow's pin placement after global placement places them again within
+them, next to their logic.
 
 .. table:: Table 15. Pins by interface
 

@@ -52,16 +52,19 @@ the keep-out). Each run read ``congestion.rpt`` and a picture of the spot.
    r11   302 x 251 um, first try                 1         over the register files
    r11   register files 4.32 um apart            0         --
    r12   netlist with findings 25 to 27          2         keep-out edge, miss pins
-   r13   soft ring round the keep-out, pins      2         bank 0 channel mouth
-         four tracks apart
+   r13   soft ring round the keep-out            2         bank 0 channel mouth
    r14   channels 23.03 um (east 146 um)         6         west edge of the macro row
    r15   east 140 um again, supply via stacks    1         bank 0 channel mouth
          of four rows instead of seven
    ====  ======================================  ========  ============================
 
 The register files block M2 and M4 over the column's whole height, and three
-4.32 um passages cleared that spot. The keep-out's edge and the top of the
-miss pins cleared with the soft ring and the wider pin spacing. Wider bank
+4.32 um passages cleared that spot. The keep-out's edge cleared with the soft
+ring, and the spot at the top of the miss pins moved away with the new
+placement. r13 also asked the floorplan's pin placement for four tracks
+between pins, but the flow places the pins again after global placement with
+its own spacing, so the final pins did not move and the option was removed
+(the databases from ``3_2_place_iop`` on are the same without it). Wider bank
 channels (r14) moved the overflow to the west edge of the macro row and
 raised it to six tracks, so the 140 um of the plan stays. Four via rows give
 M6 8,056 more derated tracks (1,371,717 to 1,379,773) and left one track.

@@ -60,7 +60,4 @@ set_io_pin_constraint -pin_names [ports_matching {*clk *rst_n scan_*}] -region $
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-# Two tracks apart, the 240 miss data pins left M4 full at the top of their
-# span and global routing overflowed on M6 beside them (run r12)
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5 \
-  -min_distance 4 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 5
