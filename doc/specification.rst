@@ -880,7 +880,7 @@ it (run r12).
 8.4 Pins
 --------
 
-Table 15 gives the pins by interface as placed in run r11. West and east
+Table 15 gives the pins by interface as placed in run r15. West and east
 pins may use M4 and M6 and north and south pins M5 and M7, and the pin placer
 put them all on M4 and M5. The west regions are fractions of the die height
 (0.64 to 0.82, 0.20 to 0.62 and 0.08 to 0.18), so that the hold pins face the
@@ -894,13 +894,13 @@ them, next to their logic.
    ======  ==========================  ===========  ===================  ========
    Edge    Interfaces                  Pins         Span (um)            Layer
    ======  ==========================  ===========  ===================  ========
-   West    hold query and answer       25           y 160.72-163.02      M4
-   West    misses                      242          y 67.50-128.84       M4
-   West    hits                        15           y 22.38-45.13        M4
-   North   commands                    226          x 49.16-79.21        M5
-   South   host to engine, engine to   134          x 28.33-76.81        M5
+   West    hold query and answer       25           y 160.72-163.21      M4
+   West    misses                      242          y 62.99-90.06        M4
+   West    hits                        15           y 25.36-45.13        M4
+   North   commands                    226          x 52.72-93.42        M5
+   South   host to engine, engine to   134          x 29.77-80.94        M5
            host
-   East    clocks, resets, scan        6 + 2K = 86  y 105.52-145.55      M4
+   East    clocks, resets, scan        6 + 2K = 86  y 105.42-145.55      M4
    ======  ==========================  ===========  ===================  ========
 
 The east pins sit between the macro rows (y 86.16 to 164.64), in the mouth of
