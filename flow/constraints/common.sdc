@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # common.sdc : clocks, port budgets and exceptions for every mode
 # -----------------------------------------------------------------------------
-# The including file sets fle_mode (func, shift or flow) and core_period in ps.
+# The including file sets fle_mode (func, shift or flow) and core_period in ps,
+# and fle_views 1 for the timing views.
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -51,7 +52,11 @@ if {$fle_mode eq "func"} {
 # -----------------------------------------------------------------------------
 # Outside drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out, because the model would add the
+# clock port's driver to every arc of the block
+if {![info exists fle_views] || !$fle_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
