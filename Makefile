@@ -9,6 +9,7 @@ CONFIG  = signoff/$(TOP).toml
 
 include tools/flow.mk
 include tools/backend.mk
+include tools/views.mk
 include tools/checks.mk
 
 # -----------------------------------------------------------------------------
