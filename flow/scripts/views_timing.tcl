@@ -2,8 +2,8 @@
 # views_timing.tcl : Liberty timing model of one corner
 # -----------------------------------------------------------------------------
 # Run with VIEWS_DB, VIEWS_DIR, VIEWS_CORNER, VIEWS_LIBS, VIEWS_SDC and
-# VIEWS_OUTPUT set. Only the corner's own libraries are read: with several
-# corners in one session the fast model took the slow clock-to-output.
+# VIEWS_OUTPUT set. Only the corner's own libraries are read, so that no
+# model can take the delays of another corner.
 set views_dir $::env(VIEWS_DIR)
 set corner    $::env(VIEWS_CORNER)
 
