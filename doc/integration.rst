@@ -183,54 +183,200 @@ the reset pins act at once, so the tester must hold ``core_rst_n`` and
 7 Hand-off views
 ================
 
-Table 5 lists the views that the block hands over. Today ``make final``
-builds the GDS, the routed DEF and netlist and the parasitics (6_final.spef) from
-a clean checkout, and the SDC files are the mode files in
-``flow/constraints/``. The make target that also writes the abstract LEF and
-the Liberty timing models is not written yet. Timing views are to be
-generated for SS (0.63 V, 100 C) and FF, one corner a session. The SRAM macros have
-typical-only timing views, which the block's constraints derate by 10%, so the
-macro arcs in every view are estimates.
+7.1 Views
+---------
+
+``make views`` writes the hand-off views of one routed revision into the
+``views`` folder of its build folder, and ``BUILD`` names the revision
+(``build/balkhash_fle`` for the base). The target reads only the revision's
+final routed database, GDS and DEF and rebuilds nothing before them. On the
+base it took 78 s with 3 threads. Table 5 lists the views.
 
 .. table:: Table 5. Hand-off views
 
-   ===========  =================================================================
-   View         Content
-   ===========  =================================================================
-   GDS          the routed block merged with the standard-cell layouts. The
-                kit has no layout for the SRAM macros, so they stay as
-                references by name.
-   LEF          abstract with the outline, the pins and the routing obstructions,
-                open on M1 to M4 over the keep-out
-   Liberty      timing model of the ports at SS and FF
-   Netlist      the routed Verilog netlist, with scan chains stitched
-   SPEF         parasitics of the routed block
-   SDC          one file per mode, ``func`` and ``shift``
-   ===========  =================================================================
+   =======  ==============================  ======================================
+   View     Files                           Content
+   =======  ==============================  ======================================
+   GDS      ``balkhash_fle.gds``            the routed block merged with the
+                                            standard-cell layouts. The kit has no
+                                            layout for the SRAM macros, so they
+                                            stay as references by name.
+   LEF      ``balkhash_fle.lef``            abstract with the outline, the 728
+                                            signal pins, VDD and VSS and the
+                                            routing obstructions, open on M1 to
+                                            M4 over the keep-out
+   Liberty  ``balkhash_fle_ss.lib``,        one cell, ``balkhash_fle``, per
+            ``_tt.lib``, ``_ff.lib``        corner: SS 0.63 V 100 C, TT 0.70 V
+                                            25 C and FF 0.77 V 0 C
+   Netlist  ``balkhash_fle.v``              the routed Verilog netlist with the
+                                            scan chains stitched, without taps,
+                                            fillers and decaps
+   SPEF     ``balkhash_fle_ss.spef``,       parasitics of the routed block, one
+            ``_tt.spef``, ``_ff.spef``      file per corner
+   SDC      ``balkhash_fle_func.sdc``,      one file per mode, with propagated
+            ``balkhash_fle_shift.sdc``      clocks
+   =======  ==============================  ======================================
+
+Each Liberty model is written in a session of its own that reads only its
+corner's cell libraries, so that no model can take another corner's delays.
+A fast model with the slow clock-to-output would hide hold failures at the
+chip level. The models are written from the functional constraints without the outside
+driver (``flow/constraints/views.sdc``), because a driver on the clock port
+adds its delay to every arc. The sign-off modes keep the driver.
+
+The kit's extraction rules hold one model, so the three SPEF files come from
+one extraction and hold the same values. M8 and M9 take the resistance that
+the final report gives them, because the kit gives them none. The port
+budgets of each mode file refer to one register clock pin near the mean clock
+arrival at SS and FF, so they hold for this layout only. The mode files in
+``flow/constraints/`` find that register again on every layout.
+
+7.2 Timing in the models
+------------------------
+
+Every arc of a model counts from the block's clock pins, so the clock tree's
+insertion delay is inside each setup, hold and clock-to-output figure. The
+clock pins carry the insertion delay itself as minimum and maximum
+clock-tree arcs, with no source latency, together with a minimum pulse
+width and a minimum period. The chip balances its clock tree against these
+arcs, because the port budgets count from the mean clock arrival at the
+block's registers (the Balkhash-FLE specification, section 3). Table 6 gives
+figures of the base's models at the smallest input slew and load.
+
+.. table:: Table 6. Model figures of the base, views of run r15 (ps)
+
+   ====================================  ===============  ===============  ===============
+   Figure                                SS               TT               FF
+   ====================================  ===============  ===============  ===============
+   ``core_clk`` insertion, min / max     316.7 / 443.6    232.7 / 316.9    184.7 / 244.7
+   ``ref_clk`` insertion, min / max      69.3 / 72.4      53.1 / 55.6      43.5 / 45.6
+   ``cmd_valid`` clock-to-output, late   651.1            467.9            362.7
+   ``cmd_valid`` clock-to-output, early  499.8            356.1            274.0
+   ``cmd_ready`` setup                   109.5            65.1             46.4
+   ``cmd_ready`` hold                    208.3            161.3            133.4
+   ``core_clk`` minimum period (est.)    1,145.3          817.3            699.2
+   ``ref_clk`` minimum period (est.)     393.7            277.3            214.4
+   ====================================  ===============  ===============  ===============
+
+The setup and hold figures include the 35 ps setup and 8 ps hold
+uncertainty. The 5% on-chip variation and the 10% macro derate of the
+block's constraints are not in the arcs, so the chip must derate the block's
+arcs as its own cells. At SS the late clock-to-output of ``cmd_valid`` with
+no outside load was 650.7 ps in a timing session on the same layout without
+derates and 683.2 ps with them, against 651.1 ps in the model.
+
+Every output carries a late and an early clock-to-output arc, and the early
+one is the arc with ``sdf_cond``. Every input carries setup and hold against
+its clock. The reset pins carry setup only, because the constraints give
+them no hold requirement. ``scan_en`` and ``scan_mode`` are held at 0 in the
+functional mode, so they carry their capacitance and no arc, and their
+timing is given by the shift-mode SDC. The exceptions of the epoch tick
+crossing end at internal registers and are left out of the models, which
+changes no port arc.
+
+7.3 Estimates from the SRAM views
+---------------------------------
+
+The SRAM macros have typical-only timing views, which serve at every corner.
+No port arc passes through a macro. At SS with the views constraints, no
+timed path runs from an input to a macro input or from a macro output to an
+output (run r15). The port arcs therefore do not rest on the SRAM views.
+The minimum periods of Table 6 cover the register paths through the macros
+too, so they are estimates. The maximum clock-tree arc of ``core_clk`` ends at a macro's
+clock pin, but it holds only the tree's buffers and wires.
+
+7.4 Revisions
+-------------
+
+The two late changes of the Balkhash-FLE specification, section 12, are made
+on the base's routed database, with macros, pins and the clock tree frozen.
+Table 7 gives the state of each revision's views.
+
+.. table:: Table 7. Views by revision
+
+   ========  =======================  ==================================  ==========================
+   Revision  Build folder             Change against the base             Views
+   ========  =======================  ==================================  ==========================
+   base      ``build/balkhash_fle``   none                                built from run r15, check
+                                                                          passed
+   eco1      ``build/eco1``           4-bit class threshold in            open, the revision does
+                                      ``LEARN_CTRL``, about 20            not exist yet
+                                      instances in ``fle_coalesce``
+   eco2      ``build/eco2``           pinned lanes masked in the age      open, the revision does
+                                      compare of ``fle_bank``, 64         not exist yet
+                                      instances
+   ========  =======================  ==================================  ==========================
+
+Neither change adds or moves a port, so each revision's LEF pins and
+Liberty pins are expected to match the base's. Its GDS, netlist and SPEF will
+differ by the change's instances, and a port arc will change only where a
+changed cell lies on a port path. Its mode files may refer to another
+register near the mean clock arrival, because new flops join the clock
+leaves. None of this is checked until
+``make views BUILD=build/eco1`` and ``BUILD=build/eco2`` have run. The views
+check compares each revision's views with its own netlist, not with the
+base's.
+
+7.5 Check of the views
+----------------------
+
+``make views`` ends with ``views_check``, which fails unless all of these
+hold:
+
+- The LEF's signal pins are the netlist's ports, by name and direction, and
+  the LEF has VDD and VSS.
+- No LEF shape on M1 to M4 lies over the keep-out, which is taken from the
+  hard placement blockage of the final DEF.
+- Every port is a pin of each Liberty model with the netlist's direction,
+  and every port but ``scan_en`` and ``scan_mode`` has an arc.
+- The late and the early clock-to-output of ``cmd_valid`` fall strictly from
+  SS to TT to FF.
+
+``make views_check_case`` runs the check on views with ``hit_valid`` taken
+out of the LEF, an M2 shape added over the keep-out, ``miss_valid`` taken out
+of the TT model and the SS model given as the FF one. It passes only if each
+of these fails, and it did on the base's views. The views of run r15
+(commit feb0308) gave these lines among others:
+
+.. code-block:: text
+
+   PASS  lef pins                     728 signal pins, 728 ports
+   PASS  lef keep-out open            0 shapes on M1 M2 M3 M4 over the keep-out
+   PASS  liberty ff ports             728 pins, 728 ports
+   PASS  clock-to-output late         cmd_valid rise, ps: ss 651.09  tt 467.94  ff 362.68
+   PASS  clock-to-output early        cmd_valid rise, ps: ss 499.83  tt 356.12  ff 274.0
+   views check: PASS, 0 failed
+
+The check does not compare the LEF with the GDS, and no chip-level timing
+run has read the models. The functional SDC was read back without error in
+a session with the FF libraries only.
 
 8 Floorplan
 ===========
 
-The block is 296 x 246 um (1.2:1), with its origin at the lower-left corner. It
-uses M1 to M7 for signals. M8 and M9 carry only its power mesh, on which the
-supply enters at the chip's bump points. The static IR drop inside the block is
-held to 3% of 0.63 V (18.9 mV per rail) from the M9 mesh down, so the chip's
-drop to that mesh must be budgeted outside it. Table 6 gives the pin edges.
+The block is 302 x 251 um (1.2:1), with its origin at the lower-left corner.
+It uses M1 to M7 for signals. M8 and M9 carry only its power mesh, on which
+the supply enters at the chip's bump points. The static IR drop inside the
+block is held to 3% of 0.63 V (18.9 mV per rail) from the M9 mesh down, so
+the chip's drop to that mesh must be budgeted outside it. Table 8 gives the
+pin edges as the abstract of run r15 places them, by the centres of the
+outermost pins.
 
-.. table:: Table 6. Pin edges
+.. table:: Table 8. Pin edges
 
    ======  ==============================================  ===============  ========
    Edge    Interfaces                                      Span (um)        Layers
    ======  ==============================================  ===============  ========
-   West    hold query and answer                           y 157.44-201.72  M4, M6
-   West    misses                                          y 49.20-152.52   M4, M6
-   West    hits                                            y 19.68-44.28    M4, M6
-   North   commands to the flow table                      x 10-115         M5, M7
-   South   host queues, both directions                    x 10-115         M5, M7
-   East    clocks, resets, scan                            y 103.32-142.68  M4, M6
+   West    hold query and answer                           y 160.72-163.21  M4
+   West    misses                                          y 62.99-90.06    M4
+   West    hits                                            y 25.36-45.13    M4
+   North   commands to the flow table                      x 52.72-93.42    M5
+   South   host queues, both directions                    x 29.77-80.94    M5
+   East    clocks, resets, scan                            y 105.42-145.55  M4
    ======  ==============================================  ===============  ========
 
-The block keeps out of a 20 x 24 um area at x 98 to 118, y 97 to 121, for the
-chip's thermal and process monitor at the block's hot spot. It holds no cells
-of the block and no M1 to M4 metal, and the chip may place the monitor there
-and route it on M1 to M4. The position is fixed when the block's RTL is frozen.
+The block keeps out of a 20 x 24 um area at x 110 to 130, y 136 to 160, for
+the chip's thermal and process monitor at the block's hot spot. It holds no
+cells of the block and no M1 to M4 metal, and the chip may place the monitor
+there and route it on M1 to M4. The position is fixed when the block's RTL is
+frozen.
