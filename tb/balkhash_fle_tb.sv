@@ -1580,7 +1580,7 @@ module balkhash_fle_tb;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
-                            "requeue_pair"})) begin
+                            "requeue_pair", "sw_requeue"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1705,6 +1705,14 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "requeue_pair") begin
       run_requeue_pair();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "sw_requeue") begin
+      run_sw_requeue();
       finish_run();
     end
   end

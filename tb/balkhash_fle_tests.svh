@@ -2715,3 +2715,64 @@
     check_counters(1'b0);
     drain();
   endtask
+
+  // ===========================================================================
+  // Software insert that reaches its flow's entry through the re-queue register
+  // ===========================================================================
+  // A and B share a tag and both linger, A in the lower entry. A software INSERT of B merges into A's
+  // entry first, fails its key check and is re-queued. It then merges into B's entry, where its check
+  // must write the new action and pinned bit as for a direct merge.
+  task automatic sw_requeue_case(string name, int gap, ref int others[$]);
+    fle_flow first;
+    fle_flow second;
+    int      mismatches [2];
+    int      allocated [2];
+    int      drops [2];
+    longint  start;
+
+    first = fresh_flow();
+    do
+      second = make_flow(-1, -1, first.tag);
+    while (!pair_empty(int'(second.b0), int'(second.b1())));
+    others.push_back(first.id);
+    read_miss_counts(allocated[0], mismatches[0], drops[0]);
+
+    // B fails against A's entry and takes its own from the re-queue register
+    offer_miss(first.id, 0);
+    step(gap);
+    offer_miss(second.id, 0);
+    start = cycle;
+    while (!(in_table(first.id) && in_table(second.id)) && cycle - start < 2000)
+      step();
+    if (!in_table(second.id)) begin
+      fail($sformatf("software re-queue %s: flow %0d not learned", name, second.id));
+      return;
+    end
+    step(int'(regs.apply_cycles) + 12);
+
+    second.change_action(rand32());
+    send_insert(second, 1'b1);
+    while (host_in_queue.size() > 0)
+      step();
+    wait_quiet();
+    read_miss_counts(allocated[1], mismatches[1], drops[1]);
+    note($sformatf("software re-queue %s: %0d entries allocated, %0d key checks failed, %0d re-queue drops", name,
+                   allocated[1] - allocated[0], mismatches[1] - mismatches[0], drops[1] - drops[0]));
+    if (mismatches[1] - mismatches[0] < 2)
+      fail($sformatf("software re-queue %s: %0d key checks failed, the software insert did not meet A's entry",
+                     name, mismatches[1] - mismatches[0]));
+    sw_merge_check({"re-queued ", name}, second, 1);
+  endtask
+
+  task automatic run_sw_requeue();
+    int others[$];
+
+    max_cycles = 60000;
+    power_on();
+    configure(2, 120);
+    write_register(REG_LINGER, 250);
+    sw_requeue_case("lingering", 2, others);
+    check_learned(others);
+    check_counters(1'b0);
+    drain();
+  endtask

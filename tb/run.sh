@@ -30,6 +30,7 @@ runs=(
   "+test=random_ready +seed=7"
   "+test=requeue_reuse"
   "+test=requeue_pair"
+  "+test=sw_requeue"
 )
 
 # -----------------------------------------------------------------------------
