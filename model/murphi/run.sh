@@ -6,16 +6,18 @@ set -euo pipefail
 
 source_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${1:-build/model}
+threads=${MODEL_THREADS:-4}
 mkdir -p "$build_dir"
 
 status=0
-for model in protocol pipeline; do
-  rumur --threads 4 --pack-state off --output "$build_dir/$model.c" "$source_dir/$model.m"
+for model in protocol pipeline window rewind; do
+  rumur --threads "$threads" --pack-state off --output "$build_dir/$model.c" "$source_dir/$model.m"
   cc -O2 -mcx16 -o "$build_dir/$model" "$build_dir/$model.c" -lpthread
 
-  # A model past five minutes counts as a failure.
+  # A model past twenty minutes counts as a failure. The window model takes
+  # about 13 minutes at one thread.
   start=$(date +%s)
-  if timeout 300 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
+  if timeout 1200 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
     result=pass
   else
     result=FAIL
