@@ -541,9 +541,10 @@ overload a bank.
 -------------------------------
 
 The rules below keep the shadow equal to the flow table and lookups correct.
-The protocol models of section 13 check them with one exception. They were
-written to an earlier form of rule 4, which reserved 2 + ``kick_limit``
-entries at every start, and do not cover the rule as built.
+The protocol models of section 13 check them. The message and pipeline models
+were written to an earlier form of rule 4, which reserved 2 + ``kick_limit``
+entries at every start, and the start model checks the rule as built, with
+abstract buckets.
 
 1. A bucket is changed only under a lock that its owner takes before the read
    that the change depends on. The flow table applies an accepted command at
@@ -1113,14 +1114,22 @@ four banks (estimate).
 13.1 Models and results
 -----------------------
 
-The protocol of section 6.7 is model-checked in Murphi with two models, kept in
-``model/murphi`` and run by ``make model`` outside CI. The message model
-(protocol.m) holds the engine, the flow table and the lookup pipeline and
-exchanges registered messages between them. The pipeline model (pipeline.m)
-runs the coalescing entries, key checks, locks, bank read-modify-writes and the
-scanner cycle by cycle. In both, one rule firing is one ``core_clk`` cycle.
-Both were checked with rumur 2025.02.02 at 4 threads (commit 9249285). Table 21
-gives the results.
+The protocol of section 6.7 and the entry life of sections 6.1 to 6.3 are
+model-checked in Murphi with four models, kept in ``model/murphi`` and run by
+``make model`` outside CI. The message model (protocol.m) holds the engine,
+the flow table and the lookup pipeline and exchanges registered messages
+between them. The pipeline model (pipeline.m) runs the coalescing entries, key
+checks, locks, bank read-modify-writes and the scanner cycle by cycle. The
+window model (window.m) runs the M1 arbiter, M2, the check queue with its
+compare stage, the re-queue register, the hold masks, the linger count with
+its extension, stale entries, the allocation order, the key store with its
+read and write ports and the flow locations, against an inserter that starts,
+decides and commits in order. The start model (rewind.m) runs the inserter's
+start steps, lock entries, response queues, decisions, kick chain and rewind.
+In all four, one rule firing is one ``core_clk`` cycle. Table 21 gives the
+results. The message and pipeline models were checked with rumur 2025.02.02 at
+4 threads (commit 9249285), the window and start models with the same rumur at
+1 thread (commit 056b83b), in 600 MB and 81 MB.
 
 .. table:: Table 21. Model results
 
@@ -1129,10 +1138,22 @@ gives the results.
    ===========  ===============  =========  ===========  ========
    protocol.m   no error found   4,602,630  20,831,340   169
    pipeline.m   no error found   612,254    3,271,565    35
+   window.m     no error found   6,974,538  29,465,804   732
+   rewind.m     no error found   1,321,992  13,101,087   178
    ===========  ===============  =========  ===========  ========
 
+The window model reaches no error only with four checks turned off, one for
+each case of section 13.5 that it found (``CHECK_SOFTWARE_DROP``,
+``CHECK_REQUEUED_SOFTWARE``, ``CHECK_SOFTWARE_SECOND`` and
+``CHECK_FAILED_REVIVAL``). With a check off, the model takes the item or the
+revival of that case as not having happened and goes on. The start model
+reports two cover points, a rewind (hit 2,360 times) and a chain step down to
+its last eligible victim (hit 125,692 times).
+
 Each model was seen to fail on a deliberately broken rule. Table 22 gives the
-six variants, which are kept as patches in ``tests/cases/murphi``.
+six variants of the first two models, which are kept as patches in
+``tests/cases/murphi``. Table 23 gives those of the window and start models,
+each a one-line change of a copy of the model that was run and not kept.
 
 .. table:: Table 22. Broken variants
 
@@ -1159,6 +1180,33 @@ six variants, which are kept as patches in ``tests/cases/murphi``.
                                      re-queued
    ================================  ==========================  ========================  =======
 
+.. table:: Table 23. Broken copies of the window and start models
+
+   ==========  =====  ==============================  ===============================  =========
+   Model       Line   Broken rule                     Failure reported                 States
+   ==========  =====  ==============================  ===============================  =========
+   rewind.m    594    the insert in LOCK0 or BACKOFF  count of inserts waiting to      640
+                      not counted back at a rewind    start wrong
+   rewind.m    305    no rewind                       deadlock                         1,545
+   rewind.m    413    a start grant takes no lock     a started insert holds no lock   26
+   rewind.m    427    response queues kept at a       none (section 13.7)              1,321,992
+                      rewind
+   rewind.m    274    start ignores the count of      none (section 13.7)              1,321,992
+                      undecided inserts
+   window.m    444    re-queue register's hold mask   entry freed while a pending      2,070,148
+                      ignored                         miss of its key may need it
+   window.m    832    no replacement in place         flow inserted at two locations   1,803,440
+   window.m    510    a software write never makes    software insert neither in the   44,165
+                      the entry stale                 table nor reported failed
+   window.m    659    check queue room always set     check count out of range         2,092
+   window.m    847    the decided bucket unlocked     bucket written without its       6,172
+                      instead of the other            owner's lock
+   window.m    797    shadow written in the other     table differs from the shadow    6,172
+                      bucket                          in an unlocked slot
+   window.m    256    location names key 1 always     an entry's location names        8,396
+                                                      another flow
+   ==========  =====  ==============================  ===============================  =========
+
 13.2 What the models cover
 --------------------------
 
@@ -1182,29 +1230,58 @@ kicks, with ``kick_limit`` 2, 4 inserter lock entries and 1 scanner lock. It
 contains the M1 decision with exclusion masks, a 2-deep check queue, the key
 store's read port with inserter priority, the re-queue slot, the entry states,
 the inserter with its kick chain, single-port banks and the scanner's locked
-clear. It
-checks lock ownership of every bank write and clear, the table against the
-shadow, the order of moves, inserts and deletes, the exclusion rule, and the
-drain.
+clear. It checks lock ownership of every bank write and clear, the table
+against the shadow, the order of moves, inserts and deletes, the exclusion
+rule, and the drain.
 
-Neither model has the skid buffer, software inserts, the hit queue and filter,
-the key cache, more than one scanner lock, deferral by a full delete queue or
-overlapping kick chains, and neither detects livelock during a drain. The
-message model has chains of one kick only, and the pipeline model has no
-lookup pipeline and reads a bank row in one cycle. The replacement of a flow
-by a software insert (sections 6.2 and 6.3) is therefore checked by the
-testbench only.
+The window model has 2 entries, a 2-deep check queue, two keys of one tag and
+one slot in each of a key's two buckets. The miss port offers a miss of a key
+that is not in the table, or nothing, in every cycle. The host sends up to two
+software inserts of the second key, each while that key is not in the table or
+still has an entry. Other owners may move that key's flow from ``b0`` to
+``b1``, delete it, or fill and empty its slots with other flows, in a cycle in
+which neither bucket is locked. ``linger_cycles`` and ``apply_cycles`` are 1.
+The waits of the RTL are scaled down, as Table 24 gives, with the linger
+extension kept longer than the re-queue wait. The inserter pops as the RTL
+does and reads the record in the cycle after the pop, before that cycle's key
+store write. It then takes both locks and the flow's location, decides in
+place, ``b0``, ``b1`` or failed in the next cycle, and writes and pushes in the
+cycle after, in start order. The command port accepts at a free choice of
+cycle, and the flow table applies at acceptance.
 
-Both models were written to the earlier start rule, which reserved 2 +
-``kick_limit`` lock entries at every start. They do not yet cover the start
-rule of section 6.3, the rewind of the inserts behind a waiting chain, the
-early release of the unchanged bucket, or a chain that skips a victim held by
-another owner, which the models treat as a failed chain. Their lock entries
-number exactly 2 + ``kick_limit``, so a chain never waits for an entry in
-either model. The linger extension of section 6.2 is not modelled either. The
-pipeline model frees a lingering entry only when no check and no re-queued
-miss of its tag is outstanding. The RTL does the same with the hold masks of
-section 6.2, except that a miss does not hold the entry it merged into.
+.. table:: Table 24. Waits of the window model
+
+   ===============================  =====  =====
+   Wait                             RTL    Model
+   ===============================  =====  =====
+   re-queued miss dropped after     64     2
+   software insert forced after     64     2
+   re-queue settle                  63     1
+   linger extension                 127    2
+   ===============================  =====  =====
+
+The window model checks that a flow is never inserted at two locations, that a
+software action is never replaced by an older one, that every software insert
+ends in the table or in an INSERT_FAIL once traffic stops, that a re-queued
+software insert is not dropped, that no lingering entry is freed while a
+pending miss of its key has not been compared with it, that every bank write
+and accepted command is made under its owner's lock, that the check queue
+never overflows, that the table equals the shadow in every unlocked slot, and
+that an entry's location names its own flow.
+
+The start model has 3 insert contexts, 3 coalescing entries, 4 inserter lock
+entries, ``kick_limit`` 1, response queues of 2 buckets and bucket reads of 2
+cycles. Every insert has buckets of its own, so locks conflict through the
+number of free entries and through another owner, which may refuse any lock
+request. Bucket contents are a free choice at the decision and at the chain's
+check. It checks that a decision uses the responses of its own insert, that an
+insert starts only from an arrived record and is decided and committed once,
+that the count of inserts waiting to start is exact after every rewind, that a
+rewind drops only inserts that are started and undecided, that every started
+insert holds its locks, that at most two started inserts are undecided, that
+writes and pushes are made under the owner's locks, that no lock with an
+accepted command is aborted, and that traffic stopped in any state drains
+without deadlock.
 
 13.3 Decisions taken into this specification
 ---------------------------------------------
@@ -1254,7 +1331,74 @@ more than 127 cycles after the extension began, and K1 was inserted twice in
 29 of 60 trials of ``test=requeue_pair``. The hold masks of section 6.2 are the
 fix, covered by ``test=requeue_pair`` and ``test=requeue_reuse``.
 
-13.5 Checks not confirmed
+13.5 Counterexamples of the window model
+----------------------------------------
+
+The window model found four ways for a flow to be inserted twice or for a
+software insert to be lost. Each was kept as a check that can be turned off,
+so that the search could go on past it. K1 and K2 share a tag below.
+
+A re-queued software insert is dropped. A miss of K1 allocates e0. A software
+insert of K2 merges into e0, fails its key check and is re-queued. Misses of K1
+in every following cycle keep it out of M1 until the re-queue wait drops it,
+with no INSERT_FAIL (``CHECK_SOFTWARE_DROP``). This case was known from a
+review of the design and is tested in a separate change of the testbench.
+
+A re-queued software insert merges as a miss. A miss of K1 allocates e0, and a
+miss of K2 fails against e0 and is inserted from e1. A software insert of K2
+merges into e0, the lowest matching entry, fails its key check and is
+re-queued. It then merges into e1, and its key check passes. The re-queue
+register does not carry the software kind, so the check takes the item for a
+miss and writes nothing. K2 keeps the miss's action, unpinned, or its
+INSERT_FAIL reports the miss's record (``CHECK_REQUEUED_SOFTWARE``). The case
+is new. ``test=sw_requeue`` gives the same sequence at the ports with K2's
+entry lingering. On the design as it stands it fails with 2 errors: the flow
+holds the miss's action with pinned 0, and it was inserted once and replaced
+0 times instead of once.
+
+A failed entry is revived beside a new entry of its flow. A miss of K2
+allocates e0, and its chain fails because both buckets are full. A software
+insert of K2 merges into e0 in the cycle before e0 is freed. A new miss of K2
+finds e0 free and allocates e1. The software check then passes against e0 and
+writes the software record, which revives e0. Both entries insert K2
+(``CHECK_FAILED_REVIVAL``). This case was known from a review of the design
+and is tested in a separate change of the testbench.
+
+A software insert reaches M1 after its flow's entry has ended. The host sends
+a software insert of K2 while e0 lingers, and e0 is freed in that cycle. The
+insert allocates and inserts K2 a second time (``CHECK_SOFTWARE_SECOND``). The
+interface datasheet, section 5.1, gives this outcome for an entry that has
+ended, and the hold masks do not cover an insert that waits in the software
+register or the host port. It was not turned into a test.
+
+With one of the four checks turned on, the model reports that case first, after
+8,028 states (dropped), 72,936 (merged as a miss), 43,863 (revived) and
+356,283 (second insert). With the four checks off, no other failure was
+found. The check that a
+software action is never replaced by an older one never fired, so the model
+did not find the reported case of two software inserts of one flow applied in
+reverse order.
+
+13.6 What the models leave out
+------------------------------
+
+None of the models has the skid buffer, the hit queue and filter, more than
+one scanner lock or deferral by a full delete queue, and none detects livelock
+during a drain. The message model has chains of one kick only, and the
+pipeline model has no lookup pipeline and reads a bank row in one cycle. The
+window model has no kick chain, no key cache contents (a cache hit is a free
+choice while the inserter holds the read port), no ``miss_ready`` fall, a
+forced software insert that takes a cycle with no miss offered, and its
+inserter has fixed one-cycle steps instead of the lock, read and hold lead
+latencies. Its host sends software inserts of one key only, and other owners
+act on that key only. The start model has no bucket contents and no shared
+buckets, so a lock is refused only by a free choice, and with ``kick_limit`` 1
+a chain waits for an entry only before its first kick. Its rewind then always
+finds the reads of the rewound insert still in flight, so the clearing of the
+response queues at a rewind is not exercised (section 13.7). With 4 lock
+entries at most one insert is behind a waiting chain.
+
+13.7 Checks not confirmed
 -------------------------
 
 Some checks have not been seen to fail, so they are not known to bind:
@@ -1267,3 +1411,13 @@ Some checks have not been seen to fail, so they are not known to bind:
   learned keys share their buckets and chains never overlap.
 * ``linger_cycles`` one short fails only with 2 lookups in flight.
 * Livelock during a drain is not detected, only a repeating state.
+* In the start model, a rewind that keeps the response queues did not fail
+  (1,321,992 states, the same as the model), because the queues are always
+  empty when a rewind starts (section 13.6).
+* In the start model, a start that ignores the count of undecided inserts
+  did not fail (1,321,992 states), because with 3 contexts and 4 lock entries
+  the count never exceeds two, so the response queue check and the limit of
+  two undecided inserts are not known to bind.
+* The window model's check that a software action is never replaced by an
+  older one was not seen to fail, and neither were its checks of a released
+  free entry and of a command accepted without its owner's lock.
