@@ -1,16 +1,12 @@
 # -----------------------------------------------------------------------------
 # balkhash_fle.toml : sign-off configuration of the engine
 # -----------------------------------------------------------------------------
-include = "signoff/balkhash_fle.limits.toml"
-design  = "design.json"
+include = ["signoff/balkhash_fle.limits.toml", "signoff/revision_$variant.toml"]
 
-# =============================================================================
-# Built files
-# =============================================================================
-[files]
-synth = "build/balkhash_fle/synth/balkhash_fle.v"
-def   = "build/balkhash_fle/final/balkhash_fle.def"
-gds   = "build/balkhash_fle/final/balkhash_fle.gds"
+# The variant is the revision (base, eco1 or eco2) and selects the design
+# description and the built files, for example -D variant=eco1
+[vars]
+variant = "base"
 
 # =============================================================================
 # Modes
