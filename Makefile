@@ -30,6 +30,54 @@ model:
 	bash model/murphi/run.sh build/model
 
 # -----------------------------------------------------------------------------
+# Revisions eco1 and eco2
+# -----------------------------------------------------------------------------
+# A revision is a copy of rtl/, tb/ and model/ under build/, with the patches
+# of its folder in eco/ applied, and a design description that names the copy.
+# The base sources are never patched. A copy with the bench patch alone runs
+# the revision's bench on the base RTL.
+REVISIONS = eco1 eco2
+
+define revision_copy
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl tb model $(2)/
+	for patch in $(3); do patch -p1 -s -d $(2) < $$patch || exit 1; done
+	sed -e 's#"\(rtl\|tb\|model\)/#"$(2)/\1/#' -e 's#"tb"#"$(2)/tb"#' design.json > $(2)/design.json
+endef
+
+.PHONY: $(REVISIONS) $(addsuffix _bench,$(REVISIONS)) $(addsuffix _bench_base,$(REVISIONS))
+
+$(REVISIONS):
+	$(call revision_copy,$@,build/$@,eco/$@/rtl.patch eco/$@/bench.patch)
+
+$(addsuffix _bench,$(REVISIONS)): %_bench: %
+	bash build/$*/tb/run.sh $(abspath build/$*/bench)
+
+$(addsuffix _bench_base,$(REVISIONS)): %_bench_base:
+	$(call revision_copy,$*,build/$*_base,eco/$*/bench.patch)
+	bash build/$*_base/tb/run.sh $(abspath build/$*_base/bench)
+
+# Deliberate faults in the RTL of a revision, each of which a run of its bench
+# must catch
+ECO_CASES = eco1_threshold_above eco2_clear_only
+
+eco1_threshold_above_RUN = test=coalesce
+eco2_clear_only_RUN      = test=sweeps
+
+.PHONY: eco_cases $(addprefix case_,$(ECO_CASES))
+eco_cases: $(addprefix case_,$(ECO_CASES))
+
+$(addprefix case_,$(ECO_CASES)): case_%:
+	$(call revision_copy,$*,build/cases/$*,$(foreach part,rtl bench,eco/$(firstword $(subst _, ,$*))/$(part).patch) tests/cases/eco/$*.patch)
+	bash build/cases/$*/tb/run.sh $(abspath build/cases/$*/bench) | tee build/cases/$*/runs.txt; \
+	if grep -q '^FAIL  $($*_RUN) ' build/cases/$*/runs.txt; then \
+	  echo "PASS  $*: $($*_RUN) fails"; \
+	else \
+	  echo "FAIL  $*: $($*_RUN) passes"; exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 .PHONY: signoff signoff-function early ci
