@@ -12,8 +12,9 @@ concrete cases through it and recomputing its budgets. Table 1 gives every
 fault that was shown with a failing case, the fix that the Balkhash-FLE
 specification now carries and the bench run or flow run that covers it.
 Findings 14 to 17 came later, from the testbench and the protocol models, and
-findings 18 to 24 from a second review of the plan after RTL freeze. Each of
-them is kept in the same way. No requirement was relaxed.
+findings 18 to 24 from a second review of the plan after RTL freeze, and
+finding 25 from the review of the late changes. Each of them is kept in the
+same way. No requirement was relaxed.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -273,3 +274,17 @@ them is kept in the same way. No requirement was relaxed.
        then ends at five beats or more and is discarded by length. A one-beat
        marker fails when three beats were taken.
      - ``test=notice_cut`` (0 to 3 beats taken), ``test=resets``
+   * - 25
+     - Revision eco1 as planned: a 4-bit class threshold in ``LEARN_CTRL``
+       whose value 0 turns the filter off. With the field at 0, a miss of
+       class 5 is learned, although class 5 reaches the threshold 0 and the
+       rule drops every class at or above it.
+     - medium
+     - The threshold has 5 bits, ``LEARN_CTRL[12:8]``, holding 1 to 16 with
+       reset value 16, which no class reaches. A write of 0 or above 16
+       stores and reads back 16, so the field never holds a value that the
+       rule does not govern, and a write in the base's format leaves the
+       filter off. Learn enable 0 still drops every class.
+     - ``test=coalesce`` of revision eco1 (thresholds at reset, 0, 1, 15,
+       17 and 31 with every class, a change in mid-traffic and after a core
+       reset)

@@ -111,7 +111,8 @@ falls for a cycle only when a software insert that has waited 64 cycles takes
 the coalescing stage over a stream of misses with no idle cycle.
 
 Each accepted miss has exactly one of the outcomes of Table 3, in the cycle
-after it is registered.
+after it is registered. Revision eco1 adds a class threshold to the class
+drop (section 9.1).
 
 .. table:: Table 3. Miss outcomes
 
@@ -302,7 +303,8 @@ testbench.
 6.1 Register map
 ----------------
 
-Registers are 32 bits wide and are reached with WRITE and READ packets. A
+Registers are 32 bits wide and are reached with WRITE and READ packets.
+Table 7 gives the base, and section 9.1 the field that revision eco1 adds. A
 write to a read-only or unused address is ignored. A clamp acts on the bits
 of its field only, so that writing 16 to KICK_LIMIT stores 0. A read of an unused
 address returns 0. Table 7 gives the map. Fields not shown read 0.
@@ -368,7 +370,8 @@ The engine counts microseconds of ``ref_clk`` and advances the 8-bit epoch
 every ``EPOCH_US`` microseconds. Each advance starts a sweep when sweep
 enable is set and no sweep is running. A sweep visits every bucket and takes
 at most 2,048 cycles. A valid slot whose age, the current epoch minus its
-stamp modulo 256, is at least ``IDLE_TIMEOUT`` is expired. The sweep clears
+stamp modulo 256, is at least ``IDLE_TIMEOUT`` is expired. In revision eco2 a
+pinned slot never expires (section 9.2). The sweep clears
 expired slots, sends one DELETE per bucket and one EXPIRED report. A bucket
 that it cannot lock, or whose delete cannot be queued, is counted in
 SCAN_DEFERRED and visited again by the next sweep. A deferred slot's stamp is
@@ -460,3 +463,73 @@ write of a single-port stamp macro. Distinct flows hitting one bank every
 second cycle, while inserts and a sweep use that bank, exceed what the macro
 can carry, and some of those hits are dropped and counted. The measured drop
 rate for that case is given in the specification.
+
+9 Revisions
+===========
+
+The engine is built in three revisions from one design: the base, eco1 and
+eco2. Each revision differs from the base only as this section gives, and
+eco1 and eco2 do not contain each other's change.
+
+9.1 Revision eco1, class threshold
+----------------------------------
+
+Revision eco1 adds a class threshold to ``LEARN_CTRL``. A miss whose class is
+at or above the threshold is dropped like a miss of a masked class. Table 10
+gives the register of this revision.
+
+.. table:: Table 10. LEARN_CTRL in revision eco1
+
+   =======  ==========  ====  ==========  ===========================================
+   Address  Name        Type  Reset       Fields
+   =======  ==========  ====  ==========  ===========================================
+   0x01     LEARN_CTRL  RW    0x00001001  [0] learn enable; [12:8] class threshold,
+                                          1 to 16, 0 and values above 16 stored as
+                                          16; [31:16] class mask, bit c drops class c
+   =======  ==========  ====  ==========  ===========================================
+
+At the reset value of 16 no class reaches the threshold, so the revision
+behaves as the base until software lowers it. A write of 0 to the field also
+stores 16, so that a ``LEARN_CTRL`` write in the format of the base, with bits
+[12:8] at 0, leaves the filter off. Every class can still be dropped by
+clearing learn enable. A core reset returns the field to 16.
+
+Table 11 gives the outcome that replaces the class drop of Table 3.
+
+.. table:: Table 11. Class drop in revision eco1
+
+   ===========  ===================================================  ===============
+   Outcome      Condition                                            Counter
+   ===========  ===================================================  ===============
+   class drop   learning disabled, class bit set in the mask, or     MISS_DROP_CLASS
+                class at or above the threshold
+   ===========  ===================================================  ===============
+
+The threshold acts where the mask acts. It filters misses from the port and
+software INSERTs, and it does not filter a miss that is offered again after a
+failed key check, because that miss passed the filter when it was first
+offered. A WRITE that changes the threshold acts on misses and software
+INSERTs that reach the coalescing stage after it has executed. A miss that was
+accepted at the port before the WRITE beat was transferred is judged with the
+old value, and one accepted more than 8 cycles after it with the new value.
+Misses that have already merged or allocated an entry, are being checked or
+wait to be offered again are not dropped by a later change, and an entry that
+was allocated before the change still leads to its insert.
+
+9.2 Revision eco2, pinned flows never age
+-----------------------------------------
+
+In revision eco2 a pinned slot is never expired, whatever its age. The sweep
+neither deletes nor reports it, does not count it in SCAN_DEFERRED and does
+not lock its bucket for it, so a bucket whose expired slots are all pinned is
+never held because of the sweep. Every other slot ages as in section 6.3, and
+the sweep still takes at most 2,048 cycles.
+
+Software sets or clears the pinned bit of a flow only with an INSERT that
+merges into the flow's entry while the entry lives (section 5.1), and that
+INSERT also sets the stamp to the current epoch. An unpinned flow therefore
+ages from the stamp of that INSERT. A software INSERT of a flow whose entry has
+ended inserts it a second time, so a flow that stays pinned after its entry
+has ended leaves the table only through a core reset. Software must budget the
+slots that it pins.
+

@@ -317,7 +317,8 @@ waiting 64 cycles.
 
 The outcomes and drops seen at the port are given in the Balkhash-FLE interface
 datasheet, section 3.1. A class drop is decided in M1, and a merge that finds
-the check queue full is dropped in M2. A software insert that takes M1 over a
+the check queue full is dropped in M2. Revision eco1 adds a class threshold to
+the class drop (section 12.1). A software insert that takes M1 over a
 waiting miss leaves that miss in the skid buffer, which is why ``miss_ready``
 can fall for a cycle.
 
@@ -470,7 +471,8 @@ A sweep starts at an epoch advance when sweep enable is set, the engine is
 initialised and no sweep is running. It reads rows 0 to 255 of the four banks
 in parallel, one row counter per bank, without locks. The bank compares the 16
 lanes of each row and returns a lane as expired when it is valid and the
-current epoch minus its stamp, modulo 256, is at least ``idle_timeout``. The
+current epoch minus its stamp, modulo 256, is at least ``idle_timeout``. In
+revision eco2 a pinned lane is never expired (section 12.2). The
 scanner read is granted at least once every 6 cycles in each bank, because the
 bank forces it over hits and inserter reads once it has waited 5 cycles.
 
@@ -1088,24 +1090,131 @@ crowded-queue rule (commit a852328).
 ===========================
 
 Both changes come after netlist freeze, with macros, pins and the clock tree
-frozen. Each is a script on the frozen routed database with its RTL patch in
-``eco/``, adds at most 150 instances and moves at most 1% of the placed ones.
-Placement density around M1 of ``fle_coalesce`` and around the age compare of
-``fle_bank`` stays under 60% to leave room for them. New flops join the nearest
-clock leaf and scan chain.
+frozen, and each makes a revision of the one sign-off configuration (``eco1``
+and ``eco2``, Table 1). A revision is built from the base by an RTL patch and a
+testbench patch kept in ``eco/``, which ``make eco1`` and ``make eco2`` apply to
+a copy of the sources under ``build/``, so that the base RTL stays as frozen
+and ``make`` still rebuilds the base. Both revisions start from the base, and
+neither contains the other. The layout of each revision is a script on the
+base's routed database, adds at most 150 instances and moves at most 1% of the
+placed ones. Placement density around M1 of ``fle_coalesce`` and around the
+age compare of ``fle_bank`` stays under 60% to leave room for them. New flops
+join the nearest clock leaf and scan chain. The interface datasheet, section 9,
+gives what each revision changes at the ports and registers.
 
-The first change adds a 4-bit class threshold to ``LEARN_CTRL``. A miss whose
-class is at or above the threshold is dropped in M1 and counted as a class
-drop, in the same cycle as the class mask. Every 4-bit value would drop at
-least class 15, so the threshold 0 turns the filter off and is the reset value.
-The change needs 4 flops, a 4-bit compare, one gate into the drop condition and
-the read path of the field, about 20 instances (estimate).
+12.1 Revision eco1, class threshold
+-----------------------------------
 
-The second change keeps pinned flows from ageing. The age compare of
-``fle_bank`` masks every lane whose pinned bit is set, so the scanner neither
-reports nor clears such a slot. The scan read and the locked clear must use the
-same compare, so that the change is one gate per lane, 64 instances over the
-four banks (estimate).
+The plan gave ``LEARN_CTRL`` a 4-bit threshold, with 0 turning the filter off.
+That contradicts the rule that a class at or above the threshold is dropped,
+because every class reaches 0 (design review, finding 25). The revision gives
+the threshold 5 bits, ``LEARN_CTRL[12:8]``, which hold 1 to 16. The reset value
+is 16, which no 4-bit class reaches, so the revision behaves as the base after
+reset. A write of 0 or of a value above 16 stores 16. A threshold of 0 would
+drop every class, which clearing learn enable already does, and storing 0 as
+16 keeps the filter off when software written for the base writes
+``LEARN_CTRL`` with bits [12:8] at 0. Table 23 gives the rules that the
+revision settles.
+
+.. table:: Table 23. Class threshold rules
+
+   =====================  =====================================================
+   Item                   Rule
+   =====================  =====================================================
+   Drop condition in M1   learn enable clear, class bit set in the mask, or
+                          class at or above the threshold
+   Items filtered         misses from the port and software inserts, as by the
+                          mask; a re-queued miss passed the filter when it
+                          first entered M1 and is not filtered again
+   Threshold change       acts on items that enter M1 after the WRITE has
+                          executed; items that merged or allocated before, sit
+                          in the check queue or the re-queue register, and the
+                          inserts of allocated entries are not affected, and a
+                          miss still in the skid buffer is judged when it
+                          reaches M1
+   Counter                MISS_DROP_CLASS, in the same cycle as a mask drop;
+                          no counter is added
+   Core reset             the threshold returns to 16
+   =====================  =====================================================
+
+The flops keep the value 16 as 0, so that the threshold needs 4 flops on the
+clock gate of ``LEARN_CTRL``. The rest is the write clamp (4 gates), the compare
+of the 4-bit class with the threshold, one term in the drop condition and the
+5-bit read path, about 25 instances (estimate, not yet synthesised). The
+compare starts from flops and runs beside the mask lookup, so the
+merge-or-allocate loop gains one gate level at most.
+
+12.2 Revision eco2, pinned flows never age
+------------------------------------------
+
+The age compare of ``fle_bank`` returns no pinned lane as expired. The sweep
+read and the locked clear take the same compare, so the scanner neither
+reports, locks nor clears a bucket for a pinned slot, and a locked clear or a
+deferral leaves a pinned slot and its stamp as they are. The change is one
+gate input per lane, 64 instances over the four banks (estimate, not yet
+synthesised). The stamp of a pinned slot may wrap, which is harmless because
+its age is not used.
+
+Software changes a flow's pinned bit only with an INSERT that merges into the
+flow's entry while the entry lives, and the replacement of section 6.3 writes
+the slot with the new pinned bit and the current epoch under the inserter's
+two locks. A pin or unpin can therefore not change a slot between the sweep
+read and the locked clear unnoticed. When the inserter holds the bucket as
+the scanner asks for its lock, the lock is refused and the bucket deferred,
+and the next sweep reads the new word. When the scanner locks first, the
+clear deletes the flow, which clears the entry's location, and the software
+record inserts the flow again as a new flow. A pin that lands before the sweep
+read leaves the flow unexpired. An unpinned flow ages from the stamp of the
+unpinning INSERT.
+
+A software INSERT of a flow whose entry has ended inserts it a second time
+(interface datasheet, section 5.1). A flow that stays pinned after its entry
+ends can therefore be neither unpinned nor aged, and leaves the table only
+through a core reset. Software must budget the slots that it pins.
+
+A bank whose every slot is pinned and expired costs the sweep its reads and
+nothing else, so the sweep bound of section 11.3 holds. Table 24 gives the
+directed cases of the two revisions and what they show on the base RTL.
+
+.. table:: Table 24. Directed cases of the revisions
+
+   ========  ====================  ====================================  ==============================  ========================
+   Revision  Run                   Case                                  Revision RTL                    Base RTL
+   ========  ====================  ====================================  ==============================  ========================
+   eco1      ``test=coalesce``     one new flow of every class at the    each class at or above the      ``LEARN_CTRL`` reads
+                                   reset value and after writes of 0,    threshold dropped and counted,  without the field,
+                                   1, 15, 17 and 31, and at 8 with two   the others learned              classes 1 to 15 learned
+                                   classes masked                                                        at 1
+   eco1      ``test=coalesce``     software inserts of classes 7, 8 and  class 7 inserted, 2 drops       all three inserted
+                                   15 at threshold 8
+   eco1      ``test=coalesce``     entries allocated before a change to  inserted, and the re-queued     a later miss of the
+                                   10, a miss re-queued before a change  miss learned                    class inserted
+                                   to 12
+   eco1      ``test=coalesce``     threshold 16 to 9 to 16 under one     new value from 1 cycle after    class 9 learned
+                                   miss every 4 cycles                   the WRITE beat, both ways       throughout
+   eco1      ``test=coalesce``     core reset with the threshold at 3    reads 16, every class learned   not reached, the run
+                                                                                                         stops at 60 errors
+   eco2      ``test=sweeps``       a pinned and an unpinned flow in one  only the unpinned flow          all six flows deleted,
+                                   bucket, four pinned flows in another  deleted, no hold answer 1 in 5  17 hold answers 1
+                                   queried every cycle, idle timeout 1   sweeps
+   eco2      ``test=sweeps``       all 4,096 slots of bank 0 pinned and  no delete, no deferral,         pinned slots deleted,
+                                   expired                               longest sweep 1,280 cycles      the run stops at 60
+                                                                                                         errors
+   eco2      ``test=expiry_race``  pin at 16 offsets from the sweep      pin before the read 2, between  every pinned flow
+                                   read of the flow's row, unpin at the  read and clear 7, after the     deleted
+                                   same offsets                          clear 7, each flow kept; every
+                                                                         unpinned flow gone by the next
+                                                                         sweep
+   ========  ====================  ====================================  ==============================  ========================
+
+The figures come from ``make eco1_bench`` and ``make eco2_bench``, and the
+base column from ``make eco1_bench_base`` and ``make eco2_bench_base``, which
+run each revision's testbench on the base RTL (patches of commits c9a8a18 and
+b48578a). On the base RTL the revision's testbench also fails ``test=resets``
+and ``test=random_ready`` of eco1, which read ``LEARN_CTRL`` back without the
+field, and ``test=coalesce`` and ``test=sw_merge`` of eco2, whose sweeps
+delete the flows that software inserted pinned. Every other run passes
+there.
 
 13 Protocol model results
 =========================
