@@ -1216,6 +1216,21 @@ field, and ``test=coalesce`` and ``test=sw_merge`` of eco2, whose sweeps
 delete the flows that software inserted pinned. Every other run passes
 there.
 
+The sign-off command's function checks were run on each revision with
+``-D variant=eco1`` and ``-D variant=eco2`` (design and bench pass). Both
+mutant draws are the base's draw of the revised RTL and hold no mutant in
+the lines that the revisions change. Each caught 23 of 30 mutants over all
+modules (76.7%, against 85%) and 18 of 20 in control logic, with the
+survivors of run r10. Two deliberate faults in the revisions' RTL, kept in
+``tests/cases/eco`` and run by ``make eco_cases``, are caught instead. A
+threshold compare that drops only the classes above the threshold fails
+``test=coalesce`` at threshold 1 (class 1 learned). A sweep read that ignores
+the pinned bit, with the mask only in the locked clear, fails
+``test=sweeps`` with 35 hold answers 1 for the bucket of four pinned flows
+and 3,184 deferred buckets in the pinned bank. It also fails the drains of
+``test=coalesce`` and ``test=sw_merge`` and an unpinned flow of
+``test=expiry_race`` that went one sweep late.
+
 13 Protocol model results
 =========================
 
