@@ -167,6 +167,26 @@ read_sdc $::env(FLE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Timing repair may remove the one buffer between a port and its logic, which
+# sign-off requires (host_out_ready lost it here in run r16), so each such
+# buffer is kept from here on.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[is_repeater $inst]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+utl::info FLW 934 "$port_buffers port buffers kept through repair"
+
+# -----------------------------------------------------------------------------
 # Timing repair, slow and fast corners
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
