@@ -85,9 +85,12 @@ $(addprefix case_,$(ECO_CASES)): case_%:
 
 # The whole layout, every check of the sign-off command, then the project's
 # own scripts, which run even when the command fails
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
