@@ -1739,6 +1739,8 @@ module balkhash_fle_tb;
       run_insert_rate();
       next_part();
       run_insert_mixed();
+      next_part();
+      run_moved_hit();
       finish_run();
     end
   end

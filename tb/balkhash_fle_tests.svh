@@ -2583,6 +2583,108 @@
     check_counters(1'b0);
   endtask
 
+  // A chain moves a flow with an old stamp into lane 15 of a bank-0 row whose only filter entry holds
+  // that lane, in the epoch in which the flow there was hit. The move must take the lane out of the
+  // filter, or the next hit of the moved flow is discarded and the flow expires by its old stamp.
+  // Eleven hits to other rows come first, so that one of the two corners takes filter entry 11, also
+  // when one of those hits joins a stale entry. In each corner the pair of buckets high and far is full
+  // of flows that can only move to each other, and the mover sits in far with its table-0 bucket (low)
+  // full, in which only the flow in slot 3 can move on.
+  task automatic moved_hit_corner(int row, int high, int far, int spare, output fle_flow leaver,
+                                  output fle_flow mover);
+    int others[$];
+    int low;
+    low = row_bucket(0, row, 3);
+    for (int i = 0; i < 7; i++)
+      others.push_back(make_flow(high, high ^ far).id);
+    for (int i = 0; i < 3; i++)
+      others.push_back(make_flow(low, low ^ far).id);
+    leaver = make_flow(low, low ^ spare);
+    mover  = make_flow(low, low ^ far);
+    foreach (others[i])
+      learn_one(others[i]);
+    learn_one(leaver.id);
+    learn_one(mover.id);
+    if (table_model.find(leaver.id) != low * 4 + 3 || table_model.find(mover.id) != (2048 + far) * 4 + 3)
+      fail($sformatf("moved hit: flow to move on at %0d, mover at %0d", table_model.find(leaver.id),
+                     table_model.find(mover.id)));
+  endtask
+
+  task automatic run_moved_hit();
+    int      fillers[$];
+    int      rows[$];
+    int      highs[$];
+    int      fars[$];
+    int      epoch_hits;
+    int      now;
+    int      moves;
+    longint  start;
+    fle_flow leavers [2];
+    fle_flow movers [2];
+    fle_flow newcomer;
+
+    max_cycles  = 60000;
+    hits_credit = 1'b1;
+    power_on();
+    configure(2, 5);
+    distinct_buckets(rows, 2, 0, 256);
+    distinct_buckets(highs, 2, 1024, 1024);
+    distinct_buckets(fars, 4, 0, 2048);
+    for (int corner = 0; corner < 2; corner++)
+      moved_hit_corner(rows[corner], highs[corner], fars[corner], fars[corner + 2], leavers[corner],
+                       movers[corner]);
+    distinct_buckets(rows, 13, 0, 256);
+    for (int i = 2; i < 13; i++)
+      fillers.push_back(make_flow(row_bucket(0, rows[i], pick(4))).id);
+    learn(fillers, 2);
+
+    // Three advances on, so that the movers' stamps are old, then the hits and the chains in one epoch
+    for (int i = 0; i < 3; i++)
+      wait_epoch_advance(int'(epoch_cycles()) + 600);
+    read_epoch(epoch_hits);
+    foreach (fillers[i]) begin
+      hit_script.push_back(fillers[i]);
+      repeat (7)
+        hit_script.push_back(-1);
+    end
+    for (int corner = 0; corner < 2; corner++) begin
+      hit_script.push_back(leavers[corner].id);
+      repeat (7)
+        hit_script.push_back(-1);
+    end
+    while (hit_script.size() > 0)
+      step();
+    for (int corner = 0; corner < 2; corner++) begin
+      newcomer = make_flow(highs[corner], highs[corner] ^ fars[corner]);
+      moves    = seen_moves;
+      learn_one(newcomer.id);
+      if (seen_moves - moves != 2 || table_model.find(movers[corner].id) != row_bucket(0, rows[corner], 3) * 4 + 3
+          || table_model.find(newcomer.id) != (2048 + fars[corner]) * 4 + 3)
+        fail($sformatf("moved hit: %0d moves, mover at %0d, new flow at %0d", seen_moves - moves,
+                       table_model.find(movers[corner].id), table_model.find(newcomer.id)));
+    end
+    for (int corner = 0; corner < 2; corner++)
+      hit_script.push_back(movers[corner].id);
+    step(8);
+    read_epoch(now);
+    if (now != epoch_hits)
+      fail($sformatf("moved hit: hits began in epoch %0d and ended in %0d", epoch_hits, now));
+
+    // An early expiry also fails in the DELETE check
+    start = cycle;
+    while ((in_table(movers[0].id) || in_table(movers[1].id)) && real'(cycle - start) < 8.0 * epoch_cycles())
+      step(64);
+    for (int corner = 0; corner < 2; corner++) begin
+      fle_flow mover;
+      mover = movers[corner];
+      note($sformatf("moved hit: mover deleted %0.1f epochs after its hit in lane 15 of row %0d",
+                     real'(mover.delete_cycle - mover.hit_cycle) / epoch_cycles(), rows[corner]));
+      if (mover.delete_cycle < 0 || real'(mover.delete_cycle - mover.hit_cycle) < 4.0 * epoch_cycles())
+        fail($sformatf("moved hit: mover of row %0d not expired by the stamp of its hit", rows[corner]));
+    end
+    check_counters(1'b0);
+  endtask
+
   // ===========================================================================
   // Software insert merging into the entry of a missed flow
   // ===========================================================================
