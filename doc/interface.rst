@@ -490,17 +490,23 @@ Table 9 gives the rates that the engine sustains.
    =====================================  ======================================
    misses                                 one per cycle, no gap
    hits                                   one per cycle, one bank every second
-                                          cycle, no drop
+                                          cycle, no drop while no sweep or
+                                          insert uses that bank
    inserts into a bucket with room        one per 4 cycles on average
    full sweep of 16,384 slots             2,048 cycles at most
    hold answer                            3 cycles after the query, exactly
    =====================================  ======================================
 
 Each hit to a flow not yet stamped in the current epoch costs a read and a
-write of a single-port stamp macro. Distinct flows hitting one bank every
-second cycle, while inserts and a sweep use that bank, exceed what the macro
-can carry, and some of those hits are dropped and counted. The measured drop
-rate for that case is given in the specification.
+write of a single-port stamp macro, so distinct flows hitting one bank every
+second cycle fill that macro alone. Every sweep or insert that uses the bank
+then displaces hit updates, which are dropped and counted in ``HIT_DROPS``.
+A sweep alone displaces about 100 of them: a directed trial outside the
+testbench, with 6,807 hits to 1,017 flows in bank 0 over 8 epochs of 2 us
+and a sweep in each, dropped 708, and none with the sweep held off. Hits that
+repeat flows already stamped in the epoch are absorbed by the bank's filter
+and are not dropped. The drop rate measured with inserts is given in the
+specification.
 
 9 Revisions
 ===========
