@@ -36,11 +36,12 @@ model:
 # A revision is a copy of rtl/, tb/ and model/ under build/, with the patches
 # of its folder in eco/ applied, and a design description that names the copy.
 # The base sources are never patched. A copy with the bench patch alone runs
-# the revision's bench on the base RTL.
+# the revision's bench on the base RTL. A new copy leaves the revision's
+# synthesis and layout in place.
 REVISIONS = eco1 eco2
 
 define revision_copy
-	rm -rf $(2)
+	rm -rf $(2)/rtl $(2)/tb $(2)/model $(2)/design.json
 	mkdir -p $(2)
 	cp -r rtl tb model $(2)/
 	for patch in $(3); do patch -p1 -s -d $(2) < $$patch || exit 1; done
@@ -77,6 +78,9 @@ $(addprefix case_,$(ECO_CASES)): case_%:
 	else \
 	  echo "FAIL  $*: $($*_RUN) passes"; exit 1; \
 	fi
+
+# Synthesis and layout of a revision, make eco2_layout
+include tools/eco.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
