@@ -241,3 +241,31 @@ proc eco_report_timing {title report_file {endpoints {}}} {
   report_tns -max >> $report_file
   report_tns -min >> $report_file
 }
+
+# =============================================================================
+# Removal and added logic
+# =============================================================================
+proc eco_remove_cell {inst} {
+  eco_touch_inst $inst
+  eco_note "REMOVED [$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+}
+
+# Cells of a small flat netlist, its ports joined to the nets in the dict
+# and its wires made anew, every name under the prefix
+proc eco_add_netlist {path prefix ports near} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set nets $ports
+  foreach {-> master name pins} [regexp -all -inline {(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+    set inst [eco_add_cell $master "${prefix}_[string trim $name {\\_}]" $near]
+    foreach {-> pin net_name} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+      set net_name [string trim $net_name]
+      if {![dict exists $nets $net_name]} {
+        dict set nets $net_name [eco_new_net "${prefix}_net[string trim $net_name {\\_}]"]
+      }
+      eco_connect $inst $pin [dict get $nets $net_name]
+    }
+  }
+}
