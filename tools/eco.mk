@@ -27,11 +27,19 @@ $(addsuffix _synth,$(REVISIONS)): %_synth: %
 $(addsuffix _layout,$(REVISIONS)): %_layout: %_synth
 	$(MAKE) --no-print-directory eco_layout BUILD=build/$* REVISION=$*
 
+# Added logic that a revision synthesises on its own, eco/REVISION/NAME.sv
+# with its module NAME
+ECO_LOGIC = $(wildcard eco/$(REVISION)/*.sv)
+
 eco_layout:
 	test -f $(BASE_RESULTS)/6_final.odb
-	mkdir -p $(RESULTS) $(BUILD_DIR)/reports/asap7/balkhash_fle/base
+	mkdir -p $(RESULTS) $(BUILD_DIR)/reports/asap7/balkhash_fle/base $(BUILD_DIR)/logs
 	rm -f $(RESULTS)/7_* $(RESULTS)/6_*
+	$(foreach source,$(ECO_LOGIC),ECO_LOGIC_RTL=$(source) ECO_LOGIC_TOP=$(basename $(notdir $(source))) \
+	  ECO_LOGIC_OUT=$(RESULTS)/$(basename $(notdir $(source))).v FLOW_HOME=$(FLOW_HOME) \
+	  $(GATESYN) tools/eco_logic.tcl > $(BUILD_DIR)/logs/$(basename $(notdir $(source))).log 2>&1 &&) true
 	FLE_ROOT=$(CURDIR) \
+	ECO_LOGIC_NETLIST=$(foreach source,$(ECO_LOGIC),$(RESULTS)/$(basename $(notdir $(source))).v) \
 	ECO_START_DB=$(BASE_RESULTS)/6_final.odb \
 	ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
 	ECO_BASE_CHAINS=$(BASE_REPORTS)/scan_chains.txt \
