@@ -7,8 +7,7 @@ design = "build/eco1/design.json"
 # =============================================================================
 # Built files
 # =============================================================================
-# Open: the layout of the revision, a script on the base's routed database,
-# is not written yet. These paths are where it is to leave its results.
+# The layout is a script on the base's routed database (make eco1_layout)
 [files]
 synth = "build/eco1/synth/balkhash_fle.v"
 def   = "build/eco1/final/balkhash_fle.def"
@@ -17,9 +16,21 @@ gds   = "build/eco1/final/balkhash_fle.gds"
 # =============================================================================
 # Frozen against the base
 # =============================================================================
-# Open: the start database and the kept items are set with the layout script.
-# Macros, pins and the clock tree are frozen, and new flops join existing
-# clock leaves and scan chains.
-# [frozen]
-# start = "build/balkhash_fle/final/balkhash_fle.odb"
-# keep  = ["pins", "pin_order", "outline"]
+[frozen]
+start  = "build/balkhash_fle/final/balkhash_fle.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_csr.cfg_threshold*"]
+reason = "revision eco1 is a script on the base's routed database; its four threshold flops join the existing clock leaf of LEARN_CTRL's clock gate, with no new tree buffer, so the clock tree gains only these sinks"
+
+# =============================================================================
+# Size of the edit
+# =============================================================================
+[[goal]]
+figure = "cells_added"
+max    = 150
+
+# 1% of the base's 117,187 placed standard cells (run r15, fillers, taps
+# and macros left out)
+[[goal]]
+figure = "cells_moved"
+max    = 1171
