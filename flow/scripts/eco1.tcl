@@ -156,7 +156,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   eco_connect $reg CLK $clock
 
   lassign [write_data_nets [expr {8 + $bit}]] write_n write
-  set gate [eco_add_cell NOR3x1_ASAP7_75t_R "eco1_threshold_d_$bit" [list $reg]]
+  set gate [eco_add_cell NOR3x1_ASAP7_75t_R "eco1_threshold_gate_$bit" [list $reg]]
   set data [eco_new_net "eco1_threshold_d_$bit"]
   eco_connect $gate A $reset
   eco_connect $gate B $write_12
@@ -228,13 +228,13 @@ close $chain_file
 # Each read data bit ends in an inverter, which gives way to an OAI21 that
 # also passes the field while LEARN_CTRL is selected. Bit 12 reads 1 for a
 # threshold of 16, which the flops hold as 0.
-set zero [eco_add_cell AND4x1_ASAP7_75t_R eco1_threshold_zero $threshold_regs]
+set zero [eco_add_cell AND4x1_ASAP7_75t_R eco1_threshold_zero_gate $threshold_regs]
 set zero_net [eco_new_net eco1_threshold_zero]
 foreach pin {A B C D} output $threshold_n {
   eco_connect $zero $pin $output
 }
 eco_connect $zero Y $zero_net
-set zero_inv [eco_add_cell INVx1_ASAP7_75t_R eco1_threshold_zero_n [list $zero]]
+set zero_inv [eco_add_cell INVx1_ASAP7_75t_R eco1_threshold_zero_inv [list $zero]]
 set zero_n [eco_new_net eco1_threshold_zero_n]
 eco_connect $zero_inv A $zero_net
 eco_connect $zero_inv Y $zero_n
