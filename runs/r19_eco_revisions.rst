@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------------------
-   r16_eco_revisions.rst : layout of revisions eco1 and eco2 on the base
+   r19_eco_revisions.rst : layout of revisions eco1 and eco2 on the base
    ----------------------------------------------------------------------------
 
 =====================================
-r16 Layout of revisions eco1 and eco2
+r19 Layout of revisions eco1 and eco2
 =====================================
 
 Both revisions were laid out by ``make eco2_layout`` and ``make eco1_layout``
