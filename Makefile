@@ -114,13 +114,17 @@ clean:
 # -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
-PICTURE_DEF ?= $(RESULTS)/3_place.odb.def
-PICTURE     ?= $(BUILD)/layout.png
+PICTURE_DEF        ?= $(RESULTS)/3_place.odb.def
+PICTURE            ?= $(BUILD)/layout.png
+PICTURE_RESOLUTION ?= 0.25
+PICTURE_WIDTH      ?=
 
+# PICTURE_WIDTH=480 PICTURE_RESOLUTION=0.5 gives the README's picture
 .PHONY: picture
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PICTURE_DEF)) PNG=$(abspath $(PICTURE)) \
-	  RESOLUTION=0.25 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/scripts/picture.tcl
+	  RESOLUTION=$(PICTURE_RESOLUTION) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/scripts/picture.tcl
+	$(if $(PICTURE_WIDTH),convert $(PICTURE) -resize $(PICTURE_WIDTH)x -colors 128 $(PICTURE))
 
 # -----------------------------------------------------------------------------
 # Power density map, which places the keep-out

@@ -27,6 +27,13 @@ global routing has run. A dash marks a figure that the run did not reach.
    r08  df8fc56  sign-off, part  +85.4   0       +3.8     --        0       83,692  70,478 (49.5%)
    r09  a21373a  sign-off        +85.4   0       +3.8     0.0%      0       83,680  70,478 (49.5%)
    r10  869bf20  sign-off        +62.0   0       -4.1     4 tracks  0       86,391  70,478 (50.6%)
+   r11  d796868  sign-off, part  +68.6   0       +11.9    0 tracks  --      86,403  73,373 (45.3%)
+   r12  0d7fb00  detailed route  +50.7   0       +5.7     2 tracks  --      86,715  73,373 (45.3%)
+   r13  --       detailed route  +104.3  0       +6.9     2 tracks  --      86,715  73,373 (45.3%)
+   r14  --       detailed route  +37.7   0       +9.5     6 tracks  --      86,715  73,373 (45.3%)
+   r15  0f2e772  sign-off, part  +30.8   0       +12.9    1 track   --      86,715  73,373 (45.3%)
+   r16  65820c1  sign-off, stop  --      --      --       1 track   0       86,715  73,373 (45.3%)
+   r17  3c16673  GDS             +62.9   0       +12.8    4 tracks  --      86,715  73,373 (45.3%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -34,7 +41,12 @@ buffers come on top (93,715 standard cells placed in r03). The records of
 the runs are r01_first_synthesis.rst, r02_first_placement.rst
 r03_outline_45.rst, r04_first_route.rst, r05_first_gds.rst and
 r06_first_signoff.rst, r07_frozen_signoff.rst, r08_power_grid.rst,
-r09_whole_signoff.rst and r10_review_fixes.rst. r08 ran only drc, ir and slack. From r04 on, slack is with propagated clocks and
+r09_whole_signoff.rst, r10_review_fixes.rst, r11_frozen_outline.rst (r11
+to r17) and r18_closure.rst; r19_eco_revisions.rst holds the layouts of the
+two revisions. r08 ran only drc, ir and slack. r13 and r14 were trials in
+the working tree: r13 at the state of commit 0f2e772 without its via change,
+r14 the same with wider bank channels. From r12 to r17 the slack columns are the
+flow's own, on the extracted route after its repair stage, and hold is at FF. From r04 on, slack is with propagated clocks and
 extracted parasitics, the worst path being the reset to the handshake
 outputs; the core_clk register paths had +60.9 ps in r05. Overflow from r05
 on is the share of the die over global-route capacity.

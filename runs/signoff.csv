@@ -24,16 +24,16 @@ balkhash_fle,bench_storm_insert_cycles,9.55
 balkhash_fle,bench_storm_sweep_cycles,1292
 balkhash_fle,bench_sweep_cycles,1520
 balkhash_fle,bench_sweep_half_expired_cycles,1539
-balkhash_fle,cell_area_um2,17709.1
-balkhash_fle,core_area_um2,70478.2
-balkhash_fle,die_area_um2,72816
-balkhash_fle,excepted_endpoints,10552
+balkhash_fle,cell_area_um2,17959.3
+balkhash_fle,core_area_um2,73373.2
+balkhash_fle,die_area_um2,75802
+balkhash_fle,excepted_endpoints,10558
 balkhash_fle,exceptions,8
-balkhash_fle,hold_slack_ns,-0.004146
+balkhash_fle,hold_slack_ns,0.010953
 balkhash_fle,max_delays_ns,11.176
 balkhash_fle,period_ns,1.176
-balkhash_fle,power_mw,104.806
-balkhash_fle,setup_slack_ns,0.061988
-balkhash_fle,synth_cells,86391
-balkhash_fle,timed_endpoints,100617
-balkhash_fle,wire_length_um,899770
+balkhash_fle,power_mw,105.076
+balkhash_fle,setup_slack_ns,0.075773
+balkhash_fle,synth_cells,86703
+balkhash_fle,timed_endpoints,100630
+balkhash_fle,wire_length_um,918796
