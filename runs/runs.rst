@@ -34,6 +34,7 @@ global routing has run. A dash marks a figure that the run did not reach.
    r15  0f2e772  sign-off, part  +30.8   0       +12.9    1 track   --      86,715  73,373 (45.3%)
    r16  65820c1  sign-off, stop  --      --      --       1 track   0       86,715  73,373 (45.3%)
    r17  3c16673  GDS             +62.9   0       +12.8    4 tracks  --      86,715  73,373 (45.3%)
+   r18  4bf22c2  sign-off, PASS  +75.8   0       +11.0    4 tracks  0       86,703  73,373 (45.3%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
