@@ -64,7 +64,11 @@ left the list when the test of commit 74fa0dd caught survivor 21.
    Gate-level runs                     0 of 24 (bench)        24 of 24
    ==================================  =====================  =====================
 
-The cell count is that of the sign-off command's synthesis figure
+The worst setup path at SS runs from the input ``cmd_ready`` to
+``u_cmd_out.chain_count[4]`` in the command queue (+75.8 ps, TNS 0), and the
+worst hold path at FF from ``u_coalesce.record_data[188]`` to
+``u_inserter.context_record[1388]`` (+11.0 ps). The cell
+count is that of the sign-off command's synthesis figure
 (``synth_cells``); synthesis itself printed 86,715 for the same netlist.
 
 DRC
