@@ -105,8 +105,12 @@ the same endpoint has +28.7 ps at global route and +29.3 ps extracted.
    ====  ================================  ===============  ==============
    r10   shadow_write to bank 2 we_in      -3.96 ps         -4.15 ps
    r11   hit_flow[0] to hit_flow_q[0]      +11.08 ps        +11.88 ps
-   r15   bank 2 shadow addr_in[7]          +12.92 ps        see r16
+   r15   bank 2 shadow addr_in[7]          +12.92 ps        --
+   r17   record_data to context_record *   +12.75 ps        +10.95 ps (r18)
    ====  ================================  ===============  ==============
+
+The path marked * is sign-off's worst; the flow's figure is its worst
+endpoint, which may be another.
 
 Setup
 =====
