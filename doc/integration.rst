@@ -243,27 +243,27 @@ arcs, because the port budgets count from the mean clock arrival at the
 block's registers (the Balkhash-FLE specification, section 3). Table 6 gives
 figures of the base's models at the smallest input slew and load.
 
-.. table:: Table 6. Model figures of the base, views of run r15 (ps)
+.. table:: Table 6. Model figures of the base, views of run r18 (ps)
 
    ====================================  ===============  ===============  ===============
    Figure                                SS               TT               FF
    ====================================  ===============  ===============  ===============
-   ``core_clk`` insertion, min / max     316.7 / 443.6    232.7 / 316.9    184.7 / 244.7
-   ``ref_clk`` insertion, min / max      69.3 / 72.4      53.1 / 55.6      43.5 / 45.6
-   ``cmd_valid`` clock-to-output, late   651.1            467.9            362.7
-   ``cmd_valid`` clock-to-output, early  499.8            356.1            274.0
-   ``cmd_ready`` setup                   109.5            65.1             46.4
-   ``cmd_ready`` hold                    208.3            161.3            133.4
-   ``core_clk`` minimum period (est.)    1,145.3          817.3            699.2
-   ``ref_clk`` minimum period (est.)     393.7            277.3            214.4
+   ``core_clk`` insertion, min / max     318.0 / 445.2    234.3 / 318.5    185.5 / 246.2
+   ``ref_clk`` insertion, min / max      70.3 / 73.7      54.0 / 56.7      44.3 / 46.6
+   ``cmd_valid`` clock-to-output, late   693.7            499.3            387.4
+   ``cmd_valid`` clock-to-output, early  509.8            363.5            279.5
+   ``cmd_ready`` setup                   80.7             48.2             37.0
+   ``cmd_ready`` hold                    222.9            171.0            141.2
+   ``core_clk`` minimum period (est.)    1,113.8          793.9            689.7
+   ``ref_clk`` minimum period (est.)     399.8            278.4            213.4
    ====================================  ===============  ===============  ===============
 
 The setup and hold figures include the 35 ps setup and 8 ps hold
 uncertainty. The 5% on-chip variation and the 10% macro derate of the
 block's constraints are not in the arcs, so the chip must derate the block's
-arcs as its own cells. At SS the late clock-to-output of ``cmd_valid`` with
-no outside load was 650.7 ps in a timing session on the same layout without
-derates and 683.2 ps with them, against 651.1 ps in the model.
+arcs as its own cells. On the layout of run r15, the late clock-to-output of
+``cmd_valid`` at SS with no outside load was 650.7 ps in a timing session
+without derates and 683.2 ps with them, against 651.1 ps in that model.
 
 Every output carries a late and an early clock-to-output arc, and the early
 one is the arc with ``sdf_cond``. Every input carries setup and hold against
@@ -297,8 +297,8 @@ Table 7 gives the state of each revision's views.
    ========  =======================  ==================================  ==========================
    Revision  Build folder             Change against the base             Views
    ========  =======================  ==================================  ==========================
-   base      ``build/balkhash_fle``   none                                built from run r15, check
-                                                                          passed
+   base      ``build/balkhash_fle``   none                                built from run r18 (commit
+                                                                          4bf22c2), check passed
    eco1      ``build/eco1``           4-bit class threshold in            open, the revision does
                                       ``LEARN_CTRL``, about 20            not exist yet
                                       instances in ``fle_coalesce``
