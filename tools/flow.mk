@@ -4,7 +4,7 @@
 # Included by the top Makefile from the project root.
 
 BUILD      ?= build/balkhash_fle
-NUM_CORES  ?= 4
+NUM_CORES  ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
 
 GATESYN    ?= gatesyn
