@@ -28,7 +28,7 @@ $(addsuffix _layout,$(REVISIONS)): %_layout: %_synth
 	$(MAKE) --no-print-directory eco_layout BUILD=build/$* REVISION=$*
 
 # Added logic that a revision synthesises on its own, eco/REVISION/NAME.sv
-# with its module NAME
+# with its module NAME, and its delay budget in eco/REVISION/NAME.sdc if any
 ECO_LOGIC = $(wildcard eco/$(REVISION)/*.sv)
 
 eco_layout:
@@ -36,6 +36,7 @@ eco_layout:
 	mkdir -p $(RESULTS) $(BUILD_DIR)/reports/asap7/balkhash_fle/base $(BUILD_DIR)/logs
 	rm -f $(RESULTS)/7_* $(RESULTS)/6_*
 	$(foreach source,$(ECO_LOGIC),ECO_LOGIC_RTL=$(source) ECO_LOGIC_TOP=$(basename $(notdir $(source))) \
+	  ECO_LOGIC_SDC=$(wildcard $(basename $(source)).sdc) \
 	  ECO_LOGIC_OUT=$(RESULTS)/$(basename $(notdir $(source))).v FLOW_HOME=$(FLOW_HOME) \
 	  $(GATESYN) tools/eco_logic.tcl > $(BUILD_DIR)/logs/$(basename $(notdir $(source))).log 2>&1 &&) true
 	FLE_ROOT=$(CURDIR) \
