@@ -301,4 +301,11 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_report_timing "eco1, routed and extracted" $timing_report \
   [concat $endpoints [lmap reg $threshold_regs { get_pins [$reg getName]/D }]]
 
+# Worst paths through the class filter
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -through [get_pins eco1_class_filter_*/Y] \
+    -group_path_count 5 -format end >> $timing_report
+}
+report_checks -path_delay max -scenes slow -through [get_pins eco1_class_filter_*/Y] >> $timing_report
+
 close $::eco_log
