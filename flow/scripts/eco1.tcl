@@ -46,6 +46,33 @@ proc fanin_cone {inst pin depth} {
   return $cone
 }
 
+# Hold repair puts buffers on scan links, so a load counts as scan when it is
+# an SI pin or a one-input cell that feeds only such loads
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst   [$iterm getInst]
+  set inputs 0
+  set output ""
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      incr inputs
+    } elseif {[$pin isOutputSignal]} {
+      set output [$pin getNet]
+    }
+  }
+  if {$inputs != 1 || $output eq "" || $output eq "NULL"} {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # =============================================================================
 # Nets of the base
 # =============================================================================
@@ -258,8 +285,9 @@ foreach reg $read_regs field_n [concat $threshold_n [list $zero_n]] bit {8 9 10 
 # Class filter ahead of the mask lookup
 # =============================================================================
 # Mask bit k reaches the lookup of M1 as mask[k] | (k >= threshold), from the
-# synthesised class filter. The read path and the scan chain keep the bare
-# mask bit. Class 0 is never at or above a threshold of 1 to 16.
+# synthesised class filter. The read path and the scan chain, with its hold
+# buffers, keep the bare mask bit. Class 0 is never at or above a threshold
+# of 1 to 16.
 # The filter stands by the lookup, whose path from M1 is the tight one
 set ports {}
 set lookup {}
@@ -277,7 +305,7 @@ for {set class 1} {$class < 16} {incr class} {
   foreach iterm [$mask_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[dict exists $read_cone [$inst getName]] || [[$iterm getMTerm] getName] eq "SI"} continue
+    if {[dict exists $read_cone [$inst getName]] || [scan_only $iterm]} continue
     eco_connect $inst [[$iterm getMTerm] getName] $filtered
     lappend lookup $inst
   }
