@@ -37,8 +37,9 @@ its nearest chain flop, which makes that chain 619 flops long. Each read data
 bit [12:8] lost its last inverter to one OAI21 that also passes the field
 while LEARN_CTRL is selected. The class mask reaches the lookup of M1
 through a class filter synthesised alone from ``eco/eco1/class_filter.sv``,
-while the read path and the scan chain keep the bare mask bit. The router
-closed the 34 touched nets with 0 violations after four iterations.
+while the read path and the scan chain keep the bare mask bit. The wires of
+34 touched nets were removed, and the router closed them with 0 violations
+after four iterations.
 
 2.1 Setup of the class filter
 -----------------------------
@@ -62,10 +63,10 @@ setup at the clock gate of entry 13:
      -31.08  slack (VIOLATED)
 
 The filter's own wires added under 1 ps a pin, so its gate depth, not its
-place, was the cause. The filter is now synthesised to a
-200 ps budget from its inputs to its outputs (``eco/eco1/class_filter.sdc``),
-which gives 30 cells in three levels, 119 ps by the synthesis estimate
-against 310 ps before. No timing repair or resizing of base cells was
+place, was the cause. The filter is now synthesised to a 200 ps budget from
+its inputs to its outputs (``eco/eco1/class_filter.sdc``), which gives 30
+cells in three levels, 119 ps by the synthesis estimate against 310 ps
+before. No timing repair or resizing of base cells was
 needed. The worst path through the filter now has +150.83 ps of setup, and
 the worst setup of the design is the base's own path into
 ``u_inserter.context_lead[20]``.
@@ -73,9 +74,9 @@ the worst setup of the design is the base's own path into
 2.2 Scan links of the mask flops
 --------------------------------
 
-The first layout with the new filter failed the scan shift check on chain
-37, with 125 of 23,971 flops wrong and no length up to 627 fitting
-``scan_out``. The filter had taken every load of a mask bit except SI pins,
+The own scan shift check then failed chain 37 of eco1, with 125 of 23,971
+flops wrong and no length up to 627 fitting ``scan_out``. The fault was in
+the layout script, whatever the filter's budget. The filter had taken every load of a mask bit except SI pins,
 so six hold buffers between a mask flop and the next chain flop were fed
 from the filtered mask. The script now leaves on the bare mask bit any SI
 pin and any one-input cell that feeds only such loads, and the check then
@@ -98,8 +99,8 @@ Table 1 gives the size of each edit from its edit log.
    ========  =====  =======  =======  =====  =======
 
 The 26 moved cells of eco2 are swapped gates whose origin changed. A swap
-keeps the origin, so a mirrored cell of another width moves.
-The limit on moved cells is 1% of the base's 117,187 placed standard cells.
+keeps the origin, so a mirrored cell of another width moves. The limit on
+moved cells is 1% of the base's 117,187 placed standard cells.
 
 Table 2 gives the slack of the layout session, on extracted wires at both
 corners, before and after each edit.
@@ -116,9 +117,9 @@ corners, before and after each edit.
    ==============================  ==========  ==========  =========  ==========
 
 The row of the filter built for area still had the hold buffers of section
-2.2 on the filtered mask. The eco2 expiry registers went from +180.06 to
-+131.34 ps of setup at the slow corner. On the r15 base, run r19 first measured eco1 at -32.55 ps
-(TNS -472.21 ps).
+2.2 on the filtered mask. On the r15 base the same layout had missed by
+32.55 ps (TNS -472.21 ps). The eco2 expiry registers went from +180.06 to
++131.34 ps of setup at the slow corner.
 
 4 Checks
 ========
@@ -185,9 +186,8 @@ the two runs.
    ==================  ==========  ==========
 
 Equivalence was proved against each revision's synthesised netlist with
-scan shift and scan mode held at 0, so it does not cover the scan links.
-The broken chain of section 2.2 would have passed it, and only the own scan
-shift check showed it.
+scan shift and scan mode held at 0, so it does not cover the scan links,
+which only the own scan shift check covers.
 
 5 Open
 ======
