@@ -100,7 +100,7 @@ Table 1 gives the size of each edit from its edit log.
 
 The 26 moved cells of eco2 are swapped gates whose origin changed. A swap
 keeps the origin, so a mirrored cell of another width moves. The limit on
-moved cells is 1% of the base's 117,187 placed standard cells.
+moved cells is 1% of the 117,187 placed standard cells of the r15 base.
 
 Table 2 gives the slack of the layout session, on extracted wires at both
 corners, before and after each edit.
