@@ -185,6 +185,15 @@ the two runs.
    registers proved    23,971      23,975
    ==================  ==========  ==========
 
+DRC was run on eco2 alone (``--only drc``, 3 threads), which drew 162 of
+the die's 806 windows. Whether those windows hold the edit was not checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2287 s
+           note: the deck ran on 162 of the die's 806 windows; --seed draws others
+           note: 69556 markers lie in 12 rules that stock blocks break too, and are not judged
+
 Equivalence was proved against each revision's synthesised netlist with
 scan shift and scan mode held at 0, so it does not cover the scan links,
 which only the own scan shift check covers.
@@ -194,7 +203,7 @@ which only the own scan shift check covers.
 
 - The goals item of both revisions, which needs the bench figures and so a
   run that includes the bench.
-- DRC of both revisions (see below).
+- DRC of eco1, which was not run for lack of time (eco2's took 38 min).
 - The other items of the sign-off command (LVS, antenna, power, IR drop and
   the rest) and ``make signoff`` of the revisions, which were not run.
 - The revisions' own benches were not run again here.
