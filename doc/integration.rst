@@ -299,12 +299,12 @@ Table 7 gives the state of each revision's views.
    ========  =======================  ==================================  ==========================
    base      ``build/balkhash_fle``   none                                built from run r18 (commit
                                                                           4bf22c2), check passed
-   eco1      ``build/eco1``           4-bit class threshold in            open, the revision does
-                                      ``LEARN_CTRL``, about 20            not exist yet
-                                      instances in ``fle_coalesce``
-   eco2      ``build/eco2``           pinned lanes masked in the age      open, the revision does
-                                      compare of ``fle_bank``, 64         not exist yet
-                                      instances
+   eco1      ``build/eco1``           5-bit class threshold in            open, not built yet
+                                      ``LEARN_CTRL``, 45 instances
+                                      added and 5 removed (run r19)
+   eco2      ``build/eco2``           pinned lanes masked in the age      open, not built yet
+                                      compare of ``fle_bank``, 78
+                                      added and 50 resized (run r19)
    ========  =======================  ==================================  ==========================
 
 Neither change adds or moves a port, so each revision's LEF pins and

@@ -1186,7 +1186,8 @@ revision settles.
 The flops keep the value 16 as 0, so that the threshold needs 4 flops on the
 clock gate of ``LEARN_CTRL``. The rest is the write clamp (4 gates), the compare
 of the 4-bit class with the threshold, one term in the drop condition and the
-5-bit read path, about 25 instances (estimate, not yet synthesised). The
+5-bit read path. The layout edit of run r19 added 45 instances and removed
+5, the filter synthesised alone to a 200 ps budget taking 30 of them. The
 compare starts from flops and runs beside the mask lookup, so the
 merge-or-allocate loop gains one gate level at most.
 
@@ -1197,8 +1198,8 @@ The age compare of ``fle_bank`` returns no pinned lane as expired. The sweep
 read and the locked clear take the same compare, so the scanner neither
 reports, locks nor clears a bucket for a pinned slot, and a locked clear or a
 deferral leaves a pinned slot and its stamp as they are. The change is one
-gate input per lane, 64 instances over the four banks (estimate, not yet
-synthesised). The stamp of a pinned slot may wrap, which is harmless because
+gate input per lane. The layout edit of run r19 added 78 instances and
+resized 50 over the four banks. The stamp of a pinned slot may wrap, which is harmless because
 its age is not used.
 
 Software changes a flow's pinned bit only with an INSERT that merges into the
