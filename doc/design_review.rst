@@ -80,6 +80,9 @@ of them is kept in the same way. No requirement was relaxed.
        applied inside insert and scanner accesses, the scanner forced only
        once in 6 cycles and a counted drop. The distinct-flow case still
        exceeds the macro, and the specification states it with its drop rate.
+       A sweep alone, with no inserts, displaces about 100 hit updates of
+       distinct flows per sweep (a directed trial, given in the interface
+       datasheet, section 8).
      - ``test=stamps`` (19.1% of distinct-flow hits dropped, bench at
        6a4c46f), ``test=workload``
    * - 6
