@@ -82,20 +82,58 @@ $(addprefix case_,$(ECO_CASES)): case_%:
 # Synthesis and layout of a revision, make eco2_layout
 include tools/eco.mk
 
+# Size and timing of a revision's layout edit, from its edit log, its timing
+# report and its sign-off run's frozen figures: make eco1_report
+ECO_REPORTS = build/$(1)/reports/asap7/balkhash_fle/base
+ECO_REPORT  = $(PYTHON) flow/eco_report.py --revision $(1) \
+              --edits $(call ECO_REPORTS,$(1))/eco_edits.txt \
+              --timing $(call ECO_REPORTS,$(1))/eco_timing.rpt \
+              --report build/signoff/$(TOP)-$(1)/report.json
+
+.PHONY: $(addsuffix _report,$(REVISIONS)) eco_report_case
+$(addsuffix _report,$(REVISIONS)): %_report:
+	$(call ECO_REPORT,$*) --config signoff/revision_$*.toml | tee build/$*/eco_report.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The eco1 report against a limit of 10 added instances must fail
+eco_report_case:
+	mkdir -p build/cases
+	sed 's/^max    = 150$$/max    = 10/' signoff/revision_eco1.toml > build/cases/revision_eco1_small.toml
+	grep -q '^max    = 10$$' build/cases/revision_eco1_small.toml
+	$(call ECO_REPORT,eco1) --config build/cases/revision_eco1_small.toml > build/cases/eco_report.out; \
+	  status=$$?; cat build/cases/eco_report.out; \
+	  [ $$status -ne 0 ] && grep -q '^added .* OVER$$' build/cases/eco_report.out
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-.PHONY: signoff signoff-function early ci
+# The base and both revisions to GDS, then for each in turn: every check of
+# the sign-off command, the project's own scripts, the edit report of a
+# revision and the hand-off views, which run even when the command fails.
+# SIGNOFF_FLAGS=--record writes each revision's rows of runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release adds the release bars. SIGNOFF_JOBS threads a run.
+# SIGNOFF_PARALLEL runs that many revisions side by side: a run's own process
+# holds about 10 GB, and two runs at 7 threads reached 45 GB together.
+SIGNOFF_VARIANTS  = base $(REVISIONS)
+SIGNOFF_FLAGS    ?=
+SIGNOFF_JOBS     ?= $(NUM_CORES)
+SIGNOFF_PARALLEL ?= 1
 
-# The whole layout, every check of the sign-off command, then the project's
-# own scripts, which run even when the command fails
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run
-SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-function early ci $(addprefix signoff_,$(SIGNOFF_VARIANTS))
 
-signoff: final
+signoff: final $(addsuffix _layout,$(REVISIONS))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --output-sync=target \
+	  $(addprefix signoff_,$(SIGNOFF_VARIANTS))
+
+# One revision, once its layout is built: make signoff_eco1
+variant_build = $(if $(filter base,$(1)),build/$(TOP),build/$(1))
+
+$(addprefix signoff_,$(SIGNOFF_VARIANTS)): signoff_%:
 	status=0; \
-	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
+	signoff run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory $(if $(filter base,$*),own_checks,$*_own_checks) || status=1; \
+	$(if $(filter base,$*),,$(MAKE) --no-print-directory $*_report || status=1;) \
+	$(MAKE) --no-print-directory views BUILD=$(call variant_build,$*) || status=1; \
 	exit $$status
 
 signoff-function:

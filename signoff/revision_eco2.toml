@@ -2,6 +2,7 @@
 # revision_eco2.toml : design and built files of revision eco2
 # -----------------------------------------------------------------------------
 # The design description names the patched copy that make eco2 writes
+name   = "balkhash_fle-eco2"
 design = "build/eco2/design.json"
 
 # =============================================================================
@@ -28,8 +29,8 @@ reason = "revision eco2 is a script on the base's routed database, with macros, 
 figure = "cells_added"
 max    = 150
 
-# 1% of the base's 117,187 placed standard cells (run r15, fillers, taps
-# and macros left out)
+# 1% of the base's 117,493 placed standard cells, rounded down (run r18,
+# fillers, taps and macros left out)
 [[goal]]
 figure = "cells_moved"
-max    = 1171
+max    = 1174
