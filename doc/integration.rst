@@ -356,26 +356,21 @@ a session with the FF libraries only.
 
 The block is 302 x 251 um (1.2:1, 75,802 um2), with its origin at the
 lower-left corner. Its netlist holds 86,715 cells and 23,971 registers after
-synthesis and about 117,000 cells placed with taps, the clock tree and repair
-buffers (run r15), against the 50,000 cells of the first plan, for the reasons
-given in the specification, section 5. It uses M1 to M7 for signals. M8 and M9 carry only its power mesh, on which
-the supply enters at the chip's bump points. The static IR drop inside the
+synthesis and 117,493 standard cells placed with the clock tree and repair
+buffers, taps and fillers left out (run r18), against the 50,000 cells of the
+first plan, for the reasons given in the specification, section 5. It uses M1
+to M7 for signals. M8 and M9 carry only its power mesh, on which the supply
+enters at the chip's bump points. The static IR drop inside the
 block is held to 3% of 0.63 V (18.9 mV per rail) from the M9 mesh down, so
 the chip's drop to that mesh must be budgeted outside it. Table 8 gives the
-pin edges as the abstract of run r15 places them, by the centres of the
-outermost pins.
+pin edges as the final DEF of run r18 places them, by the centres of the
+outermost pins. The revisions keep every pin where the base has it.
 
 .. table:: Table 8. Pin edges
 
    ======  ==============================================  ===============  ========
    Edge    Interfaces                                      Span (um)        Layers
    ======  ==============================================  ===============  ========
-
-The block keeps out of a 20 x 24 um area at x 110 to 130, y 136 to 160, for the
-chip's thermal and process monitor at the block's hot spot. It holds no cells
-of the block and no M1 to M4 metal, and the chip may place the monitor there
-and route it on M1 to M4. The position is fixed when the block's RTL is frozen.
-=======
    West    hold query and answer                           y 160.72-163.21  M4
    West    misses                                          y 62.99-90.06    M4
    West    hits                                            y 25.36-45.13    M4
