@@ -104,17 +104,25 @@ eco_report_case:
 	  status=$$?; cat build/cases/eco_report.out; \
 	  [ $$status -ne 0 ] && grep -q '^added .* OVER$$' build/cases/eco_report.out
 
+# How a revision's views differ from the base's, once both are built:
+# make eco1_views_compare
+.PHONY: $(addsuffix _views_compare,$(REVISIONS))
+$(addsuffix _views_compare,$(REVISIONS)): %_views_compare:
+	$(PYTHON) flow/compare_views.py --base build/$(TOP)/views --revision build/$*/views \
+	  | tee build/$*/views/compare.txt; exit $${PIPESTATUS[0]}
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The base and both revisions to GDS, then for each in turn: every check of
-# the sign-off command, the project's own scripts, the edit report of a
-# revision and the hand-off views, which run even when the command fails.
+# The base and both revisions to GDS, then for each in turn, the revisions
+# first: every check of the sign-off command, the project's own scripts, the
+# edit report of a revision and the hand-off views, which run even when the
+# command fails; last, how each revision's views differ from the base's.
 # SIGNOFF_FLAGS=--record writes each revision's rows of runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release adds the release bars. SIGNOFF_JOBS threads a run.
 # SIGNOFF_PARALLEL runs that many revisions side by side: a run's own process
 # holds about 10 GB, and two runs at 7 threads reached 45 GB together.
-SIGNOFF_VARIANTS  = base $(REVISIONS)
+SIGNOFF_VARIANTS  = $(REVISIONS) base
 SIGNOFF_FLAGS    ?=
 SIGNOFF_JOBS     ?= $(NUM_CORES)
 SIGNOFF_PARALLEL ?= 1
@@ -122,8 +130,11 @@ SIGNOFF_PARALLEL ?= 1
 .PHONY: signoff signoff-function early ci $(addprefix signoff_,$(SIGNOFF_VARIANTS))
 
 signoff: final $(addsuffix _layout,$(REVISIONS))
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --output-sync=target \
-	  $(addprefix signoff_,$(SIGNOFF_VARIANTS))
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target \
+	  $(addprefix signoff_,$(SIGNOFF_VARIANTS)) || status=1; \
+	$(MAKE) --no-print-directory -k $(addsuffix _views_compare,$(REVISIONS)) || status=1; \
+	exit $$status
 
 # One revision, once its layout is built: make signoff_eco1
 variant_build = $(if $(filter base,$(1)),build/$(TOP),build/$(1))
