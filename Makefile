@@ -104,6 +104,14 @@ eco_report_case:
 	  status=$$?; cat build/cases/eco_report.out; \
 	  [ $$status -ne 0 ] && grep -q '^added .* OVER$$' build/cases/eco_report.out
 
+# Which of a revision's added and resized instances lie in the windows that
+# its sign-off run's DRC deck checked: make eco1_drc_cover
+.PHONY: $(addsuffix _drc_cover,$(REVISIONS))
+$(addsuffix _drc_cover,$(REVISIONS)): %_drc_cover:
+	$(PYTHON) flow/drc_cover.py --drc build/signoff/$(TOP)-$*/drc \
+	  --edits $(call ECO_REPORTS,$*)/eco_edits.txt --def build/$*/final/balkhash_fle.def \
+	  | tee build/$*/drc_cover.txt; exit $${PIPESTATUS[0]}
+
 # How a revision's views differ from the base's, once both are built:
 # make eco1_views_compare
 .PHONY: $(addsuffix _views_compare,$(REVISIONS))
@@ -144,6 +152,7 @@ $(addprefix signoff_,$(SIGNOFF_VARIANTS)): signoff_%:
 	signoff run $(CONFIG) -D variant=$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory $(if $(filter base,$*),own_checks,$*_own_checks) || status=1; \
 	$(if $(filter base,$*),,$(MAKE) --no-print-directory $*_report || status=1;) \
+	$(if $(filter base,$*),,$(MAKE) --no-print-directory $*_drc_cover || status=1;) \
 	$(MAKE) --no-print-directory views BUILD=$(call variant_build,$*) || status=1; \
 	exit $$status
 
