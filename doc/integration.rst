@@ -290,32 +290,36 @@ clock pin, but it holds only the tree's buffers and wires.
 
 The two late changes of the Balkhash-FLE specification, section 12, are made
 on the base's routed database, with macros, pins and the clock tree frozen.
-Table 7 gives the state of each revision's views.
+``make signoff`` builds the views of every revision, and ``make
+eco1_views_compare`` and ``eco2_views_compare`` report how a revision's views
+differ from the base's. Table 7 gives each revision's views as run @VIEWRUN@
+built them.
 
 .. table:: Table 7. Views by revision
 
-   ========  =======================  ==================================  ==========================
-   Revision  Build folder             Change against the base             Views
-   ========  =======================  ==================================  ==========================
-   base      ``build/balkhash_fle``   none                                built from run r18 (commit
-                                                                          4bf22c2), check passed
-   eco1      ``build/eco1``           5-bit class threshold in            open, not built yet
-                                      ``LEARN_CTRL``, 45 instances
-                                      added and 5 removed (run r19)
-   eco2      ``build/eco2``           pinned lanes masked in the age      open, not built yet
-                                      compare of ``fle_bank``, 78
-                                      added and 50 resized (run r19)
-   ========  =======================  ==================================  ==========================
+   ========  =======================  ==================================  ==========================================
+   Revision  Build folder             Change against the base             Views against the base's
+   ========  =======================  ==================================  ==========================================
+   base      ``build/balkhash_fle``   none                                --
+   eco1      ``build/eco1``           5-bit class threshold in            LEF pins equal; 45 instances added and 5
+                                      ``LEARN_CTRL``                      removed in the netlist; Liberty values
+                                                                          within 1.44 ps at SS, 1.27 at TT and 1.07
+                                                                          at FF, the largest in the setup and hold
+                                                                          of ``scan_in[38]``
+   eco2      ``build/eco2``           pinned lanes masked in the age      LEF pins equal; 78 instances added and 50
+                                      compare of ``fle_bank``             of another cell in the netlist; Liberty
+                                                                          values within 0.03 ps
+   ========  =======================  ==================================  ==========================================
 
 Neither change adds or moves a port, so each revision's LEF pins and
-Liberty pins are expected to match the base's. Its GDS, netlist and SPEF will
-differ by the change's instances, and a port arc will change only where a
-changed cell lies on a port path. Its mode files may refer to another
-register near the mean clock arrival, because new flops join the clock
-leaves. None of this is checked until
-``make views BUILD=build/eco1`` and ``BUILD=build/eco2`` have run. The views
-check compares each revision's views with its own netlist, not with the
-base's.
+Liberty pins equal the base's, and only the abstract's obstructions differ,
+where the edit rerouted wires. The chip can therefore take any revision
+into the same floorplan and timing budgets. The mode files refer the port
+budgets to the register nearest the mean clock arrival, found anew on each
+layout: both revisions name ``stamp_write_data[88]`` of bank 2 where the base
+names ``stamp_write_data[91]``, so a chip that reads a revision takes that
+revision's mode files. The views check compares each revision's views with
+its own netlist.
 
 7.5 Check of the views
 ----------------------

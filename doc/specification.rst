@@ -1186,8 +1186,9 @@ revision settles.
 The flops keep the value 16 as 0, so that the threshold needs 4 flops on the
 clock gate of ``LEARN_CTRL``. The rest is the write clamp (4 gates), the compare
 of the 4-bit class with the threshold, one term in the drop condition and the
-5-bit read path. The layout edit of run r19 added 45 instances and removed
-5, the filter synthesised alone to a 200 ps budget taking 30 of them. The
+5-bit read path. The layout edit on the base of run r18 (run r20) added 45
+instances and removed 5, the filter synthesised alone to a 200 ps budget
+taking 30 of them. The
 compare starts from flops and runs beside the mask lookup, so the
 merge-or-allocate loop gains one gate level at most.
 
@@ -1198,9 +1199,9 @@ The age compare of ``fle_bank`` returns no pinned lane as expired. The sweep
 read and the locked clear take the same compare, so the scanner neither
 reports, locks nor clears a bucket for a pinned slot, and a locked clear or a
 deferral leaves a pinned slot and its stamp as they are. The change is one
-gate input per lane. The layout edit of run r19 added 78 instances and
-resized 50 over the four banks. The stamp of a pinned slot may wrap, which is harmless because
-its age is not used.
+gate input per lane. The layout edit on the base of run r18 (run r20) added
+78 instances and resized 50 over the four banks. The stamp of a pinned slot
+may wrap, which is harmless because its age is not used.
 
 Software changes a flow's pinned bit only with an INSERT that merges into the
 flow's entry while the entry lives, and the replacement of section 6.3 writes
@@ -1263,12 +1264,11 @@ field, and ``test=coalesce`` and ``test=sw_merge`` of eco2, whose sweeps
 delete the flows that software inserted pinned. Every other run passes
 there.
 
-The sign-off command's function checks were run on each revision with
-``-D variant=eco1`` and ``-D variant=eco2`` (design and bench pass). Both
-mutant draws are the base's draw of the revised RTL and hold no mutant in
-the lines that the revisions change. Each caught 23 of 30 mutants over all
-modules (76.7%, against 85%) and 18 of 20 in control logic, with the
-survivors of run r10. Two deliberate faults in the revisions' RTL, kept in
+The sign-off command judges each revision with ``-D variant=eco1`` and
+``-D variant=eco2``. Both mutant draws are the base's draw of the revised RTL
+and hold no mutant in the lines that the revisions change. In run r20 each
+caught 26 of 30 mutants over all modules (86.7%) and 19 of 20 in control
+logic, with the survivors of run r18. Two deliberate faults in the revisions' RTL, kept in
 ``tests/cases/eco`` and run by ``make eco_cases``, are caught instead. A
 threshold compare that drops only the classes above the threshold fails
 ``test=coalesce`` at threshold 1 (class 1 learned). A sweep read that ignores
