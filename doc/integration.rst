@@ -292,8 +292,8 @@ The two late changes of the Balkhash-FLE specification, section 12, are made
 on the base's routed database, with macros, pins and the clock tree frozen.
 ``make signoff`` builds the views of every revision, and ``make
 eco1_views_compare`` and ``eco2_views_compare`` report how a revision's views
-differ from the base's. Table 7 gives each revision's views as run @VIEWRUN@
-built them.
+differ from the base's. Table 7 gives each revision's views as run r20
+built them, against the base's views of run r18.
 
 .. table:: Table 7. Views by revision
 
