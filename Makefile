@@ -105,10 +105,13 @@ eco_report_case:
 	  [ $$status -ne 0 ] && grep -q '^added .* OVER$$' build/cases/eco_report.out
 
 # Which of a revision's added and resized instances lie in the windows that
-# its sign-off run's DRC deck checked: make eco1_drc_cover
+# its sign-off run's DRC deck checked: make eco1_drc_cover. DRC_RUNS adds the
+# drc folders of runs with other draws (signoff run ... --only drc --seed N).
+DRC_RUNS ?=
+
 .PHONY: $(addsuffix _drc_cover,$(REVISIONS))
 $(addsuffix _drc_cover,$(REVISIONS)): %_drc_cover:
-	$(PYTHON) flow/drc_cover.py --drc build/signoff/$(TOP)-$*/drc \
+	$(PYTHON) flow/drc_cover.py --drc build/signoff/$(TOP)-$*/drc $(DRC_RUNS) \
 	  --edits $(call ECO_REPORTS,$*)/eco_edits.txt --def build/$*/final/balkhash_fle.def \
 	  | tee build/$*/drc_cover.txt; exit $${PIPESTATUS[0]}
 

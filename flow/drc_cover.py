@@ -3,7 +3,8 @@
 # drc_cover.py : which instances of a revision's edit lie in the DRC windows
 # -----------------------------------------------------------------------------
 # A report, not a check. The sign-off command runs the DRC deck on a sample
-# of the die's windows and keeps each window's clip of the GDS. The extent of
+# of the die's windows and keeps each window's clip of the GDS; several
+# runs' folders (other --seed draws) count together. The extent of
 # a window is taken from its layer 1/0 shapes (the die-wide boundary layer
 # and shapes that cross the clip are left out that way), widened by 0.5 um,
 # and each instance that the edit log lists as added or resized is looked up
@@ -64,12 +65,13 @@ def locations(def_path, names):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--drc", required=True, help="the sign-off run's drc folder")
+    parser.add_argument("--drc", required=True, nargs="+",
+                        help="the drc folder of one or more sign-off runs")
     parser.add_argument("--edits", required=True, help="the revision's edit log")
     parser.add_argument("--def", dest="def_path", required=True, help="the revision's final DEF")
     args = parser.parse_args()
 
-    boxes = windows(args.drc)
+    boxes = [box for folder in args.drc for box in windows(folder)]
     names = edited(args.edits)
     places = locations(args.def_path, names)
     if not boxes or not names or len(places) != len(set(names)):
@@ -80,7 +82,8 @@ def main():
               if any(box.contains(pya.DPoint(x, y)) for box in boxes)]
     holding = [box for box in boxes
                if any(box.contains(pya.DPoint(x, y)) for x, y in places.values())]
-    print(f"{len(boxes)} windows drawn; {len(inside)} of {len(places)} added or resized "
+    print(f"{len(boxes)} windows drawn in {len(args.drc)} run(s); {len(inside)} of "
+          f"{len(places)} added or resized "
           f"instances lie in {len(holding)} of them")
     return 0
 
