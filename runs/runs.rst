@@ -35,6 +35,9 @@ global routing has run. A dash marks a figure that the run did not reach.
    r16  65820c1  sign-off, stop  --      --      --       1 track   0       86,715  73,373 (45.3%)
    r17  3c16673  GDS             +62.9   0       +12.8    4 tracks  --      86,715  73,373 (45.3%)
    r18  4bf22c2  sign-off, PASS  +75.8   0       +11.0    4 tracks  0       86,703  73,373 (45.3%)
+   r19  --       revision GDS    +62.2   0       +12.8    --        0       --      73,373 (45.3%)
+   r20  4ba368e  revisions PASS  +73.3   0       +11.0    --        0       --      73,373 (45.3%)
+   r21  2204540  release, PASS   +73.3   0       +11.0    --        0       --      73,373 (45.3%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -44,7 +47,12 @@ r03_outline_45.rst, r04_first_route.rst, r05_first_gds.rst and
 r06_first_signoff.rst, r07_frozen_signoff.rst, r08_power_grid.rst,
 r09_whole_signoff.rst, r10_review_fixes.rst, r11_frozen_outline.rst (r11
 to r17) and r18_closure.rst; r19_eco_revisions.rst holds the layouts of the
-two revisions. r08 ran only drc, ir and slack. r13 and r14 were trials in
+two revisions on a rebuild of the base, r20_eco_signoff.rst their layouts
+on the base of r18 and their whole sign-off runs, and r21_release.rst the
+release run of the base and both revisions from one clean checkout. Rows
+r19 to r21 give the worst figure over the revisions (r21 over all three);
+r19's slack is the layout session's, its DRC eco2's alone, and each
+revision's synthesized cells are in its record. r08 ran only drc, ir and slack. r13 and r14 were trials in
 the working tree: r13 at the state of commit 0f2e772 without its via change,
 r14 the same with wider bank channels. From r12 to r17 the slack columns are the
 flow's own, on the extracted route after its repair stage, and hold is at FF. From r04 on, slack is with propagated clocks and

@@ -1,0 +1,80 @@
+..
+   ----------------------------------------------------------------------------
+   r21_release.rst : release run of the base and both revisions
+   ----------------------------------------------------------------------------
+
+=========================================
+r21 Release run, base, eco1 and eco2
+=========================================
+
+Commit 2204540 was cloned afresh beside the lock (so the lock check compared
+it), with an empty build folder under ``/var/cache``, and built and judged by
+one command:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+It laid out the base to GDS at 8 threads (``NUM_CORES``), edited the base's
+routed database for eco1 and eco2, and then ran, revision after revision,
+the sign-off command with the release bars at 12 threads, the own scripts,
+the edit report and DRC-window report of each revision and the views, and
+last the comparison of the revisions' views with the base's. It took
+139 minutes. ``runs/signoff.csv`` was not written: a release run compares
+its figures with the record, which runs r18 (base) and r20 (revisions) wrote.
+
+The final DEF of each revision is bit for bit the one of the earlier runs
+(MD5 of ``final/balkhash_fle.def``: base 42298fd7 as in r18, eco1 9e424f94
+and eco2 1f2ef945 as in r20), so the layouts that r18 and r20 judged are the
+ones released.
+
+1 Verdicts
+==========
+
+.. code-block:: text
+
+   SIGNOFF PASS balkhash_fle-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS balkhash_fle-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS balkhash_fle: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+2 Own scripts and reports
+=========================
+
+.. code-block:: text
+
+   eco1: scan_shift: 40 chains, 23971 flops, 1246 edges, 0 failures
+   eco1: reset_x: 5152 samples of 6 outputs, 0 unknown
+   eco1: layout checks: 8 passed, 0 failed
+   eco1 report: PASS, 0 over the limit
+   eco1: 162 windows drawn; 44 of 45 added or resized instances lie in 4 of them
+   eco1: views check: PASS, 0 failed
+   eco2: scan_shift: 40 chains, 23967 flops, 1238 edges, 0 failures
+   eco2: reset_x: 5152 samples of 6 outputs, 0 unknown
+   eco2: layout checks: 8 passed, 0 failed
+   eco2 report: PASS, 0 over the limit
+   eco2: 162 windows drawn; 99 of 128 added or resized instances lie in 11 of them
+   eco2: views check: PASS, 0 failed
+   base: scan_shift: 40 chains, 23967 flops, 1238 edges, 0 failures
+   base: reset_x: 5152 samples of 6 outputs, 0 unknown
+   base: layout checks: 8 passed, 0 failed
+   base: views check: PASS, 0 failed
+
+3 Figures
+=========
+
+Each run's record check compared its figures with ``runs/signoff.csv`` and
+passed, and every figure of the three reports but the simulator's run time
+(``rtl_simulation_s``) equals the one of run r18 (base) or r20 (revisions).
+The figures are therefore those of Table 1 of the r20 record and of the
+README's Table 1; the edit reports and the views comparison printed the
+same lines as in r20. Of the 139 minutes, the layout of the base and both
+edits took 5, the sign-off runs at 12 threads 35 (eco1), 41 (eco2) and 42
+(base), and the own scripts, reports and views about 10 a revision. The
+memory in use peaked at 32 GB of 47.
+
+4 After the run
+===============
+
+The commits after 2204540 change the documents and run records, and give
+the DRC-window report (``make eco2_drc_cover``) the folders of further DRC
+draws (``DRC_RUNS``), which no build or check of ``make signoff`` reads.
