@@ -339,16 +339,17 @@ hold:
 ``make views_check_case`` runs the check on views with ``hit_valid`` taken
 out of the LEF, an M2 shape added over the keep-out, ``miss_valid`` taken out
 of the TT model and the SS model given as the FF one. It passes only if each
-of these fails, and it did on the base's views. The views of run r15
-(commit feb0308) gave these lines among others:
+of these fails, and it did on the base's views. The base's views of run
+r18 (commit 4bf22c2) gave these lines among others, and those of eco1 and
+eco2 in run r20 the same lines:
 
 .. code-block:: text
 
    PASS  lef pins                     728 signal pins, 728 ports
    PASS  lef keep-out open            0 shapes on M1 M2 M3 M4 over the keep-out
    PASS  liberty ff ports             728 pins, 728 ports
-   PASS  clock-to-output late         cmd_valid rise, ps: ss 651.09  tt 467.94  ff 362.68
-   PASS  clock-to-output early        cmd_valid rise, ps: ss 499.83  tt 356.12  ff 274.0
+   PASS  clock-to-output late         cmd_valid rise, ps: ss 693.65  tt 499.32  ff 387.35
+   PASS  clock-to-output early        cmd_valid rise, ps: ss 509.8  tt 363.45  ff 279.54
    views check: PASS, 0 failed
 
 The check does not compare the LEF with the GDS, and no chip-level timing
