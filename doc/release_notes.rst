@@ -20,8 +20,11 @@ One ``make signoff`` from a clean checkout builds the base from its RTL to
 GDS, applies each revision's layout script to the base's routed database,
 and then runs for each revision in turn the sign-off command, the project's
 own scripts, a revision's edit report and the hand-off views. The figures of
-these notes come from run r21, that command on commit
-2204540 with ``SIGNOFF_FLAGS=--release``.
+these notes come from run r21, that command on commit 2204540 with
+``SIGNOFF_FLAGS=--release``, and equal those of runs r18 (base) and r20
+(revisions), whose final DEFs r21 rebuilt bit for bit. The commits after
+2204540 change only documents, run records and an option of the DRC-window
+report; a clean clone of commit efd9f4f rebuilt the same three final DEFs.
 
 2 Revisions
 ===========

@@ -78,3 +78,8 @@ memory in use peaked at 32 GB of 47.
 The commits after 2204540 change the documents and run records, and give
 the DRC-window report (``make eco2_drc_cover``) the folders of further DRC
 draws (``DRC_RUNS``), which no build or check of ``make signoff`` reads.
+A clean clone of commit efd9f4f, which holds these notes' first version,
+rebuilt the layouts with ``make final eco1_layout eco2_layout`` at 8
+threads in 7 minutes: the three final DEFs were again bit for bit those of
+r21 (MD5 42298fd7, 9e424f94, 1f2ef945), and the GDS files differed only in
+the dates of their structure records (same size, 1,836 bytes of dates).
