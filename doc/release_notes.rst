@@ -194,9 +194,12 @@ revision, and ``signoff/pending`` is empty. These weaknesses stay listed:
 - The match of the final netlist with the RTL rests on 20,000 random cycles
   for 5 compare points (``u_scanner.deferred_events``) in each revision, of
   74,408 in the base and eco2 and 74,420 in eco1.
-- The DRC deck checks 162 of the die's 806 windows in each run. One of
-  eco1's 45 added instances and 29 of eco2's 78 added and 50 resized
-  instances lie outside the windows that it checked.
+- The DRC deck checks 162 of the die's 806 windows in each run. In r21,
+  one of eco1's 45 added instances and 29 of eco2's 78 added and 50 resized
+  instances lay outside the windows that it checked. Further draws on the
+  r21 layouts (``signoff run ... --only drc --seed 11`` for both revisions,
+  ``--seed 12`` for eco2) found 0 judged markers; after them one of eco1's
+  and 17 of eco2's edited instances lie in no window that a draw checked.
 - The window model of the protocol describes the RTL before design review
   findings 25 to 27, the start model does not reach a rewind with responses
   of the rewound insert queued, and no model covers the revisions' changes.

@@ -83,3 +83,21 @@ rebuilt the layouts with ``make final eco1_layout eco2_layout`` at 8
 threads in 7 minutes: the three final DEFs were again bit for bit those of
 r21 (MD5 42298fd7, 9e424f94, 1f2ef945), and the GDS files differed only in
 the dates of their structure records (same size, 1,836 bytes of dates).
+
+5 Further DRC draws
+===================
+
+After the run, the deck ran again on the r21 layouts of the revisions with
+other draws of 162 windows each, ``signoff run signoff/balkhash_fle.toml -D
+variant=eco2 --only drc --seed 11`` (and ``--seed 12``, and eco1 with
+``--seed 11``), each with its own ``--out``. Every draw passed with 0 judged
+markers. ``make eco2_drc_cover DRC_RUNS=...`` over the run's draw and the
+further ones:
+
+.. code-block:: text
+
+   eco1, r21 and seed 11:            324 windows drawn in 2 run(s); 44 of 45 added or resized instances lie in 5 of them
+   eco2, r21, seed 11 and seed 12:   486 windows drawn in 3 run(s); 111 of 128 added or resized instances lie in 33 of them
+
+One of eco1's and 17 of eco2's edited instances lie in no window that a
+draw checked.
