@@ -51,7 +51,16 @@ endef
 .PHONY: $(REVISIONS) $(addsuffix _bench,$(REVISIONS)) $(addsuffix _bench_base,$(REVISIONS))
 
 $(REVISIONS):
-	$(call revision_copy,$@,build/$@,eco/$@/rtl.patch eco/$@/bench.patch)
+	$(call revision_copy,$@,build/$@,eco/$@/rtl.patch eco/$@/bench.patch $(wildcard eco/$@/model.patch))
+
+# The protocol models that a revision's model patch changes, run on its copy:
+# make eco1_model
+MODELS_eco1 = window
+MODELS_eco2 = pipeline
+
+.PHONY: $(addsuffix _model,$(REVISIONS))
+$(addsuffix _model,$(REVISIONS)): %_model: %
+	MODELS="$(MODELS_$*)" bash build/$*/model/murphi/run.sh $(abspath build/$*/model_run)
 
 $(addsuffix _bench,$(REVISIONS)): %_bench: %
 	bash build/$*/tb/run.sh $(abspath build/$*/bench)

@@ -7,10 +7,11 @@ set -euo pipefail
 source_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${1:-build/model}
 threads=${MODEL_THREADS:-4}
+models=${MODELS:-protocol pipeline window rewind}
 mkdir -p "$build_dir"
 
 status=0
-for model in protocol pipeline window rewind; do
+for model in $models; do
   rumur --threads "$threads" --pack-state off --output "$build_dir/$model.c" "$source_dir/$model.m"
   cc -O2 -mcx16 -o "$build_dir/$model" "$build_dir/$model.c" -lpthread
 
