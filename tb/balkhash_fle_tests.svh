@@ -122,6 +122,34 @@
     end
   endfunction
 
+  // Throughput bounds
+  // The scanner is held to 1,536 cycles of reads and 64 cycles of start and
+  // drain, tighter than the 2,048 of the register check.
+  localparam int  SWEEP_BOUND          = 1600;
+  localparam real STAMP_OVERLOAD_BOUND = 54.2;
+
+  function automatic void check_sweep_length(string name, int length);
+    if (length == 0 || length > SWEEP_BOUND)
+      fail($sformatf("%s sweep of %0d cycles, more than %0d", name, length, SWEEP_BOUND));
+  endfunction
+
+  // Inserts and the sweep take 0.500 to 0.542 of the stamp macro that distinct
+  // hits alone fill, so at most that fraction of the hits is dropped. Repeated
+  // flows are absorbed by the filter and lose none.
+  function automatic void check_stamp_drops(int drops[3], int sent[3]);
+    real overload;
+    if (sent[1] - sent[0] < 1000 || sent[2] - sent[1] < 1000) begin
+      fail($sformatf("stamp load: only %0d repeated and %0d distinct hits sent", sent[1] - sent[0],
+                     sent[2] - sent[1]));
+      return;
+    end
+    if (drops[1] != drops[0])
+      fail($sformatf("%0d of %0d hits to repeated flows dropped", drops[1] - drops[0], sent[1] - sent[0]));
+    overload = 100.0 * real'(drops[2] - drops[1]) / real'(sent[2] - sent[1]);
+    if (overload > STAMP_OVERLOAD_BOUND)
+      fail($sformatf("%0.1f%% of distinct hits dropped, more than %0.1f%%", overload, STAMP_OVERLOAD_BOUND));
+  endfunction
+
   // ===========================================================================
   // Workload: throughput figures and activity
   // ===========================================================================
@@ -204,8 +232,8 @@
       fail($sformatf("%0d hits dropped", hit_drops));
     if (total / real'(bursts) > 4.0)
       fail($sformatf("%0.2f cycles per insert", total / real'(bursts)));
-    if (sweep_cycles_max == 0 || sweep_cycles_max > 2048)
-      fail($sformatf("sweep of %0d cycles", sweep_cycles_max));
+    if (sweep_cycles_max == 0 || sweep_cycles_max > SWEEP_BOUND)
+      fail($sformatf("sweep of %0d cycles, more than %0d", sweep_cycles_max, SWEEP_BOUND));
     if (hold_latency_max != 3)
       fail($sformatf("hold answer after %0d edges", hold_latency_max));
   endtask
@@ -430,6 +458,7 @@
     percent = 100.0 * real'(drops[2] - drops[1]) / real'(sent[2] - sent[1]);
     $display("FIGURE stamp_repeated_drop_pct %0.1f", 100.0 * real'(drops[1] - drops[0]) / real'(sent[1] - sent[0]));
     $display("FIGURE stamp_overload_drop_pct %0.1f", percent);
+    check_stamp_drops(drops, sent);
     track_sweep(1);
     check_counters(1'b1);
     drain();
@@ -551,6 +580,7 @@
       if (in_table(half_a[i]))
         left++;
     $display("FIGURE sweep_half_expired_cycles %0d", sweep_cycles_max);
+    check_sweep_length("half-expired", sweep_cycles_max);
     note($sformatf("%0d of %0d idle flows of bank 0 left after six epochs", left, half_a.size()));
     if (left == half_a.size())
       fail("no idle flow of bank 0 expired");
@@ -588,6 +618,7 @@
     track_sweep(int'(2.0 * epoch_cycles()));
     $display("FIGURE storm_sweep_cycles %0d", sweep_cycles_max);
     $display("FIGURE storm_insert_cycles %0.2f", storm_inserts > 0 ? real'(storm_cycles) / real'(storm_inserts) : 0.0);
+    check_sweep_length("storm", sweep_cycles_max);
     note($sformatf("storm of %0d cycles: %0d inserts, %0d deletes, %0d reports", storm_cycles, storm_inserts,
                    seen_deletes, seen_reports));
     check_counters(1'b1);
