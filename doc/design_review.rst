@@ -228,8 +228,8 @@ of them is kept in the same way. No requirement was relaxed.
      - high
      - None needed. The start rule takes two free locks since finding 14.
        After a kick chain the first two room inserts refill the pipeline,
-       which the specification states (4.06 cycles over all room inserts of
-       that run, 3.87 away from the chains).
+       which the specification states (3.86 cycles over all room inserts of
+       that run and 3.92 away from the chains, bench at 3373431).
      - ``test=insert_rate`` (3.86 cycles per insert at ``kick_limit`` 10,
        ``hold_lead`` 16, ``apply_cycles`` 4), ``test=insert_mixed``
    * - 21

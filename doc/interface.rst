@@ -505,8 +505,9 @@ A sweep alone displaces about 100 of them: a directed trial outside the
 testbench, with 6,807 hits to 1,017 flows in bank 0 over 8 epochs of 2 us
 and a sweep in each, dropped 708, and none with the sweep held off. Hits that
 repeat flows already stamped in the epoch are absorbed by the bank's filter
-and are not dropped. The drop rate measured with inserts is given in the
-specification.
+and are not dropped. The drop rate measured with inserts, and the bound that
+the testbench asserts on each rate of Table 9, are given in the Balkhash-FLE
+specification, section 11.
 
 9 Revisions
 ===========

@@ -1015,6 +1015,14 @@ checks of the 90% merged misses need up to 0.9, which fills the port. The
 4-entry key cache carries the margin, because the packets of one flow arrive in
 bursts, and the 8-entry check queue absorbs the rest.
 
+The testbench measures the longest gap between accepted misses while a miss is
+offered in every cycle. It fails a gap of more than 1 cycle in
+``test=workload`` and in the flood of new keys of ``test=coalesce``. With
+software inserts taken over the flood, ``miss_ready`` may fall for one cycle
+(interface datasheet, section 3.1), so the bench fails a gap of more than 2
+cycles or ``miss_ready`` low for more than 1. The bench at 3373431 measured
+gaps of 1, 1 and 2 cycles.
+
 11.2 Inserts
 ------------
 
@@ -1039,25 +1047,32 @@ insert starts, and the inserts behind it rewind (section 6.3). While it is
 undecided only one insert behind it can start, so the inserts after it refill
 the pipeline once it decides. In ``test=insert_mixed`` (``kick_limit`` 10,
 ``hold_lead`` 16, ``apply_cycles`` 4, one flow in 13 into a crowded corner) the
-room inserts away from chains took 3.87 cycles each. The first two room
-inserts after each chain raise the mean over all room pairs to 4.06 cycles.
+room inserts away from chains took 3.92 cycles each, and 3.86 over all room
+pairs including the first two after each chain (bench at 3373431). The rate of
+one insert every 4 cycles does not cover the pairs next to a chain, so the
+bench asserts it on the pairs away from chains only.
 
 The earlier start rule reserved 2 + ``kick_limit`` entries for every insert,
 so that at ``kick_limit`` 9 or 10 only one insert held locks at a time. Table
 18 gives the insert rates measured by the testbench before and after the rule
-of section 6.3 replaced it.
+of section 6.3 replaced it, by the name that the bench prints, and the bound
+that the bench asserts on each. The runs of ``test=kicks`` use ``kick_limit``
+10, ``hold_lead`` 16 and ``apply_cycles`` 4, and ``test=workload`` uses 8, 8
+and 4.
 
 .. table:: Table 18. Cycles per insert into buckets with room
 
-   =================  ==============  ================  ==========  ====================
-   Run                ``kick_limit``  ``hold_lead`` +   Cycles per  Source
-                                      ``apply_cycles``  insert
-   =================  ==============  ================  ==========  ====================
-   ``test=kicks``     10              16 + 4            17.64       earlier rule, commit
-                                                                    58a83be
-   ``test=kicks``     10              16 + 4            3.85        bench at 6a4c46f
-   ``test=workload``  8               8 + 4             3.65        bench at 6a4c46f
-   =================  ==============  ================  ==========  ====================
+   =====================================  =================  ==========  ========  ================
+   Figure                                 Run                Cycles per  Asserted  Source
+                                                             insert      bound
+   =====================================  =================  ==========  ========  ================
+   earlier start rule                     ``test=kicks``     17.64       none      commit 58a83be
+   ``insert_cycles_lock20``               ``test=kicks``     3.85        4.00      bench at 3373431
+   ``insert_cycles_room_kick10``          ``test=kicks``     3.86        4.00      bench at 3373431
+   ``insert_cycles_room_between_chains``  ``test=kicks``     3.92        4.00      bench at 3373431
+   ``insert_cycles_room_all_pairs``       ``test=kicks``     3.86        none      bench at 3373431
+   ``insert_cycles``                      ``test=workload``  3.65        4.00      bench at 3373431
+   =====================================  =================  ==========  ========  ================
 
 11.3 Sweep
 ----------
@@ -1067,10 +1082,17 @@ the four banks are swept in parallel. A sweep of 256 rows therefore takes at
 most 256 x 6 = 1,536 cycles of reads. The scanner is held to 1,600 cycles,
 which leaves 64 cycles for the start after the epoch advance and the last
 responses, and stays under the 2,048 cycles that the interface datasheet gives.
-The longest sweep in the workload run took 1,520 cycles (bench at 6a4c46f).
 The locked clears run at the inserter's priority and not on the scanner's
 grants, and the sweep never waits for a lock or a queue, so expired buckets do
 not lengthen it.
+
+The testbench fails a ``SWEEP_CYCLES`` read above 2,048 in every run, and the
+longest sweep of each measurement above 1,600 cycles or at 0. The bench at
+3373431 measured 1,520 cycles in ``test=workload`` (``sweep_cycles``), 1,539
+with half of bank 0 expiring (``sweep_half_expired_cycles``) and 1,292 after
+the expiry storm (``storm_sweep_cycles``), both in ``test=sweeps``. The
+inserts during the storm (``storm_insert_cycles``, 9.55 cycles each) are paced
+by the miss stream and not by the inserter, and have no bound.
 
 The four scanner locks bound the delete rate. Each lives at least ``hold_lead``
 + ``apply_cycles`` cycles, so at most 4 deletes leave per 12 cycles at the
@@ -1084,7 +1106,9 @@ A query is captured by the port flops at the first edge. It is compared with
 the locks in the next cycle, and the answer flops load the result so that
 ``hold_a_valid`` rises at the third edge after the query was presented. The
 latency is fixed at 3 cycles, with one answer per query and no gap, also
-during the recovery after a core reset.
+during the recovery after a core reset. The testbench fails every answer of
+every run that comes at any other edge, and every query left without an
+answer (``hold_latency_cycles`` 3 in ``test=workload``, bench at 3373431).
 
 11.5 Stamp bank load
 --------------------
@@ -1114,23 +1138,37 @@ this case was estimated to lose about half its hits. It is the one case of the
 required rates that the macro cannot carry. With repeated flows the filter
 absorbs every hit after the first in an epoch and no hit is dropped.
 
+The testbench asserts the upper end of the other load, 54.2% of the hits sent
+to the bank, as the bound on distinct flows, and no drop at all for repeated
+flows. A measurement of fewer than 1,000 hits in either case fails.
+
 The stamps run of the testbench measures both cases in bank 0 with inserts
-into that bank and a sweep in every epoch. Table 20 gives the results, which
-include the crowded-queue arbitration of section 6.6.
+into that bank and a sweep in every epoch, about 2,000 hits each. Table 20
+gives the results, which include the crowded-queue arbitration of section
+6.6, and the bound that the bench asserts on each.
 
 .. table:: Table 20. Hit drops measured
 
-   ==============================================  ==========  ==================
-   Case                                            Hits        Source
-                                                   dropped
-   ==============================================  ==========  ==================
-   Distinct flows, ``test=stamps``                 19.1%       bench at 6a4c46f
-   Repeated flows, ``test=stamps``                 0.0%        bench at 6a4c46f
-   Workload, one hit a cycle, ``test=workload``    0           bench at 6a4c46f
-   ==============================================  ==========  ==================
+   ==============================================  ==========  ========  ================
+   Case                                            Hits        Asserted  Source
+                                                   dropped     bound
+   ==============================================  ==========  ========  ================
+   Distinct flows, ``test=stamps``                 19.1%       54.2%     bench at 3373431
+   Repeated flows, ``test=stamps``                 0.0%        0         bench at 3373431
+   Workload, one hit a cycle, ``test=workload``    0           0         bench at 3373431
+   ==============================================  ==========  ========  ================
 
 The distinct-flow rate was 60.6% before the 32-row filter and the
 crowded-queue rule (commit a852328).
+
+A filter entry whose lanes have all left still names its row. Were it taken
+again for that row instead of a new entry, the hit filter would keep working
+and only the order of replacement would change, which costs about one stamp
+read per epoch and no drop. In a directed trial outside the testbench (bench
+at 106986b with that change made to one entry of bank 3), 16,642 hits to sets
+of 32 repeated flows that moved by 16 rows every epoch, over 40 epochs of
+1 us with a sweep in each, took 1,410 stamp reads against 1,402, with no drop
+in either. No bound of this section separates the two.
 
 12 Late changes designed in
 ===========================
