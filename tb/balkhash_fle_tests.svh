@@ -130,7 +130,7 @@
 
   function automatic void check_sweep_length(string name, int length);
     if (length == 0 || length > SWEEP_BOUND)
-      fail($sformatf("%s sweep of %0d cycles, more than %0d", name, length, SWEEP_BOUND));
+      fail($sformatf("%s sweep of %0d cycles, outside 1 to %0d", name, length, SWEEP_BOUND));
   endfunction
 
   // Inserts and the sweep take 0.500 to 0.542 of the stamp macro that distinct
@@ -233,7 +233,7 @@
     if (total / real'(bursts) > 4.0)
       fail($sformatf("%0.2f cycles per insert", total / real'(bursts)));
     if (sweep_cycles_max == 0 || sweep_cycles_max > SWEEP_BOUND)
-      fail($sformatf("sweep of %0d cycles, more than %0d", sweep_cycles_max, SWEEP_BOUND));
+      fail($sformatf("sweep of %0d cycles, outside 1 to %0d", sweep_cycles_max, SWEEP_BOUND));
     if (hold_latency_max != 3)
       fail($sformatf("hold answer after %0d edges", hold_latency_max));
   endtask
