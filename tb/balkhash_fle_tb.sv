@@ -1741,6 +1741,8 @@ module balkhash_fle_tb;
       run_insert_mixed();
       next_part();
       run_moved_hit();
+      next_part();
+      run_hit_read();
       finish_run();
     end
   end

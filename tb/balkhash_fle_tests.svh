@@ -3356,3 +3356,133 @@
     check_counters(1'b0);
     drain();
   endtask
+
+  // ===========================================================================
+  // Hit just ahead of a chain's bucket read
+  // ===========================================================================
+  // Corners as in moved_hit_corner, built together. Each mover sits in slot 3 of its table-1 bucket far
+  // and is the only victim of a new flow of (high, far).
+  task automatic hit_read_corners(int lows[$], int highs[$], int fars[$], int spares[$], ref fle_flow movers[$]);
+    int ids[$];
+    int leavers[$];
+
+    foreach (fars[c])
+      for (int i = 0; i < 7; i++)
+        ids.push_back(make_flow(highs[c], highs[c] ^ fars[c]).id);
+    learn(ids, 2);
+    ids.delete();
+    foreach (fars[c])
+      for (int i = 0; i < 3; i++)
+        ids.push_back(make_flow(lows[c], lows[c] ^ fars[c]).id);
+    learn(ids, 2);
+    foreach (fars[c])
+      leavers.push_back(make_flow(lows[c], lows[c] ^ spares[c]).id);
+    learn(leavers, 2);
+    ids.delete();
+    foreach (fars[c]) begin
+      movers.push_back(make_flow(lows[c], lows[c] ^ fars[c]));
+      ids.push_back(movers[c].id);
+    end
+    learn(ids, 2);
+    foreach (fars[c])
+      if (table_model.find(leavers[c]) != lows[c] * 4 + 3
+          || table_model.find(movers[c].id) != (2048 + fars[c]) * 4 + 3)
+        fail($sformatf("hit before read: flow to move on at %0d, mover at %0d", table_model.find(leavers[c]),
+                       table_model.find(movers[c].id)));
+  endtask
+
+  // The new flow's miss, then the mover's hit offset cycles later
+  task automatic hit_read_trial(fle_flow mover, int high, int far, int offset);
+    fle_flow newcomer;
+    int      moves;
+    longint  start;
+
+    newcomer = make_flow(high, high ^ far);
+    moves    = seen_moves;
+    offer_miss(newcomer.id, 0);
+    repeat (offset)
+      hit_script.push_back(-1);
+    hit_script.push_back(mover.id);
+    start = cycle;
+    while (!in_table(newcomer.id) && cycle - start < 2000)
+      step();
+    wait_quiet(40);
+    if (seen_moves - moves != 2 || table_model.find(newcomer.id) != (2048 + far) * 4 + 3)
+      fail($sformatf("hit before read, offset %0d: %0d moves, new flow at %0d", offset, seen_moves - moves,
+                     table_model.find(newcomer.id)));
+  endtask
+
+  // A hit kept by one bank must be kept by every bank at the same distance from the read, and a hit sent
+  // earlier than a kept one must be kept as well. The offsets must span both outcomes.
+  task automatic run_hit_read();
+    localparam int first_offset = 3;
+    localparam int offsets      = 7;
+    int      lows[$];
+    int      highs[$];
+    int      fars[$];
+    int      spares[$];
+    int      corner_epoch;
+    int      now;
+    bit      kept [2][$];
+    fle_flow movers[$];
+
+    max_cycles  = 80000;
+    hits_credit = 1'b1;
+    power_on();
+    configure(3, 100);
+    write_register(REG_SCAN_CTRL, 0);
+
+    // Corners of bank 2 first, then bank 3, with table-0 buckets in banks 0 and 1 for both
+    distinct_buckets(lows, 2 * offsets, 0, 256);
+    foreach (lows[c])
+      lows[c] = row_bucket(0, lows[c], 3);
+    distinct_buckets(highs, 2 * offsets, 1024, 1024);
+    for (int bank = 0; bank < 2; bank++) begin
+      int picked[$];
+      distinct_buckets(picked, 2 * offsets, bank * 1024, 1024);
+      for (int i = 0; i < offsets; i++) begin
+        fars.push_back(picked[i]);
+        spares.push_back(picked[offsets + i]);
+      end
+    end
+    hit_read_corners(lows, highs, fars, spares, movers);
+    read_epoch(corner_epoch);
+
+    // Every trial at least three epochs after the movers' stamps, with the sweep off
+    for (int i = 0; i < 3; i++)
+      wait_epoch_advance(int'(epoch_cycles()) + 600);
+    foreach (movers[c])
+      hit_read_trial(movers[c], highs[c], fars[c], first_offset + c % offsets);
+
+    // Three sweeps with a timeout that expires the movers' old stamps and no stamp of a trial, so that a
+    // deferred bucket is visited again. An epoch outlasts a sweep, and the sweep is off before the fourth.
+    read_epoch(now);
+    write_register(REG_IDLE_TIMEOUT, (now + 1 - corner_epoch) & 255);
+    write_register(REG_SCAN_CTRL, 1);
+    for (int i = 0; i < 3; i++)
+      wait_epoch_advance(int'(epoch_cycles()) + 600);
+    step(2100);
+    write_register(REG_SCAN_CTRL, 0);
+    foreach (movers[c])
+      kept[c / offsets].push_back(in_table(movers[c].id));
+    for (int i = 0; i < offsets; i++) begin
+      note($sformatf("hit before read: offset %0d, bank 2 %s, bank 3 %s", first_offset + i,
+                     kept[0][i] ? "kept" : "lost", kept[1][i] ? "kept" : "lost"));
+      if (kept[0][i] != kept[1][i])
+        fail($sformatf("hit %0d cycles after the miss: %s in bank 2, %s in bank 3", first_offset + i,
+                       kept[0][i] ? "kept" : "lost", kept[1][i] ? "kept" : "lost"));
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      int kept_count;
+      kept_count = 0;
+      for (int i = 0; i < offsets; i++) begin
+        if (i > 0 && kept[bank][i] && !kept[bank][i - 1])
+          fail($sformatf("hit before read: bank %0d keeps the hit at offset %0d and loses it at %0d", 2 + bank,
+                         first_offset + i, first_offset + i - 1));
+        kept_count += kept[bank][i];
+      end
+      if (kept_count == 0 || kept_count == offsets)
+        fail($sformatf("hit before read: offsets %0d to %0d give one outcome in bank %0d", first_offset,
+                       first_offset + offsets - 1, 2 + bank));
+    end
+  endtask
