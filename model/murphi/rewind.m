@@ -10,11 +10,15 @@
 -- number of inserter lock entries and through another owner's lock, which
 -- the environment may hold on any requested bucket. Bucket contents are a
 -- free choice at the decision and at the chain's check.
+--
+-- One entry more than a chain needs lets an insert start behind a chain and
+-- read while the chain kicks, so that the chain can wait for an entry with
+-- that insert's responses already queued.
 const
   CONTEXTS       : 3;
   ENTRIES        : 3;    -- coalescing entries, one per insert on its way
-  LOCK_ENTRIES   : 4;    -- a kick needs 2 + KICK_LIMIT of them
-  KICK_LIMIT     : 1;
+  LOCK_ENTRIES   : 5;    -- a chain needs 2 + KICK_LIMIT of them
+  KICK_LIMIT     : 2;
   RESPONSE_DEPTH : 2;
   APPLY_CYCLES   : 1;
   READ_CYCLES    : 2;    -- bucket read grant to response
@@ -27,13 +31,12 @@ type
 
   StartPhase : enum { START_IDLE, START_LOCK0, START_LOCK1, START_ABORT, START_BACKOFF,
                       START_READ, START_REWIND };
-  KickPhase  : enum { KICK_IDLE, KICK_LOCK, KICK_CHECK, KICK_HOLD };
+  KickPhase  : enum { KICK_IDLE, KICK_LOCK, KICK_READ, KICK_WAIT, KICK_CHECK, KICK_HOLD };
   Kind       : enum { PENDING, ROOM, CHAIN, FAIL };
 
-  -- a lock entry: owner, and the lock's role for its owner
-  LockEntry : record
-    valid     : boolean;
-    owner     : Entry;
+  -- the lock entries of one owner, which are released together
+  Holding : record
+    held      : 0..LOCK_ENTRIES;
     counting  : boolean;
     countdown : 0..APPLY_CYCLES;
   end;
@@ -77,6 +80,7 @@ var
   rewind_first_q: Pointer;
   rewind_left   : Count;
   rewind_total  : 0..CONTEXTS+1;
+  rewind_queued : boolean;  -- checking only
 
   -- reads and responses
   reads         : array [Table] of array [0..READ_CYCLES-1] of Read;
@@ -93,10 +97,8 @@ var
   commit_step   : 0..KICK_LIMIT;
   commit_pushed : boolean;
 
-  -- lock table
-  locks         : array [0..LOCK_ENTRIES-1] of LockEntry;
-  released_valid: boolean;
-  released_id   : Entry;
+  -- lock table, kept by owner since the free count alone decides
+  locks         : array [Entry] of Holding;
 
   draining      : boolean;
 
@@ -113,70 +115,51 @@ end;
 function lock_free() : 0..LOCK_ENTRIES;
 var n : 0..LOCK_ENTRIES;
 begin
-  n := 0;
-  for i : 0..LOCK_ENTRIES-1 do
-    if !locks[i].valid then n := n + 1; end;
+  n := LOCK_ENTRIES;
+  for o : Entry do
+    assert locks[o].held <= n "more locks held than lock entries";
+    n := n - locks[o].held;
   end;
   return n;
 end;
 
 function owned(o : Entry) : 0..LOCK_ENTRIES;
-var n : 0..LOCK_ENTRIES;
 begin
-  n := 0;
-  for i : 0..LOCK_ENTRIES-1 do
-    if locks[i].valid & locks[i].owner = o then n := n + 1; end;
-  end;
-  return n;
+  return locks[o].held;
 end;
 
 procedure grant(o : Entry);
-var done : boolean;
 begin
-  done := false;
-  for i : 0..LOCK_ENTRIES-1 do
-    if !done & !locks[i].valid then
-      done := true;
-      locks[i].valid := true;
-      locks[i].owner := o;
-      locks[i].counting := false;
-      undefine locks[i].countdown;
-    end;
-  end;
-  assert done "lock granted with no free entry";
+  assert lock_free() != 0 "lock granted with no free entry";
+  locks[o].held := locks[o].held + 1;
 end;
 
-procedure drop(i : 0..LOCK_ENTRIES-1);
+procedure drop_owner(o : Entry);
 begin
-  locks[i].valid := false;
-  undefine locks[i].owner;
-  undefine locks[i].counting;
-  undefine locks[i].countdown;
+  locks[o].held := 0;
+  locks[o].counting := false;
+  undefine locks[o].countdown;
 end;
 
 procedure abort_owner(o : Entry);
 begin
-  for i : 0..LOCK_ENTRIES-1 do
-    if locks[i].valid & locks[i].owner = o then
-      if locks[i].counting then
-        error "abort of a lock whose command was accepted";
-      end;
-      drop(i);
-    end;
+  if locks[o].held != 0 & locks[o].counting then
+    error "abort of a lock whose command was accepted";
   end;
+  drop_owner(o);
 end;
 
 procedure unlock_one(o : Entry);
-var done : boolean;
 begin
-  done := false;
-  for i : 0..LOCK_ENTRIES-1 do
-    if !done & locks[i].valid & locks[i].owner = o then
-      done := true;
-      drop(i);
-    end;
-  end;
-  assert done "unlock of a bucket not held";
+  assert locks[o].held != 0 "unlock of a bucket not held";
+  locks[o].held := locks[o].held - 1;
+end;
+
+-- The victim of an odd move sits in table 0, so that move's bucket is in
+-- table 1, and the moves alternate from there.
+function kick_table(moves : 0..KICK_LIMIT) : Table;
+begin
+  return moves % 2;
 end;
 
 -- contexts from first up to, not including, last
@@ -226,6 +209,9 @@ var
   rewind_done       : boolean;
   start_allowed     : boolean;
   read_grant        : array [Table] of boolean;
+  kick_read         : array [Table] of boolean;
+  kick_read_grant   : array [Table] of boolean;
+  kick_response     : boolean;
   start_read_last   : boolean;
   start_fire        : boolean;
   start_source      : Pointer;
@@ -310,8 +296,13 @@ begin
   -- ---------------------------------------------------------------------------
   start_allowed := arrived != 0;
   for t : Table do
-    read_grant[t] := start_state = START_READ & !read_done[t] & bank_ready;
+    kick_read[t] := kick_state = KICK_READ & kick_table(kick_moves) = t;
+    kick_read_grant[t] := kick_read[t] & bank_ready;
+    read_grant[t] := start_state = START_READ & !read_done[t] & !kick_read[t] & bank_ready;
   end;
+  kick_response := exists t : Table do
+                     reads[t][READ_CYCLES-1].valid & reads[t][READ_CYCLES-1].kick
+                   endexists;
   start_read_last := start_state = START_READ & (read_done[0] | read_grant[0]) &
                      (read_done[1] | read_grant[1]);
   start_fire := (start_state = START_IDLE | start_read_last) & start_allowed & !rewind_start;
@@ -374,36 +365,24 @@ begin
   -- Lock table: releases, aborts, unlocks, grants
   -- ---------------------------------------------------------------------------
   release_any := false;
-  for i : 0..LOCK_ENTRIES-1 do
-    if locks[i].valid & locks[i].counting then
-      if locks[i].countdown = 0 then
-        if !release_any then
-          release_any := true;
-          release_owner := locks[i].owner;
-        end;
-      end;
+  for o : Entry do
+    if locks[o].counting & locks[o].countdown = 0 & !release_any then
+      release_any := true;
+      release_owner := o;
     end;
   end;
-  for i : 0..LOCK_ENTRIES-1 do
-    if locks[i].valid & locks[i].counting & locks[i].countdown > 0 then
-      locks[i].countdown := locks[i].countdown - 1;
+  for o : Entry do
+    if locks[o].counting & locks[o].countdown > 0 then
+      locks[o].countdown := locks[o].countdown - 1;
     end;
   end;
   if release_any then
-    for i : 0..LOCK_ENTRIES-1 do
-      if locks[i].valid & locks[i].counting & locks[i].owner = release_owner then
-        if locks[i].countdown = 0 then drop(i); end;
-      end;
-    end;
+    drop_owner(release_owner);
     busy[release_owner] := false;
   end;
   if accept_any then
-    for i : 0..LOCK_ENTRIES-1 do
-      if locks[i].valid & locks[i].owner = context_entry[cp] then
-        locks[i].counting := true;
-        locks[i].countdown := APPLY_CYCLES;
-      end;
-    end;
+    locks[context_entry[cp]].counting := true;
+    locks[context_entry[cp]].countdown := APPLY_CYCLES;
   end;
 
   if kick_abort then abort_owner(context_entry[dp]); end;
@@ -420,6 +399,9 @@ begin
   -- ---------------------------------------------------------------------------
   for t : Table do
     push[t] := reads[t][READ_CYCLES-1].valid & !reads[t][READ_CYCLES-1].kick;
+  end;
+  if rewind_start then
+    rewind_queued := queue_count[0] != 0 | queue_count[1] != 0;
   end;
   if rewind_start | queue_pop then
     for t : Table do
@@ -453,10 +435,13 @@ begin
       end;
     end;
     undefine reads[t][0];
-    reads[t][0].valid := read_grant[t];
+    reads[t][0].valid := read_grant[t] | kick_read_grant[t];
     if read_grant[t] then
       reads[t][0].context := sp;
       reads[t][0].kick := false;
+    elsif kick_read_grant[t] then
+      reads[t][0].context := dp;
+      reads[t][0].kick := true;
     end;
   end;
 
@@ -475,12 +460,20 @@ begin
       kick_state := KICK_IDLE;
     elsif kick_lock_request then
       if kick_granted then
-        kick_state := KICK_CHECK;
+        kick_state := KICK_READ;
         kick_moves := kick_moves + 1;
       else
         -- another owner holds the victim's bucket, pick again without it
         victims := victims - 1;
       end;
+    end;
+  case KICK_READ:
+    if kick_read_grant[0] | kick_read_grant[1] then
+      kick_state := KICK_WAIT;
+    end;
+  case KICK_WAIT:
+    if kick_response then
+      kick_state := KICK_CHECK;
     end;
   case KICK_CHECK:
     if kick_success then
@@ -574,6 +567,7 @@ begin
     if rewind_done then
       start_state := START_IDLE;
       start_pointer := rewind_first_q;
+      rewind_queued := false;
     end;
   end;
   for t : Table do
@@ -639,14 +633,6 @@ begin
   end;
   if entry_pop then allocated := allocated + 1; end;
   if commit_free then allocated := allocated - 1; end;
-
-  if release_any then
-    released_valid := true;
-    released_id := release_owner;
-  else
-    released_valid := false;
-    undefine released_id;
-  end;
 end;
 
 -- =============================================================================
@@ -684,17 +670,17 @@ begin
   undefine rewind_first_q;
   undefine rewind_left;
   undefine rewind_total;
+  rewind_queued := false;
   kick_state := KICK_IDLE;
   kick_moves := 0;
   victims := 0;
   commit_written := false;
   commit_step := 0;
-  for i : 0..LOCK_ENTRIES-1 do
-    undefine locks[i];
-    locks[i].valid := false;
+  for o : Entry do
+    locks[o].held := 0;
+    locks[o].counting := false;
+    undefine locks[o].countdown;
   end;
-  released_valid := false;
-  undefine released_id;
   draining := false;
 end;
 
@@ -705,7 +691,7 @@ end;
 function idle() : boolean;
 begin
   return allocated = 0 & !record_due & start_state = START_IDLE & kick_state = KICK_IDLE &
-         (forall i : 0..LOCK_ENTRIES-1 do !locks[i].valid endforall);
+         (forall o : Entry do locks[o].held = 0 endforall);
 end;
 
 ruleset offer : boolean; refuse : boolean; bank_ready : boolean; kick : boolean;
@@ -753,4 +739,5 @@ invariant "at most two started inserts are undecided"
   count_phase(STARTED) <= RESPONSE_DEPTH + 1;
 
 cover "a rewind" start_state = START_REWIND;
+cover "a rewind with a response of the rewound insert queued" start_state = START_REWIND & rewind_queued;
 cover "a chain step down to its last eligible victim" kick_state = KICK_LOCK & victims = 1 & kick_moves = 0;
