@@ -18,7 +18,7 @@ for model in $models; do
   # A model past twenty minutes counts as a failure. The window model takes
   # about 13 minutes at one thread.
   start=$(date +%s)
-  if timeout 1200 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
+  if timeout 300 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
     result=pass
   else
     result=FAIL
