@@ -1298,8 +1298,9 @@ decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
 In all four, one rule firing is one ``core_clk`` cycle. Table 21 gives the
 results. The message and pipeline models were checked with rumur 2025.02.02 at
-4 threads (commit 9249285), the window and start models with the same rumur at
-1 thread (commit 056b83b), in 600 MB and 81 MB.
+4 threads (commit 9249285), the window model with the same rumur at 1 thread
+(commit 056b83b) in 600 MB, and the start model at 4 threads (commit
+40f350b), with at most 116 MB for the build and the run.
 
 .. table:: Table 21. Model results
 
@@ -1309,7 +1310,7 @@ results. The message and pipeline models were checked with rumur 2025.02.02 at
    protocol.m   no error found   4,602,630  20,831,340   169
    pipeline.m   no error found   612,254    3,271,565    35
    window.m     no error found   6,974,538  29,465,804   732
-   rewind.m     no error found   1,321,992  13,101,087   178
+   rewind.m     no error found   934,490    8,448,808    29
    ===========  ===============  =========  ===========  ========
 
 The window model reaches no error only with four checks turned off, one for
@@ -1317,8 +1318,9 @@ each case of section 13.5 that it found (``CHECK_SOFTWARE_DROP``,
 ``CHECK_REQUEUED_SOFTWARE``, ``CHECK_SOFTWARE_SECOND`` and
 ``CHECK_FAILED_REVIVAL``). With a check off, the model takes the item or the
 revival of that case as not having happened and goes on. The start model
-reports two cover points, a rewind (hit 2,360 times) and a chain step down to
-its last eligible victim (hit 125,692 times).
+reports three cover points, a rewind (hit 1,264 times), a rewind with a
+response of the rewound insert in a response queue (hit 488 times) and a
+chain step down to its last eligible victim (hit 28,816 times).
 
 Each model was seen to fail on a deliberately broken rule. Table 22 gives the
 six variants of the first two models, which are kept as patches in
@@ -1355,13 +1357,14 @@ each a one-line change of a copy of the model that was run and not kept.
    ==========  =====  ==============================  ===============================  =========
    Model       Line   Broken rule                     Failure reported                 States
    ==========  =====  ==============================  ===============================  =========
-   rewind.m    594    the insert in LOCK0 or BACKOFF  count of inserts waiting to      640
+   rewind.m    588    the insert in LOCK0 or BACKOFF  count of inserts waiting to      163
                       not counted back at a rewind    start wrong
-   rewind.m    305    no rewind                       deadlock                         1,545
-   rewind.m    413    a start grant takes no lock     a started insert holds no lock   26
-   rewind.m    427    response queues kept at a       none (section 13.7)              1,321,992
-                      rewind
-   rewind.m    274    start ignores the count of      none (section 13.7)              1,321,992
+   rewind.m    291    no rewind                       deadlock                         3,220
+   rewind.m    392    a start grant takes no lock     a started insert holds no lock   26
+   rewind.m    406    response queues kept at a       unlock of a bucket not held,     426
+                      rewind                          the restarted insert decided
+                                                      on its stale responses
+   rewind.m    260    start ignores the count of      none (section 13.7)              934,490
                       undecided inserts
    window.m    444    re-queue register's hold mask   entry freed while a pending      2,070,148
                       ignored                         miss of its key may need it
@@ -1439,19 +1442,27 @@ and accepted command is made under its owner's lock, that the check queue
 never overflows, that the table equals the shadow in every unlocked slot, and
 that an entry's location names its own flow.
 
-The start model has 3 insert contexts, 3 coalescing entries, 4 inserter lock
-entries, ``kick_limit`` 1, response queues of 2 buckets and bucket reads of 2
-cycles. Every insert has buckets of its own, so locks conflict through the
-number of free entries and through another owner, which may refuse any lock
-request. Bucket contents are a free choice at the decision and at the chain's
-check. It checks that a decision uses the responses of its own insert, that an
-insert starts only from an arrived record and is decided and committed once,
-that the count of inserts waiting to start is exact after every rewind, that a
-rewind drops only inserts that are started and undecided, that every started
-insert holds its locks, that at most two started inserts are undecided, that
-writes and pushes are made under the owner's locks, that no lock with an
-accepted command is aborted, and that traffic stopped in any state drains
-without deadlock.
+The start model has 3 insert contexts, 3 coalescing entries, 5 inserter lock
+entries, ``kick_limit`` 2, response queues of 2 buckets and bucket reads of 2
+cycles. The chain reads every bucket that it locks through the same read
+pipeline, with priority over the start's read in that table, and checks the
+bucket when the response returns. The first victim is taken from table 0, so
+the chain's reads go to table 1 and then to table 0. Every insert has buckets
+of its own, so locks conflict through the number of free entries and through
+another owner, which may refuse any lock request. The lock table is kept as a
+count of entries per owner, because only the number of free entries decides a
+grant. Bucket contents are a free choice at the decision and at the chain's
+check. With one lock entry more than a chain needs, an insert can start behind
+a chain and queue its responses while the chain kicks, and the chain then
+waits for an entry before its second kick, which rewinds that insert with its
+responses queued. It checks that a decision uses the responses of its own
+insert, that an insert starts only from an arrived record and is decided and
+committed once, that the count of inserts waiting to start is exact after
+every rewind, that a rewind drops only inserts that are started and
+undecided, that every started insert holds its locks, that at most two started
+inserts are undecided, that writes and pushes are made under the owner's
+locks, that no lock with an accepted command is aborted, and that traffic
+stopped in any state drains without deadlock.
 
 13.3 Decisions taken into this specification
 ---------------------------------------------
@@ -1566,11 +1577,11 @@ forced software insert that takes a cycle with no miss offered, and its
 inserter has fixed one-cycle steps instead of the lock, read and hold lead
 latencies. Its host sends software inserts of one key only, and other owners
 act on that key only. The start model has no bucket contents and no shared
-buckets, so a lock is refused only by a free choice, and with ``kick_limit`` 1
-a chain waits for an entry only before its first kick. Its rewind then always
-finds the reads of the rewound insert still in flight, so the clearing of the
-response queues at a rewind is not exercised (section 13.7). With 4 lock
-entries at most one insert is behind a waiting chain.
+buckets, so a lock is refused only by a free choice. Its chain goes from the
+check straight to the next lock, without the eligibility and pick cycles of
+the RTL, and the table of each move's bucket is fixed by the move's number.
+With 3 contexts at most two inserts are behind a chain, so the count of
+undecided inserts never binds (section 13.7).
 
 13.7 Checks not confirmed
 -------------------------
@@ -1585,13 +1596,75 @@ Some checks have not been seen to fail, so they are not known to bind:
   learned keys share their buckets and chains never overlap.
 * ``linger_cycles`` one short fails only with 2 lookups in flight.
 * Livelock during a drain is not detected, only a repeating state.
-* In the start model, a rewind that keeps the response queues did not fail
-  (1,321,992 states, the same as the model), because the queues are always
-  empty when a rewind starts (section 13.6).
 * In the start model, a start that ignores the count of undecided inserts
-  did not fail (1,321,992 states), because with 3 contexts and 4 lock entries
-  the count never exceeds two, so the response queue check and the limit of
-  two undecided inserts are not known to bind.
+  did not fail (934,490 states, the same as the model). A third undecided
+  insert needs a chain that holds back the decisions and three inserts
+  started behind it, that is 4 contexts and at least 8 lock entries, so the
+  response queue check and the limit of two undecided inserts are not known
+  to bind.
 * The window model's check that a software action is never replaced by an
   older one was not seen to fail, and neither were its checks of a released
   free entry and of a command accepted without its owner's lock.
+
+13.8 Model of revision eco2
+---------------------------
+
+The revision is checked on the pipeline model with a patch kept in
+``eco/eco2``, which ``make eco2`` applies to the copy under ``build/eco2`` and
+``make eco2_model`` runs. Every slot, and every slot of the flow table, carries
+a pinned bit, and a pinned slot is not expired. The sweep read and the locked
+clear each take the pinned bit that they read, as the age compare of
+``fle_bank`` does, so the clear judges a slot by its word under the lock. Key 6
+starts pinned. A software INSERT of key 1, with the pinned bit set or clear,
+can be written to key 1's entry while it lingers. The entry then waits again
+at the end of the allocation order, and its insert finds the flow in ``b0`` or
+``b1`` under both locks and replaces it in place with the new pinned bit and a
+new stamp, by an INSERT to the flow's location. When the sweep has deleted the
+flow meanwhile, the flow is inserted again as a new flow. After its unlocked
+read the sweep may wait to request its lock for as long as an insert is in
+progress or holds a lock, which stands for the other expired buckets of the row
+that the RTL's scanner locks first. A pin can therefore land between the sweep
+read and the locked clear, and the pinned slot can expire again before the
+clear, as it does with a short idle timeout.
+
+The model keeps every check of the pipeline model and adds these:
+
+* no DELETE reaches a flow that the flow table holds pinned, so a slot pinned
+  at the locked clear is neither cleared nor reported,
+* a slot of the sweep mask that is unpinned and expired at the locked clear
+  is cleared,
+* the flow table equals the shadow in every unlocked bucket, pinned bits
+  included,
+* a delete removes exactly the flow cleared under the scanner lock.
+
+With rumur 2025.02.02 at 4 threads (commit e6c835c) it found no error in
+2,038,794 states and 10,163,031 rules fired, in 132 s, with at most 226 MB
+for the build and the run. Its cover
+points were hit as follows: a slot pinned and expired again between the sweep
+read and the locked clear 10,112 times, a pinned flow unpinned in place 10,396
+times and a delete of key 1 40,094 times. Table 25 gives the broken copies, each
+a one-line change of the patched model that was run at 2 threads and not
+kept.
+
+.. table:: Table 25. Broken copies of the eco2 model
+
+   =====  ================================  ===============================  =======
+   Line   Broken rule                       Failure reported                 States
+   =====  ================================  ===============================  =======
+   861    locked clear ignores the pinned   pinned flow deleted              590,791
+          bit read under the lock
+   861    locked clear keeps every slot of  unpinned expired slot kept at    498
+          a bucket that holds a pinned      the locked clear
+          slot
+   659    in-place INSERT sent with pinned  flow table differs from the      276,159
+          0                                 shadow in an unlocked bucket
+   875    delete sent with the sweep        delete removed a flow other      575,204
+          read's mask                       than the expired one
+   216    pinned bit ignored at both reads  pinned flow deleted              242,591
+          (the base rule)
+   =====  ================================  ===============================  =======
+
+The model does not pass the software INSERT through M1 and the key check, and
+a FREE entry does not take a software record. Only key 1 is pinned and
+unpinned by software. Hits, which refresh stamps and keep a slot from the
+clear, are not modelled, and the sweep clears one bucket of a row.
