@@ -735,8 +735,11 @@ invariant "every started insert holds its locks or is in its lock steps"
                           start_state = START_ABORT | start_state = START_LOCK1))
   endforall;
 
+-- A kicking chain's insert stays started after its responses have left the
+-- queues, so it does not count here.
 invariant "at most two started inserts are undecided"
-  count_phase(STARTED) <= RESPONSE_DEPTH + 1;
+  count_phase(STARTED) <= RESPONSE_DEPTH + 1 +
+                          (kick_state != KICK_IDLE & kick_state != KICK_HOLD ? 1 : 0);
 
 cover "a rewind" start_state = START_REWIND;
 cover "a rewind with a response of the rewound insert queued" start_state = START_REWIND & rewind_queued;
