@@ -1300,7 +1300,7 @@ In all four, one rule firing is one ``core_clk`` cycle. Table 21 gives the
 results. The message and pipeline models were checked with rumur 2025.02.02 at
 4 threads (commit 9249285), the window model with the same rumur at 1 thread
 (commit 056b83b) in 600 MB, and the start model at 4 threads (commit
-40f350b), with at most 116 MB for the build and the run.
+82cba05), with at most 116 MB for the build and the run.
 
 .. table:: Table 21. Model results
 
@@ -1310,7 +1310,7 @@ results. The message and pipeline models were checked with rumur 2025.02.02 at
    protocol.m   no error found   4,602,630  20,831,340   169
    pipeline.m   no error found   612,254    3,271,565    35
    window.m     no error found   6,974,538  29,465,804   732
-   rewind.m     no error found   934,490    8,448,808    29
+   rewind.m     no error found   934,490    8,448,808    26
    ===========  ===============  =========  ===========  ========
 
 The window model reaches no error only with four checks turned off, one for
@@ -1597,11 +1597,16 @@ Some checks have not been seen to fail, so they are not known to bind:
 * ``linger_cycles`` one short fails only with 2 lookups in flight.
 * Livelock during a drain is not detected, only a repeating state.
 * In the start model, a start that ignores the count of undecided inserts
-  did not fail (934,490 states, the same as the model). A third undecided
-  insert needs a chain that holds back the decisions and three inserts
-  started behind it, that is 4 contexts and at least 8 lock entries, so the
-  response queue check and the limit of two undecided inserts are not known
-  to bind.
+  did not fail (934,490 states, the same as the model). A third insert with
+  reads in flight needs a chain that holds back the decisions and three
+  inserts started behind it. A copy with 4 contexts, 4 coalescing entries and
+  8 lock entries had not failed after 2,040,000 states at 2 threads when it
+  was stopped, because the chain's locks go first and leave too few entries
+  for a third pair. The response queue check and the limit of two undecided
+  inserts are therefore not known to bind. At that size the limit first
+  failed at 3,450 states on the model itself, because it counted the kicking
+  chain's own insert, whose responses have left the queues. The limit no
+  longer counts it.
 * The window model's check that a software action is never replaced by an
   older one was not seen to fail, and neither were its checks of a released
   free entry and of a command accepted without its owner's lock.
