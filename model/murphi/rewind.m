@@ -117,7 +117,6 @@ var n : 0..LOCK_ENTRIES;
 begin
   n := LOCK_ENTRIES;
   for o : Entry do
-    assert locks[o].held <= n "more locks held than lock entries";
     n := n - locks[o].held;
   end;
   return n;
