@@ -1300,7 +1300,7 @@ In all four, one rule firing is one ``core_clk`` cycle. Table 21 gives the
 results. The message and pipeline models were checked with rumur 2025.02.02 at
 4 threads (commit 9249285), the window model with the same rumur at 1 thread
 (commit 056b83b) in 600 MB, and the start model at 4 threads (commit
-82cba05), with at most 116 MB for the build and the run.
+10e47b4), with at most 116 MB for the build and the run.
 
 .. table:: Table 21. Model results
 
@@ -1310,7 +1310,7 @@ results. The message and pipeline models were checked with rumur 2025.02.02 at
    protocol.m   no error found   4,602,630  20,831,340   169
    pipeline.m   no error found   612,254    3,271,565    35
    window.m     no error found   6,974,538  29,465,804   732
-   rewind.m     no error found   934,490    8,448,808    26
+   rewind.m     no error found   934,490    8,448,808    29
    ===========  ===============  =========  ===========  ========
 
 The window model reaches no error only with four checks turned off, one for
@@ -1326,6 +1326,7 @@ Each model was seen to fail on a deliberately broken rule. Table 22 gives the
 six variants of the first two models, which are kept as patches in
 ``tests/cases/murphi``. Table 23 gives those of the window and start models,
 each a one-line change of a copy of the model that was run and not kept.
+The start model's copies were made of commit 10e47b4 and run at 2 threads.
 
 .. table:: Table 22. Broken variants
 
@@ -1357,14 +1358,16 @@ each a one-line change of a copy of the model that was run and not kept.
    ==========  =====  ==============================  ===============================  =========
    Model       Line   Broken rule                     Failure reported                 States
    ==========  =====  ==============================  ===============================  =========
-   rewind.m    588    the insert in LOCK0 or BACKOFF  count of inserts waiting to      163
+   rewind.m    587    the insert in LOCK0 or BACKOFF  count of inserts waiting to      169
                       not counted back at a rewind    start wrong
-   rewind.m    291    no rewind                       deadlock                         3,220
-   rewind.m    392    a start grant takes no lock     a started insert holds no lock   26
-   rewind.m    406    response queues kept at a       unlock of a bucket not held,     426
+   rewind.m    290    no rewind                       deadlock                         4,037
+   rewind.m    391    a start grant takes no lock     a started insert holds no lock   26
+   rewind.m    262    a start grant with no free      lock granted with no free entry  2,666
+                      entry
+   rewind.m    405    response queues kept at a       unlock of a bucket not held,     408
                       rewind                          the restarted insert decided
                                                       on its stale responses
-   rewind.m    260    start ignores the count of      none (section 13.7)              934,490
+   rewind.m    259    start ignores the count of      none (section 13.7)              934,490
                       undecided inserts
    window.m    444    re-queue register's hold mask   entry freed while a pending      2,070,148
                       ignored                         miss of its key may need it
