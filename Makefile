@@ -30,6 +30,23 @@ lint:
 model:
 	bash model/murphi/run.sh build/model
 
+# The window model stops at the failed-entry revival, a fault of the RTL. A
+# copy that takes the revival as not having happened searches on:
+# make model_past_revival, and on the eco1 copy make eco1_model_past_revival
+PAST_REVIVAL = model/murphi/past_revival.patch
+
+.PHONY: model_past_revival eco1_model_past_revival
+model_past_revival:
+	rm -rf build/past_revival
+	mkdir -p build/past_revival
+	cp -r model build/past_revival/
+	patch -p1 -s -d build/past_revival < $(PAST_REVIVAL)
+	MODELS=window bash build/past_revival/model/murphi/run.sh $(abspath build/past_revival/model_run)
+
+eco1_model_past_revival: eco1
+	patch -p1 -s -d build/eco1 < $(PAST_REVIVAL)
+	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_past_revival)
+
 # -----------------------------------------------------------------------------
 # Revisions eco1 and eco2
 # -----------------------------------------------------------------------------

@@ -15,10 +15,9 @@ for model in $models; do
   rumur --threads "$threads" --pack-state off --output "$build_dir/$model.c" "$source_dir/$model.m"
   cc -O2 -mcx16 -o "$build_dir/$model" "$build_dir/$model.c" -lpthread
 
-  # A model past twenty minutes counts as a failure. The window model takes
-  # about 13 minutes at one thread.
+  # A model past five minutes counts as a failure
   start=$(date +%s)
-  if timeout 1200 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
+  if timeout 300 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
     result=pass
   else
     result=FAIL

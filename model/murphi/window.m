@@ -16,17 +16,11 @@ const
   LINGER_CYCLES : 1;
   EXTEND_CYCLES : 2;
   SETTLE_CYCLES : 1;
-  REQUEUE_LAST  : 1;     -- dropped after REQUEUE_LAST + 1 cycles of waiting
+  REQUEUE_LAST  : 1;     -- dropped or forced after REQUEUE_LAST + 1 cycles of waiting
   SOFTWARE_LAST : 1;     -- forced after SOFTWARE_LAST + 2 cycles of waiting
   SOFTWARE_MAX  : 2;     -- software inserts sent
   SOFTWARE_KEY  : 2;     -- the one key that the host inserts
   APPLY_CYCLES  : 1;
-
-  -- checks of cases reported before, which hide the rest when they fire
-  CHECK_SOFTWARE_DROP     : false;
-  CHECK_REQUEUED_SOFTWARE : false;
-  CHECK_SOFTWARE_SECOND   : false;
-  CHECK_FAILED_REVIVAL    : false;
 
 type
   Entry    : 0..ENTRIES-1;
@@ -87,7 +81,9 @@ var
   software_item  : Flow;
   software_wait  : 0..SOFTWARE_LAST+1;
   software_force : boolean;
+  software_busy  : boolean;
   requeue_wait   : 0..REQUEUE_LAST;
+  requeue_force  : boolean;
 
   -- entries
   active      : Mask;
@@ -341,6 +337,9 @@ var
   pop           : boolean;
   head          : Entry;
   equal         : boolean;
+  resend        : boolean;
+  write         : boolean;
+  software_pending : boolean;
   requeue_free  : boolean;
   compare_free  : boolean;
   launch_index  : 0..CHECK_DEPTH;
@@ -369,15 +368,20 @@ begin
   -- M1 arbitration: port misses, then the re-queued miss, then software
   -- ---------------------------------------------------------------------------
   port_miss     := miss != 0;
-  take_requeue  := requeue_valid & !port_miss & !software_force;
-  take_software := software_force | (software_valid & !port_miss & !requeue_valid);
-  requeue_drop  := requeue_valid & !take_requeue & requeue_wait = REQUEUE_LAST;
+  take_requeue  := requeue_force | (requeue_valid & !port_miss & !software_force);
+  take_software := (software_force & !requeue_force) |
+                   (software_valid & !port_miss & !requeue_valid & !software_busy);
+  requeue_drop  := requeue_valid & !requeue_item.software & !take_requeue & requeue_wait = REQUEUE_LAST;
   requeue_ready := take_requeue | requeue_drop;
   m1_valid      := port_miss | take_requeue | take_software;
 
+  -- one software insert past M1, registered a cycle late
+  software_pending := (m2_merge & m2_item.software) | (requeue_valid & requeue_item.software) |
+                      exists i : 0..CHECK_DEPTH-1 do i < slot_count & slots[i].software endexists;
+
   undefine m1;
   m1.exclude := none();
-  m1.software := take_software;
+  m1.software := take_software | (take_requeue & requeue_item.software);
   if take_software then
     m1_kind := SOFTWARE;
     m1.data := software_item;
@@ -392,10 +396,7 @@ begin
   end;
 
   if requeue_drop & requeue_item.data.action > 0 then
-    if CHECK_SOFTWARE_DROP then
-      error "re-queued software insert dropped";
-    end;
-    software_lost[requeue_item.data.key] := true;
+    error "re-queued software insert dropped";
   end;
 
   -- ---------------------------------------------------------------------------
@@ -418,15 +419,16 @@ begin
   merge_go := m1_valid & any_match & check_room;
   alloc_go := m1_valid & !any_match & any_free;
 
-  -- A software record that allocates while its flow is in the table or on
-  -- its way there inserts the flow a second time, as the interface
-  -- datasheet states. The model takes such an item as not sent.
+  -- A software insert that allocates after every entry of its flow has ended
+  -- inserts the flow a second time if it is still in the table or on its way
+  -- there, as the interface datasheet states. The model takes that item as
+  -- not sent. Allocating beside a live entry of the flow is a fault.
   if alloc_go & m1.data.action > 0 then
+    if learning(m1.data.key) then
+      error "software insert allocated beside a live entry of its flow";
+    end;
     if in_table(m1.data.key) | port_valid & port.data.key = m1.data.key |
        exists i : 0..ENTRIES-1 do i < context_count & contexts[i].data.key = m1.data.key endexists then
-      if CHECK_SOFTWARE_SECOND then
-        error "software insert allocated for a flow in the table";
-      end;
       software_lost[m1.data.key] := true;
       alloc_go := false;
     end;
@@ -473,19 +475,23 @@ begin
   launch_wait := launch_index < slot_count;
   -- the key cache answers without the port, else the inserter goes first
   launch := launch_wait & compare_free & (cache_hit | !pop_read);
-  requeue_load := compare_valid & !equal & requeue_free;
-  update_write := compare_valid & equal & slots[0].software & !m2_alloc;
 
-  -- a software record that came back through the re-queue register is
-  -- compared as a miss and never written
+  -- A software check against an entry that has ended without a flow
+  -- location sends the insert back to M1 instead of writing it
+  if compare_valid then
+    resend := slots[0].software & !active[slots[0].entry] & !location[slots[0].entry].valid;
+  else
+    resend := false;
+  end;
+  write := equal & !resend;
+  requeue_load := compare_valid & !write & requeue_free;
+  update_write := compare_valid & write & slots[0].software & !m2_alloc;
+
   if compare_valid & equal & !slots[0].software & slots[0].data.action > 0 then
-    if CHECK_REQUEUED_SOFTWARE then
-      error "re-queued software insert merged without its record";
-    end;
-    software_lost[slots[0].data.key] := true;
+    error "re-queued software insert merged without its record";
   end;
   if compare_valid then
-    if equal then
+    if write then
       check_done := !slots[0].software | !m2_alloc;
     else
       check_done := requeue_free;
@@ -516,17 +522,12 @@ begin
     rejoin[e] := (is_stale[e] & (released[e] | failed[e])) |
                  (update_set[e] & (lingering[e] | !active[e]));
 
-    -- A failed entry revived by a late software check while a new miss of
-    -- its flow holds another entry inserts the flow twice, a case reported
-    -- before. The model then leaves the entry free.
+    -- A software check compares in the cycle that its entry fails, sees the
+    -- entry still active and writes it, which revives the free entry
     if update_set[e] & !active[e] & !failed[e] then
       if (exists x : Entry do x != e & active[x] & learning_entry(x, key_store[e].key) endexists) |
          (alloc_go & m1.data.key = key_store[e].key) then
-        if CHECK_FAILED_REVIVAL then
-          error "failed entry revived beside another entry of its flow";
-        end;
-        software_lost[key_store[e].key] := true;
-        rejoin[e] := false;
+        error "failed entry revived beside another entry of its flow";
       end;
     end;
     alloc_mask[e] := false;
@@ -749,8 +750,17 @@ begin
   -- ---------------------------------------------------------------------------
   -- Miss port side registers
   -- ---------------------------------------------------------------------------
+  if take_requeue then
+    requeue_force := false;
+  elsif requeue_valid & requeue_item.software & requeue_wait = REQUEUE_LAST then
+    requeue_force := true;
+  end;
   if requeue_valid & !requeue_ready & !requeue_load then
-    requeue_wait := requeue_wait + 1;
+    if requeue_wait = REQUEUE_LAST then
+      requeue_wait := 0;
+    else
+      requeue_wait := requeue_wait + 1;
+    end;
   else
     requeue_wait := 0;
   end;
@@ -759,7 +769,7 @@ begin
     software_force := false;
     undefine software_item;
     software_wait := 0;
-  elsif software_valid & !software_force then
+  elsif software_valid & !software_force & !software_busy then
     software_force := software_wait = SOFTWARE_LAST;
     if software_wait <= SOFTWARE_LAST then
       software_wait := software_wait + 1;
@@ -775,6 +785,7 @@ begin
     software_wait := 0;
     software_force := false;
   end;
+  software_busy := software_pending;
 
   -- ---------------------------------------------------------------------------
   -- Inserter: events seen by the entries, one cycle after the cause
@@ -991,7 +1002,9 @@ begin
   undefine software_item;
   software_wait := 0;
   software_force := false;
+  software_busy := false;
   requeue_wait := 0;
+  requeue_force := false;
   for e : Entry do
     active[e] := false;
     lingering[e] := false;
@@ -1072,11 +1085,12 @@ end;
 
 -- A port miss is offered only for a flow that is not in the table, and a
 -- software insert only for a flow that is not in the table or still has an
--- entry. A forced software insert takes a cycle with no miss.
+-- entry. A forced software insert, new or re-queued, takes a cycle with no
+-- miss.
 ruleset miss : Key; offer : Key; cache_hit : boolean; ready : boolean; env : 0..4 do
   rule "cycle"
     !draining &
-    (miss = 0 | (!in_table(miss) & !software_force)) &
+    (miss = 0 | (!in_table(miss) & !software_force & !requeue_force)) &
     (offer = 0 | (offer = SOFTWARE_KEY & !software_valid & software_sent[offer] < SOFTWARE_MAX &
                   (!in_table(offer) | learning(offer)))) &
     (!cache_hit | cache_matters()) &
