@@ -5,8 +5,8 @@
 
 // The sign-off bench sees the design only at its ports. This top adds what a
 // few checks need from inside: edge probes on the reset synchronisers and the
-// clock gates, and views of the re-queue register and M1, which place port
-// gaps in the re-queue runs.
+// clock gates, views of the re-queue register and M1, which place port gaps
+// in the re-queue runs, and the count of active entries of one tag.
 module balkhash_fle_probe_tb;
   import fle_pkg::*;
 
@@ -25,6 +25,18 @@ module balkhash_fle_probe_tb;
     bench.requeue_view_key   = bench.dut.requeue_record[KEY_LSB +: KEY_W];
     bench.m1_view_requeue    = bench.dut.m1_valid === 1'b1 && bench.dut.m1_kind == KIND_REQUEUE;
     bench.m1_view_key        = bench.dut.m1_record[KEY_LSB +: KEY_W];
+    bench.m1_view_software   = bench.dut.m1_valid === 1'b1 && bench.dut.m1_kind == KIND_SOFTWARE;
   end
+
+  // Active entries of one tag
+  logic [bench.dut.WINDOW-1:0] tag_view;
+
+  for (genvar e = 0; e < bench.dut.WINDOW; e++) begin : g_tag_view
+    assign tag_view[e] = bench.dut.u_coalesce.entry_active_q[e] === 1'b1
+                         && bench.dut.u_coalesce.g_entry[e].tag_q == bench.tag_view_tag;
+  end
+
+  always @*
+    bench.tag_view_entries = $countones(tag_view);
 
 endmodule

@@ -161,6 +161,9 @@ module balkhash_fle_tb;
   logic [KEY_W-1:0] requeue_view_key = '0;
   bit               m1_view_requeue = 1'b0;
   logic [KEY_W-1:0] m1_view_key = '0;
+  bit               m1_view_software = 1'b0;
+  logic [TAG_W-1:0] tag_view_tag = '0;
+  int               tag_view_entries = 0;
   int               errors = 0;
   bit               verbose = 1'b0;
   int unsigned      seed = 1;
@@ -1636,7 +1639,7 @@ module balkhash_fle_tb;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
-                            "requeue_pair", "sw_requeue"})) begin
+                            "requeue_pair", "sw_requeue", "sw_fail_race"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1781,6 +1784,14 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "sw_requeue") begin
       run_sw_requeue_entry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "sw_fail_race") begin
+      run_sw_fail_race();
       finish_run();
     end
   end

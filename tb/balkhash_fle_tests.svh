@@ -3356,3 +3356,79 @@
     check_counters(1'b0);
     drain();
   endtask
+
+  // ===========================================================================
+  // Software key check in the cycle of its entry's failure
+  // ===========================================================================
+  // F's pair is full, so every chain of F fails. A software INSERT of F merges into F's entry at each
+  // gap after the miss, so that its key check lands on every cycle around the failure, and misses of F
+  // follow it in every cycle. A check that writes the entry in the cycle of the failure revives it,
+  // while the next miss of F finds no entry and allocates another: F then has two entries.
+  task automatic sw_fail_race_trial(int bucket, int fold, int gap, output int most, output int failures);
+    fle_flow flow;
+    longint  start;
+
+    flow = make_flow(bucket, fold);
+    tag_view_tag = flow.tag;
+    most = 0;
+    offer_miss(flow.id, 0);
+    step(gap);
+    flow.change_action(rand32());
+    send_insert(flow, 1'b1);
+    start = cycle;
+    while (!m1_view_software && cycle - start < 200)
+      step();
+    if (!m1_view_software) begin
+      fail($sformatf("software failure race, gap %0d: the INSERT of flow %0d never reached M1", gap, flow.id));
+      return;
+    end
+    for (int i = 0; i < 40; i++)
+      offer_miss(flow.id, i);
+
+    start = cycle;
+    while (cycle - start < 400) begin
+      step();
+      most = tag_view_entries > most ? tag_view_entries : most;
+    end
+    wait_quiet();
+    failures = flow.failures;
+  endtask
+
+  task automatic run_sw_fail_race();
+    int      pair[$];
+    string   doubled;
+    int      bucket;
+    int      fold;
+    int      most;
+    int      failures;
+    fle_flow probe;
+
+    if (!probe_bench) begin
+      fail("this run needs the probe bench, which counts the entries of a tag");
+      return;
+    end
+
+    max_cycles = 200000;
+    power_on();
+    configure(2, 120);
+    write_register(REG_LINGER, 16);
+    probe = fresh_flow();
+    bucket = int'(probe.b0);
+    fold = 1 + pick(2047);
+    while (!pair_empty(bucket, bucket ^ fold))
+      fold = 1 + pick(2047);
+    fill_pair(bucket, fold, pair);
+    wait_quiet();
+
+    for (int gap = 0; gap < 48; gap++) begin
+      sw_fail_race_trial(bucket, fold, gap, most, failures);
+      if (failures == 0)
+        fail($sformatf("software failure race, gap %0d: the flow never failed", gap));
+      if (most > 1)
+        doubled = {doubled, $sformatf(" %0d", gap)};
+      note($sformatf("software failure race, gap %0d: %0d INSERT_FAIL, at most %0d entries of the flow", gap,
+                     failures, most));
+    end
+    if (doubled != "")
+      fail($sformatf("software failure race: the flow held two coalescing entries at gap%s", doubled));
+  endtask

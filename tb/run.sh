@@ -31,6 +31,7 @@ runs=(
   "+test=requeue_reuse"
   "+test=requeue_pair"
   "+test=sw_requeue"
+  "+test=sw_fail_race"
 )
 
 # -----------------------------------------------------------------------------
