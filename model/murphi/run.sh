@@ -7,6 +7,7 @@ set -euo pipefail
 source_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${1:-build/model}
 threads=${MODEL_THREADS:-4}
+limit=${MODEL_SECONDS:-300}
 models=${MODELS:-protocol pipeline window rewind}
 mkdir -p "$build_dir"
 
@@ -15,9 +16,9 @@ for model in $models; do
   rumur --threads "$threads" --pack-state off --output "$build_dir/$model.c" "$source_dir/$model.m"
   cc -O2 -mcx16 -o "$build_dir/$model" "$build_dir/$model.c" -lpthread
 
-  # A model past five minutes counts as a failure
+  # A model past the limit, five minutes unless set, counts as a failure
   start=$(date +%s)
-  if timeout 300 "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
+  if timeout "$limit" "$build_dir/$model" > "$build_dir/$model.log" 2>&1; then
     result=pass
   else
     result=FAIL
