@@ -30,22 +30,23 @@ lint:
 model:
 	bash model/murphi/run.sh build/model
 
-# The window model stops at the failed-entry revival, a fault of the RTL. A
-# copy that takes the revival as not having happened searches on:
-# make model_past_revival, and on the eco1 copy make eco1_model_past_revival
-PAST_REVIVAL = model/murphi/past_revival.patch
+# The window model stops at a failed entry revived by a software check in the
+# cycle of its failure, a fault of the RTL. A copy with the check counting that
+# failure as the entry's end searches on: make model_revival_fix, and on the
+# eco1 copy make eco1_model_revival_fix
+REVIVAL_FIX = model/murphi/revival_fix.patch
 
-.PHONY: model_past_revival eco1_model_past_revival
-model_past_revival:
-	rm -rf build/past_revival
-	mkdir -p build/past_revival
-	cp -r model build/past_revival/
-	patch -p1 -s -d build/past_revival < $(PAST_REVIVAL)
-	MODELS=window bash build/past_revival/model/murphi/run.sh $(abspath build/past_revival/model_run)
+.PHONY: model_revival_fix eco1_model_revival_fix
+model_revival_fix:
+	rm -rf build/revival_fix
+	mkdir -p build/revival_fix
+	cp -r model build/revival_fix/
+	patch -p1 -s -d build/revival_fix < $(REVIVAL_FIX)
+	MODELS=window bash build/revival_fix/model/murphi/run.sh $(abspath build/revival_fix/model_run)
 
-eco1_model_past_revival: eco1
-	patch -p1 -s -d build/eco1 < $(PAST_REVIVAL)
-	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_past_revival)
+eco1_model_revival_fix: eco1
+	patch -p1 -s -d build/eco1 < $(REVIVAL_FIX)
+	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_revival_fix)
 
 # -----------------------------------------------------------------------------
 # Revisions eco1 and eco2
