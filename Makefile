@@ -31,9 +31,9 @@ model:
 	bash model/murphi/run.sh build/model
 
 # The window model stops at a failed entry revived by a software check in the
-# cycle of its failure, a fault of the RTL. A copy with the check counting that
-# failure as the entry's end searches on: make model_revival_fix, and on the
-# eco1 copy make eco1_model_revival_fix
+# cycle of its failure, a fault of the RTL. A copy whose check counts an entry
+# that ends in the compare cycle as ended searches on: make model_revival_fix,
+# and on the eco1 copy make eco1_model_revival_fix
 REVIVAL_FIX = model/murphi/revival_fix.patch
 
 .PHONY: model_revival_fix eco1_model_revival_fix

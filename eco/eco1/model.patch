@@ -13,10 +13,10 @@
    APPLY_CYCLES  : 1;
 +  CLASS_LOW     : 2;     -- the threshold written, which key 2 reaches
 +  CLASS_OFF     : 3;     -- the reset value 16, which no class reaches
-   DELETE_QUIET  : 2;     -- cycles after a delete with no miss of the flow
  
  type
-@@ -30,6 +32,7 @@
+   Entry    : 0..ENTRIES-1;
+@@ -29,6 +31,7 @@
    Mask     : array [Entry] of boolean;
    Side     : 0..1;             -- b0 in table 0, b1 in table 1
    Kind     : enum { MISS, REQUEUE, SOFTWARE };
@@ -24,9 +24,9 @@
  
    Flow : record
      key    : Key;
-@@ -149,6 +152,10 @@
-   draining     : boolean;
-   delete_quiet : 0..DELETE_QUIET;
+@@ -147,6 +150,10 @@
+ 
+   draining : boolean;
  
 +  -- class threshold, and keys with a re-queued miss still to be learned
 +  threshold : Class;
@@ -35,7 +35,7 @@
  -- =============================================================================
  -- Helpers
  -- =============================================================================
-@@ -159,6 +166,12 @@
+@@ -157,6 +164,12 @@
    return 1;
  end;
  
@@ -48,7 +48,7 @@
  function none() : Mask;
  var m : Mask;
  begin
-@@ -339,6 +352,8 @@
+@@ -337,6 +350,8 @@
    pop           : boolean;
    head          : Entry;
    equal         : boolean;
@@ -57,7 +57,7 @@
    resend        : boolean;
    write         : boolean;
    software_pending : boolean;
-@@ -400,6 +415,9 @@
+@@ -398,6 +413,9 @@
    if requeue_drop & requeue_item.data.action > 0 then
      error "re-queued software insert dropped";
    end;
@@ -67,7 +67,7 @@
  
    -- ---------------------------------------------------------------------------
    -- M1 merge or allocate
-@@ -418,8 +436,17 @@
+@@ -416,8 +434,17 @@
      if allocatable[e] & !found then found := true; free_entry := e; end;
    end;
    any_free := found;
@@ -87,7 +87,7 @@
  
    -- A software insert that allocates after every entry of its flow has ended
    -- inserts the flow a second time if it is still in the table or on its way
-@@ -439,6 +466,12 @@
+@@ -437,6 +464,12 @@
      if m1.data.action > 0 then
        software_lost[m1.data.key] := true;
      end;
@@ -100,7 +100,7 @@
    end;
  
    -- ---------------------------------------------------------------------------
-@@ -492,6 +525,9 @@
+@@ -490,6 +523,9 @@
    if compare_valid & equal & !slots[0].software & slots[0].data.action > 0 then
      error "re-queued software insert merged without its record";
    end;
@@ -110,7 +110,7 @@
    if compare_valid then
      if write then
        check_done := !slots[0].software | !m2_alloc;
-@@ -617,6 +653,7 @@
+@@ -615,6 +651,7 @@
      end;
    end;
    if requeue_load then
@@ -118,7 +118,7 @@
      requeue_item := slots[0];
    elsif requeue_valid & m2_alloc then
      same := tag_of(requeue_item.data.key) = tag_of(m2_item.data.key);
-@@ -704,6 +741,9 @@
+@@ -702,6 +739,9 @@
    -- ---------------------------------------------------------------------------
    m2_alloc := alloc_go;
    m2_merge := merge_go;
@@ -128,10 +128,10 @@
    if m1_valid then
      m2_item := m1;
      m2_item.hold := none();
-@@ -1064,6 +1104,10 @@
+@@ -1061,6 +1101,10 @@
+   port_valid := false;
    undefine port;
    draining := false;
-   delete_quiet := 0;
 +  threshold := CLASS_OFF;
 +  for k : Key do
 +    owed[k] := false;
@@ -139,7 +139,7 @@
  end;
  
  -- =============================================================================
-@@ -1116,6 +1160,15 @@
+@@ -1105,6 +1149,15 @@
    end;
  end;
  
@@ -155,7 +155,7 @@
  rule "stop traffic"
    !draining
  ==>
-@@ -1137,6 +1190,9 @@
+@@ -1125,6 +1178,9 @@
          if k != 0 & software_sent[k] > 0 & !software_done[k] & !software_lost[k] then
            error "software insert neither in the table nor reported failed";
          end;

@@ -21,7 +21,6 @@ const
   SOFTWARE_MAX  : 2;     -- software inserts sent
   SOFTWARE_KEY  : 2;     -- the one key that the host inserts
   APPLY_CYCLES  : 1;
-  DELETE_QUIET  : 2;     -- cycles after a delete with no miss of the flow
 
 type
   Entry    : 0..ENTRIES-1;
@@ -146,8 +145,7 @@ var
   software_done : array [Key] of boolean;
   software_lost : array [Key] of boolean;
 
-  draining     : boolean;
-  delete_quiet : 0..DELETE_QUIET;
+  draining : boolean;
 
 -- =============================================================================
 -- Helpers
@@ -1063,7 +1061,6 @@ begin
   port_valid := false;
   undefine port;
   draining := false;
-  delete_quiet := 0;
 end;
 
 -- =============================================================================
@@ -1089,14 +1086,11 @@ end;
 -- A port miss is offered only for a flow that is not in the table, and a
 -- software insert only for a flow that is not in the table or still has an
 -- entry. A forced software insert, new or re-queued, takes a cycle with no
--- miss. A deleted flow misses no earlier than three cycles after the delete,
--- because the scanner's lock holds its lookups until apply_cycles after the
--- DELETE is accepted.
+-- miss.
 ruleset miss : Key; offer : Key; cache_hit : boolean; ready : boolean; env : 0..4 do
   rule "cycle"
     !draining &
-    (miss = 0 | (!in_table(miss) & !software_force & !requeue_force &
-                 !(miss = SOFTWARE_KEY & delete_quiet > 0))) &
+    (miss = 0 | (!in_table(miss) & !software_force & !requeue_force)) &
     (offer = 0 | (offer = SOFTWARE_KEY & !software_valid & software_sent[offer] < SOFTWARE_MAX &
                   (!in_table(offer) | learning(offer)))) &
     (!cache_hit | cache_matters()) &
@@ -1106,11 +1100,6 @@ ruleset miss : Key; offer : Key; cache_hit : boolean; ready : boolean; env : 0..
   begin
     if env != 0 then
       foreign(env, SOFTWARE_KEY);
-    end;
-    if env = 2 then
-      delete_quiet := DELETE_QUIET;
-    elsif delete_quiet > 0 then
-      delete_quiet := delete_quiet - 1;
     end;
     cycle(miss, offer, cache_hit, ready);
   end;
@@ -1130,7 +1119,6 @@ ruleset cache_hit : boolean do
     (!cache_hit | cache_matters())
   ==>
   begin
-    delete_quiet := 0;
     cycle(0, 0, cache_hit, port_valid);
     if idle() then
       for k : Key do
