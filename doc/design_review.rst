@@ -14,8 +14,9 @@ specification now carries and the bench run or flow run that covers it.
 Findings 14 to 17 came later, from the testbench and the protocol models,
 findings 18 to 24 from a second review of the plan after RTL freeze,
 findings 25 to 27 from a review of the specification against the requirements
-after those fixes, and finding 28 from the review of the late changes. Each
-of them is kept in the same way. No requirement was relaxed.
+after those fixes, finding 28 from the review of the late changes, and
+finding 29 from the window model of the protocol once it described the fixed
+RTL. Each of them is kept in the same way. No requirement was relaxed.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -341,3 +342,20 @@ of them is kept in the same way. No requirement was relaxed.
      - ``test=coalesce`` of revision eco1 (thresholds at reset, 0, 1, 15,
        17 and 31 with every class, a change in mid-traffic and after a core
        reset)
+   * - 29
+     - A software INSERT of F is compared with F's entry in the cycle in
+       which the inserter reports that the entry's chain failed. The check
+       reads the entry as still active, so finding 25's re-queue does not
+       apply, and writes the software record. The entry is free one cycle
+       later, becomes stale and waits again, while a miss of F in M1 in
+       that cycle finds no active entry and allocates a second one. Both
+       entries insert F.
+     - high
+     - None in the RTL, which stays as released. A check whose entry fails,
+       or ends its linger with its flow deleted, in the compare cycle must
+       count that entry as ended, so that the insert is re-queued and merges
+       into the new entry.
+     - ``test=sw_fail_race`` (probe run, fails on the released RTL: F held
+       two coalescing entries at once at gap 14 of 48 and was reported
+       failed 4 times, 3 at every other gap). Window model, specification
+       section 13.5.

@@ -1298,8 +1298,10 @@ decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
 In all four, one rule firing is one ``core_clk`` cycle. Table 21 gives the
 results. The message and pipeline models were checked with rumur 2025.02.02 at
-4 threads (commit 9249285), the window and start models with the same rumur at
-1 thread (commit 056b83b), in 600 MB and 81 MB.
+4 threads (commit 9249285), the start model with the same rumur at 1 thread
+(commit 056b83b), in 600 MB and 81 MB. The window model was checked with the
+same rumur (commit db4e971), its first row at 1 thread and its second at 2
+threads, in 600 MB at most.
 
 .. table:: Table 21. Model results
 
@@ -1308,22 +1310,29 @@ results. The message and pipeline models were checked with rumur 2025.02.02 at
    ===========  ===============  =========  ===========  ========
    protocol.m   no error found   4,602,630  20,831,340   169
    pipeline.m   no error found   612,254    3,271,565    35
-   window.m     no error found   6,974,538  29,465,804   732
+   window.m     revival found    37,049     130,232      3
+   window.m     no error found   7,365,590  30,845,734   383
    rewind.m     no error found   1,321,992  13,101,087   178
    ===========  ===============  =========  ===========  ========
 
-The window model reaches no error only with four checks turned off, one for
-each case of section 13.5 that it found (``CHECK_SOFTWARE_DROP``,
-``CHECK_REQUEUED_SOFTWARE``, ``CHECK_SOFTWARE_SECOND`` and
-``CHECK_FAILED_REVIVAL``). With a check off, the model takes the item or the
-revival of that case as not having happened and goes on. The start model
-reports two cover points, a rewind (hit 2,360 times) and a chain step down to
-its last eligible victim (hit 125,692 times).
+The window model runs with every check on and stops at a failed entry that a
+software check revives in the cycle of its failure, a fault of the released RTL
+(section 13.5). Its second row is a copy whose check counts an entry that fails
+or ends its linger in the compare cycle as ended, the fix that design review
+finding 29 proposes (``make model_revival_fix``). That copy finds no other
+failure. ``make model`` runs at 4 threads and counts a model past 300 s as
+failed. The window model was run at 1 and 2 threads only, so its time at 4
+threads was not measured. The start model reports two cover points, a rewind
+(hit 2,360 times) and a chain step down to its last eligible victim (hit
+125,692 times).
 
 Each model was seen to fail on a deliberately broken rule. Table 22 gives the
 six variants of the first two models, which are kept as patches in
 ``tests/cases/murphi``. Table 23 gives those of the window and start models,
-each a one-line change of a copy of the model that was run and not kept.
+each a one-line change of a copy of the model that was run and not kept. The
+window rows at lines 373 to 409 break the copy with the fix of section 13.5,
+so that the revival does not hide them, and the row at line 482 breaks the
+model itself. They were run at 1 thread.
 
 .. table:: Table 22. Broken variants
 
@@ -1375,6 +1384,16 @@ each a one-line change of a copy of the model that was run and not kept.
                       bucket                          in an unlocked slot
    window.m    256    location names key 1 always     an entry's location names        8,396
                                                       another flow
+   window.m    374    a re-queued software insert     re-queued software insert        7,076
+                      dropped after its wait          dropped
+   window.m    384    the re-queue register drops     re-queued software insert        63,333
+                      the software kind               merged without its record
+   window.m    409    a software insert never         software insert allocated        58
+                      matches an entry                beside a live entry of its flow
+   window.m    482    software checks never re-queue  failed entry revived beside      37,033
+                      at an ended entry               another entry of its flow
+   window.m    373    a software insert enters M1     software insert allocated        43,819
+                      while the one before is busy    beside a live entry of its flow
    ==========  =====  ==============================  ===============================  =========
 
 13.2 What the models cover
@@ -1408,16 +1427,20 @@ The window model has 2 entries, a 2-deep check queue, two keys of one tag and
 one slot in each of a key's two buckets. The miss port offers a miss of a key
 that is not in the table, or nothing, in every cycle. The host sends up to two
 software inserts of the second key, each while that key is not in the table or
-still has an entry. Other owners may move that key's flow from ``b0`` to
-``b1``, delete it, or fill and empty its slots with other flows, in a cycle in
-which neither bucket is locked. ``linger_cycles`` and ``apply_cycles`` are 1.
-The waits of the RTL are scaled down, as Table 24 gives, with the linger
-extension kept longer than the re-queue wait. The inserter pops as the RTL
-does and reads the record in the cycle after the pop, before that cycle's key
-store write. It then takes both locks and the flow's location, decides in
-place, ``b0``, ``b1`` or failed in the next cycle, and writes and pushes in the
-cycle after, in start order. The command port accepts at a free choice of
-cycle, and the flow table applies at acceptance.
+still has an entry. As in the RTL, one software insert at a time is past M1,
+the re-queue register keeps the software kind, a re-queued software insert is
+forced into M1 after its wait instead of being dropped, and a software check
+against an entry that has ended without a flow location re-queues the insert.
+Other owners may move that key's flow from ``b0`` to ``b1``, delete it, or fill
+and empty its slots with other flows, in a cycle in which neither bucket is
+locked. ``linger_cycles`` and ``apply_cycles`` are 1. The waits of the RTL are
+scaled down, as Table 24 gives, with the linger extension kept longer than the
+re-queue wait. The inserter pops as the RTL does and reads the record in the
+cycle after the pop, before that cycle's key store write. It then takes both
+locks and the flow's location, decides in place, ``b0``, ``b1`` or failed in
+the next cycle, and writes and pushes in the cycle after, in start order. The
+command port accepts at a free choice of cycle, and the flow table applies at
+acceptance.
 
 .. table:: Table 24. Waits of the window model
 
@@ -1426,6 +1449,7 @@ cycle, and the flow table applies at acceptance.
    ===============================  =====  =====
    re-queued miss dropped after     64     2
    software insert forced after     64     2
+   software re-queue forced after   64     2
    re-queue settle                  63     1
    linger extension                 127    2
    ===============================  =====  =====
@@ -1433,11 +1457,13 @@ cycle, and the flow table applies at acceptance.
 The window model checks that a flow is never inserted at two locations, that a
 software action is never replaced by an older one, that every software insert
 ends in the table or in an INSERT_FAIL once traffic stops, that a re-queued
-software insert is not dropped, that no lingering entry is freed while a
+software insert is not dropped and keeps its kind, that a software insert never
+allocates beside a live entry of its flow, that a free entry is never revived
+beside another entry of its flow, that no lingering entry is freed while a
 pending miss of its key has not been compared with it, that every bank write
-and accepted command is made under its owner's lock, that the check queue
-never overflows, that the table equals the shadow in every unlocked slot, and
-that an entry's location names its own flow.
+and accepted command is made under its owner's lock, that the check queue never
+overflows, that the table equals the shadow in every unlocked slot, and that an
+entry's location names its own flow.
 
 The start model has 3 insert contexts, 3 coalescing entries, 4 inserter lock
 entries, ``kick_limit`` 1, response queues of 2 buckets and bucket reads of 2
@@ -1504,54 +1530,68 @@ fix, covered by ``test=requeue_pair`` and ``test=requeue_reuse``.
 13.5 Counterexamples of the window model
 ----------------------------------------
 
-The window model found four ways for a flow to be inserted twice or for a
-software insert to be lost. Each was kept as a check that can be turned off,
-so that the search could go on past it. K1 and K2 share a tag below.
+The window model first described the RTL before design review findings 25 to
+27 and found four ways for a flow to be inserted twice or for a software
+insert to be lost. It now describes the released RTL and runs with every
+check on. K1 and K2 share a tag below, and e0 and e1 are the two entries.
 
-A re-queued software insert is dropped. A miss of K1 allocates e0. A software
-insert of K2 merges into e0, fails its key check and is re-queued. Misses of K1
-in every following cycle keep it out of M1 until the re-queue wait drops it,
-with no INSERT_FAIL (``CHECK_SOFTWARE_DROP``). This case was known from a
-review of the design and is tested in a separate change of the testbench.
+A failed entry is revived in the cycle of its failure. A miss of K2 allocates
+e0 while both of K2's slots hold other flows, and the inserter reads e0's
+record. A software insert of K2 merges into e0. Its key check compares in the
+cycle in which the inserter reports that e0's chain failed, reads e0 as still
+active and writes the software record, because the check of finding 25 takes
+the entry's state before that cycle's failure. e0 is free in the next cycle,
+where the write makes it stale and it waits again. A miss of K2 in M1 in that
+cycle finds no active entry and allocates e1. Both entries insert K2, twice
+once its slots have room (``failed entry revived beside another entry of its
+flow``, after 37,049 states). The probe run ``test=sw_fail_race`` gives the
+case at the ports. F's pair is full, a software INSERT of F is sent 0 to 47
+cycles after F's miss, and misses of F follow in every cycle once the INSERT
+has taken M1. On the released RTL F held two coalescing entries at once at
+gap 14 and was reported failed 4 times, 3 at every other gap, so the run
+fails (design review, finding 29). The double insert itself needs room after
+the failure, which the run does not make. The RTL is not changed.
 
-A re-queued software insert merges as a miss. A miss of K1 allocates e0, and a
-miss of K2 fails against e0 and is inserted from e1. A software insert of K2
-merges into e0, the lowest matching entry, fails its key check and is
-re-queued. It then merges into e1, and its key check passes. The re-queue
-register does not carry the software kind, so the check takes the item for a
-miss and writes nothing. K2 keeps the miss's action, unpinned, or its
-INSERT_FAIL reports the miss's record (``CHECK_REQUEUED_SOFTWARE``). The case
-is new. ``test=sw_requeue`` gives the same sequence at the ports with K2's
-entry lingering. On the RTL before design review findings 25 to 27 it fails
-with 2 errors: the flow holds the miss's action with pinned 0, and it was
-inserted once and replaced 0 times instead of once. The fix of finding 26
-(commit abb90b6, the re-queue register keeps the software kind) cures it,
-and the test passes on the merged design. The window model still describes
-the RTL before those three fixes, so its checks for the four cases of this
-section stay switched off.
+The same cycle is open when the entry's linger ends in the compare cycle and
+its flow has been deleted. A first form of the fix, which counted only a
+failure in the compare cycle, reached that case (commit 516fb72, ``make
+model_revival_fix``, 870,416 states), with the sweep's delete of K2 three
+cycles before a miss of K2 in the cycle after the check. In the RTL the
+scanner's lock holds the lookups of K2 until ``apply_cycles`` after the DELETE
+is accepted, which probably makes that miss too late, and the case was not
+tried at the ports. A check that counts an entry which fails or ends its
+linger in the compare cycle as ended re-queues the insert in both cases, and
+it then merges into the new entry.
 
-A failed entry is revived beside a new entry of its flow. A miss of K2
-allocates e0, and its chain fails because both buckets are full. A software
-insert of K2 merges into e0 in the cycle before e0 is freed. A new miss of K2
-finds e0 free and allocates e1. The software check then passes against e0 and
-writes the software record, which revives e0. Both entries insert K2
-(``CHECK_FAILED_REVIVAL``). This case was known from a review of the design
-and is tested in a separate change of the testbench.
+The four earlier cases, on the released rules:
 
-A software insert reaches M1 after its flow's entry has ended. The host sends
-a software insert of K2 while e0 lingers, and e0 is freed in that cycle. The
-insert allocates and inserts K2 a second time (``CHECK_SOFTWARE_SECOND``). The
-interface datasheet, section 5.1, gives this outcome for an entry that has
-ended, and the hold masks do not cover an insert that waits in the software
-register or the host port. It was not turned into a test.
+* A re-queued software insert is no longer dropped. It is forced into M1
+  after its wait (finding 27), and the check that it is never dropped did
+  not fire.
+* A re-queued software insert keeps its kind (finding 26), and the check that
+  it is never compared as a miss did not fire.
+* A failed entry revived by a late software check beside a new entry of its
+  flow (finding 25) is cured by the re-queue of a check whose entry has ended
+  without a location. The case above is the one cycle that the cure misses.
+* A software insert that reaches M1 after its flow's entry has ended inserts
+  the flow a second time, which the interface datasheet, section 5.1, gives
+  as the outcome. The check was restated to that rule. A software insert that
+  allocates while an entry holding its flow is active, also in the cycle of
+  that entry's allocation write, is a fault (``software insert allocated
+  beside a live entry of its flow``). One that allocates after every entry of
+  its flow has ended, while the flow is in the table or on its way there, is
+  the documented second insert, and the model takes it as not sent. The entry
+  is judged in the cycle in which the insert enters M1, which the host does
+  not see, so an insert sent while the entry lingers can still find it ended
+  (356,283 states into the earlier search). The restated check did not fire.
 
-With one of the four checks turned on, the model reports that case first, after
-8,028 states (dropped), 72,936 (merged as a miss), 43,863 (revived) and
-356,283 (second insert). With the four checks off, no other failure was
-found. The check that a
-software action is never replaced by an older one never fired, so the model
-did not find the reported case of two software inserts of one flow applied in
-reverse order.
+With that fix (``make model_revival_fix``), no other failure was found in
+7,365,590 states. The check that a software action is never replaced by
+an older one did not fire, so the reverse order of two software inserts of
+one flow (finding 26) was not found. A copy in which a software insert enters
+M1 while the one before is still pending fails first on the check of a live
+entry (Table 23), so the check of an older action has still not been seen to
+fail.
 
 13.6 What the models leave out
 ------------------------------
@@ -1562,9 +1602,10 @@ during a drain. The message model has chains of one kick only, and the
 pipeline model has no lookup pipeline and reads a bank row in one cycle. The
 window model has no kick chain, no key cache contents (a cache hit is a free
 choice while the inserter holds the read port), no ``miss_ready`` fall, a
-forced software insert that takes a cycle with no miss offered, and its
-inserter has fixed one-cycle steps instead of the lock, read and hold lead
-latencies. Its host sends software inserts of one key only, and other owners
+forced software insert, new or re-queued, that takes a cycle with no miss
+offered, and its inserter has fixed one-cycle steps instead of the lock, read
+and hold lead latencies. Its host sends software inserts of one key only, and
+other owners
 act on that key only. The start model has no bucket contents and no shared
 buckets, so a lock is refused only by a free choice, and with ``kick_limit`` 1
 a chain waits for an entry only before its first kick. Its rewind then always
@@ -1595,3 +1636,61 @@ Some checks have not been seen to fail, so they are not known to bind:
 * The window model's check that a software action is never replaced by an
   older one was not seen to fail, and neither were its checks of a released
   free entry and of a command accepted without its owner's lock.
+
+13.8 Window model of revision eco1
+----------------------------------
+
+The class threshold of revision eco1 (section 12.1) is modelled by a patch to
+the window model, ``eco/eco1/model.patch``, which ``make eco1`` applies to the
+copy under ``build/eco1`` and ``make eco1_model`` runs. Key 1 has class 1
+and key 2, the key that the host inserts, class 2. The threshold starts at the
+reset value 16, which no class reaches. One WRITE, between any two cycles and
+also while traffic stops, lowers it to 2, after which every miss and software
+insert of key 2 that enters M1 is dropped there. As in the RTL, misses from
+the port and software inserts are filtered, and re-queued items, software or
+not, are not. The host sends one software insert instead of two, so that the
+model fits its time limit, and the order of two software inserts is left to
+the base model.
+
+Besides the checks of the window model, the eco1 model checks that a
+class-dropped item neither merges nor allocates, so that it leaves no check,
+hold mask bit or entry behind, that no re-queued item is dropped by its class,
+that every new item at or above the threshold is dropped, and that every
+re-queued miss has passed a key check, allocated or been counted as dropped
+by the time traffic stops. Table 25 gives the results at 1 thread (commit
+db4e971). With every check on, the model stops at the revival of section
+13.5, and ``make eco1_model_revival_fix`` runs the copy with its fix.
+
+.. table:: Table 25. Results of the eco1 window model
+
+   ==================  ===============  =========  ===========  ========
+   Copy                Result           States     Rules fired  Time (s)
+   ==================  ===============  =========  ===========  ========
+   every check on      revival found    32,378     115,220      2
+   with the fix        no error found   3,369,170  15,704,730   365
+   ==================  ===============  =========  ===========  ========
+
+Each new check failed on a one-line change of the copy with the fix, run at 1
+thread, as Table 26 gives. Line numbers are those of the window model of
+the eco1 copy.
+
+.. table:: Table 26. Broken copies of the eco1 window model
+
+   =====  ==============================  ===============================  =========
+   Line   Broken rule                     Failure reported                 States
+   =====  ==============================  ===============================  =========
+   438    a dropped item may merge or     class-dropped item merged or     78
+          allocate                        allocated
+   437    re-queued items filtered        re-queued item dropped by its    7,654
+                                          class
+   437    drop above the threshold only   item at the threshold passed     78
+                                          the filter
+   660    the re-queue register loses     re-queued miss neither learned   23,616
+          every miss but software         nor counted
+   =====  ==============================  ===============================  =========
+
+With the fix no check fired, so in the model no class drop led to a flow
+inserted twice, a software action replaced by an older one, or a re-queued
+miss or software insert that was neither learned, reported nor counted.
+Whether a re-queued miss of key 2 met the lowered threshold was not recorded
+as a cover point.
