@@ -30,6 +30,24 @@ lint:
 model:
 	bash model/murphi/run.sh build/model
 
+# The window model stops at a failed entry revived by a software check in the
+# cycle of its failure, a fault of the RTL. A copy whose check counts an entry
+# that ends in the compare cycle as ended searches on: make model_revival_fix,
+# and on the eco1 copy make eco1_model_revival_fix
+REVIVAL_FIX = model/murphi/revival_fix.patch
+
+.PHONY: model_revival_fix eco1_model_revival_fix
+model_revival_fix:
+	rm -rf build/revival_fix
+	mkdir -p build/revival_fix
+	cp -r model build/revival_fix/
+	patch -p1 -s -d build/revival_fix < $(REVIVAL_FIX)
+	MODELS=window bash build/revival_fix/model/murphi/run.sh $(abspath build/revival_fix/model_run)
+
+eco1_model_revival_fix: eco1
+	patch -p1 -s -d build/eco1 < $(REVIVAL_FIX)
+	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_revival_fix)
+
 # -----------------------------------------------------------------------------
 # Revisions eco1 and eco2
 # -----------------------------------------------------------------------------
