@@ -91,6 +91,9 @@ $(addprefix case_,$(ECO_CASES)): case_%:
 # Synthesis and layout of a revision, make eco2_layout
 include tools/eco.mk
 
+# Equivalence of a routed netlist and its RTL, make equiv_final_eco1
+include tools/equiv.mk
+
 # Size and timing of a revision's layout edit, from its edit log, its timing
 # report and its sign-off run's frozen figures: make eco1_report
 ECO_REPORTS = build/$(1)/reports/asap7/balkhash_fle/base
