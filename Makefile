@@ -94,6 +94,22 @@ include tools/eco.mk
 # Equivalence of a routed netlist and its RTL, make equiv_final_eco1
 include tools/equiv.mk
 
+# -----------------------------------------------------------------------------
+# Surviving mutants shown invisible
+# -----------------------------------------------------------------------------
+# Mutant 14 of the sign-off draw on a miter of the released synchroniser and
+# epoch counter and a copy with the one change. Mutant 0 on the released
+# coalescing unit beside the mutant's hold mask of slot 2, by induction. The
+# miter of the two whole coalescing units (make mutant_proof_hold_gate) gives
+# the model checker far more to search.
+MUTANT_PROOFS = hold_gate_invariant tick_sync
+
+.PHONY: mutant_proofs $(addprefix mutant_proof_,$(MUTANT_PROOFS) hold_gate)
+mutant_proofs: $(addprefix mutant_proof_,$(MUTANT_PROOFS))
+
+$(addprefix mutant_proof_,$(MUTANT_PROOFS) hold_gate): mutant_proof_%:
+	$(PYTHON) tests/formal/mutant_miter.py $* --out build/formal/$*
+
 # Size and timing of a revision's layout edit, from its edit log, its timing
 # report and its sign-off run's frozen figures: make eco1_report
 ECO_REPORTS = build/$(1)/reports/asap7/balkhash_fle/base
