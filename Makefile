@@ -100,8 +100,8 @@ include tools/equiv.mk
 # Mutant 14 of the sign-off draw on a miter of the released synchroniser and
 # epoch counter and a copy with the one change. Mutant 0 on the released
 # coalescing unit beside the mutant's hold mask of slot 2, by induction. The
-# miter of the two whole coalescing units (make mutant_proof_hold_gate) gives
-# the model checker far more to search.
+# miter of the two whole coalescing units (make mutant_proof_hold_gate) ended
+# without an answer at its 25-minute limit on commit 188911e, so it fails.
 MUTANT_PROOFS = hold_gate_invariant tick_sync
 
 .PHONY: mutant_proofs $(addprefix mutant_proof_,$(MUTANT_PROOFS) hold_gate)
