@@ -27,4 +27,13 @@ module balkhash_fle_probe_tb;
     bench.m1_view_key        = bench.dut.m1_record[KEY_LSB +: KEY_W];
   end
 
+  // Chain queue of the command port
+  // Every queued chain command belongs to an owner that holds at least as many
+  // inserter locks as it has commands not yet accepted. With 12 such locks the
+  // 16-deep queue never fills, so chain_ready is high whenever chain_valid is.
+  always @(posedge bench.dut.core_clk)
+    if (bench.dut.core_rst_sync_n === 1'b1 && bench.dut.chain_valid === 1'b1
+        && bench.dut.chain_ready !== 1'b1)
+      bench.fail("chain command offered while the chain queue is not ready");
+
 endmodule
