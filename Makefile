@@ -26,6 +26,17 @@ lint:
 	  $(RTL_FILES) model/fakeram7_256x256.sv model/fakeram_256x128.sv \
 	  model/fakeregfile_64x64.sv model/icg_cell.sv
 
+# Chain queue of the command port, from reset to the depth in the task
+.PHONY: formal_chain formal_chain_prove formal_chain_cover
+formal_chain:
+	bash tests/formal/run.sh $(abspath build/formal) bmc
+
+formal_chain_prove:
+	bash tests/formal/run.sh $(abspath build/formal) prove
+
+formal_chain_cover:
+	bash tests/formal/run.sh $(abspath build/formal) cover
+
 # The protocol models run outside CI
 model:
 	bash model/murphi/run.sh build/model
