@@ -37,6 +37,12 @@ formal_chain_prove:
 formal_chain_cover:
 	bash tests/formal/run.sh $(abspath build/formal) cover
 
+# Mutant 11 against rtl/ at the ports after reset, by the equivalence checker
+.PHONY: equiv_mutant11
+equiv_mutant11:
+	bash tools/equiv_mutant.sh $(abspath build/equiv_mutant11) balkhash_fle.sv 522 \
+	  'chain_valid & chain_ready' "chain_valid & 1'b1"
+
 # The protocol models run outside CI
 model:
 	bash model/murphi/run.sh build/model
