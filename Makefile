@@ -26,6 +26,23 @@ lint:
 	  $(RTL_FILES) model/fakeram7_256x256.sv model/fakeram_256x128.sv \
 	  model/fakeregfile_64x64.sv model/icg_cell.sv
 
+# Chain queue of the command port, from reset to the depth in the task
+.PHONY: formal_chain formal_chain_prove formal_chain_cover
+formal_chain:
+	bash tests/formal/run.sh $(abspath build/formal) bmc
+
+formal_chain_prove:
+	bash tests/formal/run.sh $(abspath build/formal) prove
+
+formal_chain_cover:
+	bash tests/formal/run.sh $(abspath build/formal) cover
+
+# Mutant 11 against rtl/ at the ports after reset, by the equivalence checker
+.PHONY: equiv_mutant11
+equiv_mutant11:
+	bash tools/equiv_mutant.sh $(abspath build/equiv_mutant11) balkhash_fle.sv 522 \
+	  'chain_valid & chain_ready' "chain_valid & 1'b1"
+
 # The protocol models run outside CI
 model:
 	bash model/murphi/run.sh build/model
