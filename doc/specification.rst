@@ -1692,26 +1692,6 @@ Some checks have not been seen to fail, so they are not known to bind:
   older one was not seen to fail, and neither were its checks of a released
   free entry and of a command accepted without its owner's lock.
 
-   Line   Broken rule                       Failure reported                 States
-   =====  ================================  ===============================  =======
-   861    locked clear ignores the pinned   pinned flow deleted              590,791
-          bit read under the lock
-   861    locked clear keeps every slot of  unpinned expired slot kept at    498
-          a bucket that holds a pinned      the locked clear
-          slot
-   659    in-place INSERT sent with pinned  flow table differs from the      276,159
-          0                                 shadow in an unlocked bucket
-   875    delete sent with the sweep        delete removed a flow other      575,204
-          read's mask                       than the expired one
-   216    pinned bit ignored at both reads  pinned flow deleted              242,591
-          (the base rule)
-   =====  ================================  ===============================  =======
-
-The model does not pass the software INSERT through M1 and the key check, and
-a FREE entry does not take a software record. Only key 1 is pinned and
-unpinned by software. Hits, which refresh stamps and keep a slot from the
-clear, are not modelled, and the sweep clears one bucket of a row.
-=======
 13.8 Window model of revision eco1
 ----------------------------------
 
@@ -1812,4 +1792,23 @@ kept.
 
 .. table:: Table 27. Broken copies of the eco2 model
 
-   =====  ================================  ===============================  
+   =====  ================================  ===============================  =======
+   Line   Broken rule                       Failure reported                 States
+   =====  ================================  ===============================  =======
+   861    locked clear ignores the pinned   pinned flow deleted              590,791
+          bit read under the lock
+   861    locked clear keeps every slot of  unpinned expired slot kept at    498
+          a bucket that holds a pinned      the locked clear
+          slot
+   659    in-place INSERT sent with pinned  flow table differs from the      276,159
+          0                                 shadow in an unlocked bucket
+   875    delete sent with the sweep        delete removed a flow other      575,204
+          read's mask                       than the expired one
+   216    pinned bit ignored at both reads  pinned flow deleted              242,591
+          (the base rule)
+   =====  ================================  ===============================  =======
+
+The model does not pass the software INSERT through M1 and the key check, and
+a FREE entry does not take a software record. Only key 1 is pinned and
+unpinned by software. Hits, which refresh stamps and keep a slot from the
+clear, are not modelled, and the sweep clears one bucket of a row.

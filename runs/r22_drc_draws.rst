@@ -3,9 +3,9 @@
    r22_drc_draws.rst : further DRC draws over the revisions' edits
    ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run r22: DRC Draws over the Revisions' Edits
-===========================================
+============================================
 
 1 Purpose
 =========
