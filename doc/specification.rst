@@ -1197,10 +1197,10 @@ is 16, which no 4-bit class reaches, so the revision behaves as the base after
 reset. A write of 0 or of a value above 16 stores 16. A threshold of 0 would
 drop every class, which clearing learn enable already does, and storing 0 as
 16 keeps the filter off when software written for the base writes
-``LEARN_CTRL`` with bits [12:8] at 0. Table 23 gives the rules that the
+``LEARN_CTRL`` with bits [12:8] at 0. Table 21 gives the rules that the
 revision settles.
 
-.. table:: Table 23. Class threshold rules
+.. table:: Table 21. Class threshold rules
 
    =====================  =====================================================
    Item                   Rule
@@ -1259,10 +1259,10 @@ ends can therefore be neither unpinned nor aged, and leaves the table only
 through a core reset. Software must budget the slots that it pins.
 
 A bank whose every slot is pinned and expired costs the sweep its reads and
-nothing else, so the sweep bound of section 11.3 holds. Table 24 gives the
+nothing else, so the sweep bound of section 11.3 holds. Table 22 gives the
 directed cases of the two revisions and what they show on the base RTL.
 
-.. table:: Table 24. Directed cases of the revisions
+.. table:: Table 22. Directed cases of the revisions
 
    ========  ====================  ====================================  ==============================  ========================
    Revision  Run                   Case                                  Revision RTL                    Base RTL
@@ -1334,14 +1334,14 @@ its extension, stale entries, the allocation order, the key store with its
 read and write ports and the flow locations, against an inserter that starts,
 decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
-In all four, one rule firing is one ``core_clk`` cycle. Table 21 gives the
+In all four, one rule firing is one ``core_clk`` cycle. Table 23 gives the
 results. The message and pipeline models were checked with rumur 2025.02.02 at
 4 threads (commit 9249285), the start model at 4 threads (commit 10e47b4),
 with at most 116 MB for the build and the run, and the window model (commit
 db4e971), its first row at 1 thread and its second at 2 threads, in 600 MB at
 most.
 
-.. table:: Table 21. Model results
+.. table:: Table 23. Model results
 
    ===========  ===============  =========  ===========  ========
    Model        Result           States     Rules fired  Time (s)
@@ -1365,16 +1365,16 @@ rewind (hit 1,264 times), a rewind with a response of the rewound insert in a
 response queue (hit 488 times) and a chain step down to its last eligible
 victim (hit 28,816 times).
 
-Each model was seen to fail on a deliberately broken rule. Table 22 gives the
+Each model was seen to fail on a deliberately broken rule. Table 24 gives the
 six variants of the first two models, which are kept as patches in
-``tests/cases/murphi``. Table 23 gives those of the window and start models,
+``tests/cases/murphi``. Table 25 gives those of the window and start models,
 each a one-line change of a copy of the model that was run and not kept. The
 window rows at lines 373 to 409 break the copy with the fix of section 13.5,
 so that the revival does not hide them, and the row at line 482 breaks the
 model itself. They were run at 1 thread. The start model's copies were made
 of commit 10e47b4 and run at 2 threads.
 
-.. table:: Table 22. Broken variants
+.. table:: Table 24. Broken variants
 
    ================================  ==========================  ========================  =======
    Variant                           Broken rule                 Failure reported          States
@@ -1399,7 +1399,7 @@ of commit 10e47b4 and run at 2 threads.
                                      re-queued
    ================================  ==========================  ========================  =======
 
-.. table:: Table 23. Broken copies of the window and start models
+.. table:: Table 25. Broken copies of the window and start models
 
    ==========  =====  ==============================  ===============================  =========
    Model       Line   Broken rule                     Failure reported                 States
@@ -1477,7 +1477,7 @@ against an entry that has ended without a flow location re-queues the insert.
 Other owners may move that key's flow from ``b0`` to ``b1``, delete it, or fill
 and empty its slots with other flows, in a cycle in which neither bucket is
 locked. ``linger_cycles`` and ``apply_cycles`` are 1. The waits of the RTL are
-scaled down, as Table 24 gives, with the linger extension kept longer than the
+scaled down, as Table 26 gives, with the linger extension kept longer than the
 re-queue wait. The inserter pops as the RTL does and reads the record in the
 cycle after the pop, before that cycle's key store write. It then takes both
 locks and the flow's location, decides in place, ``b0``, ``b1`` or failed in
@@ -1485,7 +1485,7 @@ the next cycle, and writes and pushes in the cycle after, in start order. The
 command port accepts at a free choice of cycle, and the flow table applies at
 acceptance.
 
-.. table:: Table 24. Waits of the window model
+.. table:: Table 26. Waits of the window model
 
    ===============================  =====  =====
    Wait                             RTL    Model
@@ -1641,7 +1641,7 @@ With that fix (``make model_revival_fix``), no other failure was found in
 an older one did not fire, so the reverse order of two software inserts of
 one flow (finding 26) was not found. A copy in which a software insert enters
 M1 while the one before is still pending fails first on the check of a live
-entry (Table 23), so the check of an older action has still not been seen to
+entry (Table 25), so the check of an older action has still not been seen to
 fail.
 
 13.6 What the models leave out
@@ -1712,11 +1712,11 @@ class-dropped item neither merges nor allocates, so that it leaves no check,
 hold mask bit or entry behind, that no re-queued item is dropped by its class,
 that every new item at or above the threshold is dropped, and that every
 re-queued miss has passed a key check, allocated or been counted as dropped
-by the time traffic stops. Table 25 gives the results at 1 thread (commit
+by the time traffic stops. Table 27 gives the results at 1 thread (commit
 db4e971). With every check on, the model stops at the revival of section
 13.5, and ``make eco1_model_revival_fix`` runs the copy with its fix.
 
-.. table:: Table 25. Results of the eco1 window model
+.. table:: Table 27. Results of the eco1 window model
 
    ==================  ===============  =========  ===========  ========
    Copy                Result           States     Rules fired  Time (s)
@@ -1726,10 +1726,10 @@ db4e971). With every check on, the model stops at the revival of section
    ==================  ===============  =========  ===========  ========
 
 Each new check failed on a one-line change of the copy with the fix, run at 1
-thread, as Table 26 gives. Line numbers are those of the window model of
+thread, as Table 28 gives. Line numbers are those of the window model of
 the eco1 copy.
 
-.. table:: Table 26. Broken copies of the eco1 window model
+.. table:: Table 28. Broken copies of the eco1 window model
 
    =====  ==============================  ===============================  =========
    Line   Broken rule                     Failure reported                 States
@@ -1786,11 +1786,11 @@ With rumur 2025.02.02 at 4 threads (commit e6c835c) it found no error in
 for the build and the run. Its cover
 points were hit as follows: a slot pinned and expired again between the sweep
 read and the locked clear 10,112 times, a pinned flow unpinned in place 10,396
-times and a delete of key 1 40,094 times. Table 27 gives the broken copies, each
+times and a delete of key 1 40,094 times. Table 29 gives the broken copies, each
 a one-line change of the patched model that was run at 2 threads and not
 kept.
 
-.. table:: Table 27. Broken copies of the eco2 model
+.. table:: Table 29. Broken copies of the eco2 model
 
    =====  ================================  ===============================  =======
    Line   Broken rule                       Failure reported                 States
