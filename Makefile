@@ -49,14 +49,21 @@ eco1_model_revival_fix: eco1
 	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_revival_fix)
 
 # -----------------------------------------------------------------------------
-# Revisions eco1 and eco2
+# Revisions eco1, eco2 and eco3
 # -----------------------------------------------------------------------------
 # A revision is a copy of rtl/, tb/ and model/ under build/, with the patches
 # of its folder in eco/ applied, and a design description that names the copy.
 # The base sources are never patched. A copy with the bench patch alone runs
 # the revision's bench on the base RTL. A new copy leaves the revision's
 # synthesis and layout in place.
-REVISIONS = eco1 eco2
+#
+# REVISIONS holds the revisions whose layout script exists, and only these
+# go to the layout, make signoff, the edit and DRC reports and the views.
+# Revision eco3 has its RTL, bench and model patches but no layout yet, so it
+# stays in PATCH_REVISIONS until its script is written.
+REVISIONS       = eco1 eco2
+PATCH_REVISIONS = eco3
+ALL_REVISIONS   = $(REVISIONS) $(PATCH_REVISIONS)
 
 define revision_copy
 	rm -rf $(2)/rtl $(2)/tb $(2)/model $(2)/design.json
@@ -66,24 +73,25 @@ define revision_copy
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(2)/\1/#' -e 's#"tb"#"$(2)/tb"#' design.json > $(2)/design.json
 endef
 
-.PHONY: $(REVISIONS) $(addsuffix _bench,$(REVISIONS)) $(addsuffix _bench_base,$(REVISIONS))
+.PHONY: $(ALL_REVISIONS) $(addsuffix _bench,$(ALL_REVISIONS)) $(addsuffix _bench_base,$(ALL_REVISIONS))
 
-$(REVISIONS):
+$(ALL_REVISIONS):
 	$(call revision_copy,$@,build/$@,eco/$@/rtl.patch eco/$@/bench.patch $(wildcard eco/$@/model.patch))
 
 # The protocol models that a revision's model patch changes, run on its copy:
 # make eco1_model
 MODELS_eco1 = window
 MODELS_eco2 = pipeline
+MODELS_eco3 = window
 
-.PHONY: $(addsuffix _model,$(REVISIONS))
-$(addsuffix _model,$(REVISIONS)): %_model: %
+.PHONY: $(addsuffix _model,$(ALL_REVISIONS))
+$(addsuffix _model,$(ALL_REVISIONS)): %_model: %
 	MODELS="$(MODELS_$*)" bash build/$*/model/murphi/run.sh $(abspath build/$*/model_run)
 
-$(addsuffix _bench,$(REVISIONS)): %_bench: %
+$(addsuffix _bench,$(ALL_REVISIONS)): %_bench: %
 	bash build/$*/tb/run.sh $(abspath build/$*/bench)
 
-$(addsuffix _bench_base,$(REVISIONS)): %_bench_base:
+$(addsuffix _bench_base,$(ALL_REVISIONS)): %_bench_base:
 	$(call revision_copy,$*,build/$*_base,eco/$*/bench.patch)
 	bash build/$*_base/tb/run.sh $(abspath build/$*_base/bench)
 
@@ -108,6 +116,11 @@ $(addprefix case_,$(ECO_CASES)): case_%:
 
 # Synthesis and layout of a revision, make eco2_layout
 include tools/eco.mk
+
+# Synthesis alone of a revision without layout, make eco3_synth
+.PHONY: $(addsuffix _synth,$(PATCH_REVISIONS))
+$(addsuffix _synth,$(PATCH_REVISIONS)): %_synth: %
+	$(MAKE) --no-print-directory synth BUILD=build/$* RTL_FILES="$(call REVISION_RTL,$*)"
 
 # Size and timing of a revision's layout edit, from its edit log, its timing
 # report and its sign-off run's frozen figures: make eco1_report
@@ -152,8 +165,8 @@ $(addsuffix _views_compare,$(REVISIONS)): %_views_compare:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The base and both revisions to GDS, then for each in turn, the revisions
-# first: every check of the sign-off command, the project's own scripts, the
+# The base and the revisions of REVISIONS to GDS, then for each in turn, the
+# revisions first: every check of the sign-off command, the project's own scripts, the
 # edit report of a revision and the hand-off views, which run even when the
 # command fails; last, how each revision's views differ from the base's.
 # SIGNOFF_FLAGS=--record writes each revision's rows of runs/signoff.csv, and
