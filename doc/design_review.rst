@@ -354,8 +354,12 @@ RTL. Each of them is kept in the same way. No requirement was relaxed.
      - None in the RTL, which stays as released. A check whose entry fails,
        or ends its linger with its flow deleted, in the compare cycle must
        count that entry as ended, so that the insert is re-queued and merges
-       into the new entry.
+       into the new entry. Revision eco3 carries this fix as an RTL and
+       testbench patch (specification, section 12.3). Its layout is still
+       open.
      - ``test=sw_fail_race`` (probe run, fails on the released RTL: F held
        two coalescing entries at once at gap 14 of 48 and was reported
        failed 4 times, 3 at every other gap). Window model, specification
-       section 13.5.
+       section 13.5. In revision eco3, ``test=sw_merge`` holds the race at
+       the ports (two INSERT_FAIL reports of F 13 cycles apart at gap 14 on
+       the released RTL), and both runs pass with the fix.

@@ -512,9 +512,9 @@ specification, section 11.
 9 Revisions
 ===========
 
-The engine is built in three revisions from one design: the base, eco1 and
-eco2. Each revision differs from the base only as this section gives, and
-eco1 and eco2 do not contain each other's change.
+The engine is built in revisions from one design: the base, eco1, eco2 and
+eco3. Each revision differs from the base only as this section gives, and
+none contains another's change. Revision eco3 is not yet laid out.
 
 9.1 Revision eco1, class threshold
 ----------------------------------
@@ -578,3 +578,15 @@ ended inserts it a second time, so a flow that stays pinned after its entry
 has ended leaves the table only through a core reset. Software must budget the
 slots that it pins.
 
+9.3 Revision eco3, software INSERT against an ending entry
+----------------------------------------------------------
+
+In revision eco3 a software INSERT that reaches the flow's coalescing entry in
+the cycle in which the entry's insert fails, or in which its linger ends after
+the flow was deleted, is treated as one that reaches the entry after that
+cycle (section 5.1). It is offered again, merges into the flow's next entry
+and is tried there with the software record. In the other revisions the
+INSERT is written into the ending entry in that cycle, and a miss of the flow
+in the next cycle takes a second entry, so the flow can be inserted twice,
+and when both inserts fail it is reported failed once more. The registers and
+counters are those of the base.

@@ -1186,6 +1186,10 @@ age compare of ``fle_bank`` stays under 60% to leave room for them. New flops
 join the nearest clock leaf and scan chain. The interface datasheet, section 9,
 gives what each revision changes at the ports and registers.
 
+A fault found in the released RTL is fixed in the same way, as a revision of
+its own, and ``rtl/`` stays as released. Revision ``eco3`` (section 12.3) is
+the first. It also starts from the base and contains neither eco1 nor eco2.
+
 12.1 Revision eco1, class threshold
 -----------------------------------
 
@@ -1315,6 +1319,67 @@ the pinned bit, with the mask only in the locked clear, fails
 and 3,184 deferred buckets in the pinned bank. It also fails the drains of
 ``test=coalesce`` and ``test=sw_merge`` and an unpinned flow of
 ``test=expiry_race`` that went one sweep late.
+
+12.3 Revision eco3, key check against an ending entry
+-----------------------------------------------------
+
+The key check of a software INSERT counts its entry as ended when the entry
+fails its chain or ends its linger in the compare cycle and holds no flow
+location. The insert is then offered again instead of written, and it merges
+into the entry that the next miss of the flow allocates, or allocates one
+itself, as after any failure (design review, finding 29). In the base the
+check took the entry's state from before that cycle and wrote the software
+record. The entry then waited again as a stale entry, while a miss of the flow
+in the next cycle found no active entry and allocated a second one, so that
+both inserted the flow. Nothing else changes at the ports or in the registers.
+
+The change is one term per entry in the ended condition of C1 in
+``fle_coalesce``: the entry's failure or linger end of that cycle joins the
+inactive state beside the missing location. Both signals already drive the
+entry's state flop and come from flops through a few gates, earlier than the
+entry number from the check queue that selects the term. No flop is added, so
+the clock tree and the scan chains stay as they are. About 48 gates are
+expected, one per entry, with the gate that now combines the inactive state
+and the location changed in each. Synthesised alone with its key store at
+1,176 ps, ``fle_coalesce`` grew from 23,512 to 23,623 cells, and the whole
+engine from 86,715 to 87,458 cells at a smaller area (30,878.7 against
+30,937.8 um2), which the synthesis' own restructuring dominates. The layout
+edit is not written yet, so the revision is left out of ``make signoff`` and
+of the layout and report targets.
+
+The window model with the change (``eco/eco3/model.patch``, the fix of section
+13.5) is run by ``make eco3_model``. With rumur 2025.02.02 at 2 threads it
+found no error in 7,365,590 states and 30,845,734 rules fired, in 434 s.
+Table 28 gives the directed cases of the revision and what they show on the
+base RTL.
+
+.. table:: Table 28. Directed cases of revision eco3
+
+   =====================  ======================================  ==============================  ==============================
+   Run                    Case                                    Revision RTL                    Base RTL
+   =====================  ======================================  ==============================  ==============================
+   ``test=sw_fail_race``  F's pair full, a software INSERT of F   one entry of F at every gap,    two entries of F at gap 14,
+   (probe top)            0 to 47 cycles after F's miss, a miss   3 INSERT_FAIL (4 at gap 15)     4 INSERT_FAIL there
+                          of F in every cycle once the INSERT
+                          has taken M1
+   ``test=sw_merge``      the same race at the ports alone, the   INSERT_FAIL reports of F at     two reports of F 13 cycles
+                          misses from 4 cycles after the          least 22 cycles apart at every  apart at gap 14, the run fails
+                          INSERT's last beat                      gap
+   =====================  ======================================  ==============================  ==============================
+
+The figures come from ``make eco3_bench`` and, for the base column, from
+``make eco3_bench_base``, with the patches of commits 83f2d62 and 7608f43. The INSERT_FAIL count does not separate the two,
+because one entry at a time also gave 4 at gap 15. An entry of F is allocated
+only after the one before has failed, and its chain took at least 22 cycles
+to fail, so the port form fails when two reports of F come less than 18
+cycles apart. On the base RTL every other run passes with the revision's
+testbench. Neither case makes room in F's pair, so the second insert of the
+flow itself is not shown at the ports.
+
+The sign-off command with ``-D variant=eco3 --only lock,design,bench`` passed
+the design and bench items (16 of 16 for the bench), and the 12 runs took
+27.8 s of simulation, against 24.1 s for the base in run r21. The other items
+need the revision's layout and were not run.
 
 13 Protocol model results
 =========================
