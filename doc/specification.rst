@@ -1186,6 +1186,10 @@ age compare of ``fle_bank`` stays under 60% to leave room for them. New flops
 join the nearest clock leaf and scan chain. The interface datasheet, section 9,
 gives what each revision changes at the ports and registers.
 
+A fault found in the released RTL is fixed in the same way, as a revision of
+its own, and ``rtl/`` stays as released. Revision ``eco3`` (section 12.3) is
+the first. It also starts from the base and contains neither eco1 nor eco2.
+
 12.1 Revision eco1, class threshold
 -----------------------------------
 
@@ -1316,6 +1320,67 @@ and 3,184 deferred buckets in the pinned bank. It also fails the drains of
 ``test=coalesce`` and ``test=sw_merge`` and an unpinned flow of
 ``test=expiry_race`` that went one sweep late.
 
+12.3 Revision eco3, key check against an ending entry
+-----------------------------------------------------
+
+The key check of a software INSERT counts its entry as ended when the entry
+fails its chain or ends its linger in the compare cycle and holds no flow
+location. The insert is then offered again instead of written, and it merges
+into the entry that the next miss of the flow allocates, or allocates one
+itself, as after any failure (design review, finding 29). In the base the
+check took the entry's state from before that cycle and wrote the software
+record. The entry then waited again as a stale entry, while a miss of the flow
+in the next cycle found no active entry and allocated a second one, so that
+both inserted the flow. Nothing else changes at the ports or in the registers.
+
+The change is one term per entry in the ended condition of C1 in
+``fle_coalesce``: the entry's failure or linger end of that cycle joins the
+inactive state beside the missing location. Both signals already drive the
+entry's state flop and come from flops through a few gates, earlier than the
+entry number from the check queue that selects the term. No flop is added, so
+the clock tree and the scan chains stay as they are. About 48 gates are
+expected, one per entry, with the gate that now combines the inactive state
+and the location changed in each. Synthesised alone with its key store at
+1,176 ps, ``fle_coalesce`` grew from 23,512 to 23,623 cells, and the whole
+engine from 86,715 to 87,458 cells at a smaller area (30,878.7 against
+30,937.8 um2), which the synthesis' own restructuring dominates. The layout
+edit is not written yet, so the revision is left out of ``make signoff`` and
+of the layout and report targets.
+
+The window model with the change (``eco/eco3/model.patch``, the fix of section
+13.5) is run by ``make eco3_model``. With rumur 2025.02.02 at 2 threads it
+found no error in 7,365,590 states and 30,845,734 rules fired, in 434 s.
+Table 23 gives the directed cases of the revision and what they show on the
+base RTL.
+
+.. table:: Table 23. Directed cases of revision eco3
+
+   =====================  ======================================  ==============================  ==============================
+   Run                    Case                                    Revision RTL                    Base RTL
+   =====================  ======================================  ==============================  ==============================
+   ``test=sw_fail_race``  F's pair full, a software INSERT of F   one entry of F at every gap,    two entries of F at gap 14,
+   (probe top)            0 to 47 cycles after F's miss, a miss   3 INSERT_FAIL (4 at gap 15)     4 INSERT_FAIL there
+                          of F in every cycle once the INSERT
+                          has taken M1
+   ``test=sw_merge``      the same race at the ports alone, the   INSERT_FAIL reports of F at     two reports of F 13 cycles
+                          misses from 4 cycles after the          least 22 cycles apart at every  apart at gap 14, the run fails
+                          INSERT's last beat                      gap
+   =====================  ======================================  ==============================  ==============================
+
+The figures come from ``make eco3_bench`` and, for the base column, from
+``make eco3_bench_base``, with the patches of commits 83f2d62 and 7608f43. The INSERT_FAIL count does not separate the two,
+because one entry at a time also gave 4 at gap 15. An entry of F is allocated
+only after the one before has failed, and its chain took at least 22 cycles
+to fail, so the port form fails when two reports of F come less than 18
+cycles apart. On the base RTL every other run passes with the revision's
+testbench. Neither case makes room in F's pair, so the second insert of the
+flow itself is not shown at the ports.
+
+The sign-off command with ``-D variant=eco3 --only lock,design,bench`` passed
+the design and bench items (16 of 16 for the bench), and the 12 runs took
+27.8 s of simulation, against 24.1 s for the base in run r21. The other items
+need the revision's layout and were not run.
+
 13 Protocol model results
 =========================
 
@@ -1334,14 +1399,14 @@ its extension, stale entries, the allocation order, the key store with its
 read and write ports and the flow locations, against an inserter that starts,
 decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
-In all four, one rule firing is one ``core_clk`` cycle. Table 23 gives the
+In all four, one rule firing is one ``core_clk`` cycle. Table 24 gives the
 results. The message and pipeline models were checked with rumur 2025.02.02 at
 4 threads (commit 9249285), the start model at 4 threads (commit 10e47b4),
 with at most 116 MB for the build and the run, and the window model (commit
 db4e971), its first row at 1 thread and its second at 2 threads, in 600 MB at
 most.
 
-.. table:: Table 23. Model results
+.. table:: Table 24. Model results
 
    ===========  ===============  =========  ===========  ========
    Model        Result           States     Rules fired  Time (s)
@@ -1365,16 +1430,16 @@ rewind (hit 1,264 times), a rewind with a response of the rewound insert in a
 response queue (hit 488 times) and a chain step down to its last eligible
 victim (hit 28,816 times).
 
-Each model was seen to fail on a deliberately broken rule. Table 24 gives the
+Each model was seen to fail on a deliberately broken rule. Table 25 gives the
 six variants of the first two models, which are kept as patches in
-``tests/cases/murphi``. Table 25 gives those of the window and start models,
+``tests/cases/murphi``. Table 26 gives those of the window and start models,
 each a one-line change of a copy of the model that was run and not kept. The
 window rows at lines 373 to 409 break the copy with the fix of section 13.5,
 so that the revival does not hide them, and the row at line 482 breaks the
 model itself. They were run at 1 thread. The start model's copies were made
 of commit 10e47b4 and run at 2 threads.
 
-.. table:: Table 24. Broken variants
+.. table:: Table 25. Broken variants
 
    ================================  ==========================  ========================  =======
    Variant                           Broken rule                 Failure reported          States
@@ -1399,7 +1464,7 @@ of commit 10e47b4 and run at 2 threads.
                                      re-queued
    ================================  ==========================  ========================  =======
 
-.. table:: Table 25. Broken copies of the window and start models
+.. table:: Table 26. Broken copies of the window and start models
 
    ==========  =====  ==============================  ===============================  =========
    Model       Line   Broken rule                     Failure reported                 States
@@ -1477,7 +1542,7 @@ against an entry that has ended without a flow location re-queues the insert.
 Other owners may move that key's flow from ``b0`` to ``b1``, delete it, or fill
 and empty its slots with other flows, in a cycle in which neither bucket is
 locked. ``linger_cycles`` and ``apply_cycles`` are 1. The waits of the RTL are
-scaled down, as Table 26 gives, with the linger extension kept longer than the
+scaled down, as Table 27 gives, with the linger extension kept longer than the
 re-queue wait. The inserter pops as the RTL does and reads the record in the
 cycle after the pop, before that cycle's key store write. It then takes both
 locks and the flow's location, decides in place, ``b0``, ``b1`` or failed in
@@ -1485,7 +1550,7 @@ the next cycle, and writes and pushes in the cycle after, in start order. The
 command port accepts at a free choice of cycle, and the flow table applies at
 acceptance.
 
-.. table:: Table 26. Waits of the window model
+.. table:: Table 27. Waits of the window model
 
    ===============================  =====  =====
    Wait                             RTL    Model
@@ -1641,7 +1706,7 @@ With that fix (``make model_revival_fix``), no other failure was found in
 an older one did not fire, so the reverse order of two software inserts of
 one flow (finding 26) was not found. A copy in which a software insert enters
 M1 while the one before is still pending fails first on the check of a live
-entry (Table 25), so the check of an older action has still not been seen to
+entry (Table 26), so the check of an older action has still not been seen to
 fail.
 
 13.6 What the models leave out
@@ -1712,11 +1777,11 @@ class-dropped item neither merges nor allocates, so that it leaves no check,
 hold mask bit or entry behind, that no re-queued item is dropped by its class,
 that every new item at or above the threshold is dropped, and that every
 re-queued miss has passed a key check, allocated or been counted as dropped
-by the time traffic stops. Table 27 gives the results at 1 thread (commit
+by the time traffic stops. Table 28 gives the results at 1 thread (commit
 db4e971). With every check on, the model stops at the revival of section
 13.5, and ``make eco1_model_revival_fix`` runs the copy with its fix.
 
-.. table:: Table 27. Results of the eco1 window model
+.. table:: Table 28. Results of the eco1 window model
 
    ==================  ===============  =========  ===========  ========
    Copy                Result           States     Rules fired  Time (s)
@@ -1726,10 +1791,10 @@ db4e971). With every check on, the model stops at the revival of section
    ==================  ===============  =========  ===========  ========
 
 Each new check failed on a one-line change of the copy with the fix, run at 1
-thread, as Table 28 gives. Line numbers are those of the window model of
+thread, as Table 29 gives. Line numbers are those of the window model of
 the eco1 copy.
 
-.. table:: Table 28. Broken copies of the eco1 window model
+.. table:: Table 29. Broken copies of the eco1 window model
 
    =====  ==============================  ===============================  =========
    Line   Broken rule                     Failure reported                 States
@@ -1786,11 +1851,11 @@ With rumur 2025.02.02 at 4 threads (commit e6c835c) it found no error in
 for the build and the run. Its cover
 points were hit as follows: a slot pinned and expired again between the sweep
 read and the locked clear 10,112 times, a pinned flow unpinned in place 10,396
-times and a delete of key 1 40,094 times. Table 29 gives the broken copies, each
+times and a delete of key 1 40,094 times. Table 30 gives the broken copies, each
 a one-line change of the patched model that was run at 2 threads and not
 kept.
 
-.. table:: Table 29. Broken copies of the eco2 model
+.. table:: Table 30. Broken copies of the eco2 model
 
    =====  ================================  ===============================  =======
    Line   Broken rule                       Failure reported                 States
