@@ -16,7 +16,8 @@ findings 18 to 24 from a second review of the plan after RTL freeze,
 findings 25 to 27 from a review of the specification against the requirements
 after those fixes, finding 28 from the review of the late changes, and
 finding 29 from the window model of the protocol once it described the fixed
-RTL. Each of them is kept in the same way. No requirement was relaxed.
+RTL, and finding 30 from a directed bench case written for a surviving
+mutant. Each of them is kept in the same way. No requirement was relaxed.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -363,3 +364,21 @@ RTL. Each of them is kept in the same way. No requirement was relaxed.
        section 13.5. In revision eco3, ``test=sw_merge`` holds the race at
        the ports (two INSERT_FAIL reports of F 13 cycles apart at gap 14 on
        the released RTL), and both runs pass with the fix.
+   * - 30
+     - A kick chain moves flow F, and a hit of F at its old location arrives
+       after the chain has read F's stamp. The hit is written to the old
+       slot, and the move writes the stamp read before it to F's new slot,
+       so F keeps its older stamp although the interface datasheet says
+       that a hit sets the stamp. F can then expire up to the time between
+       that stamp and the hit too early, if it is not hit again.
+     - low
+     - None yet, and the RTL stays as released. A hit to the victim's old
+       location that arrives between the chain's stamp read and its move
+       write must be applied to the moved stamp. Whether a lookup pipeline
+       within the bounds of the integration notes sends such a hit was not
+       worked out.
+     - The kicks run's hit trials in banks 2 and 3 (hits 3 to 9 cycles
+       after the new flow's miss): offsets 3 to 6 keep the hit and 7 to 9
+       lose it in both banks, which the run records and does not fail. The
+       bench takes the stamp of a flow moved within 400 cycles of its last
+       hit as uncertain, so its expiry check does not flag this case.
