@@ -1400,35 +1400,34 @@ read and write ports and the flow locations, against an inserter that starts,
 decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
 In all four, one rule firing is one ``core_clk`` cycle. Table 24 gives the
-results. The message and pipeline models were checked with rumur 2025.02.02 at
-4 threads (commit 9249285), the start model at 4 threads (commit 10e47b4),
-with at most 116 MB for the build and the run, and the window model (commit
-db4e971), its first row at 1 thread and its second at 2 threads, in 600 MB at
-most.
+results of ``make model`` and ``make model_revival_fix`` with rumur
+2025.02.02 at 4 threads on commit 0d6a870, run beside a sign-off run, so the
+times are upper bounds. The window model stops at its first error, and the
+number of states it explores before that depends on the thread count (37,049
+at 1 thread).
 
 .. table:: Table 24. Model results
 
-   ===========  ===============  =========  ===========  ========
-   Model        Result           States     Rules fired  Time (s)
-   ===========  ===============  =========  ===========  ========
-   protocol.m   no error found   4,602,630  20,831,340   169
-   pipeline.m   no error found   612,254    3,271,565    35
-   window.m     revival found    37,049     130,232      3
-   window.m     no error found   7,365,590  30,845,734   383
-   rewind.m     no error found   934,490    8,448,808    29
-   ===========  ===============  =========  ===========  ========
+   =====================  ===============  =========  ===========  ========
+   Model                  Result           States     Rules fired  Time (s)
+   =====================  ===============  =========  ===========  ========
+   protocol.m             no error found   4,602,630  20,831,340   171
+   pipeline.m             no error found   612,254    3,271,565    54
+   window.m               revival found    83,220     279,875      3
+   window.m with the fix  no error found   7,365,590  30,845,734   213
+   rewind.m               no error found   934,490    8,448,808    33
+   =====================  ===============  =========  ===========  ========
 
 The window model runs with every check on and stops at a failed entry that a
 software check revives in the cycle of its failure, a fault of the released RTL
-(section 13.5). Its second row is a copy whose check counts an entry that fails
-or ends its linger in the compare cycle as ended, the fix that design review
-finding 29 proposes (``make model_revival_fix``). That copy finds no other
-failure. ``make model`` runs at 4 threads and counts a model past 300 s as
-failed. The window model was run at 1 and 2 threads only, so its time at 4
-threads was not measured. The start model reports three cover points, a
-rewind (hit 1,264 times), a rewind with a response of the rewound insert in a
-response queue (hit 488 times) and a chain step down to its last eligible
-victim (hit 28,816 times).
+(section 13.5), so ``make model`` fails. The copy with the fix changes the
+key check as design review finding 29 proposes, so that an entry that fails
+or ends its linger in the compare cycle counts as ended. It finds no other
+failure, and revision eco3 carries the same fix (section 12.3). Every model
+finishes within the limit of 300 s. The start model reports three cover
+points, a rewind (hit 1,264 times), a rewind with a response of the rewound
+insert in a response queue (hit 488 times) and a chain step down to its last
+eligible victim (hit 28,816 times).
 
 Each model was seen to fail on a deliberately broken rule. Table 25 gives the
 six variants of the first two models, which are kept as patches in
@@ -1790,6 +1789,10 @@ db4e971). With every check on, the model stops at the revival of section
    with the fix        no error found   3,369,170  15,704,730   365
    ==================  ===============  =========  ===========  ========
 
+At 4 threads on commit 0d6a870, beside a sign-off run, ``make eco1_model``
+stopped at the revival after 17,694 states in 1 s, and ``make
+eco1_model_revival_fix`` found no error in 3,369,170 states in 91 s.
+
 Each new check failed on a one-line change of the copy with the fix, run at 1
 thread, as Table 29 gives. Line numbers are those of the window model of
 the eco1 copy.
@@ -1848,7 +1851,7 @@ The model keeps every check of the pipeline model and adds these:
 
 With rumur 2025.02.02 at 4 threads (commit e6c835c) it found no error in
 2,038,794 states and 10,163,031 rules fired, in 132 s, with at most 226 MB
-for the build and the run. Its cover
+for the build and the run, and again in 126 s on commit 0d6a870. Its cover
 points were hit as follows: a slot pinned and expired again between the sweep
 read and the locked clear 10,112 times, a pinned flow unpinned in place 10,396
 times and a delete of key 1 40,094 times. Table 30 gives the broken copies, each
