@@ -49,14 +49,14 @@ eco1_model_revival_fix: eco1
 	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_revival_fix)
 
 # -----------------------------------------------------------------------------
-# Revisions eco1 and eco2
+# Revisions eco1, eco2 and eco3
 # -----------------------------------------------------------------------------
 # A revision is a copy of rtl/, tb/ and model/ under build/, with the patches
 # of its folder in eco/ applied, and a design description that names the copy.
 # The base sources are never patched. A copy with the bench patch alone runs
 # the revision's bench on the base RTL. A new copy leaves the revision's
 # synthesis and layout in place.
-REVISIONS = eco1 eco2
+REVISIONS = eco1 eco2 eco3
 
 define revision_copy
 	rm -rf $(2)/rtl $(2)/tb $(2)/model $(2)/design.json
