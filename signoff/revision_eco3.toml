@@ -8,9 +8,7 @@ design = "build/eco3/design.json"
 # =============================================================================
 # Built files
 # =============================================================================
-# The layout script on the base's routed database is not written yet, so the
-# DEF and GDS below do not exist and only the RTL items of the sign-off
-# run (lock, design, bench) can pass
+# The layout is a script on the base's routed database (make eco3_layout)
 [files]
 synth = "build/eco3/synth/balkhash_fle.v"
 def   = "build/eco3/final/balkhash_fle.def"
