@@ -1335,17 +1335,26 @@ both inserted the flow. Nothing else changes at the ports or in the registers.
 
 The change is one term per entry in the ended condition of C1 in
 ``fle_coalesce``: the entry's failure or linger end of that cycle joins the
-inactive state beside the missing location. Both signals already drive the
-entry's state flop and come from flops through a few gates, earlier than the
-entry number from the check queue that selects the term. No flop is added, so
-the clock tree and the scan chains stay as they are. About 48 gates are
-expected, one per entry, with the gate that now combines the inactive state
-and the location changed in each. Synthesised alone with its key store at
-1,176 ps, ``fle_coalesce`` grew from 23,512 to 23,623 cells, and the whole
-engine from 86,715 to 87,458 cells at a smaller area (30,878.7 against
-30,937.8 um2), which the synthesis' own restructuring dominates. The layout
-edit is not written yet, so the revision is left out of ``make signoff`` and
-of the layout and report targets.
+inactive state beside the missing location. No flop is added, so the clock
+tree and the scan chains stay as they are. Synthesised alone with its key
+store at 1,176 ps, ``fle_coalesce`` grew from 23,512 to 23,623 cells, and the
+whole engine from 86,715 to 87,458 cells at a smaller area (30,878.7 against
+30,937.8 um2), which the synthesis' own restructuring dominates.
+
+The layout edit (``make eco3_layout``) works on the base's routed netlist, in
+which the ended condition has no net names. ``flow/eco3_points.py`` finds its
+nets by simulating that netlist with random register values against the
+RTL's signals, and writes them as a table for the edit script: the
+complement of the ended condition, the pin of each entry's term that carries
+``~entry_active_q``, and the decodes of the entry number and of
+``insert_done_entry``. A failure comes early, from the inserter's flops
+through that decode, and joins ``~entry_active_q`` in each entry's term
+through one AO21. A linger end depends on the tag pending masks and arrives
+about 1,000 ps into the cycle at SS. Joined in the same way, it left the key
+store's write enable 101 ps short. The linger-end terms are therefore ORed in
+a tree of their own (an AND5 and a NAND2 per entry, AOI22 pairs, AND4 groups)
+that joins the ended condition at one AND5 ahead of its two loads. The edit
+adds 128 instances, moves none and rewires 34 pins (limits 150 and 1,174).
 
 The window model with the change (``eco/eco3/model.patch``, the fix of section
 13.5) is run by ``make eco3_model``. With rumur 2025.02.02 at 2 threads it
@@ -1380,6 +1389,19 @@ The sign-off command with ``-D variant=eco3 --only lock,design,bench`` passed
 the design and bench items (16 of 16 for the bench), and the 12 runs took
 27.8 s of simulation, against 24.1 s for the base in run r21. The other items
 need the revision's layout and were not run.
+
+On the layout of the base of run r18, made with the scripts of commit
+4d8cb42, the equivalence checker proved the revision's final netlist equal to
+its RTL (mode replace, scan held off). The sign-off command with ``-D
+variant=eco3 --only
+frozen,goals,equiv,rtl,slack,electrical,routing,placement,design,bench``
+passed all ten groups. Setup slack was +37.3 ps at SS (+75.8 ps in the base),
++198.6 ps at TT and +259.7 ps at FF, and hold slack +31.4, +24.5 and +11.0 ps,
+as in the base. The worst SS path runs from ``m2_match_q`` through a tag
+pending mask and the new tree to ``check_count_q``. The own scripts (``make
+eco3_own_checks``) and the edit report (``make eco3_report``) passed. DRC,
+LVS, IR drop, power, the gate-level bench and the other sign-off items were
+not run on the revision.
 
 13 Protocol model results
 =========================
