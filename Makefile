@@ -76,10 +76,9 @@ eco1_model_revival_fix: eco1
 #
 # REVISIONS holds the revisions whose layout script exists, and only these
 # go to the layout, make signoff, the edit and DRC reports and the views.
-# Revision eco3 has its RTL, bench and model patches but no layout yet, so it
-# stays in PATCH_REVISIONS until its script is written.
-REVISIONS       = eco1 eco2
-PATCH_REVISIONS = eco3
+# PATCH_REVISIONS holds a revision that has its patches but no layout yet.
+REVISIONS       = eco1 eco2 eco3
+PATCH_REVISIONS =
 ALL_REVISIONS   = $(REVISIONS) $(PATCH_REVISIONS)
 
 define revision_copy
