@@ -356,8 +356,8 @@ mutant. Each of them is kept in the same way. No requirement was relaxed.
        or ends its linger with its flow deleted, in the compare cycle must
        count that entry as ended, so that the insert is re-queued and merges
        into the new entry. Revision eco3 carries this fix as an RTL and
-       testbench patch (specification, section 12.3). Its layout is still
-       open.
+       testbench patch and a layout script on the base's routed database
+       (specification, section 12.3).
      - ``test=sw_fail_race`` (probe run, fails on the released RTL: F held
        two coalescing entries at once at gap 14 of 48 and was reported
        failed 4 times, 3 at every other gap). Window model, specification
