@@ -38,6 +38,9 @@ global routing has run. A dash marks a figure that the run did not reach.
    r19  --       revision GDS    +62.2   0       +12.8    --        0       --      73,373 (45.3%)
    r20  4ba368e  revisions PASS  +73.3   0       +11.0    --        0       --      73,373 (45.3%)
    r21  2204540  release, PASS   +73.3   0       +11.0    --        0       --      73,373 (45.3%)
+   r22  57f6128  DRC draws       --      --      --       --        0       --      73,373 (45.3%)
+   r23  c6b79e6  sign-off, PASS  +73.3   0       +11.0    --        0       --      73,373 (45.3%)
+   r24  83c0ade  eco3 sign-off   +37.3   0       +11.0    --        R24DRC  87,458  73,373 (45.3%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -49,8 +52,12 @@ r09_whole_signoff.rst, r10_review_fixes.rst, r11_frozen_outline.rst (r11
 to r17) and r18_closure.rst; r19_eco_revisions.rst holds the layouts of the
 two revisions on a rebuild of the base, r20_eco_signoff.rst their layouts
 on the base of r18 and their whole sign-off runs, and r21_release.rst the
-release run of the base and both revisions from one clean checkout. Rows
-r19 to r21 give the worst figure over the revisions (r21 over all three);
+release run of the base and both revisions from one clean checkout.
+r22_drc_draws.rst holds further DRC draws over the revisions' edits,
+r23_record.rst the whole sign-off of the three released revisions with the
+testbench of the verification work, and r24_eco3.rst the layout and sign-off
+of revision eco3. Rows r19 to r21 and r23 give the worst figure over the
+revisions (r21 and r23 over all three);
 r19's slack is the layout session's, its DRC eco2's alone, and each
 revision's synthesized cells are in its record. r08 ran only drc, ir and slack. r13 and r14 were trials in
 the working tree: r13 at the state of commit 0f2e772 without its via change,

@@ -1,0 +1,80 @@
+..
+   ----------------------------------------------------------------------------
+   r24_eco3.rst : layout and sign-off of revision eco3
+   ----------------------------------------------------------------------------
+
+=============================================
+Run r24: Layout and Sign-off of Revision eco3
+=============================================
+
+1 Cause
+=======
+
+The window model, with every check on, found that a software INSERT whose
+key check falls in the cycle in which its entry's chain fails revives that
+entry, while a miss of the same flow takes a second one (design review,
+finding 29). The probe run ``test=sw_fail_race`` fails on the released RTL:
+
+.. code-block:: text
+
+   FAIL  test=sw_fail_race  BENCH FAIL cycle 34828 (40958022): software failure race:
+         the flow held two coalescing entries at gap 14
+
+The RTL stays as released. Revision eco3 is the base with the fix, an RTL,
+testbench and model patch in ``eco/eco3`` (specification, section 12.3), and
+this run lays it out on the base's routed database and signs it off.
+
+2 Layout edit
+=============
+
+The key check's ended condition has no net names in the base's routed
+netlist. ``flow/eco3_points.py`` simulated that netlist with 4,096 random
+register values against the RTL's signals and wrote the nets that match in
+every lane as ``flow/scripts/eco3_points.tcl``; a second seed found the same
+nets. ``flow/scripts/eco3.tcl`` checks that table against the database, then
+joins each entry's chain failure to its ``~entry_active_q`` term through one
+AO21 and ORs the linger ends in a tree of their own. A first version that
+joined the linger ends in the same way left the key store's write enable
+-100.9 ps short at SS, because a linger end waits for the tag pending masks.
+
+.. table:: Table 1. Edit and timing of eco3
+
+   ==============================  ===================  ===================
+   Figure                          Base                 eco3
+   ==============================  ===================  ===================
+   Instances added / moved         --                   128 / 0
+   Pins rewired, nets rerouted     --                   34, 346
+   Setup SS, layout session        +62.18 ps            +24.34 ps
+   Hold, layout session            +12.81 ps            +12.80 ps
+   Setup SS / TT / FF, sign-off    +75.8/+197.5/+260.4  +37.3/+198.6/+259.7
+   Hold SS / TT / FF, sign-off     +31.4/+24.5/+11.0    +31.4/+24.5/+11.0
+   ==============================  ===================  ===================
+
+Detailed routing of the touched nets ended with 0 violations. The worst SS
+path runs from ``u_coalesce.m2_match_q[0]`` through a tag pending mask and
+the new tree to ``u_coalesce.check_count_q[3]``. The edit's final DEF has MD5
+42a9b563, the same at 1, 3, 4 and 8 threads, and the base's stays 42298fd7.
+
+3 Checks in the working tree
+============================
+
+On the edit made in a working tree from a copy of the base of run r21, the
+equivalence checker proved the revision's final netlist equal to its RTL
+(``EQUIVALENT (exit 0)``, mode replace, scan held off), while the unedited
+base netlist against the eco3 RTL ended without an answer at its 1,800 s
+budget. The sign-off command with ``-D variant=eco3 --only
+frozen,goals,equiv,rtl,slack,electrical,routing,placement,design,bench``
+passed all ten groups (``SIGNOFF PARTIAL balkhash_fle-eco3 (not signed off):
+10 passed``), the own scripts passed (scan shift 40 chains, 23,967 flops;
+reset 0 of 5,152 unknown; layout checks 8 of 8) and the edit report gave
+``eco3 report: PASS, 0 over the limit``.
+
+4 Whole sign-off
+================
+
+Commit 83c0ade was cloned afresh beside the lock into ``/work/rec2`` with an
+empty build folder, and ``make final eco3_layout`` rebuilt the base (MD5
+42298fd7) and the edit (42a9b563) in 6 minutes. A first ``make signoff_eco3
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` ran beside the base's sign-off of run
+r23 and was ended by the out-of-memory killer after 10 minutes, so it gives
+no verdict. WHOLE_RESULT
