@@ -1399,9 +1399,10 @@ passed all ten groups. Setup slack was +37.3 ps at SS (+75.8 ps in the base),
 +198.6 ps at TT and +259.7 ps at FF, and hold slack +31.4, +24.5 and +11.0 ps,
 as in the base. The worst SS path runs from ``m2_match_q`` through a tag
 pending mask and the new tree to ``check_count_q``. The own scripts (``make
-eco3_own_checks``) and the edit report (``make eco3_report``) passed. DRC,
-LVS, IR drop, power, the gate-level bench and the other sign-off items were
-not run on the revision.
+eco3_own_checks``) and the edit report (``make eco3_report``) passed. The
+whole sign-off of the revision from a clean clone of commit 83c0ade (run
+r24) then ended with SIGNOFF PASS and 29 checks passed, DRC, LVS, IR drop,
+power, the gate-level bench and the mutants included.
 
 13 Protocol model results
 =========================

@@ -77,4 +77,34 @@ empty build folder, and ``make final eco3_layout`` rebuilt the base (MD5
 42298fd7) and the edit (42a9b563) in 6 minutes. A first ``make signoff_eco3
 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` ran beside the base's sign-off of run
 r23 and was ended by the out-of-memory killer after 10 minutes, so it gives
-no verdict. WHOLE_RESULT
+no verdict. The same command, started again once r23 had ended and with
+nothing else on the machine at ``SIGNOFF_JOBS=12``, took 47 minutes and
+ended with rc 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS balkhash_fle-eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   scan_shift: 40 chains, 23967 flops, 0 failures
+   reset_x: 5152 samples of 6 outputs, 0 unknown
+   eco3 report: PASS, 0 over the limit
+   162 windows drawn in 1 run(s); 68 of 128 added or resized instances lie in 7 of them
+   views check: PASS, 0 failed
+
+Its figures: setup at SS, TT and FF +37.3, +198.6 and +259.7 ps, shift
++6,509.9 ps, hold +31.4, +24.5 and +11.0 ps, clock slew 32.4 ps, port skew
+13.9 ps, IR drop 1.01%, DRC 0 judged markers, gate-level bench 24 of 24,
+mutants 26 of 30 and control 20 of 20 (survivors 0, 11, 14 and 28, as in
+the other revisions), coverage 99.6% of lines and 98.5% of branches, 87,446
+cells synthesized and 105.1 mW at SS. As in the other revisions, 5 of 74,408
+compare points of the command's own equivalence check rest on random
+simulation (``u_scanner.deferred_events``). The recorded figures are eco3's
+rows of ``runs/signoff.csv``.
+
+5 Open
+======
+
+The default DRC draw checked 68 of the 128 added instances, so further draws
+are needed before every instance of the edit has lain in a checked window.
+The SS setup slack of the revision is half the base's, in a path through the
+new linger-end tree. Release 1.1, which must carry eco3 beside the three
+released revisions, needs its own release run.

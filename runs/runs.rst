@@ -40,7 +40,7 @@ global routing has run. A dash marks a figure that the run did not reach.
    r21  2204540  release, PASS   +73.3   0       +11.0    --        0       --      73,373 (45.3%)
    r22  57f6128  DRC draws       --      --      --       --        0       --      73,373 (45.3%)
    r23  c6b79e6  sign-off, PASS  +73.3   0       +11.0    --        0       --      73,373 (45.3%)
-   r24  83c0ade  eco3 sign-off   +37.3   0       +11.0    --        R24DRC  87,458  73,373 (45.3%)
+   r24  83c0ade  eco3 sign-off   +37.3   0       +11.0    --        0       87,446  73,373 (45.3%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair

@@ -119,3 +119,41 @@ balkhash_fle-eco2,setup_slack_ns,0.073331
 balkhash_fle-eco2,synth_cells,85461
 balkhash_fle-eco2,timed_endpoints,100630
 balkhash_fle-eco2,wire_length_um,919410
+balkhash_fle-eco3,bench_edge_probe_changes_off_edge,0
+balkhash_fle-eco3,bench_expiry_late_epochs,7.7
+balkhash_fle-eco3,bench_flood_miss_gap_cycles,1
+balkhash_fle-eco3,bench_flood_software_miss_gap_cycles,2
+balkhash_fle-eco3,bench_hit_drops,0
+balkhash_fle-eco3,bench_hold_clear_after_flush_cycles,5
+balkhash_fle-eco3,bench_hold_latency_cycles,3
+balkhash_fle-eco3,bench_insert_cycles,3.65
+balkhash_fle-eco3,bench_insert_cycles_lock20,3.85
+balkhash_fle-eco3,bench_insert_cycles_room_all_pairs,3.86
+balkhash_fle-eco3,bench_insert_cycles_room_between_chains,3.92
+balkhash_fle-eco3,bench_insert_cycles_room_kick10,3.86
+balkhash_fle-eco3,bench_linger_double_inserts,0
+balkhash_fle-eco3,bench_longest_chain_moves,10
+balkhash_fle-eco3,bench_miss_gap_cycles,1
+balkhash_fle-eco3,bench_mixed_moves,11
+balkhash_fle-eco3,bench_nearly_full_table_pct,82.4
+balkhash_fle-eco3,bench_reset_low_shortest_ns,4.186
+balkhash_fle-eco3,bench_reset_window_transfers,19
+balkhash_fle-eco3,bench_stamp_overload_drop_pct,19.1
+balkhash_fle-eco3,bench_stamp_repeated_drop_pct,0
+balkhash_fle-eco3,bench_storm_insert_cycles,9.55
+balkhash_fle-eco3,bench_storm_sweep_cycles,1292
+balkhash_fle-eco3,bench_sweep_cycles,1520
+balkhash_fle-eco3,bench_sweep_half_expired_cycles,1539
+balkhash_fle-eco3,cell_area_um2,17972.9
+balkhash_fle-eco3,core_area_um2,73373.2
+balkhash_fle-eco3,die_area_um2,75802
+balkhash_fle-eco3,excepted_endpoints,10558
+balkhash_fle-eco3,exceptions,8
+balkhash_fle-eco3,hold_slack_ns,0.010959
+balkhash_fle-eco3,max_delays_ns,11.176
+balkhash_fle-eco3,period_ns,1.176
+balkhash_fle-eco3,power_mw,105.078
+balkhash_fle-eco3,setup_slack_ns,0.037269
+balkhash_fle-eco3,synth_cells,87446
+balkhash_fle-eco3,timed_endpoints,100630
+balkhash_fle-eco3,wire_length_um,921532
