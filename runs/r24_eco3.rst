@@ -100,11 +100,29 @@ compare points of the command's own equivalence check rest on random
 simulation (``u_scanner.deferred_events``). The recorded figures are eco3's
 rows of ``runs/signoff.csv``.
 
-5 Open
+5 Further DRC draws
+===================
+
+After the run, ``signoff run signoff/balkhash_fle.toml -D variant=eco3
+--only drc --seed 11`` (and ``--seed 12``), each with its own ``--out`` and
+7 threads, ran on the same layout in the same clone. Both passed with 0
+judged markers (69,829 and 69,844 stock markers, 1,403 s and 1,420 s).
+Over the three draws:
+
+.. code-block:: text
+
+   486 windows drawn in 3 run(s); 119 of 128 added or resized instances lie in 19 of them
+
+Seeds 13, 14 and 15 were started at 2 threads and stopped once their
+windows had been cut, so they give no verdict. Read at that point, the cut
+windows of seeds 14 and 15 together with those of seeds 11 and 12 hold all
+128 instances, so those two draws are the next to run.
+
+6 Open
 ======
 
-The default DRC draw checked 68 of the 128 added instances, so further draws
-are needed before every instance of the edit has lain in a checked window.
+Nine of the 128 added instances have not yet lain in a window that the DRC
+deck checked.
 The SS setup slack of the revision is half the base's, in a path through the
 new linger-end tree. Release 1.1, which must carry eco3 beside the three
 released revisions, needs its own release run.
