@@ -113,16 +113,51 @@ Over the three draws:
 
    486 windows drawn in 3 run(s); 119 of 128 added or resized instances lie in 19 of them
 
-Seeds 13, 14 and 15 were started at 2 threads and stopped once their
-windows had been cut, so they give no verdict. Read at that point, the cut
-windows of seeds 14 and 15 together with those of seeds 11 and 12 hold all
-128 instances, so those two draws are the next to run.
+Seeds 13, 14 and 15 were first started at 2 threads and stopped once their
+windows had been cut, so those starts give no verdict. Read at that point,
+the cut windows of seeds 14 and 15 together with those of seeds 11 and 12
+held all 128 instances. Seeds 14 and 15 were then run to the end on the same
+layout in the same clone, side by side at 7 threads each with nothing else
+on the machine:
 
-6 Open
+.. table:: Table 2. Further DRC draws of eco3
+
+   ====  =======  ==============  =============  ========
+   Seed  Verdict  Judged markers  Stock markers  Time (s)
+   ====  =======  ==============  =============  ========
+   11    pass     0               69,829         1,403
+   12    pass     0               69,844         1,420
+   14    pass     0               72,950         1,196
+   15    pass     0               69,555         1,186
+   ====  =======  ==============  =============  ========
+
+Each printed ``PASS  drc  3 of 3 items passed`` with the notes of the
+sign-off run (black boxes for the SRAM macros, 162 of 806 windows, markers in
+rules that stock blocks break too). ``make eco3_drc_cover`` with
+``DRC_RUNS`` naming the four folders then gave:
+
+.. code-block:: text
+
+   810 windows drawn in 5 run(s); 128 of 128 added or resized instances lie in 34 of them
+
+Every added instance of eco3 has lain in a window that the kit's deck
+checked, with 0 judged markers in each draw.
+
+6 Equivalence of the routed netlist
+===================================
+
+``make equiv_final_eco3 NUM_CORES=4`` in the same clone, on the same layout
+(final DEF 42a9b563), took 39 s:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming inputs held at constants:
+   scan_en=0, scan_mode=0; ...; boxes, compared at their pins alone: 12
+
+7 Open
 ======
 
-Nine of the 128 added instances have not yet lain in a window that the DRC
-deck checked.
 The SS setup slack of the revision is half the base's, in a path through the
 new linger-end tree. Release 1.1, which must carry eco3 beside the three
 released revisions, needs its own release run.
