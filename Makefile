@@ -197,6 +197,21 @@ $(addsuffix _views_compare,$(REVISIONS)): %_views_compare:
 	$(PYTHON) flow/compare_views.py --base build/$(TOP)/views --revision build/$*/views \
 	  | tee build/$*/views/compare.txt; exit $${PIPESTATUS[0]}
 
+# The comparison must fail on eco1's views with one table taken out of the
+# SS model: make views_compare_case, once both sets of views are built
+.PHONY: views_compare_case
+views_compare_case:
+	rm -rf build/cases/views_compare
+	mkdir -p build/cases/views_compare
+	cp build/eco1/views/balkhash_fle.lef build/eco1/views/balkhash_fle.v build/cases/views_compare/
+	awk '!done && /^ *rise_transition\(/ {skip = 1} !skip {print} skip && /^ *}/ {skip = 0; done = 1}' \
+	  build/eco1/views/balkhash_fle_ss.lib > build/cases/views_compare/balkhash_fle_ss.lib
+	! cmp -s build/eco1/views/balkhash_fle_ss.lib build/cases/views_compare/balkhash_fle_ss.lib
+	$(PYTHON) flow/compare_views.py --base build/$(TOP)/views --revision build/cases/views_compare \
+	  --corners ss > build/cases/views_compare/compare.out; \
+	  status=$$?; cat build/cases/views_compare/compare.out; \
+	  [ $$status -ne 0 ] && grep -q "^FAIL  liberty ss: attributes or tables of pin" build/cases/views_compare/compare.out
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------

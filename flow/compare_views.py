@@ -4,10 +4,12 @@
 # -----------------------------------------------------------------------------
 # A report, not a check. For the abstract it compares the pins (name,
 # direction, layer and rectangles) and counts the obstruction lines that
-# differ; for each Liberty model, whose tables must have the same shape, the
-# largest difference of any timing value and the pin where it lies; for the
-# netlists the instances that only one of them holds. It fails only when a
-# file is missing or the two models differ in shape.
+# differ; for each Liberty model, the largest difference of any value of a
+# pin and the pin where it lies; for the netlists the instances that only one
+# of them holds. A table whose indices differ from the base's is read at the
+# base's points by linear interpolation, and points outside its range are
+# counted, not compared. It fails when a file is missing or cannot be read,
+# or when a pin, attribute or table stands in one model only.
 #
 #   compare_views.py --base build/balkhash_fle/views --revision build/eco1/views
 # -----------------------------------------------------------------------------
@@ -52,33 +54,177 @@ def compare_lef(base, revision):
           f"{obs_diff} obstruction lines in one abstract only")
 
 
+LIBERTY_TOKEN = re.compile(r"""\s*(?:
+    (?P<close>\})
+  | (?P<head>[A-Za-z_]\w*)\s*\((?P<args>(?:"[^"]*"|[^()"])*)\)\s*(?P<end>\{|;)?
+  | (?P<name>[A-Za-z_]\w*)\s*:\s*(?P<value>"[^"]*"|[^;]*?)\s*;
+)""", re.VERBOSE)
+
+
+def liberty_tree(path):
+    """The groups of a Liberty file as nested dicts: kind, args, attributes, groups."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL).replace("\\\n", " ")
+    root = {"kind": "", "args": "", "attributes": [], "groups": []}
+    stack, position = [root], 0
+    while True:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match or match.end() == position:
+            break
+        position = match.end()
+        if match["close"]:
+            stack.pop()
+            if not stack:
+                raise ValueError(f"{path}: unbalanced braces")
+        elif match["head"] and match["end"] == "{":
+            group = {"kind": match["head"], "args": match["args"].strip().strip('"'),
+                     "attributes": [], "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif match["head"]:
+            stack[-1]["attributes"].append((match["head"], match["args"]))
+        else:
+            stack[-1]["attributes"].append((match["name"], match["value"]))
+    if text[position:].strip() or len(stack) != 1:
+        raise ValueError(f"{path}: unread text at '{text[position:position + 60].strip()}'")
+    return root
+
+
+def attribute(group, name):
+    return next((value.strip().strip('"') for key, value in group["attributes"] if key == name), "")
+
+
+def numbers(text):
+    return [float(value) for value in NUMBER.findall(text)]
+
+
+def liberty_model(path):
+    """Templates, and for each pin its numeric attributes and its tables, each table with its indices."""
+    tree = liberty_tree(path)
+    library = tree["groups"][0]
+    templates = {}
+    for group in library["groups"]:
+        if group["kind"] == "lu_table_template":
+            templates[group["args"]] = (attribute(group, "variable_1"), attribute(group, "variable_2"),
+                                        numbers(attribute(group, "index_1")),
+                                        numbers(attribute(group, "index_2")))
+    pins = {}
+
+    def tables(group, path, into):
+        seen = {}
+        for child in group["groups"]:
+            if child["kind"] == "timing":
+                key = ("timing", attribute(child, "related_pin"), attribute(child, "timing_type"),
+                       attribute(child, "timing_sense"), attribute(child, "sdf_cond"))
+            else:
+                key = (child["kind"],)
+            seen[key] = seen.get(key, 0) + 1
+            child_path = path + (key + (seen[key],),)
+            values = [numbers(value) for name, value in child["attributes"] if name == "values"]
+            if values:
+                variable_1, variable_2, index_1, index_2 = templates.get(child["args"], ("", "", [], []))
+                for name, value in child["attributes"]:
+                    if name == "index_1":
+                        index_1 = numbers(value)
+                    elif name == "index_2":
+                        index_2 = numbers(value)
+                into[child_path] = (variable_1, variable_2, index_1, index_2, values[0])
+            tables(child, child_path, into)
+
+    def walk(group):
+        for child in group["groups"]:
+            if child["kind"] == "pin":
+                scalars = [(name, numbers(value)) for name, value in child["attributes"]
+                           if name != "area" and numbers(value)]
+                into = {}
+                tables(child, (), into)
+                pins[child["args"]] = (scalars, into)
+            else:
+                walk(child)
+
+    walk(library)
+    return pins
+
+
+def table_value(index_1, index_2, values, x, y):
+    """The table read at (x, y) by linear interpolation between its points."""
+    def bracket(index, point):
+        if len(index) == 1:
+            return 0, 0, 0.0
+        for k in range(len(index) - 1):
+            if index[k] <= point <= index[k + 1]:
+                return k, k + 1, (point - index[k]) / (index[k + 1] - index[k])
+        return None
+
+    columns = max(len(index_2), 1)
+    rows = [values[k * columns:(k + 1) * columns] for k in range(len(values) // columns)]
+    first = bracket(index_1, x)
+    second = bracket(index_2, y) if index_2 else (0, 0, 0.0)
+    if first is None or second is None:
+        return None
+    (a, b, u), (c, d, v) = first, second
+    low = rows[a][c] + (rows[a][d] - rows[a][c]) * v
+    high = rows[b][c] + (rows[b][d] - rows[b][c]) * v
+    return low + (high - low) * u
+
+
 def compare_liberty(corner, base, revision):
-    with open(base) as handle:
-        base_lines = handle.read().split("\n")
-    with open(revision) as handle:
-        rev_lines = handle.read().split("\n")
-    if len(base_lines) != len(rev_lines):
-        print(f"FAIL  liberty {corner}: {len(base_lines)} lines against {len(rev_lines)}")
+    try:
+        base_pins = liberty_model(base)
+        rev_pins = liberty_model(revision)
+    except (ValueError, IndexError) as error:
+        print(f"FAIL  liberty {corner}: {error}")
         return False
-    largest, where, over, total, pin = 0.0, "--", 0, 0, None
-    for base_line, rev_line in zip(base_lines, rev_lines):
-        if "pin(" in base_line:
-            pin = base_line.strip().split('"')[1] if '"' in base_line else base_line.strip()
-        if base_line.lstrip().startswith("area"):
-            continue
-        base_values = [float(value) for value in NUMBER.findall(base_line)]
-        rev_values = [float(value) for value in NUMBER.findall(rev_line)]
-        if len(base_values) != len(rev_values):
-            print(f"FAIL  liberty {corner}: tables differ in shape at '{base_line.strip()[:60]}'")
+    only = sorted(set(base_pins) ^ set(rev_pins))
+    if only:
+        print(f"FAIL  liberty {corner}: {len(only)} pins in one model only: {' '.join(only[:5])}")
+        return False
+    largest, where, over, total, reshaped, outside = 0.0, "--", 0, 0, 0, 0
+
+    def count(pin, base_value, rev_value):
+        nonlocal largest, where, over, total
+        total += 1
+        difference = abs(base_value - rev_value)
+        over += difference > 0.5
+        if difference > largest:
+            largest, where = difference, pin
+
+    for pin in sorted(base_pins):
+        base_scalars, base_tables = base_pins[pin]
+        rev_scalars, rev_tables = rev_pins[pin]
+        if [name for name, _ in base_scalars] != [name for name, _ in rev_scalars] or \
+           set(base_tables) != set(rev_tables):
+            print(f"FAIL  liberty {corner}: attributes or tables of pin {pin} differ")
             return False
-        for base_value, rev_value in zip(base_values, rev_values):
-            total += 1
-            difference = abs(base_value - rev_value)
-            over += difference > 0.5
-            if difference > largest:
-                largest, where = difference, pin
+        for (_, base_values), (_, rev_values) in zip(base_scalars, rev_scalars):
+            for base_value, rev_value in zip(base_values, rev_values):
+                count(pin, base_value, rev_value)
+        for key, (variable_1, variable_2, index_1, index_2, values) in base_tables.items():
+            rev_variable_1, rev_variable_2, rev_index_1, rev_index_2, rev_values = rev_tables[key]
+            if (variable_1, variable_2) != (rev_variable_1, rev_variable_2) or \
+               len(values) != max(len(index_1), 1) * max(len(index_2), 1) or \
+               len(rev_values) != max(len(rev_index_1), 1) * max(len(rev_index_2), 1):
+                print(f"FAIL  liberty {corner}: table {key[-1][0]} of pin {pin} cannot be compared")
+                return False
+            if (index_1, index_2) == (rev_index_1, rev_index_2):
+                for base_value, rev_value in zip(values, rev_values):
+                    count(pin, base_value, rev_value)
+                continue
+            # Another shape: the revision's table is read at the base's points
+            reshaped += 1
+            columns = max(len(index_2), 1)
+            for k, base_value in enumerate(values):
+                x = index_1[k // columns] if index_1 else 0.0
+                y = index_2[k % columns] if index_2 else 0.0
+                rev_value = table_value(rev_index_1, rev_index_2, rev_values, x, y)
+                if rev_value is None:
+                    outside += 1
+                else:
+                    count(pin, base_value, rev_value)
     print(f"liberty   {corner}: largest difference {largest:.2f} ps at {where}, "
-          f"{over} of {total} values differ by over 0.5 ps")
+          f"{over} of {total} values differ by over 0.5 ps; {reshaped} tables of another shape "
+          f"read at the base's points, {outside} points outside the revision's range")
     return True
 
 
