@@ -288,12 +288,15 @@ clock pin, but it holds only the tree's buffers and wires.
 7.4 Revisions
 -------------
 
-The two late changes of the Balkhash-FLE specification, section 12, are made
+The three revisions of the Balkhash-FLE specification, section 12, are made
 on the base's routed database, with macros, pins and the clock tree frozen.
 ``make signoff`` builds the views of every revision, and ``make
-eco1_views_compare`` and ``eco2_views_compare`` report how a revision's views
-differ from the base's. Table 7 gives each revision's views as run r20
-built them, against the base's views of run r18.
+eco1_views_compare``, ``eco2_views_compare`` and ``eco3_views_compare``
+report how a revision's views differ from the base's. A table whose load or
+slew points differ from the base's is read at the base's points by linear
+interpolation; points outside the revision's range are counted and not
+compared. Table 7 gives each revision's views as run r25 built them, with
+the comparison script of commit 6cdd597.
 
 .. table:: Table 7. Views by revision
 
@@ -309,16 +312,25 @@ built them, against the base's views of run r18.
    eco2      ``build/eco2``           pinned lanes masked in the age      LEF pins equal; 78 instances added and 50
                                       compare of ``fle_bank``             of another cell in the netlist; Liberty
                                                                           values within 0.03 ps
+   eco3      ``build/eco3``           key check of ``fle_coalesce``       LEF pins equal; 128 instances added; the
+                                      counts an entry that fails or       ``core_clk`` minimum period 37.8 ps longer
+                                      ends its linger in the compare      at SS, 16.5 at TT; clock-to-output within
+                                      cycle as ended                      7.1 ps, output transitions within 12.7 ps
+                                                                          and pin loads within 2.56 fF, all at
+                                                                          ``host_out_data``; setup and hold within
+                                                                          1.44 ps
    ========  =======================  ==================================  ==========================================
 
-Neither change adds or moves a port, so each revision's LEF pins and
+No change adds or moves a port, so each revision's LEF pins and
 Liberty pins equal the base's, and only the abstract's obstructions differ,
 where the edit rerouted wires. The chip can therefore take any revision
 into the same floorplan and timing budgets. The mode files refer the port
 budgets to the register nearest the mean clock arrival, found anew on each
-layout: both revisions name ``stamp_write_data[88]`` of bank 2 where the base
+layout: eco1 and eco2 name ``stamp_write_data[88]`` of bank 2 where the base
 names ``stamp_write_data[91]``, so a chip that reads a revision takes that
-revision's mode files. The views check compares each revision's views with
+revision's mode files. eco3's models carry a longer minimum period of
+``core_clk`` (about 1,152 ps at SS against 1,114 ps in the base, within the
+1,176 ps period), because its edit lengthens the key check's path. The views check compares each revision's views with
 its own netlist.
 
 7.5 Check of the views
@@ -355,6 +367,43 @@ eco2 in run r20 the same lines:
 The check does not compare the LEF with the GDS, and no chip-level timing
 run has read the models. The functional SDC was read back without error in
 a session with the FF libraries only.
+
+7.6 Equivalence of the routed netlists
+--------------------------------------
+
+The sign-off command's own check compares each revision's routed netlist
+with its RTL at every output, register and macro input. In every revision it
+leaves 5 of its compare points to 20,000 random cycles of simulation
+instead of a proof: the next states of ``u_scanner.deferred_events[0]`` to
+``[4]``, the count of sweep buckets deferred in one cycle, which feeds the
+sweep's backlog. Its next state is a 5-bit sum of 21 one-bit events (a
+refused lock, and per bank a deferred clear and four lost candidates). The
+command's satisfiability step, limited to 3,000 conflicts a point in its
+command line, decided none of the five (``undecided registers
+u_scanner.deferred_events[0]`` to ``[4]`` in its list of compare points of
+run r21).
+
+The equivalence checker proves each routed netlist equal to its RTL at the
+295 outputs and 2,200 macro pins, with the registers free rather than paired
+one to one, scan held off (``make equiv_final``, ``equiv_final_eco1``,
+``equiv_final_eco2`` and ``equiv_final_eco3``). Its verdict was
+``EQUIVALENT (exit 0)`` on each released layout. A difference in
+``deferred_events`` that reached a port, through the backlog, the sweep or
+the ``SCAN_DEFERRED`` counter, would fail that proof, so those registers are
+proved through the ports, not register by register.
+
+The bench runs that drive deferrals are ``test=sweeps``,
+``test=expiry_race``, ``test=sw_merge``, ``test=workload`` and
+``test=random_ready``, which the sign-off command runs on the RTL and on the
+synthesised and routed netlists. In run r25 the ``SCAN_DEFERRED``
+counter, which sums those registers, ended at 14,210 in ``test=sweeps``, 896
+in ``test=expiry_race``, 496 in ``test=sw_merge`` (420 in eco2), 363 in
+``test=workload`` and 264 in ``test=random_ready``, the same on the RTL and
+on the routed netlist (gate-level runs from seed 1) in every revision.
+``test=expiry_race`` asserts the
+counter exactly: it may not rise in a sweep whose buckets all find a free
+lock and delete queue place, and it must rise by one in each sweep that
+passes a bucket locked by a waiting INSERT.
 
 8 Floorplan
 ===========

@@ -514,7 +514,8 @@ specification, section 11.
 
 The engine is built in revisions from one design: the base, eco1, eco2 and
 eco3. Each revision differs from the base only as this section gives, and
-none contains another's change. Revision eco3 is not yet laid out.
+none contains another's change. Release 1.1 holds all four, each laid out and
+signed off.
 
 9.1 Revision eco1, class threshold
 ----------------------------------

@@ -1,14 +1,323 @@
 ..
    ----------------------------------------------------------------------------
-   release_notes.rst : release 1.0 of the engine
+   release_notes.rst : releases of the engine
    ----------------------------------------------------------------------------
 
-====================================
-Balkhash-FLE Release 1.0 Notes
-====================================
+===============================
+Balkhash-FLE Release Notes
+===============================
 
-1 Release
-=========
+Section 1 gives release 1.1 and section 2 release 1.0 as it was released.
+Where the two differ, section 1 gives the items as they now stand.
+
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 of Balkhash-FLE holds four revisions of the block, built from
+one commit: the base, the two late changes of release 1.0 as revisions eco1
+(class threshold) and eco2 (pinned flows never age), and revision eco3,
+which fixes a fault of the released RTL in the key check of a software
+INSERT (the Balkhash-FLE specification, section 12.3). Each revision is a
+routed ASAP7 block of 302 x 251 um with 12 SRAM macros, timed at 850 MHz,
+with its GDS and hand-off views.
+
+The figures of these notes come from run r25: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone of commit e575a7b,
+which built the base from its RTL to GDS, applied the three revisions'
+layout scripts to the base's routed database and then ran for each revision
+in turn the sign-off command with the release bars, the project's own
+scripts, the edit report, the DRC-window report and the hand-off views. It
+took 187 minutes and ended with exit status 2 at its last step, a report of
+how eco3's views differ from the base's (section 1.4). The final DEFs of the base, eco1 and eco2 are bit for
+bit those of release 1.0 (MD5 42298fd7, 9e424f94 and 1f2ef945), and eco3's
+is that of run r24 (42a9b563).
+
+1.2 Changes since release 1.0
+-----------------------------
+
+The RTL in ``rtl/``, the constraints, the flow settings and the layout
+scripts of the base, eco1 and eco2 are those of release 1.0, and so are
+their layouts. What changed:
+
+- Revision eco3 (design review, finding 29). The window model, brought to
+  the released RTL with every check on, found that a software INSERT whose
+  key check falls in the cycle in which its entry's chain fails revives that
+  entry, while a miss of the same flow takes a second one, so the flow can
+  be inserted twice. The base, eco1 and eco2 carry the fault. Revision eco3
+  is the base with the fix: an RTL, testbench and model patch in
+  ``eco/eco3`` and a layout script on the base's routed database that adds
+  128 instances, moves none and rewires 34 pins (specification, section
+  12.3; interface datasheet, section 9.3).
+- Testbench. The kicks run sends a hit 3 to 9 cycles after a chain's miss
+  in banks 2 and 3, which catches control mutant 107. The sweep length is
+  held to 1,600 cycles on every sweep that the bench reads, the stamps run
+  checks that repeated hits of one flow lose no stamp and that at most 54.2%
+  of distinct-flow hits are dropped (specification, section 11). Each of
+  these assertions was seen to fail on a deliberately slowed copy of the RTL.
+  The room inserts between kick chains were already held to 4 cycles each in
+  release 1.0, whose notes gave that figure as not asserted. The
+  probe top asserts that the chain queue never refuses an inserter command,
+  and its run ``test=sw_fail_race`` reproduces finding 29.
+- Protocol models (specification, section 13). The window model describes
+  the released RTL with every check on; the start model reaches a rewind
+  while responses of the rewound insert wait in the response queues; eco1's
+  class drop and eco2's pinned rule are modelled as patches in ``eco/``
+  (``make eco1_model``, ``eco2_model``), and eco3's model patch is the
+  window model's fix. Every model runs in under 300 s at 4 threads.
+- Mutants. Mutants 0 and 14 are proved invisible at their unit's ports by
+  the model checker (``make mutant_proofs``); mutants 11 and 28 survive and
+  are listed in section 1.7.
+- Equivalence. ``make equiv_final``, ``equiv_final_eco1``,
+  ``equiv_final_eco2`` and ``equiv_final_eco3`` prove each routed netlist
+  equal to its RTL at the ports and macro pins with the equivalence
+  checker.
+- DRC of the edits. Further DRC draws (runs r22 and r24) put every added and
+  resized instance of eco1, eco2 and eco3 into a window that the kit's deck
+  checked, each draw with 0 judged markers.
+
+1.3 Revisions
+-------------
+
+Each revision is an RTL patch and a testbench patch in ``eco/`` and a layout
+script that edits a copy of the base's routed database; macros, pins, pin
+order, the outline and the clock tree stay as they are, which the sign-off
+command's frozen check compares against the base's final DEF. No revision
+changes the ports. Table 1 gives the revisions.
+
+.. table:: Table 1. Revisions of release 1.1
+
+   ========  ==========================================  ============================
+   Revision  Change                                      Layout edit against the base
+   ========  ==========================================  ============================
+   base      --                                          --
+   eco1      5-bit class threshold in ``LEARN_CTRL``     45 instances added, 5
+             [12:8], 1 to 16, reset 16; a miss or        removed, none moved; 4 scan
+             software insert of a class at or above it   flops stitched into chain
+             is dropped in M1 and counted in             37
+             MISS_DROP_CLASS (design review finding 28)
+   eco2      a pinned slot is never expired: the sweep   78 instances added, 50
+             read and the locked clear both mask the     resized, 26 of them moved
+             pinned lanes in the age compare
+   eco3      the key check of a software INSERT counts   128 instances added, none
+             an entry that fails or ends its linger in   moved, 34 pins rewired; no
+             the compare cycle as ended (design review   flop added
+             finding 29)
+   ========  ==========================================  ============================
+
+Each edit stays within the limits of the specification, section 12: at most
+150 instances added and at most 1% of the base's 117,493 placed standard
+cells (1,174) moved. Revision eco3 carries only the fix of finding 29, on
+the base; eco1 and eco2 do not carry it (section 1.7).
+
+1.4 Sign-off verdicts
+---------------------
+
+Table 2 gives the verdict of each revision's sign-off run and of the
+project's own scripts in run r25.
+
+.. table:: Table 2. Verdicts of run r25
+
+   ========  ==============================================  ==========================================
+   Revision  Sign-off command, with the release bars         Own scripts and reports
+   ========  ==============================================  ==========================================
+   base      SIGNOFF PASS balkhash_fle: 29 passed; not       scan shift 40 chains, 23,967 flops; reset
+             applicable: frozen, antenna, rebuilt, levels,   0 of 5,152 unknown; layout checks 8 of 8;
+             faults                                          views check passed
+   eco1      SIGNOFF PASS balkhash_fle-eco1: 30 passed;      scan shift 40 chains, 23,971 flops; reset
+             not applicable: antenna, rebuilt, levels,       0 of 5,152 unknown; layout checks 8 of 8;
+             faults                                          edit report within its limits; views
+                                                             check passed
+   eco2      SIGNOFF PASS balkhash_fle-eco2: 30 passed;      scan shift 40 chains, 23,967 flops; reset
+             not applicable: antenna, rebuilt, levels,       0 of 5,152 unknown; layout checks 8 of 8;
+             faults                                          edit report within its limits; views
+                                                             check passed
+   eco3      SIGNOFF PASS balkhash_fle-eco3: 30 passed;      scan shift 40 chains, 23,967 flops; reset
+             not applicable: antenna, rebuilt, levels,       0 of 5,152 unknown; layout checks 8 of 8;
+             faults                                          edit report within its limits (128 of
+                                                             150 added, 0 moved); views check passed
+   ========  ==============================================  ==========================================
+
+The record check compared each revision's figures with ``runs/signoff.csv``,
+which runs r23 (base, eco1 and eco2) and r24 (eco3) wrote, and found every
+one within its tolerance. Not applicable: the kit has no antenna rules, no
+view is committed for a rebuild check, no macro is a hardened block of the
+project, no fault of the project's own is listed, and the base has no frozen
+reference. The sign-off command's notes are those of release 1.0 (section
+2.3) for every revision.
+
+The last step of ``make signoff``, the report of how each revision's views
+differ from the base's, passed for eco1 and eco2 and could not read eco3's
+Liberty models, whose output arcs have other load index points than the
+base's, so the command ended with exit status 2 after every verdict and own
+script above had passed. Commit 6cdd597 mends that report's script, and run
+on the views of r25 it passed for all three revisions (section 1.6). No
+``make signoff`` has run end to end on a commit after e575a7b; the commits
+after it change documents, run records and that script with its case
+target, which neither the sign-off command nor the layout reads.
+
+1.5 Figures
+-----------
+
+Table 3 gives the main figures of each revision against the limits of the
+specification, as run r25 measured them.
+
+.. table:: Table 3. Targets and measured results of release 1.1, run r25
+
+   ===========================  =================  =================  =================  =================  =================
+   Target                       Limit              base               eco1               eco2               eco3
+   ===========================  =================  =================  =================  =================  =================
+   Setup, func, SS (ps)         0 or more          +75.8              +73.8              +73.3              +37.3
+   Setup, func, TT / FF (ps)    0 or more          +197.5 / +260.4    +199.1 / +259.0    +198.8 / +259.8    +198.6 / +259.7
+   Setup, shift, SS (ps)        0 or more          +6,511.1           +6,509.1           +6,508.7           +6,509.9
+   Hold, SS / TT / FF (ps)      0 or more          +31.4/+24.5/+11.0  +31.4/+24.5/+11.0  +31.4/+24.5/+11.0  +31.4/+24.5/+11.0
+   Clock slew at registers      60 ps at most      32.4 ps            32.4 ps            32.4 ps            32.4 ps
+   Port register skew           58.8 ps at most    13.9 ps            13.9 ps            13.9 ps            13.9 ps
+   Slew, capacitance, fanout    no violation       none               none               none               none
+   Cells synthesized            100,000 ceiling    86,703             85,748             85,461             87,446
+   Die area, 1.2:1              75,500-76,400 um2  75,802 um2         75,802 um2         75,802 um2         75,802 um2
+   Starting utilisation         45%                45.3% (own)        base's             base's             base's
+   SLVT share                   32% at most        3.8% (own)         3.8% (own)         3.8% (own)         3.8% (own)
+   Keep-out 20 x 24 um          no cells, M1-M4    none (own)         none (own)         none (own)         none (own)
+   Instances added / moved      150 / 1,174        --                 45 / 0             78 / 26            128 / 0
+   Frozen: ports, pins, tree    unchanged          --                 unchanged          unchanged          unchanged
+   Static IR drop, VDD / VSS    3% at most         1.01 / 0.89%       1.01 / 0.89%       1.01 / 0.89%       1.01 / 0.89%
+   DRC (kit deck)               0 judged markers   0                  0                  0                  0
+   LVS and routing              clean              clean              clean              clean              clean
+   Gate-level bench             every run passes   24 of 24           24 of 24           24 of 24           24 of 24
+   Netlist equals the RTL       proved             23,971 regs (a)    23,975 regs (a)    23,971 regs (a)    23,971 regs (a)
+   Crossings                    every one listed   5, listed          5, listed          5, listed          5, listed
+   Longest gap between misses   1 cycle            1                  1                  1                  1
+   Hit drops, one hit a cycle   0                  0                  0                  0                  0
+   Cycles per insert with room  4.0 at most        3.65               3.65               3.65               3.65
+   Longest full sweep           2,048 cycles       1,520              1,520              1,520              1,520
+   Hold answer latency          3 cycles at most   3                  3                  3                  3
+   Mutants, all / control       85% / 70%          86.7 / 100%        86.7 / 100%        86.7 / 100%        86.7 / 100%
+   Coverage, lines / branches   90% / 90%          99.6 / 98.5%       99.6 / 98.5%       99.6 / 98.5%       99.6 / 98.5%
+   Scan shift, every chain      40 chains pass     40, 23,967 flops   40, 23,971 flops   40, 23,967 flops   40, 23,967 flops
+   Control outputs after reset  0 unknown          0 of 5,152         0 of 5,152         0 of 5,152         0 of 5,152
+   Power at SS (workload)       --                 105.1 mW           105.1 mW           105.1 mW           105.1 mW
+   ===========================  =================  =================  =================  =================  =================
+
+The figures equal those of the earlier runs of the same layouts (r18 and r23
+for the base, r20 and r23 for eco1 and eco2, r24 for eco3), but the control
+mutants, 20 of 20 since run r23 (19 of 20 in release 1.0). Rows marked own
+are the project's own scripts; the starting utilisation belongs to the
+base's floorplan, which the revisions keep. (a) Registers of the final
+netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
+rest on 20,000 random cycles, not on proof (section 1.7). Every SRAM path,
+the minimum periods and the power rest on typical-only macro views and are
+estimates.
+
+1.6 Views
+---------
+
+``make signoff`` builds, for each revision, the hand-off views of the
+integration notes, section 7, in ``build/balkhash_fle/views``,
+``build/eco1/views``, ``build/eco2/views`` and ``build/eco3/views``: GDS,
+abstract LEF, Liberty at SS, TT and FF (each corner written in a session of
+its own that reads only that corner's libraries, from the functional
+constraints without the outside driver), the routed netlist, SPEF per corner
+and the SDC of each mode. Each set passed its check in run r25 (``views
+check: PASS, 0 failed`` in each). With the comparison script of commit
+6cdd597 on the views of r25, each revision's LEF pins equal the base's, and
+its Liberty values lie within 1.44 ps at SS, 1.27 ps at TT and 1.07 ps at FF
+(eco1) and within 0.03 ps (eco2) of the base's. eco3's models differ more:
+the minimum period of ``core_clk`` is 37.8 ps longer at SS (16.5 ps at TT),
+from the edit's slower key-check path. At the outputs ``host_out_data`` its
+clock-to-output delays differ by up to 7.1 ps at SS (4.6 at TT, 3.4 at FF),
+its output transitions at the largest load by up to 12.7 ps, and its pin
+loads by up to 2.56 fF; setup and hold differ by up to 1.44 ps
+(``scan_in[24]``). 513 output tables at SS (512 at TT and FF) have other
+load points and were read at the base's, 952 points of them outside eco3's
+range and not compared. The integration notes, sections
+7.4 and 7.6, give each revision's views and the equivalence of the routed
+netlists.
+
+1.7 Listed misses and open items
+--------------------------------
+
+Every check of the sign-off command passed or had nothing to judge on each
+revision, and ``signoff/pending`` is empty. These misses and weaknesses stay
+listed:
+
+- Finding 29 in the base, eco1 and eco2 (design review): a software INSERT
+  whose key check falls in the cycle in which its entry's chain fails
+  revives that entry, while a miss of the same flow takes a second one, so
+  the flow can be inserted twice. Only eco3 carries the fix; no revision
+  carries it together with eco1's or eco2's change. On the base RTL the
+  probe run ``test=sw_fail_race`` fails (two entries of the flow at gap 14),
+  so ``make test`` fails, and the window model fails after 83,220 states, so
+  ``make model`` fails; both are kept as listed misses.
+- Finding 30 (design review), in every revision: a hit that arrives while a
+  kick chain moves its flow, after the chain has read the flow's stamp, is
+  lost, and the moved flow keeps its older stamp. The kicks run's trials
+  show it for hits 7 or more cycles after the new flow's miss, and the bench
+  accepts such a stamp. It has no fix.
+- Mutant 11 of the sign-off draw survives in every revision. It takes a
+  command push without ``chain_ready``, which cannot fire unless the
+  16-deep chain queue fills. The probe top asserts in every run that the
+  queue never refuses an inserter command, but three attempts at a proof
+  missed: the equivalence checker ended INCONCLUSIVE after 1,500 s,
+  k-induction at depth 24 stayed undecided, and a bounded check of 32
+  cycles (``make formal_chain``) passes without reaching a full queue.
+- Mutant 28 survives in every revision. It lets the hit filter reuse a
+  stale entry and changes only how many stamps are read (1,410 against
+  1,402 reads over 40 epochs, no drop in either), a figure that the
+  specification does not bound.
+- Mutants 0 and 14 survive the bench and are proved invisible at their
+  unit's ports by the model checker (``make mutant_proofs``, 6.7 s and
+  3.7 s). Mutant 0's proof rests on the hold mask of check slot 2 being read
+  only through the slot's valid bit, which is a reading, and a miter of the
+  whole unit for it stayed undecided after 25 minutes; mutant 14's holds
+  once the core reset has been held for three cycles.
+- Hits of distinct flows at one stamp bank every second cycle cannot all be
+  stamped while inserts or a sweep use that bank: 19.1% are dropped with
+  inserts (bench, asserted at 54.2% at most), and about 100 per sweep
+  without (interface datasheet, section 8).
+- The bench reads the sweep length from an 11-bit register, which wraps at
+  2,048 cycles, so a sweep longer than 2,047 cycles is seen only if it never
+  ends. The bench asserts 1,600 cycles at most on every sweep it reads.
+- After each kick chain the first room inserts refill the insert pipeline.
+  The bench holds the room inserts between chains to 4 cycles each (3.92)
+  and prints the mean over all room pairs (3.86) without a bound, because
+  the specification gives none for the pairs next to a chain.
+- The sign-off command's own equivalence check leaves 5 compare points
+  (``u_scanner.deferred_events``) to 20,000 random cycles in each revision.
+  The equivalence checker proves each routed netlist at its ports and macro
+  pins with registers free, so those registers are proved through the ports
+  only (integration notes, section 7.6).
+- The start model's limit of two undecided inserts, and the window model's
+  checks of an older software action, of a released free entry and of a
+  command accepted without its owner's lock, have not been seen to fail
+  (specification, section 13.7).
+- Global routing of the base ended with 4 overflowed tracks on M6 (run r17,
+  the layout that every revision keeps), with free tracks under each;
+  detailed routing closes with 0 violations. Three changes aimed at that
+  spot did not clear it (best: 1 track, run r15).
+- Revision eco3's setup slack at SS, +37.3 ps, is half the base's, in a path
+  from ``m2_match_q`` through a tag pending mask and the new linger-end tree
+  to ``check_count_q``.
+- The DRC deck checks 162 of the die's 806 windows in each run. Further
+  draws put every added and resized instance of eco1 and eco2 (runs r21 and
+  r22) and of eco3 (run r24, seeds 11, 12, 14 and 15) into a checked window,
+  each with 0 judged markers; the rest of the die has been drawn only as far
+  as those draws reached.
+- The Liberty models carry no derates, and the chip must derate the block's
+  arcs as its own cells; the three SPEF files come from the kit's one set of
+  extraction rules and hold the same values.
+- Run r25's ``make signoff`` ended with exit status 2 at its last step, the
+  views comparison of eco3 (section 1.4). The comparison's script is mended
+  in commit 6cdd597 and passed on the views of r25, but no ``make signoff``
+  has run end to end since.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of Balkhash-FLE holds three revisions of the block, built from
 one commit: the base, and the two late changes of the Balkhash-FLE
@@ -26,8 +335,8 @@ these notes come from run r21, that command on commit 2204540 with
 2204540 change only documents, run records and an option of the DRC-window
 report; a clean clone of commit efd9f4f rebuilt the same three final DEFs.
 
-2 Revisions
-===========
+2.2 Revisions
+-------------
 
 The base is the design frozen at commit ca1afeb with the fixes of design
 review findings 18 to 27. Each revision is an RTL patch and a testbench patch
@@ -36,9 +345,9 @@ database; macros, pins, pin order, the outline and the clock tree stay as
 they are, which the sign-off command's frozen check compares against the
 base's final DEF. The interface datasheet, section 9, gives what each
 revision changes at the ports and registers; there is no change at the
-ports. Table 1 gives the revisions.
+ports. Table 4 gives the revisions.
 
-.. table:: Table 1. Revisions of release 1.0
+.. table:: Table 4. Revisions of release 1.0
 
    ========  ==========================================  ============================
    Revision  Change                                      Layout edit against the base
@@ -62,13 +371,13 @@ cells (1,174) moved. The four threshold flops of eco1 hang on the existing
 clock leaf of ``LEARN_CTRL``'s clock gate, with no new tree buffer, and are
 stitched into scan chain 37, which grows from 615 to 619 flops.
 
-3 Sign-off verdicts
-===================
+2.3 Sign-off verdicts
+---------------------
 
-Table 2 gives the verdict of each revision's sign-off run and of the
+Table 5 gives the verdict of each revision's sign-off run and of the
 project's own scripts in run r21.
 
-.. table:: Table 2. Verdicts of run r21
+.. table:: Table 5. Verdicts of run r21
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command, with the release bars         Own scripts and reports
@@ -98,13 +407,13 @@ LVS traced the GDS's metal and vias to the cells' pins; the DRC deck ran on
 162 of the die's 806 windows; the macros' power is what Liberty and the
 configuration state.
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
-Table 3 gives the main figures of each revision against the limits of the
+Table 6 gives the main figures of each revision against the limits of the
 specification.
 
-.. table:: Table 3. Targets and measured results of release 1.0
+.. table:: Table 6. Targets and measured results of release 1.0
 
    ===========================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2
@@ -149,8 +458,8 @@ netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
 rest on 20,000 random cycles, not on proof. Every SRAM path, the minimum
 periods and the power rest on typical-only macro views and are estimates.
 
-5 Views
-=======
+2.5 Views
+---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
 integration notes, section 7, in ``build/balkhash_fle/views``,
@@ -169,8 +478,8 @@ with a 10% derate in the sign-off constraints. The register paths through
 the macros, the minimum periods of the models and the macros' power are
 therefore estimates. No port arc passes through a macro.
 
-6 Listed misses and open items
-==============================
+2.6 Listed misses and open items
+--------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each
 revision, and ``signoff/pending`` is empty. These weaknesses stay listed:
