@@ -146,9 +146,11 @@ include tools/equiv.mk
 # -----------------------------------------------------------------------------
 # Mutant 14 of the sign-off draw on a miter of the released synchroniser and
 # epoch counter and a copy with the one change. Mutant 0 on the released
-# coalescing unit beside the mutant's hold mask of slot 2, by induction. The
-# miter of the two whole coalescing units (make mutant_proof_hold_gate) ended
-# without an answer at its 25-minute limit on commit 188911e, so it fails.
+# coalescing unit beside the mutant's hold mask of slot 2, by reachability
+# with the register files' read data free, once the lines that read the
+# masks have been found to be the three that the proof covers. The miter of
+# the two whole coalescing units (make mutant_proof_hold_gate) ended without
+# an answer at its 25-minute limit on commit 188911e, so it fails.
 MUTANT_PROOFS = hold_gate_invariant tick_sync
 
 .PHONY: mutant_proofs $(addprefix mutant_proof_,$(MUTANT_PROOFS) hold_gate)
@@ -156,6 +158,28 @@ mutant_proofs: $(addprefix mutant_proof_,$(MUTANT_PROOFS))
 
 $(addprefix mutant_proof_,$(MUTANT_PROOFS) hold_gate): mutant_proof_%:
 	$(PYTHON) tests/formal/mutant_miter.py $* --out build/formal/$*
+
+# Mutant 0's proof must fail on a unit that reads a slot's mask in a fourth
+# place, and on one whose slots turn invalid as their check starts, so that
+# the requeue register may load the mask of an empty slot
+MUTANT_CASES = build/cases/mutant_proof
+.PHONY: mutant_proof_cases
+mutant_proof_cases:
+	rm -rf $(MUTANT_CASES)
+	mkdir -p $(MUTANT_CASES)
+	sed '$$i\  assign hold_seen = slot_hold[2];' rtl/fle_coalesce.sv > $(MUTANT_CASES)/extra_read.sv
+	sed 's/else if (check_complete & (retire_ptr_q == CHECK_PTR_W.(slot)))/else if (c1_valid_q \& (retire_ptr_q == CHECK_PTR_W'\''(slot)))/' \
+	  rtl/fle_coalesce.sv > $(MUTANT_CASES)/early_clear.sv
+	[ $$(diff rtl/fle_coalesce.sv $(MUTANT_CASES)/extra_read.sv | grep -c '^>') -eq 1 ]
+	[ $$(diff rtl/fle_coalesce.sv $(MUTANT_CASES)/early_clear.sv | grep -c '^>') -eq 1 ]
+	$(PYTHON) tests/formal/mutant_miter.py hold_gate_invariant --source $(MUTANT_CASES)/extra_read.sv \
+	  --out $(MUTANT_CASES)/extra_read > $(MUTANT_CASES)/extra_read.out 2>&1; \
+	  status=$$?; cat $(MUTANT_CASES)/extra_read.out; \
+	  [ $$status -ne 0 ] && grep -q "are not the ones that the proof reads" $(MUTANT_CASES)/extra_read.out
+	$(PYTHON) tests/formal/mutant_miter.py hold_gate_invariant --source $(MUTANT_CASES)/early_clear.sv \
+	  --out $(MUTANT_CASES)/early_clear > $(MUTANT_CASES)/early_clear.out 2>&1; \
+	  status=$$?; tail -4 $(MUTANT_CASES)/early_clear.out; \
+	  [ $$status -ne 0 ] && grep -q "DONE (FAIL" $(MUTANT_CASES)/early_clear.out
 
 # Size and timing of a revision's layout edit, from its edit log, its timing
 # report and its sign-off run's frozen figures: make eco1_report

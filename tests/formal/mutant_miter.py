@@ -34,8 +34,12 @@ CASES = {
 
 # Mutant 0 on one copy: the released unit beside the mutant's own hold mask
 # of slot 2, which the mutant writes every cycle. The unit reads that mask
-# only through {WINDOW{slot_valid_q[2]}} & hold_q and in its own update, so
-# the two units' ports are equal whenever the masks agree on a valid slot.
+# in three places, which HOLD_READS lists and the script finds in the source
+# before the proof: through {WINDOW{slot_valid_q[2]}} & hold_q into the tag
+# pending masks, in its own update, and into the requeue mask when the slot
+# retires. The proof asserts that the two masks agree while the slot is
+# valid, and that the requeue register loads the mask of a valid slot only,
+# so each read sees the same value in both units.
 HOLD_BLOCK = """\
     always_ff @(posedge clk) if (hold_clk) begin
       hold_q <= slot_write ? m2_hold : slot_hold_next[slot];
@@ -53,31 +57,86 @@ HOLD_MUTANT = """
       end
 
       always_comb begin
-        if (!started)
+        if (!started) begin
           assume (hold_mutant == hold_q);
+          assume (rst);
+        end
         assert (!slot_valid_q[slot] || hold_mutant == hold_q);
+        if (started)
+          assert (!(requeue_load && retire_ptr_q == CHECK_PTR_W'(slot)) || slot_valid_q[slot]);
       end
     end
 """
 
 
-def hold_gate_invariant(out, timeout):
+# The register file with its read data left undriven, which setundef
+# -anyseq makes a free value in every cycle: every real read is among them
+REGFILE_CUT = """\
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+endmodule
+"""
+
+# Every line of the unit that names the mask of a slot, as the proof reads
+# them: declarations, the three reads and the mask's own assignments
+HOLD_READS = [
+    "logic [WINDOW-1:0]        slot_hold    [CHECK_DEPTH];",
+    "logic [WINDOW-1:0]        slot_hold_next [CHECK_DEPTH];",
+    "tag_pending = tag_pending | ({WINDOW{slot_valid_q[slot]}} & slot_hold[slot]);",
+    "logic [WINDOW-1:0]  hold_q;",
+    "assign slot_hold[slot]      = hold_q;",
+    "assign slot_hold_next[slot] = (hold_q & ~m2_alloc_onehot) | ({WINDOW{same_tag}} & m2_alloc_onehot);",
+    "hold_q <= slot_write ? m2_hold : slot_hold_next[slot];",
+    "requeue_hold <= slot_hold_next[retire_ptr_q];",
+]
+
+
+def hold_reads(text):
+    """Lines that name hold_q, slot_hold or slot_hold_next, comments left out."""
+    lines = []
+    for line in text.splitlines():
+        code = line.split("//")[0].strip()
+        if re.search(r"\b(hold_q|slot_hold|slot_hold_next)\b", code):
+            lines.append(code)
+    return lines
+
+
+def hold_gate_invariant(out, timeout, source_file=None):
     case = CASES["hold_gate"]
+    source = pathlib.Path(source_file) if source_file else ROOT / "rtl/fle_coalesce.sv"
+    found = hold_reads(source.read_text())
+    if found != HOLD_READS:
+        print("\n".join("  found: %s" % line for line in found))
+        sys.exit("FAIL  the lines that name the slot masks in %s are not the ones that the proof reads" % source)
+    print("PASS  the slot masks are named in the %d lines that the proof reads" % len(found))
     (out / "src").mkdir(parents=True)
     for source in case["files"]:
-        text = gated_to_enable(ICG_ENABLE if source.endswith("fle_icg.sv") else (ROOT / source).read_text())
+        path = source_file if source_file and source.endswith("fle_coalesce.sv") else ROOT / source
+        text = gated_to_enable(ICG_ENABLE if source.endswith("fle_icg.sv") else pathlib.Path(path).read_text())
         if source.endswith("fle_coalesce.sv"):
             if text.count(HOLD_BLOCK) != 1:
                 sys.exit("FAIL  the hold mask block is not found once in %s" % source)
             text = text.replace(HOLD_BLOCK, HOLD_BLOCK + HOLD_MUTANT)
+        if source.endswith("fakeregfile_64x64.sv"):
+            text = REGFILE_CUT
         (out / "src" / pathlib.Path(source).name).write_text(text)
     names = ["fle_pkg.sv"] + sorted(p.name for p in (out / "src").iterdir() if p.name != "fle_pkg.sv")
     sby = "\n".join([
-        "[options]", "mode prove", "depth 3", "",
-        "[engines]", "smtbmc yices", "",
+        "[options]", "mode prove", "",
+        "[engines]", "abc pdr", "",
         "[script]",
         "read_slang -G WINDOW=32 %s" % " ".join(names),
         "prep -top fle_coalesce",
+        "setundef -undriven -anyseq",
         "setundef -zero", "",
         "[files]"] + ["src/%s" % name for name in names]) + "\n"
     (out / "invariant.sby").write_text(sby)
@@ -210,12 +269,13 @@ def main():
     parser.add_argument("--replace", nargs=2, metavar=("OLD", "NEW"),
                         help="another change in the same file, for a copy that must fail")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--source", help="another fle_coalesce.sv for hold_gate_invariant, for a copy that must fail")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     if args.case == "hold_gate_invariant":
-        return report(args, hold_gate_invariant(out, args.timeout), out, "fle_coalesce with the mutant's mask")
+        return report(args, hold_gate_invariant(out, args.timeout, args.source), out, "fle_coalesce with the mutant's mask")
 
     case = CASES[args.case]
     write_copy(case, out / "released", None)
