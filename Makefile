@@ -43,6 +43,12 @@ equiv_mutant11:
 	bash tools/equiv_mutant.sh $(abspath build/equiv_mutant11) balkhash_fle.sv 522 \
 	  'chain_valid & chain_ready' "chain_valid & 1'b1"
 
+# Mutant 0 against rtl/ at the ports after reset, by the equivalence checker
+.PHONY: equiv_mutant0
+equiv_mutant0:
+	bash tools/equiv_mutant.sh $(abspath build/equiv_mutant0) fle_coalesce.sv 677 \
+	  '.enable      (slot_write |' '.enable      ((slot == 2) | slot_write |' 1800 2
+
 # The protocol models run outside CI
 model:
 	bash model/murphi/run.sh build/model
