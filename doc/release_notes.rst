@@ -24,16 +24,19 @@ INSERT (the Balkhash-FLE specification, section 12.3). Each revision is a
 routed ASAP7 block of 302 x 251 um with 12 SRAM macros, timed at 850 MHz,
 with its GDS and hand-off views.
 
-The figures of these notes come from run r25: ``make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone of commit e575a7b,
+The figures of these notes come from run r26: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a clean clone of commit b7d7730,
 which built the base from its RTL to GDS, applied the three revisions'
 layout scripts to the base's routed database and then ran for each revision
 in turn the sign-off command with the release bars, the project's own
-scripts, the edit report, the DRC-window report and the hand-off views. It
-took 187 minutes and ended with exit status 2 at its last step, a report of
-how eco3's views differ from the base's (section 1.4). The final DEFs of the base, eco1 and eco2 are bit for
-bit those of release 1.0 (MD5 42298fd7, 9e424f94 and 1f2ef945), and eco3's
-is that of run r24 (42a9b563).
+scripts, the edit report, the DRC-window report and the hand-off views, and
+last the comparison of each revision's views with the base's. It took 227
+minutes and ended with exit status 0. The final DEFs of the base, eco1 and
+eco2 are bit for bit those of release 1.0 (MD5 42298fd7, 9e424f94 and
+1f2ef945), and eco3's is that of run r24 (42a9b563). The commits after
+b7d7730 change mutant 0's proof script and its make targets, the tools
+notes, run records and documents, which neither the layout nor the sign-off
+command reads.
 
 1.2 Changes since release 1.0
 -----------------------------
@@ -68,8 +71,10 @@ their layouts. What changed:
   (``make eco1_model``, ``eco2_model``), and eco3's model patch is the
   window model's fix. Every model runs in under 300 s at 4 threads.
 - Mutants. Mutants 0 and 14 are proved invisible at their unit's ports by
-  the model checker (``make mutant_proofs``); mutants 11 and 28 survive and
-  are listed in section 1.7.
+  the model checker (``make mutant_proofs``); mutant 0's proof covers each
+  of the three places where the unit reads a slot's hold mask, and ``make
+  mutant_proof_cases`` shows it failing on two bad copies of the unit.
+  Mutants 11 and 28 survive and are listed in section 1.7.
 - Equivalence. ``make equiv_final``, ``equiv_final_eco1``,
   ``equiv_final_eco2`` and ``equiv_final_eco3`` prove each routed netlist
   equal to its RTL at the ports and macro pins with the equivalence
@@ -116,9 +121,9 @@ the base; eco1 and eco2 do not carry it (section 1.7).
 ---------------------
 
 Table 2 gives the verdict of each revision's sign-off run and of the
-project's own scripts in run r25.
+project's own scripts in run r26.
 
-.. table:: Table 2. Verdicts of run r25
+.. table:: Table 2. Verdicts of run r26
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command, with the release bars         Own scripts and reports
@@ -149,22 +154,19 @@ reference. The sign-off command's notes are those of release 1.0 (section
 2.3) for every revision.
 
 The last step of ``make signoff``, the report of how each revision's views
-differ from the base's, passed for eco1 and eco2 and could not read eco3's
-Liberty models, whose output arcs have other load index points than the
-base's, so the command ended with exit status 2 after every verdict and own
-script above had passed. Commit 6cdd597 mends that report's script, and run
-on the views of r25 it passed for all three revisions (section 1.6). No
-``make signoff`` has run end to end on a commit after e575a7b; the commits
-after it change documents, run records and that script with its case
-target, which neither the sign-off command nor the layout reads.
+differ from the base's, passed for all three revisions (section 1.6). In
+run r25 (commit e575a7b), with the same verdicts, that step could not read
+eco3's Liberty models, whose output arcs have other load index points than
+the base's, and ended the command with exit status 2; commit 6cdd597 mended
+its script.
 
 1.5 Figures
 -----------
 
 Table 3 gives the main figures of each revision against the limits of the
-specification, as run r25 measured them.
+specification, as run r26 measured them.
 
-.. table:: Table 3. Targets and measured results of release 1.1, run r25
+.. table:: Table 3. Targets and measured results of release 1.1, run r26
 
    ===========================  =================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2               eco3
@@ -220,9 +222,9 @@ integration notes, section 7, in ``build/balkhash_fle/views``,
 abstract LEF, Liberty at SS, TT and FF (each corner written in a session of
 its own that reads only that corner's libraries, from the functional
 constraints without the outside driver), the routed netlist, SPEF per corner
-and the SDC of each mode. Each set passed its check in run r25 (``views
-check: PASS, 0 failed`` in each). With the comparison script of commit
-6cdd597 on the views of r25, each revision's LEF pins equal the base's, and
+and the SDC of each mode. Each set passed its check in run r26 (``views
+check: PASS, 0 failed`` in each). In the comparison that ends run r26, each
+revision's LEF pins equal the base's, and
 its Liberty values lie within 1.44 ps at SS, 1.27 ps at TT and 1.07 ps at FF
 (eco1) and within 0.03 ps (eco2) of the base's. eco3's models differ more:
 the minimum period of ``core_clk`` is 37.8 ps longer at SS (16.5 ps at TT),
@@ -268,11 +270,20 @@ listed:
   1,402 reads over 40 epochs, no drop in either), a figure that the
   specification does not bound.
 - Mutants 0 and 14 survive the bench and are proved invisible at their
-  unit's ports by the model checker (``make mutant_proofs``, 6.7 s and
-  3.7 s). Mutant 0's proof rests on the hold mask of check slot 2 being read
-  only through the slot's valid bit, which is a reading, and a miter of the
-  whole unit for it stayed undecided after 25 minutes; mutant 14's holds
-  once the core reset has been held for three cycles.
+  unit's ports by the model checker (``make mutant_proofs``, 45 s for both
+  on commit 171982b). Mutant 0 lets the hold mask of check slot 2 change
+  while the slot is empty. Its proof runs on the released unit beside the
+  mutant's mask, with the register files' read data free in every cycle,
+  and asserts that the two masks agree while the slot is valid and that
+  the requeue register loads the mask of a valid slot only; an earlier form
+  of the proof left the reads of the mask to a reading, which missed the
+  requeue register's. That the unit reads a mask in no other place is
+  checked on the source text, line by line, not proved on the netlist.
+  Seven proofs of the two whole units equal at their ports ended without
+  an answer (record of run r26), the equivalence checker's among them
+  (INCONCLUSIVE at 1,800 s).
+  Mutant 14's proof holds once the core reset has been held for three
+  cycles.
 - Hits of distinct flows at one stamp bank every second cycle cannot all be
   stamped while inserts or a sweep use that bank: 19.1% are dropped with
   inserts (bench, asserted at 54.2% at most), and about 100 per sweep
@@ -308,10 +319,6 @@ listed:
 - The Liberty models carry no derates, and the chip must derate the block's
   arcs as its own cells; the three SPEF files come from the kit's one set of
   extraction rules and hold the same values.
-- Run r25's ``make signoff`` ended with exit status 2 at its last step, the
-  views comparison of eco3 (section 1.4). The comparison's script is mended
-  in commit 6cdd597 and passed on the views of r25, but no ``make signoff``
-  has run end to end since.
 
 2 Release 1.0
 =============

@@ -42,6 +42,7 @@ global routing has run. A dash marks a figure that the run did not reach.
    r23  c6b79e6  sign-off, PASS  +73.3   0       +11.0    --        0       --      73,373 (45.3%)
    r24  83c0ade  eco3 sign-off   +37.3   0       +11.0    --        0       87,446  73,373 (45.3%)
    r25  e575a7b  release, PASS   +37.3   0       +11.0    --        0       --      73,373 (45.3%)
+   r26  b7d7730  release, PASS   +37.3   0       +11.0    --        0       --      73,373 (45.3%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -57,10 +58,12 @@ release run of the base and both revisions from one clean checkout.
 r22_drc_draws.rst holds further DRC draws over the revisions' edits,
 r23_record.rst the whole sign-off of the three released revisions with the
 testbench of the verification work, and r24_eco3.rst the layout and sign-off
-of revision eco3, and r25_release.rst the release run of release 1.1, the
-base and the three revisions from one clean checkout. Rows r19 to r21, r23
-and r25 give the worst figure over the revisions (r21 and r23 over all
-three, r25 over all four);
+of revision eco3, r25_release.rst a release run of the base and the three
+revisions from one clean checkout, which ended with exit status 2 at the
+views comparison, and r26_release.rst the release run of release 1.1, with
+mutant 0's proofs beside it. Rows r19 to r21, r23, r25 and r26 give the
+worst figure over the revisions (r21 and r23 over all three, r25 and r26
+over all four);
 r19's slack is the layout session's, its DRC eco2's alone, and each
 revision's synthesized cells are in its record. r08 ran only drc, ir and slack. r13 and r14 were trials in
 the working tree: r13 at the state of commit 0f2e772 without its via change,
