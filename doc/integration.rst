@@ -47,7 +47,12 @@ east edge.
 Either reset may be asserted alone at any time. Each is synchronised inside the
 block for assertion and release, so neither edge needs timing against the
 clock. The internal reset follows the pin two edges later, and a pulse shorter
-than the minimum can be missed. The handshake outputs are undefined for the
+than the minimum can be missed. At power-up, ``ref_rst_n`` must have been low
+for 3 ``ref_clk`` cycles before ``core_rst_n`` rises. Otherwise the epoch count
+starts from the reference domain's unknown state. Silicon then counts at most
+a stray tick, but a four-state simulation shows the epoch and the control
+outputs unknown from the first epoch end until the next core reset. The
+handshake outputs are undefined for the
 first two ``core_clk`` edges of a power-up reset.
 
 3 Lookup pipeline settings

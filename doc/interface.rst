@@ -90,7 +90,8 @@ word that is offered, so a bundle holds the last word it offered. A core reset
 loads the reset values of Table 1a from the second rising edge after the reset
 takes effect until the engine offers its first word, which is the same value.
 ``miss_ready``, ``host_in_ready`` and the valids themselves are meaningful in
-every cycle.
+every cycle. An offered word stays at the port, with its valid high, until it
+is transferred or a core reset takes effect.
 
 .. table:: Table 1a. Outputs while their valid is low
 
@@ -163,7 +164,8 @@ offered again, excluding every entry that it has failed against. A re-queued
 miss is offered only in a cycle with no new miss, and is dropped and counted
 in MISS_DROP_REQUEUE after waiting 64 cycles. A re-queued software insert is
 not dropped and takes a cycle after waiting 64 cycles. A merge that finds the
-check queue full is counted in MISS_DROP_FULL.
+check queue full is counted in MISS_DROP_FULL and not in MISS_MERGED. Key
+checks have no guaranteed rate.
 
 An allocated entry leads to exactly one insert attempt for its key, and to one
 more for each software insert that changes the flow after that attempt has
@@ -172,7 +174,10 @@ waits, while it is inserted, and for ``LINGER_CYCLES`` cycles with
 ``miss_ready`` high after the flow table has applied its commands, so that a
 miss of the same flow still inside the lookup pipeline merges instead of
 inserting the flow twice. The integration notes give the value that covers the
-lookup pipeline. An entry whose linger ends while a miss is waiting to be
+lookup pipeline. A miss transferred up to ``LINGER_CYCLES`` + ``APPLY_CYCLES``
++ 2 cycles after the transfer of its flow's INSERT, with ``miss_ready`` high,
+merges. One transferred later allocates. An entry whose linger ends while a
+miss is waiting to be
 offered again, or within 63 cycles after one was offered again, stays
 matchable once for a further 127 cycles. An entry also stays matchable while a
 miss of its tag that has not been compared with it is still being checked or
@@ -205,13 +210,14 @@ flow table accepted the last flush DELETE (section 7.1), every answer is hold.
 A query is answered only when the core reset is not asserted at any edge from
 the one that registers the query to the one that sends the answer. A query
 registered up to two edges before the reset asserts, or while the engine is in
-reset, gets no answer. The lookup pipeline must take a missing answer as hold
+reset, gets no answer. A query registered at the edge at which the reset ends
+may get no answer. The lookup pipeline must take a missing answer as hold
 and present the query again. It needs no ready for this, because the answer
 is due at a fixed edge.
 
 A bucket is locked at least ``HOLD_LEAD`` cycles before its first command is
-offered north, and stays locked until ``APPLY_CYCLES`` cycles after the flow
-table accepted the last command for it. A lock can also end without any
+offered north, and stays locked until the flow table has applied the last
+command for it, by the bound of section 4. A lock can also end without any
 command for its bucket, when an insert leaves that bucket unchanged, gives up
 its locks to start again later or fails, and when the scan finds nothing left
 to clear under its lock.
@@ -233,8 +239,10 @@ formats are given in Table 4. Unused bits are 0.
    DELETE    3       [220:209] bucket, [208:205] slot mask (bit s = slot s)
    ========  ======  ===========================================================
 
-The flow table must apply each accepted command within ``APPLY_CYCLES``
-cycles, in the order accepted. A MOVE copies the flow at the from location to
+The flow table must apply each accepted command in the order accepted. A
+command transferred at edge a must be applied by edge a + max(``APPLY_CYCLES``,
+1), so ``APPLY_CYCLES`` 0 gives the flow table one cycle, as 1 does. A MOVE
+copies the flow at the from location to
 the to location and empties the from location. A DELETE empties every slot of
 its mask. An INSERT to a location that holds a flow replaces that flow. The
 engine sends one only for the same flow, with the same key, to change its
@@ -257,7 +265,8 @@ the engine has cleared those slots, and reports them to the host (EXPIRED).
 -------------------------
 
 A packet is one or more 64-bit beats, the last one marked by
-``host_in_last``. Its type is in bits [63:56] of the first beat. The packets
+``host_in_last``. The beats of a packet may have idle cycles between them. Its
+type is in bits [63:56] of the first beat. The packets
 are given in Table 5.
 
 .. table:: Table 5. Host-to-engine packets
@@ -274,8 +283,13 @@ are given in Table 5.
    ======  ======  =====  ==================================================
 
 A packet of another type, or of the wrong length, is discarded up to its last
-beat and counted in HOST_ERRORS. Packets are executed in arrival order. A
-WRITE takes effect before any later packet is executed. A READ returns the
+beat and counted in HOST_ERRORS. Packets are executed in arrival order. A READ
+executes in the cycle after its beat is transferred, unless an earlier packet
+still waits or the READ_DATA of the READ before it has not yet been loaded into
+``host_out``. Until it has been, the READ and every packet behind it wait, and
+``host_in_ready`` falls while the engine's two-beat input buffer cannot take
+more. A WRITE takes effect before any later packet is executed. A READ
+returns the
 register's value at the cycle it executes, after every earlier WRITE.
 
 A software INSERT is treated as a miss with the given record, except that it
@@ -285,7 +299,9 @@ or takes one after 64 cycles. The engine merges one software INSERT at a time,
 so an INSERT also waits until the one before has allocated a coalescing entry
 or written its record there. Two INSERTs of one flow therefore take effect in
 the order they were sent, and the later action and pinned bit stay. While an
-INSERT waits, ``host_in_ready`` can fall and the packets behind it wait too.
+INSERT waits, ``host_in_ready`` can fall and the packets behind it wait too. A
+software INSERT meets the class filter, and the eco1 threshold, when it enters
+the coalescing stage, which can be after later packets have executed.
 
 A software INSERT of a flow that the engine is still learning, from a miss or
 an earlier INSERT, merges into that flow's coalescing entry and replaces its
@@ -304,7 +320,7 @@ second time.
 -----------------------
 
 The engine sends the packets of Table 6. A packet's beats are sent in
-consecutive transfers and packets are never interleaved.
+consecutive transfers and packets are never interleaved. Unused bits are 0.
 
 .. table:: Table 6. Engine-to-host packets
 
@@ -330,9 +346,8 @@ reports besides the one in the output register, so 5 reports can wait for
 ``host_out_ready``. A sixth that finds the queue full is dropped and counted in
 REPORT_DROPS, so that the scan never waits for the host. RESET_NOTICE,
 READ_DATA and INSERT_FAIL are never dropped: they wait for ``host_out_ready``.
-When several packets are ready, RESYNC and RESET_NOTICE go first, then READ_DATA, INSERT_FAIL and
-EXPIRED in that order; the order between the three kinds is free to the
-testbench.
+When several packets are ready, RESYNC and RESET_NOTICE go first, then
+READ_DATA, then INSERT_FAIL, then EXPIRED. A packet once started is sent whole.
 
 6 Registers
 ===========
@@ -367,7 +382,8 @@ address returns 0. Table 7 gives the map. Fields not shown read 0.
                                                  0 to 4, larger stored as 4
    0x07     SCAN_CTRL     RW    1                [0] sweep enable
    0x08     EPOCH         RO    0                [7:0] current epoch
-   0x09     SWEEP_CYCLES  RO    0                [15:0] length of the last sweep
+   0x09     SWEEP_CYCLES  RO    0                [10:0] length of the last sweep,
+                                                 modulo 2,048; [15:11] read 0
    0x10+i   counter i     RO    0                [31:0] event count, wraps
    =======  ============  ====  ===============  ======================================
 
@@ -397,7 +413,9 @@ read returns the count at the cycle the READ executes.
    11   SCAN_DEFERRED        expired bucket left for the next sweep
    12   EXPIRED              DELETE queued by the scan
    13   REPORT_DROPS         EXPIRED report dropped, report queue full
-   14   SWEEPS               sweep completed
+   14   SWEEPS               last row of a sweep read; the sweep's last
+                             DELETEs and EXPIRED reports follow by about
+                             25 cycles
    15   HOST_ERRORS          malformed or unknown host packet
    ===  ===================  ===================================================
 
@@ -405,8 +423,11 @@ read returns the count at the cycle the READ executes.
 ---------------------
 
 The engine counts microseconds of ``ref_clk`` and advances the 8-bit epoch
-every ``EPOCH_US`` microseconds. Each advance starts a sweep when sweep
-enable is set and no sweep is running. A sweep visits every bucket and takes
+every ``EPOCH_US`` microseconds. A write of ``EPOCH_US`` acts from the next
+microsecond tick. An epoch that has already counted the new value or more ends
+at that tick. Each advance starts a sweep when sweep enable is set and no sweep
+is running. Clearing sweep enable stops no sweep that has started. The sweep
+runs to its end and counts in SWEEPS. A sweep visits every bucket and takes
 at most 2,048 cycles. A valid slot whose age, the current epoch minus its
 stamp modulo 256, is at least ``IDLE_TIMEOUT`` is expired. In revision eco2 a
 pinned slot never expires (section 9.2). The sweep clears
@@ -451,11 +472,14 @@ itself. Until both are complete, ``miss_ready`` is 0 and hits are ignored.
 The DELETEs count as complete once the last one is offered, so ``miss_ready``
 can rise while it still waits for ``cmd_ready``. Hold queries are answered
 from the end of the reset with hold until ``APPLY_CYCLES`` cycles after the
-flow table accepted the last flush DELETE (section 3.3). The first miss can be accepted no later than 4,200 cycles after
-the reset ends when ``cmd_ready`` is held high.
+flow table accepted the last flush DELETE (section 3.3). The first miss can be
+accepted no later than 4,200 cycles after the reset ends when ``cmd_ready`` is
+held high. The epoch restarts at 0 and advances after ``EPOCH_US`` microsecond
+ticks, the first of which comes within 1 us of the reset's end.
 
-``host_in_ready`` rises one cycle after the reset ends, and the engine offers
-at once a RESYNC packet and then RESET_NOTICE on ``host_out``. The host is not
+``host_in_ready`` rises, and the first RESYNC beat is offered, one cycle after
+the reset ends. RESET_NOTICE follows the RESYNC packet on ``host_out``. The
+host is not
 reset with the core and may hold the first one to three beats of a packet
 that the reset cut. The last beat of RESYNC ends that packet with
 five beats or more, a length that no packet has, so the host discards it and
@@ -492,10 +516,14 @@ Table 9 gives the rates that the engine sustains.
    hits                                   one per cycle, one bank every second
                                           cycle, no drop while no sweep or
                                           insert uses that bank
-   inserts into a bucket with room        one per 4 cycles on average
+   inserts into buckets with room         one per 4 cycles on average
    full sweep of 16,384 slots             2,048 cycles at most
    hold answer                            3 cycles after the query, exactly
    =====================================  ======================================
+
+Room inserts into a bucket that an earlier insert still holds wait for its
+release, about ``hold_lead`` + ``apply_cycles`` cycles, so the rate is that of
+inserts into different buckets.
 
 Each hit to a flow not yet stamped in the current epoch costs a read and a
 write of a single-port stamp macro, so distinct flows hitting one bank every
@@ -557,7 +585,8 @@ failed key check, because that miss passed the filter when it was first
 offered. A WRITE that changes the threshold acts on misses and software
 INSERTs that reach the coalescing stage after it has executed. A miss that was
 accepted at the port before the WRITE beat was transferred is judged with the
-old value, and one accepted more than 8 cycles after it with the new value.
+old value, and one accepted more than 8 cycles after the WRITE has executed
+(section 5.1) with the new value.
 Misses that have already merged or allocated an entry, are being checked or
 wait to be offered again are not dropped by a later change, and an entry that
 was allocated before the change still leads to its insert.

@@ -566,11 +566,11 @@ entries at every start, and the start model checks the rule as built, with
 abstract buckets.
 
 1. A bucket is changed only under a lock that its owner takes before the read
-   that the change depends on. The flow table applies an accepted command at
-   the earliest in the cycle after acceptance and at the latest
-   ``apply_cycles`` after it, in order. The lock is released at the end of the
-   cycle ``apply_cycles`` after the acceptance of the last command for that
-   bucket. A room insert releases the bucket that it leaves unchanged one
+   that the change depends on. The flow table applies a command transferred
+   at edge a, in order, by edge a + max(``apply_cycles``, 1), so a setting of
+   0 counts as 1. The lock is held long enough for such a flow table and is
+   released after the last command for that bucket has been applied. A room
+   insert releases the bucket that it leaves unchanged one
    cycle after its decision, and an insert that gives up its locks (a refused
    second lock, a failed chain or a rewind) has sent no command for them.
 2. The chain's last lock is granted at least ``hold_lead`` cycles before its
@@ -1013,7 +1013,10 @@ accepted every cycle. The key store's read port is the resource behind it. At
 one miss per cycle with 10% new flows, inserts take 0.1 reads per cycle and
 checks of the 90% merged misses need up to 0.9, which fills the port. The
 4-entry key cache carries the margin, because the packets of one flow arrive in
-bursts, and the 8-entry check queue absorbs the rest.
+bursts, and the 8-entry check queue absorbs the rest. Key checks have no
+guaranteed rate. While a re-queued miss waits for an idle cycle, merged misses
+can find the check queue full and are dropped (interface datasheet, section
+3.1).
 
 The testbench measures the longest gap between accepted misses while a miss is
 offered in every cycle. It fails a gap of more than 1 cycle in
@@ -1051,6 +1054,11 @@ room inserts away from chains took 3.92 cycles each, and 3.86 over all room
 pairs including the first two after each chain (bench at 3373431). The rate of
 one insert every 4 cycles does not cover the pairs next to a chain, so the
 bench asserts it on the pairs away from chains only.
+
+Room inserts into a bucket that an earlier insert still holds wait for its
+release, about ``hold_lead`` + ``apply_cycles`` cycles, as rule 1 of section
+6.7 sets, so the rate is that of inserts into different buckets. The random
+flows of ``test=workload`` meet it (Table 18).
 
 The earlier start rule reserved 2 + ``kick_limit`` entries for every insert,
 so that at ``kick_limit`` 9 or 10 only one insert held locks at a time. Table
@@ -1136,7 +1144,8 @@ equals the other load, 0.50 to 0.54. The filter removes only repeated flows,
 and with 256 rows per bank a queued hit rarely shares a row with another, so
 this case was estimated to lose about half its hits. It is the one case of the
 required rates that the macro cannot carry. With repeated flows the filter
-absorbs every hit after the first in an epoch and no hit is dropped.
+absorbs every hit after the first in an epoch, and only first hits that meet
+a sweep or inserts can be dropped.
 
 The testbench asserts the upper end of the other load, 54.2% of the hits sent
 to the bank, as the bound on distinct flows, and no drop at all for repeated
@@ -1627,9 +1636,9 @@ rule belongs:
   registered and misses locks granted in that cycle (section 6.7, rule 7),
 * ``hold_lead`` counts from the grant of the chain's last lock to the push
   into the command queue, and the command is offered one cycle later (rule 2),
-* the flow table applies a command from the cycle after acceptance up to
-  ``apply_cycles`` after it, and the lock is released at the end of that last
-  cycle (rule 1),
+* the flow table applies a command transferred at edge a by edge a +
+  max(``apply_cycles``, 1), and the lock is released after that edge
+  (rule 1),
 * a held lookup queries again and never reads a held bucket (rule 7),
 * ``linger_cycles`` counts from the cycle after the release of the entry's
   last lock, and the entry still matches in its last linger cycle (section
