@@ -7,13 +7,54 @@
 Balkhash-FLE Release Notes
 ===============================
 
-Section 1 gives release 1.1 and section 2 release 1.0 as it was released.
-Where the two differ, section 1 gives the items as they now stand.
+Section 1 gives release 1.2, section 2 release 1.1 and section 3 release
+1.0 as it was released. Where sections 2 and 3 differ, section 2 gives the
+items as they now stand.
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 changes the documents only. The RTL, the constraints, the flow
+settings, the layout scripts and the testbench are those of release 1.1, and
+so are the four revisions' layouts, views and figures, which come from run
+r26 on commit b7d7730 (section 2). No layout or sign-off run was made for
+release 1.2, because neither reads the documents.
+
+1.2 Changes since release 1.1
+-----------------------------
+
+The interface datasheet, the specification and the integration notes now
+state the rules below as the design behaves. No figure of release 1.1
+changed.
+
+- Interface datasheet: the eco1 threshold's 8-cycle bound counts from the
+  WRITE's execution (section 9.1), and packets to the host leave in one fixed
+  order, each sent whole (section 5.2). Section 5.1 gives when a READ
+  executes, that the beats of a packet may have gaps and that a software
+  INSERT meets the class filter when it enters the coalescing stage.
+  Section 3.1 gives the last merging miss in port cycles, that a merge that
+  finds the check queue full is not counted in MISS_MERGED and that key
+  checks have no guaranteed rate. Section 4 gives the edge from which
+  ``APPLY_CYCLES`` counts and what 0 means, section 3.3 the query registered
+  at the end of a reset, section 2.3 how long an offered word stays, and
+  section 6 the width of SWEEP_CYCLES, when SWEEPS counts, a write of
+  ``EPOCH_US`` and clearing sweep enable. Section 7.1 gives the epoch and
+  the first RESYNC beat after a core reset, and section 8 the wait of room
+  inserts into one bucket.
+- Specification: the hit filter can drop first hits of repeated flows that
+  meet a sweep or inserts (section 11.5), key checks have no guaranteed rate
+  (section 11.1), room inserts into one bucket wait for its lock (section
+  11.2), and rule 1 of section 6.7 counts the apply time from the command's
+  transfer edge.
+- Integration notes, section 2: the order of the two resets at power-up.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 of Balkhash-FLE holds four revisions of the block, built from
@@ -38,7 +79,7 @@ b7d7730 change mutant 0's proof script and its make targets, the tools
 notes, run records and documents, which neither the layout nor the sign-off
 command reads.
 
-1.2 Changes since release 1.0
+2.2 Changes since release 1.0
 -----------------------------
 
 The RTL in ``rtl/``, the constraints, the flow settings and the layout
@@ -74,7 +115,7 @@ their layouts. What changed:
   the model checker (``make mutant_proofs``); mutant 0's proof covers each
   of the three places where the unit reads a slot's hold mask, and ``make
   mutant_proof_cases`` shows it failing on two bad copies of the unit.
-  Mutants 11 and 28 survive and are listed in section 1.7.
+  Mutants 11 and 28 survive and are listed in section 2.7.
 - Equivalence. ``make equiv_final``, ``equiv_final_eco1``,
   ``equiv_final_eco2`` and ``equiv_final_eco3`` prove each routed netlist
   equal to its RTL at the ports and macro pins with the equivalence
@@ -83,7 +124,7 @@ their layouts. What changed:
   resized instance of eco1, eco2 and eco3 into a window that the kit's deck
   checked, each draw with 0 judged markers.
 
-1.3 Revisions
+2.3 Revisions
 -------------
 
 Each revision is an RTL patch and a testbench patch in ``eco/`` and a layout
@@ -115,9 +156,9 @@ changes the ports. Table 1 gives the revisions.
 Each edit stays within the limits of the specification, section 12: at most
 150 instances added and at most 1% of the base's 117,493 placed standard
 cells (1,174) moved. Revision eco3 carries only the fix of finding 29, on
-the base; eco1 and eco2 do not carry it (section 1.7).
+the base; eco1 and eco2 do not carry it (section 2.7).
 
-1.4 Sign-off verdicts
+2.4 Sign-off verdicts
 ---------------------
 
 Table 2 gives the verdict of each revision's sign-off run and of the
@@ -151,16 +192,16 @@ one within its tolerance. Not applicable: the kit has no antenna rules, no
 view is committed for a rebuild check, no macro is a hardened block of the
 project, no fault of the project's own is listed, and the base has no frozen
 reference. The sign-off command's notes are those of release 1.0 (section
-2.3) for every revision.
+3.3) for every revision.
 
 The last step of ``make signoff``, the report of how each revision's views
-differ from the base's, passed for all three revisions (section 1.6). In
+differ from the base's, passed for all three revisions (section 2.6). In
 run r25 (commit e575a7b), with the same verdicts, that step could not read
 eco3's Liberty models, whose output arcs have other load index points than
 the base's, and ended the command with exit status 2; commit 6cdd597 mended
 its script.
 
-1.5 Figures
+2.5 Figures
 -----------
 
 Table 3 gives the main figures of each revision against the limits of the
@@ -209,11 +250,11 @@ mutants, 20 of 20 since run r23 (19 of 20 in release 1.0). Rows marked own
 are the project's own scripts; the starting utilisation belongs to the
 base's floorplan, which the revisions keep. (a) Registers of the final
 netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
-rest on 20,000 random cycles, not on proof (section 1.7). Every SRAM path,
+rest on 20,000 random cycles, not on proof (section 2.7). Every SRAM path,
 the minimum periods and the power rest on typical-only macro views and are
 estimates.
 
-1.6 Views
+2.6 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -238,7 +279,7 @@ range and not compared. The integration notes, sections
 7.4 and 7.6, give each revision's views and the equivalence of the routed
 netlists.
 
-1.7 Listed misses and open items
+2.7 Listed misses and open items
 --------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each
@@ -320,10 +361,10 @@ listed:
   arcs as its own cells; the three SPEF files come from the kit's one set of
   extraction rules and hold the same values.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Balkhash-FLE holds three revisions of the block, built from
@@ -342,7 +383,7 @@ these notes come from run r21, that command on commit 2204540 with
 2204540 change only documents, run records and an option of the DRC-window
 report; a clean clone of commit efd9f4f rebuilt the same three final DEFs.
 
-2.2 Revisions
+3.2 Revisions
 -------------
 
 The base is the design frozen at commit ca1afeb with the fixes of design
@@ -378,7 +419,7 @@ cells (1,174) moved. The four threshold flops of eco1 hang on the existing
 clock leaf of ``LEARN_CTRL``'s clock gate, with no new tree buffer, and are
 stitched into scan chain 37, which grows from 615 to 619 flops.
 
-2.3 Sign-off verdicts
+3.3 Sign-off verdicts
 ---------------------
 
 Table 5 gives the verdict of each revision's sign-off run and of the
@@ -414,7 +455,7 @@ LVS traced the GDS's metal and vias to the cells' pins; the DRC deck ran on
 162 of the die's 806 windows; the macros' power is what Liberty and the
 configuration state.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 Table 6 gives the main figures of each revision against the limits of the
@@ -465,7 +506,7 @@ netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
 rest on 20,000 random cycles, not on proof. Every SRAM path, the minimum
 periods and the power rest on typical-only macro views and are estimates.
 
-2.5 Views
+3.5 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -485,7 +526,7 @@ with a 10% derate in the sign-off constraints. The register paths through
 the macros, the minimum periods of the models and the macros' power are
 therefore estimates. No port arc passes through a macro.
 
-2.6 Listed misses and open items
+3.6 Listed misses and open items
 --------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each
