@@ -53,26 +53,8 @@ equiv_mutant0:
 model:
 	bash model/murphi/run.sh build/model
 
-# The window model stops at a failed entry revived by a software check in the
-# cycle of its failure, a fault of the RTL. A copy whose check counts an entry
-# that ends in the compare cycle as ended searches on: make model_revival_fix,
-# and on the eco1 copy make eco1_model_revival_fix
-REVIVAL_FIX = model/murphi/revival_fix.patch
-
-.PHONY: model_revival_fix eco1_model_revival_fix
-model_revival_fix:
-	rm -rf build/revival_fix
-	mkdir -p build/revival_fix
-	cp -r model build/revival_fix/
-	patch -p1 -s -d build/revival_fix < $(REVIVAL_FIX)
-	MODELS=window bash build/revival_fix/model/murphi/run.sh $(abspath build/revival_fix/model_run)
-
-eco1_model_revival_fix: eco1
-	patch -p1 -s -d build/eco1 < $(REVIVAL_FIX)
-	MODELS=window bash build/eco1/model/murphi/run.sh $(abspath build/eco1/model_revival_fix)
-
 # -----------------------------------------------------------------------------
-# Revisions eco1, eco2 and eco3
+# Revisions eco1 and eco2
 # -----------------------------------------------------------------------------
 # A revision is a copy of rtl/, tb/ and model/ under build/, with the patches
 # of its folder in eco/ applied, and a design description that names the copy.
@@ -83,7 +65,7 @@ eco1_model_revival_fix: eco1
 # REVISIONS holds the revisions whose layout script exists, and only these
 # go to the layout, make signoff, the edit and DRC reports and the views.
 # PATCH_REVISIONS holds a revision that has its patches but no layout yet.
-REVISIONS       = eco1 eco2 eco3
+REVISIONS       = eco1 eco2
 PATCH_REVISIONS =
 ALL_REVISIONS   = $(REVISIONS) $(PATCH_REVISIONS)
 
@@ -104,7 +86,6 @@ $(ALL_REVISIONS):
 # make eco1_model
 MODELS_eco1 = window
 MODELS_eco2 = pipeline
-MODELS_eco3 = window
 
 .PHONY: $(addsuffix _model,$(ALL_REVISIONS))
 $(addsuffix _model,$(ALL_REVISIONS)): %_model: %
@@ -139,7 +120,7 @@ $(addprefix case_,$(ECO_CASES)): case_%:
 # Synthesis and layout of a revision, make eco2_layout
 include tools/eco.mk
 
-# Synthesis alone of a revision without layout, make eco3_synth
+# Synthesis alone of a revision without layout, make REVISION_synth
 .PHONY: $(addsuffix _synth,$(PATCH_REVISIONS))
 $(addsuffix _synth,$(PATCH_REVISIONS)): %_synth: %
 	$(MAKE) --no-print-directory synth BUILD=build/$* RTL_FILES="$(call REVISION_RTL,$*)"

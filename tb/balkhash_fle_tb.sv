@@ -269,6 +269,7 @@ module balkhash_fle_tb;
   int               seen_deletes = 0;
   int               seen_reports = 0;
   int               seen_fails = 0;
+  longint           fail_cycles[int][$];
   int               seen_host_errors = 0;
   int               in_beats = 0;
   logic [7:0]       in_kind = '0;
@@ -947,6 +948,7 @@ module balkhash_fle_tb;
           fail($sformatf("INSERT_FAIL of flow %0d that is in the table", flow.id));
         flow.failures++;
         flow.first_offer = -1;
+        fail_cycles[flow.id].push_back(cycle);
         seen_fails++;
       end
 
@@ -1714,6 +1716,8 @@ module balkhash_fle_tb;
       run_sw_order();
       next_part();
       run_sw_requeue();
+      next_part();
+      run_sw_fail_race_ports();
       finish_run();
     end
   end
