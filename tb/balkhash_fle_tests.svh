@@ -755,6 +755,9 @@
     if (seen_sw_inserts < 42)
       fail($sformatf("only %0d software inserts taken", seen_sw_inserts));
     wait_quiet();
+    foreach (ids[i])
+      if (!in_table(ids[i]) && flows[ids[i]].failures == 0 && flows[ids[i]].expiries == 0)
+        fail($sformatf("software insert of flow %0d under the flood neither in the table nor reported", ids[i]));
     check_counters(1'b0);
     requeue_outlives_entry();
     check_counters(1'b0);
@@ -3386,6 +3389,130 @@
     check_learned(others);
     check_counters(1'b0);
     drain();
+  endtask
+
+  // ===========================================================================
+  // Software inserts against a full coalescing window
+  // ===========================================================================
+  // A software INSERT is never dropped for waiting. One that finds no free entry or no room for its key
+  // check must wait, and take effect or be reported failed. Misses that find the window full are still
+  // dropped and counted.
+  function automatic void expect_software_outcome(string trial, fle_flow flow);
+    if (flow.failures > 0)
+      return;
+    expect_software_state(trial, flow);
+  endfunction
+
+  task automatic sw_full_send(string trial, fle_flow inserts[$], int limit);
+    longint start;
+    start = cycle;
+    foreach (inserts[i])
+      send_insert(inserts[i], i % 2 == 1);
+    while (host_in_queue.size() > 0 && cycle - start < limit)
+      step();
+    if (host_in_queue.size() > 0)
+      fail($sformatf("%s: %0d host beats still waiting after %0d cycles", trial, host_in_queue.size(), limit));
+    wait_quiet();
+  endtask
+
+  task automatic run_sw_window_full();
+    fle_flow     inserts[$];
+    int          misses[$];
+    int          buckets[$];
+    int          lost;
+    logic [31:0] full;
+    logic [31:0] mismatches [2];
+    fle_flow     holder;
+    fle_flow     subject;
+    longint      start;
+    string       trial;
+
+    max_cycles = 80000;
+
+    // Misses of 400 new flows, one a cycle, and 8 INSERTs behind them once the window is full
+    trial = "INSERTs into a window full of misses";
+    power_on();
+    write_register(REG_SCAN_CTRL, 0);
+    ready_low_max = 0;
+    make_flows(misses, 400);
+    foreach (misses[i])
+      offer_miss(misses[i], i);
+    step(60);
+    for (int i = 0; i < 8; i++)
+      inserts.push_back(make_flow());
+    sw_full_send(trial, inserts, 4000);
+    lost = 0;
+    foreach (inserts[i])
+      if (!in_table(inserts[i].id) && inserts[i].failures == 0)
+        lost++;
+    read_counter(CNT_DROP_FULL, full);
+    note($sformatf("%s: %0d of %0d lost, MISS_DROP_FULL %0d, miss_ready low for at most %0d cycles", trial, lost,
+                   inserts.size(), full, ready_low_max));
+    if (lost > 0)
+      fail($sformatf("%s: %0d of %0d INSERTs neither in the table nor reported", trial, lost, inserts.size()));
+    foreach (inserts[i])
+      expect_software_outcome(trial, inserts[i]);
+    if (full == 0)
+      fail($sformatf("%s: no miss dropped for a full window", trial));
+    if (ready_low_max > 1)
+      fail($sformatf("%s: miss_ready low for %0d cycles", trial, ready_low_max));
+    check_counters(1'b0);
+
+    // 64 INSERTs of new flows, four to each of 16 table-0 buckets, with no misses
+    next_part();
+    trial = "INSERTs waiting for bucket locks";
+    power_on();
+    write_register(REG_SCAN_CTRL, 0);
+    inserts.delete();
+    distinct_buckets(buckets, 16, 0, 2048);
+    foreach (buckets[i])
+      for (int j = 0; j < 4; j++)
+        inserts.push_back(make_flow(buckets[i]));
+    sw_full_send(trial, inserts, 20000);
+    lost = 0;
+    foreach (inserts[i])
+      if (!in_table(inserts[i].id) && inserts[i].failures == 0)
+        lost++;
+    note($sformatf("%s: %0d of %0d lost", trial, lost, inserts.size()));
+    if (lost > 0)
+      fail($sformatf("%s: %0d of %0d INSERTs neither in the table nor reported", trial, lost, inserts.size()));
+    foreach (inserts[i])
+      expect_software_outcome(trial, inserts[i]);
+    check_counters(1'b0);
+
+    // An INSERT that fails its key check against the lingering entry of another key of its tag, and
+    // comes back from the re-queue register to a window full of new misses
+    next_part();
+    trial = "re-queued INSERT into a window full of misses";
+    power_on();
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_LINGER, 250);
+    ready_low_max = 0;
+    holder = fresh_flow();
+    subject = fresh_flow_of_tag(holder.tag);
+    offer_miss(holder.id, 0);
+    step(20);
+    read_counter(CNT_CHECK_MISMATCH, mismatches[0]);
+    flood_on = 1'b1;
+    step(60);
+    subject.change_action(rand32());
+    send_insert(subject, 1'b1);
+    start = cycle;
+    while (!in_table(subject.id) && subject.failures == 0 && cycle - start < 3000)
+      step();
+    flood_on = 1'b0;
+    wait_quiet();
+    read_counter(CNT_CHECK_MISMATCH, mismatches[1]);
+    note($sformatf("%s: flow %0d in the table %0d, %0d failed checks, miss_ready low for at most %0d cycles", trial,
+                   subject.id, in_table(subject.id), mismatches[1] - mismatches[0], ready_low_max));
+    if (mismatches[1] == mismatches[0])
+      fail($sformatf("%s: the INSERT did not fail a key check, so it was never re-queued", trial));
+    if (!in_table(subject.id) && subject.failures == 0)
+      fail($sformatf("%s: flow %0d neither in the table nor reported", trial, subject.id));
+    expect_software_outcome(trial, subject);
+    if (ready_low_max > 1)
+      fail($sformatf("%s: miss_ready low for %0d cycles", trial, ready_low_max));
+    check_counters(1'b0);
   endtask
 
   // ===========================================================================
