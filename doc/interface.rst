@@ -137,9 +137,10 @@ the engine uses as given.
 ``miss_ready`` is high whenever the engine is out of reset and initialised
 (section 7). A full coalescing window does not lower it: a miss that finds no
 entry is dropped and counted. One miss is accepted per cycle. ``miss_ready``
-falls for a cycle only when a software insert that has waited 64 cycles, new
-or offered again after a failed key check, takes the coalescing stage over a
-stream of misses with no idle cycle.
+falls for a cycle only when a software insert takes the coalescing stage over
+a stream of misses with no idle cycle. It does so after waiting 64 cycles, new
+or offered again after a failed key check, and, once it has found no entry,
+also in the cycle after an entry is freed.
 
 Each accepted miss has exactly one of the outcomes of Table 3, in the cycle
 after it is registered. Revision eco1 adds a class threshold to the class
@@ -163,7 +164,8 @@ offered again, excluding every entry that it has failed against. A re-queued
 miss is offered only in a cycle with no new miss, and is dropped and counted
 in MISS_DROP_REQUEUE after waiting 64 cycles. A re-queued software insert is
 not dropped and takes a cycle after waiting 64 cycles. A merge that finds the
-check queue full is counted in MISS_DROP_FULL.
+check queue full is counted in MISS_DROP_FULL. While a re-queued software
+insert waits, the queue counts as full for other merges at 7 of its 8 checks.
 
 An allocated entry leads to exactly one insert attempt for its key, and to one
 more for each software insert that changes the flow after that attempt has
@@ -279,8 +281,10 @@ WRITE takes effect before any later packet is executed. A READ returns the
 register's value at the cycle it executes, after every earlier WRITE.
 
 A software INSERT is treated as a miss with the given record, except that it
-is never dropped for waiting, also when it is offered again after a failed key
-check, and it carries a pinned bit. It waits for a cycle with no miss offered,
+is never dropped for waiting or for a full window, also when it is offered
+again after a failed key check, and it carries a pinned bit. An INSERT that
+finds no free entry, or no room for its key check, waits and is offered again,
+and is not counted in MISS_DROP_FULL. It waits for a cycle with no miss offered,
 or takes one after 64 cycles. The engine merges one software INSERT at a time,
 so an INSERT also waits until the one before has allocated a coalescing entry
 or written its record there. Two INSERTs of one flow therefore take effect in
@@ -385,7 +389,7 @@ read returns the count at the cycle the READ executes.
    0    MISS_ACCEPTED        miss transferred at the port
    1    MISS_MERGED          miss or software insert merged into an entry
    2    MISS_ALLOCATED       entry allocated
-   3    MISS_DROP_FULL       no free entry, or check queue full
+   3    MISS_DROP_FULL       miss dropped, no free entry or check queue full
    4    MISS_DROP_CLASS      learning disabled or class masked
    5    MISS_DROP_REQUEUE    re-queued miss waited 64 cycles
    6    CHECK_MISMATCH       item re-queued, its key check failed or its

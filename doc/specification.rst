@@ -323,6 +323,16 @@ and its 64-cycle wait stops meanwhile. Two software inserts of one flow
 therefore take effect in the order they arrived, also when the first is
 re-queued.
 
+A software insert that finds no free entry, or whose merge finds the check
+queue full, is not dropped or counted. Its register, the software register or
+the re-queue register, keeps it until M2 shows that it has merged or
+allocated, and offers it again otherwise. From then on it is also forced into
+M1 in the cycle after an entry is freed, because under a stream of misses the
+next miss would take that entry. A re-queued software insert holds the re-queue
+register while it waits, so other merges need two free check queue slots
+meanwhile. Its own merge then always finds a slot, and a full queue, which
+could drain only through that register, cannot stop it.
+
 A failed check waits in the compare stage until the single re-queue register is
 free, so the check queue holds its head meanwhile. The register keeps the
 item's pinned bit and whether it is a software insert. A re-queued miss is

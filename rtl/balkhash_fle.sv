@@ -147,6 +147,8 @@ module balkhash_fle
   logic                  requeue_pinned;
   logic                  requeue_software;
   logic                  software_busy;
+  logic                  software_retry;
+  logic                  entry_freeing;
   logic [WINDOW-1:0]     requeue_exclude;
   logic                  requeue_ready;
   logic                  sw_insert_valid;
@@ -174,6 +176,8 @@ module balkhash_fle
     .sw_insert_pinned (sw_insert_pinned),
     .sw_insert_ready  (sw_insert_ready),
     .software_busy    (software_busy),
+    .software_retry   (software_retry),
+    .entry_freeing    (entry_freeing),
     .m1_valid         (m1_valid),
     .m1_record        (m1_record),
     .m1_pinned        (m1_pinned),
@@ -228,6 +232,8 @@ module balkhash_fle
     .requeue_exclude   (requeue_exclude),
     .requeue_ready     (requeue_ready),
     .software_busy     (software_busy),
+    .software_retry    (software_retry),
+    .entry_freeing     (entry_freeing),
     .entry_available   (entry_available),
     .entry_pop         (entry_pop),
     .record_valid      (record_valid),

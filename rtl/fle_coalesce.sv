@@ -31,6 +31,8 @@ module fle_coalesce
   output logic [WINDOW-1:0] requeue_exclude,
   input  logic              requeue_ready,
   output logic              software_busy,
+  output logic              software_retry,
+  output logic              entry_freeing,
 
   // Inserter
   output logic              entry_available,
@@ -155,6 +157,7 @@ module fle_coalesce
   logic [CHECK_PTR_W:0]     check_count_q;
   logic [CHECK_PTR_W:0]     check_count_next;
   logic                     check_room_q;
+  logic                     check_spare_q;
 
   // Check launch (C0) and compare (C1)
   logic [ENTRY_W-1:0]       launch_entry;
@@ -201,6 +204,12 @@ module fle_coalesce
   logic                     fill_present;
   logic                     fill;
 
+  // Software item without an entry
+  logic                     requeue_waiting;
+  logic                     item_room;
+  logic                     full_q;
+  logic [WINDOW-1:0]        freeing;
+
   // Re-queue register
   logic                     requeue_free;
   logic                     requeue_load;
@@ -244,9 +253,15 @@ module fle_coalesce
   assign free_onehot  = lowest_one(allocatable_q);
   assign any_free     = |allocatable_q;
 
+  // A re-queued software insert keeps its register until it merges or
+  // allocates. Other merges leave it a check queue slot meanwhile, because a
+  // full queue could only drain through that register.
+  assign requeue_waiting = requeue_valid & requeue_software;
+  assign item_room       = check_room_q & (check_spare_q | ~requeue_waiting | (m1_kind == KIND_REQUEUE));
+
   // A merge reserves its check queue slot here, so that each item has
   // exactly one outcome in M1.
-  assign merge_go     = eligible & any_match & check_room_q;
+  assign merge_go     = eligible & any_match & item_room;
   assign alloc_go     = eligible & ~any_match & any_free;
   assign full_drop    = eligible & ~merge_go & ~alloc_go;
   assign alloc_onehot = free_onehot & {WINDOW{alloc_go}};
@@ -339,6 +354,10 @@ module fle_coalesce
         active_next = 1'b0;
       end
     end
+
+    // Entry that a waiting software item may take next cycle
+    assign freeing[e] = entry_active_q[e] & ~rejoin & ~blocked[e]
+                      & (failed | linger_end | (released & (cfg_linger_cycles == 8'd0)));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -486,17 +505,23 @@ module fle_coalesce
     if (rst) begin
       merged         <= 1'b0;
       allocated      <= 1'b0;
-      dropped_full   <= 1'b0;
+      full_q         <= 1'b0;
       dropped_class  <= 1'b0;
       check_mismatch <= 1'b0;
     end else begin
       merged         <= merge_go;
       allocated      <= alloc_go;
-      dropped_full   <= full_drop;
+      full_q         <= full_drop;
       dropped_class  <= class_drop;
       check_mismatch <= mismatch_found;
     end
   end
+
+  // A software item that finds no entry is not dropped. Its source offers it
+  // again, so only misses are counted.
+  assign dropped_full   = full_q & ~m2_software_q;
+  assign software_retry = full_q & m2_software_q;
+  assign entry_freeing  = |freeing;
 
   // ---------------------------------------------------------------------------
   // Allocation order
@@ -712,12 +737,14 @@ module fle_coalesce
       retire_ptr_q  <= '0;
       check_count_q <= '0;
       check_room_q  <= 1'b1;
+      check_spare_q <= 1'b1;
     end else begin
       write_ptr_q   <= write_ptr_q + CHECK_PTR_W'(m2_merge_q);
       launch_ptr_q   <= launch_ptr_q + CHECK_PTR_W'(launch);
       retire_ptr_q  <= retire_ptr_q + CHECK_PTR_W'(check_complete);
       check_count_q <= check_count_next;
       check_room_q  <= ~((check_count_q == CHECK_FULL) | ((check_count_q == CHECK_FULL - 1'b1) & merge_go));
+      check_spare_q <= ~((check_count_q >= CHECK_FULL - 1'b1) | ((check_count_q == CHECK_FULL - 4'd2) & merge_go));
     end
   end
 

@@ -29,6 +29,8 @@ module fle_miss_in
   input  logic              sw_insert_pinned,
   output logic              sw_insert_ready,
   input  logic              software_busy,
+  input  logic              software_retry,
+  input  logic              entry_freeing,
 
   // Item offered to M1
   output logic              m1_valid,
@@ -63,10 +65,15 @@ module fle_miss_in
   logic             sw_pinned_q;
   logic [5:0]       sw_wait_q;
   logic             sw_force_q;
+  logic             sw_offered_q;
+  logic             sw_retry_q;
   logic             sw_capture;
 
   logic [5:0]       requeue_wait_q;
   logic             requeue_force_q;
+  logic             requeue_offered_q;
+  logic             requeue_retry_q;
+  logic             requeue_release;
   logic             requeue_drop;
 
   logic             take_miss;
@@ -106,9 +113,10 @@ module fle_miss_in
   // its item is held, and the re-queued item goes first when both are set.
   assign select_skid   = skid_busy_q & ~sw_force_q & ~requeue_force_q;
   assign select_port   = port_miss & ~skid_busy_q & ~sw_force_q & ~requeue_force_q;
-  assign take_requeue  = requeue_force_q | (requeue_valid & ~skid_busy_q & ~port_miss & ~sw_force_q);
+  assign take_requeue  = requeue_force_q
+                       | (requeue_valid & ~requeue_offered_q & ~skid_busy_q & ~port_miss & ~sw_force_q);
   assign take_software = (sw_force_q & ~requeue_force_q)
-                       | (sw_valid_q & ~skid_busy_q & ~port_miss & ~requeue_valid & ~software_busy);
+                       | (sw_valid_q & ~sw_offered_q & ~skid_busy_q & ~port_miss & ~requeue_valid & ~software_busy);
   assign take_miss     = select_skid | select_port;
 
   assign m1_valid = take_miss | take_requeue | take_software;
@@ -184,17 +192,39 @@ module fle_miss_in
   // ---------------------------------------------------------------------------
   // The coalescing unit holds the re-queued miss in its output register, so
   // only the wait is counted here. A re-queued software insert is never
-  // dropped, it is forced into M1 instead.
+  // dropped, it is forced into M1 instead. It leaves the register one cycle
+  // after M1, once it has merged or allocated, and is offered again when it
+  // found no entry. After that it is also forced in as an entry is freed.
   assign requeue_drop    = requeue_valid & ~requeue_software & ~take_requeue & (requeue_wait_q == WAIT_LAST);
-  assign requeue_ready   = take_requeue | requeue_drop;
+  assign requeue_release = requeue_offered_q & ~software_retry;
+  assign requeue_ready   = (take_requeue & ~requeue_software) | requeue_drop | requeue_release;
   assign requeue_dropped = requeue_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requeue_offered_q <= 1'b0;
+    end else begin
+      requeue_offered_q <= take_requeue & requeue_software;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requeue_retry_q <= 1'b0;
+    end else if (requeue_ready) begin
+      requeue_retry_q <= 1'b0;
+    end else if (requeue_offered_q & software_retry) begin
+      requeue_retry_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       requeue_force_q <= 1'b0;
     end else if (take_requeue) begin
       requeue_force_q <= 1'b0;
-    end else if (requeue_valid & requeue_software & (requeue_wait_q == WAIT_LAST)) begin
+    end else if (requeue_valid & requeue_software & ~requeue_offered_q
+                 & ((requeue_wait_q == WAIT_LAST) | (requeue_retry_q & entry_freeing))) begin
       requeue_force_q <= 1'b1;
     end
   end
@@ -214,7 +244,10 @@ module fle_miss_in
   // ---------------------------------------------------------------------------
   // One software insert at a time past M1, so that two inserts of one flow
   // take effect in the order they arrived. The wait stops while the one
-  // before is still being merged, so the force flag is never set then.
+  // before is still being merged, so the force flag is never set then. The
+  // register is freed one cycle after M1, once the insert has merged or
+  // allocated. One that found no entry waits again, and is also forced in
+  // as an entry is freed.
   assign sw_insert_ready = engine_ready_q & ~sw_valid_q;
   assign sw_capture      = sw_insert_valid & sw_insert_ready;
 
@@ -227,19 +260,26 @@ module fle_miss_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sw_valid_q <= 1'b0;
-      sw_wait_q  <= '0;
-      sw_force_q <= 1'b0;
+      sw_valid_q   <= 1'b0;
+      sw_wait_q    <= '0;
+      sw_force_q   <= 1'b0;
+      sw_offered_q <= 1'b0;
+      sw_retry_q   <= 1'b0;
     end else if (sw_capture) begin
-      sw_valid_q <= 1'b1;
-      sw_wait_q  <= '0;
-      sw_force_q <= 1'b0;
+      sw_valid_q   <= 1'b1;
+      sw_wait_q    <= '0;
+      sw_force_q   <= 1'b0;
+      sw_retry_q   <= 1'b0;
     end else if (take_software) begin
-      sw_valid_q <= 1'b0;
-      sw_force_q <= 1'b0;
+      sw_force_q   <= 1'b0;
+      sw_offered_q <= 1'b1;
+    end else if (sw_offered_q) begin
+      sw_offered_q <= 1'b0;
+      sw_valid_q   <= software_retry;
+      sw_retry_q   <= software_retry;
     end else if (sw_valid_q & ~sw_force_q & ~software_busy) begin
       sw_wait_q  <= sw_wait_q + 6'd1;
-      sw_force_q <= sw_wait_q == WAIT_LAST;
+      sw_force_q <= (sw_wait_q == WAIT_LAST) | (sw_retry_q & entry_freeing);
     end
   end
 
