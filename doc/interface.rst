@@ -164,8 +164,8 @@ differ (two flows share a tag), the miss is counted in CHECK_MISMATCH and
 offered again, excluding every entry that it has failed against. A re-queued
 miss is offered only in a cycle with no new miss, and is dropped and counted
 in MISS_DROP_REQUEUE after waiting 64 cycles. A re-queued software insert is
-not dropped and takes a cycle after waiting 64 cycles. A merge that finds the
-miss that matches but finds the check queue full is counted in MISS_DROP_FULL
+not dropped and takes a cycle after waiting 64 cycles. A miss that matches
+but finds the check queue full is counted in MISS_DROP_FULL
 and not in MISS_MERGED. While a re-queued software insert waits, the queue
 counts as full for other merges at 7 of its 8 checks. Key checks have no
 guaranteed rate.
