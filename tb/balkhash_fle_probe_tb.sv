@@ -6,7 +6,8 @@
 // The sign-off bench sees the design only at its ports. This top adds what a
 // few checks need from inside: edge probes on the reset synchronisers and the
 // clock gates, views of the re-queue register and M1, which place port gaps
-// in the re-queue runs, and the count of active entries of one tag.
+// in the re-queue runs, the count of active entries of one tag, and the
+// deferral count that a READ of SCAN_DEFERRED must return.
 module balkhash_fle_probe_tb;
   import fle_pkg::*;
 
@@ -38,6 +39,28 @@ module balkhash_fle_probe_tb;
 
   always @*
     bench.tag_view_entries = $countones(tag_view);
+
+  // Deferral count at each READ
+  // The scanner registers the sum of a cycle's deferrals and the counter adds
+  // it one cycle later, so a READ returns every deferral decided up to two
+  // cycles before it executes. A READ executes at least one cycle after its
+  // beat is taken at host_in, so it counts every deferral made before that.
+  longint deferral_total    = 0;
+  longint deferral_previous = 0;
+
+  always @(posedge bench.dut.core_clk) begin
+    if (bench.dut.rst !== 1'b0) begin
+      deferral_total    = 0;
+      deferral_previous = 0;
+    end else begin
+      if (bench.dut.csr_read === 1'b1 && bench.dut.csr_address == 8'(REG_COUNT_BASE + CNT_SCAN_DEFERRED)
+          && bench.dut.u_csr.counter[CNT_SCAN_DEFERRED] !== 32'(deferral_previous))
+        bench.fail($sformatf("SCAN_DEFERRED read as %0d, %0d buckets deferred up to two cycles before the READ",
+                             bench.dut.u_csr.counter[CNT_SCAN_DEFERRED], deferral_previous));
+      deferral_previous = deferral_total;
+      deferral_total    = deferral_total + longint'(bench.dut.u_scanner.deferred_sum);
+    end
+  end
 
   // Chain queue of the command port
   // Every queued chain command belongs to an owner that holds at least as many

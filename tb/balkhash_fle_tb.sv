@@ -1639,7 +1639,8 @@ module balkhash_fle_tb;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
-                            "requeue_pair", "sw_requeue", "sw_fail_race"})) begin
+                            "requeue_pair", "sw_requeue", "sw_fail_race", "deferred_count",
+                            "deferred_stamps"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1794,6 +1795,22 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "sw_fail_race") begin
       run_sw_fail_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "deferred_count") begin
+      run_deferred_count();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "deferred_stamps") begin
+      run_deferred_stamps();
       finish_run();
     end
   end

@@ -3519,6 +3519,171 @@
   endtask
 
   // ===========================================================================
+  // Deferred buckets: their count and their stamps
+  // ===========================================================================
+  function automatic int occupied_buckets();
+    int count;
+    count = 0;
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      if (table_model.bucket_fill(bucket) > 0)
+        count++;
+    return count;
+  endfunction
+
+  // Counts the epoch advances from a reading of EPOCH, across its wrap
+  task automatic wait_epochs(ref int previous, input int count);
+    int now;
+    int passed;
+    passed = 0;
+    while (passed < count) begin
+      step(200);
+      read_epoch(now);
+      passed += (now - previous) & 255;
+      previous = now;
+    end
+  endtask
+
+  // A flow in each table-0 bucket, then a flow in each table-1 bucket whose table-0 bucket is full
+  task automatic learn_every_bucket(ref int ids[$]);
+    int blockers [2];
+    int second[$];
+    blockers[0] = 2046;
+    blockers[1] = 2047;
+    for (int bucket = 0; bucket < 2048; bucket++)
+      ids.push_back(make_flow(bucket).id);
+    foreach (blockers[i])
+      for (int k = 0; k < 3; k++)
+        ids.push_back(make_flow(blockers[i]).id);
+    learn(ids, 1);
+    for (int bucket = 0; bucket < 2048; bucket++)
+      second.push_back(make_table1_flow(blockers[bucket == blockers[0] ? 1 : 0], bucket).id);
+    learn(second, 1);
+    foreach (second[i])
+      ids.push_back(second[i]);
+  endtask
+
+  // Every bucket holds an expired flow and cmd_ready is low, so the first clears of the first sweep
+  // leave DELETEs that hold their locks, and every other bucket is deferred in every sweep. A READ must
+  // return every deferral made before it, also right after a sweep.
+  task automatic run_deferred_count();
+    int          ids[$];
+    int          buckets;
+    int          deletes;
+    int          held;
+    int          sweeps [2];
+    int          deferred [3];
+    int          expected;
+    logic [31:0] value;
+
+    max_cycles = 200000;
+    power_on();
+    configure(1, 100);
+    write_register(REG_SCAN_CTRL, 0);
+    learn_every_bucket(ids);
+    buckets = occupied_buckets();
+    step(int'(2.0 * epoch_cycles()));
+    write_register(REG_IDLE_TIMEOUT, 1);
+    read_counter(CNT_SCAN_DEFERRED, value);
+    deferred[0] = int'(value);
+    read_counter(CNT_SWEEPS, value);
+    sweeps[0] = int'(value);
+
+    // Five sweeps, then sweeps off while the sixth runs
+    cmd_mode = READY_LOW;
+    write_register(REG_SCAN_CTRL, 1);
+    wait_sweeps(5, int'(14.0 * epoch_cycles()));
+    step(int'(epoch_cycles()) + 50);
+    write_register(REG_SCAN_CTRL, 0);
+    wait_sweeps(1, 2400);
+    step(60);
+    read_counter(CNT_SCAN_DEFERRED, value);
+    deferred[1] = int'(value);
+    step(9000);
+    read_counter(CNT_SCAN_DEFERRED, value);
+    deferred[2] = int'(value);
+    read_counter(CNT_SWEEPS, value);
+    sweeps[1] = int'(value);
+
+    // The DELETEs that waited, each of a bucket the first sweep emptied
+    deletes  = seen_deletes;
+    cmd_mode = READY_HIGH;
+    wait_quiet();
+    held     = seen_deletes - deletes;
+    expected = (sweeps[1] - sweeps[0]) * (buckets - held);
+    note($sformatf("deferral count: %0d buckets, %0d sweeps, %0d held DELETEs, SCAN_DEFERRED rose by %0d (%0d read 60 cycles after the last sweep), %0d expected",
+                   buckets, sweeps[1] - sweeps[0], held, deferred[2] - deferred[0], deferred[1] - deferred[0],
+                   expected));
+    if (buckets < 4000 || sweeps[1] - sweeps[0] != 6 || held == 0 || held > 4)
+      fail($sformatf("deferral count: %0d buckets, %0d sweeps and %0d held DELETEs, not the case set up",
+                     buckets, sweeps[1] - sweeps[0], held));
+    if (deferred[1] != deferred[2])
+      fail($sformatf("SCAN_DEFERRED reads %0d 60 cycles after the sweep and %0d 9,000 cycles later", deferred[1],
+                     deferred[2]));
+    if (deferred[2] - deferred[0] != expected)
+      fail($sformatf("SCAN_DEFERRED rose by %0d over %0d sweeps that left %0d buckets each", deferred[2] - deferred[0],
+                     sweeps[1] - sweeps[0], buckets - held));
+    check_counters(1'b0);
+    drain();
+  endtask
+
+  // Flows in buckets 0 and 1 and in every bucket of rows 10 and 11 of banks 0 and 1, stamped in one epoch.
+  // With cmd_ready low the first DELETEs hold every scanner lock, so the other buckets are refused their
+  // lock or left unpicked in every sweep, past the epoch where their age would wrap. Their stamps must
+  // then sit at the expiry boundary, so that they go within eight sweeps of cmd_ready rising. A sweep
+  // clears about one bucket of a row when it reads the next row on schedule, so a row of four expired
+  // buckets takes up to four sweeps.
+  task automatic run_deferred_stamps();
+    int          ids[$];
+    int          stamp_epoch;
+    int          now;
+    int          left;
+    int          sweeps [2];
+    logic [31:0] value;
+
+    max_cycles = 320000;
+    power_on();
+    configure(1, 100);
+    write_register(REG_SCAN_CTRL, 0);
+    for (int bucket = 0; bucket < 2; bucket++)
+      for (int i = 0; i < 2; i++)
+        ids.push_back(make_flow(bucket).id);
+    for (int bank = 0; bank < 2; bank++)
+      for (int row = 10; row < 12; row++)
+        for (int sub = 0; sub < 4; sub++)
+          ids.push_back(make_flow(row_bucket(bank, row, sub)).id);
+    wait_epoch_advance();
+    read_epoch(stamp_epoch);
+    learn(ids, 2);
+    read_epoch(now);
+    if (now != stamp_epoch)
+      fail($sformatf("deferred stamps: flows stamped in epochs %0d to %0d", stamp_epoch, now));
+
+    // Sweeps from age 101 to age 264 with cmd_ready low
+    wait_epochs(now, 101);
+    read_counter(CNT_SWEEPS, value);
+    sweeps[0] = int'(value);
+    cmd_mode = READY_LOW;
+    write_register(REG_SCAN_CTRL, 1);
+    wait_epochs(now, 163);
+    read_counter(CNT_SWEEPS, value);
+    sweeps[1] = int'(value);
+    if (sweeps[1] - sweeps[0] < 70)
+      fail($sformatf("deferred stamps: %0d sweeps with cmd_ready low", sweeps[1] - sweeps[0]));
+
+    cmd_mode = READY_HIGH;
+    wait_sweeps(8, int'(20.0 * epoch_cycles()));
+    left = 0;
+    foreach (ids[i])
+      if (in_table(ids[i]))
+        left++;
+    note($sformatf("deferred stamps: %0d sweeps with cmd_ready low, %0d of %0d flows left eight sweeps later",
+                   sweeps[1] - sweeps[0], left, ids.size()));
+    if (left > 0)
+      fail($sformatf("%0d flows idle for 264 epochs and more left eight sweeps after cmd_ready rose", left));
+    check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
   // Software key check in the cycle of its entry's failure
   // ===========================================================================
   // F's pair is full, so every chain of F fails. A software INSERT of F merges into F's entry at each

@@ -32,6 +32,8 @@ runs=(
   "+test=requeue_pair"
   "+test=sw_requeue"
   "+test=sw_fail_race"
+  "+test=deferred_count"
+  "+test=deferred_stamps"
 )
 
 # -----------------------------------------------------------------------------
