@@ -375,9 +375,10 @@ The sign-off command's own check compares each revision's routed netlist
 with its RTL at every output, register and macro input. In every revision it
 leaves 5 of its compare points to 20,000 random cycles of simulation
 instead of a proof: the next states of ``u_scanner.deferred_events[0]`` to
-``[4]``, the count of sweep buckets deferred in one cycle, which feeds the
-sweep's backlog. Its next state is a 5-bit sum of 21 one-bit events (a
-refused lock, and per bank a deferred clear and four lost candidates). The
+``[4]``, the count of sweep buckets deferred in one cycle, which the
+``SCAN_DEFERRED`` counter adds in the next cycle. Its next state is a 5-bit
+sum of 21 one-bit events (a refused lock, and per bank a deferred clear and
+four lost candidates). The
 command's satisfiability step, limited to 3,000 conflicts a point in its
 command line, decided none of the five (``undecided registers
 u_scanner.deferred_events[0]`` to ``[4]`` in its list of compare points of
@@ -388,9 +389,9 @@ The equivalence checker proves each routed netlist equal to its RTL at the
 one to one, scan held off (``make equiv_final``, ``equiv_final_eco1``,
 ``equiv_final_eco2`` and ``equiv_final_eco3``). Its verdict was
 ``EQUIVALENT (exit 0)`` on each released layout. A difference in
-``deferred_events`` that reached a port, through the backlog, the sweep or
-the ``SCAN_DEFERRED`` counter, would fail that proof, so those registers are
-proved through the ports, not register by register.
+``deferred_events`` that reached a port, through the ``SCAN_DEFERRED``
+counter, would fail that proof, so those registers are proved through the
+ports, not register by register.
 
 The bench runs that drive deferrals are ``test=sweeps``,
 ``test=expiry_race``, ``test=sw_merge``, ``test=workload`` and

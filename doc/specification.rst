@@ -504,8 +504,11 @@ mask) queued, together with an EXPIRED report. A clear that changed nothing
 releases its lock at once.
 
 The sweep never waits. A bucket that finds no free scanner lock or a full
-delete queue is left for the next sweep and counted. A report that finds the
-report queue full is dropped and counted.
+delete queue, or that is still untried when the answer for the bank's next row
+arrives, is left for the next sweep. Up to 21 buckets can be left in one cycle.
+Their sum is registered and added to SCAN_DEFERRED in the next cycle, so a
+READ counts every bucket left two or more cycles before it executes. A report
+that finds the report queue full is dropped and counted.
 
 6.5 Hits
 --------

@@ -103,6 +103,7 @@ module balkhash_fle
   logic                  cfg_sweep_enable;
   logic [COUNTERS-1:0]   count_event;
   logic [3:0]            hit_drop_event;
+  logic [4:0]            deferred_count;
   logic [7:0]            epoch;
   logic                  epoch_advance;
   logic [15:0]           sweep_cycles;
@@ -508,10 +509,12 @@ module balkhash_fle
     .expired_valid      (expired_valid),
     .expired_bucket     (expired_bucket),
     .expired_mask       (expired_mask),
-    .deferred           (count_event[CNT_SCAN_DEFERRED]),
+    .deferred_count     (deferred_count),
     .expired_slots      (count_event[CNT_EXPIRED]),
     .sweep_done         (count_event[CNT_SWEEPS])
   );
+
+  assign count_event[CNT_SCAN_DEFERRED] = |deferred_count;
 
   // ---------------------------------------------------------------------------
   // Command port, north
@@ -604,6 +607,7 @@ module balkhash_fle
     .csr_write_data    (csr_write_data),
     .csr_read_data     (csr_read_data),
     .count_event       (count_event),
+    .deferred_count    (deferred_count),
     .epoch             (epoch),
     .sweep_cycles      (sweep_cycles),
     .cfg_learn_enable  (cfg_learn_enable),

@@ -17,6 +17,7 @@ module fle_csr
 
   // Status
   input  logic [COUNTERS-1:0] count_event,
+  input  logic [4:0]          deferred_count,
   input  logic [7:0]          epoch,
   input  logic [15:0]         sweep_cycles,
 
@@ -185,9 +186,12 @@ module fle_csr
       .gated_clk   (counter_clk)
     );
 
+    // SCAN_DEFERRED adds the scanner's count of the cycle, the others one
     always_ff @(posedge counter_clk) begin
       if (rst)
         count <= '0;
+      else if (index == CNT_SCAN_DEFERRED)
+        count <= count + 32'(deferred_count);
       else
         count <= count + 32'd1;
     end

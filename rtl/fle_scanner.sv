@@ -48,7 +48,7 @@ module fle_scanner
   output logic [3:0]           expired_mask,
 
   // Events
-  output logic                 deferred,
+  output logic [4:0]           deferred_count,
   output logic                 expired_slots,
   output logic                 sweep_done
 );
@@ -56,7 +56,6 @@ module fle_scanner
   localparam int BANKS         = 4;
   localparam int LOCKS         = 4;
   localparam int ROW_CYCLES    = 6;
-  localparam int BACKLOG_W     = 13;
 
   typedef enum logic [1:0] {
     LOCK_FREE,
@@ -490,13 +489,10 @@ module fle_scanner
   // ---------------------------------------------------------------------------
   // Deferred buckets
   // ---------------------------------------------------------------------------
-  // Several buckets can be deferred in one cycle, so they are summed into a
-  // backlog that is counted out one per cycle. The backlog saturates.
-  logic [4:0]           deferred_events;
-  logic [4:0]           deferred_sum;
-  logic [BACKLOG_W-1:0] backlog;
-  logic [BACKLOG_W:0]   backlog_next;
-
+  // Up to 21 buckets can be deferred in one cycle. Their registered sum is
+  // added to the counter in the next cycle.
+  logic [4:0]       deferred_events;
+  logic [4:0]       deferred_sum;
   logic [BANKS-1:0] clear_deferred;
 
   always_comb begin
@@ -509,18 +505,13 @@ module fle_scanner
     end
   end
 
-  assign backlog_next = {1'b0, backlog} + (BACKLOG_W + 1)'(deferred_events) - (BACKLOG_W + 1)'(backlog != '0);
-
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       deferred_events <= '0;
-      backlog         <= '0;
-      deferred        <= 1'b0;
-    end else begin
+    else
       deferred_events <= deferred_sum;
-      backlog         <= backlog_next[BACKLOG_W] ? '1 : backlog_next[BACKLOG_W-1:0];
-      deferred        <= backlog != '0;
-    end
   end
+
+  assign deferred_count = deferred_events;
 
 endmodule
