@@ -491,14 +491,17 @@ lanes of each row and returns a lane as expired when it is valid and the
 current epoch minus its stamp, modulo 256, is at least ``idle_timeout``. In
 revision eco2 a pinned lane is never expired (section 12.2). The
 scanner read is granted at least once every 6 cycles in each bank, because the
-bank forces it over hits and inserter reads once it has waited 5 cycles.
+bank forces it over hits and inserter reads once it has waited 5 cycles. The
+sweep read is also a read-modify-write of the stamp row. It sets the stamp of
+every expired slot that is older than the expiry boundary (epoch minus
+``idle_timeout``) to that boundary, so that a slot that the sweep leaves, for
+any reason, cannot wrap before a later sweep reads it again.
 
 For a bucket with an expired slot the scanner takes one of its four locks. The
 bank then repeats the read-modify-write under that lock at the inserter's
 priority and changes only slots that are still valid and still expired. When
 the 2-entry delete queue has room the slots are cleared. When it is full their
-stamps are rewritten to the expiry boundary (epoch minus ``idle_timeout``), so
-that their age cannot wrap before the next sweep. Only after that write, and
+stamps are rewritten to the expiry boundary. Only after that write, and
 once the lock is ``hold_lead`` cycles old, is one DELETE (bucket and 4-slot
 mask) queued, together with an EXPIRED report. A clear that changed nothing
 releases its lock at once.
@@ -549,8 +552,11 @@ Each bank has one arbiter for the shadow macro and one for the stamp macro.
 Inserter reads and writes and the scanner's locked clears have the first
 priority. The scanner's sweep read is forced after 5 cycles of waiting, and no
 read-modify-write is started when it has waited 2 cycles, because its write
-would fall in the cycle of the forced read. Hits take the stamp macro in the
-cycles left.
+would fall in the cycle of the forced read. Because the sweep read writes
+stamps back, it waits like the other requests while a read-modify-write of its
+row is in the access or capture stage, and from its second cycle of waiting no
+read-modify-write of its row is started, so that the forced read finds the row
+free. Hits take the stamp macro in the cycles left.
 
 When six or more of the eight hit queue entries are in use, the hits take
 every second cycle ahead of inserter reads and writes and scanner clears. A
@@ -1132,6 +1138,10 @@ one every 4 cycles and a sweep is running.
    Sweep reads, 256 rows in 2,048 to 1,536 cycles              0.125 to 0.167
    Total                                                       1.500 to 1.542
    ==========================================================  ==================
+
+A sweep read that rewrites expired stamps (section 6.4) takes one more access.
+The table leaves it out, because a row needs it only when it holds a slot
+that a sweep left or first read after its expiry epoch.
 
 Hits alone fill the macro, so every access of other work displaces half a hit
 in each cycle. Once the 8-entry hit queue is full, the fraction of hits dropped

@@ -151,8 +151,8 @@ module fle_bank
   logic [LANES-1:0]            clear_lanes;
   logic [LANES-1:0]            insert_lane;
 
-  assign access_rmw  = access_insert_write | access_scan_clear | access_hit;
-  assign capture_rmw = capture_insert_write | capture_scan_clear | capture_hit;
+  assign access_rmw  = access_insert_write | access_scan_clear | access_hit | access_scan_read;
+  assign capture_rmw = capture_insert_write | capture_scan_clear | capture_hit | capture_scan_read;
 
   // ---------------------------------------------------------------------------
   // Stamped-flow filter
@@ -331,12 +331,14 @@ module fle_bank
   logic [QUEUE_ENTRIES-1:0]           queue_pick;
   logic [$clog2(QUEUE_ENTRIES)-1:0]   queue_turn;
   logic [$clog2(QUEUE_ENTRIES)-1:0]   queue_pick_index;
+  logic                               scan_row_hold;
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
       queue_eligible[entry] = queue_valid[entry] &
                               ~(access_rmw & (queue_row[entry] == access_row)) &
-                              ~(capture_rmw & (queue_row[entry] == capture_row));
+                              ~(capture_rmw & (queue_row[entry] == capture_row)) &
+                              ~(scan_row_hold & (queue_row[entry] == scan_read_row));
   end
 
   assign queue_upper = queue_eligible & ~((QUEUE_ENTRIES'(1) << queue_turn) - 1'b1);
@@ -393,8 +395,9 @@ module fle_bank
   assign both_free   = shadow_free & stamp_free;
 
   // A read of a row whose read-modify-write is in the access or capture stage
-  // would miss that write, so the request waits. Scanner reads skip the check to
-  // keep their forced slot, because the locked clear reads the row again.
+  // would miss that write, so the request waits. The scanner read waits too,
+  // because it writes expired stamps back, and scan_row_hold leaves no such
+  // write in its row by the cycle it is forced.
   function automatic logic row_busy(input logic [7:0] row,
                                     input logic       access_busy,
                                     input logic [7:0] access_at,
@@ -406,20 +409,29 @@ module fle_bank
   logic ins_read_conflict;
   logic ins_write_conflict;
   logic scan_clear_conflict;
+  logic scan_read_conflict;
 
   assign ins_read_conflict   = row_busy(ins_read_row, access_rmw, access_row, capture_rmw, capture_row);
   assign ins_write_conflict  = row_busy(ins_write_row, access_rmw, access_row, capture_rmw, capture_row);
   assign scan_clear_conflict = row_busy(scan_clear_row, access_rmw, access_row, capture_rmw, capture_row);
+  assign scan_read_conflict  = row_busy(scan_read_row, access_rmw, access_row, capture_rmw, capture_row);
 
   // Scanner wait count. A read-modify-write started when the scanner has waited
   // two cycles would write back in the cycle of the forced scanner read, so none
-  // is started then.
+  // is started then. One of the scanner's row started later would still be in
+  // its access or capture stage then, so none of that row is started from the
+  // second cycle of waiting. The scanner read stays requested until granted.
   logic [2:0] scan_wait;
   logic       scan_forced;
   logic       rmw_hold;
+  logic       ins_write_held;
+  logic       scan_clear_held;
 
-  assign scan_forced = scan_read & (scan_wait == 3'd5);
-  assign rmw_hold    = scan_read & (scan_wait == 3'd2);
+  assign scan_forced     = scan_read & (scan_wait == 3'd5);
+  assign rmw_hold        = scan_read & (scan_wait == 3'd2);
+  assign scan_row_hold   = scan_wait >= 3'd2;
+  assign ins_write_held  = scan_row_hold & (ins_write_row == scan_read_row);
+  assign scan_clear_held = scan_row_hold & (scan_clear_row == scan_read_row);
 
   // A crowded hit queue takes every second cycle from the inserter and the
   // scanner's clears. Without it a sweep start, an insert burst and the first
@@ -451,19 +463,20 @@ module fle_bank
   assign ins_read_ready     = accept & both_free & ~ins_read_conflict & ~scan_forced & ~hit_first;
   assign grant_insert_read  = ins_read & ins_read_ready;
 
-  assign ins_write_ready    = accept & both_free & ~ins_write_conflict & ~rmw_hold & ~scan_forced &
-                              ~hit_first & ~grant_insert_read;
+  assign ins_write_ready    = accept & both_free & ~ins_write_conflict & ~ins_write_held & ~rmw_hold &
+                              ~scan_forced & ~hit_first & ~grant_insert_read;
   assign grant_insert_write = ins_write & ins_write_ready;
 
-  assign scan_clear_ready   = accept & both_free & ~scan_clear_conflict & ~rmw_hold & ~scan_forced &
-                              ~hit_first & ~grant_insert_read & ~grant_insert_write;
+  assign scan_clear_ready   = accept & both_free & ~scan_clear_conflict & ~scan_clear_held & ~rmw_hold &
+                              ~scan_forced & ~hit_first & ~grant_insert_read & ~grant_insert_write;
   assign grant_scan_clear   = scan_clear & scan_clear_ready;
 
   assign grant_hit          = accept & (|queue_eligible) & stamp_free & ~rmw_hold & ~scan_forced &
                               ~grant_insert_read & ~grant_insert_write & ~grant_scan_clear;
 
   assign scan_read_ready    = accept & both_free &
-                              (scan_forced | ~(grant_insert_read | grant_insert_write | grant_scan_clear | grant_hit));
+                              (scan_forced | (~scan_read_conflict &
+                                              ~(grant_insert_read | grant_insert_write | grant_scan_clear | grant_hit)));
   assign grant_scan_read    = scan_read & scan_read_ready;
 
   assign grant_joint        = grant_insert_read | grant_insert_write | grant_scan_clear | grant_scan_read;
@@ -645,6 +658,26 @@ module fle_bank
     merge_expired <= lane_expired;
   end
 
+  // Expired lanes whose stamp is not yet the expiry boundary, against the
+  // boundary of the compare cycle, which is kept for the write
+  logic [7:0]       compare_boundary;
+  logic [LANES-1:0] lane_at_boundary;
+  logic [LANES-1:0] merge_at_boundary;
+  logic [7:0]       merge_boundary;
+  logic [LANES-1:0] boundary_lanes;
+
+  assign compare_boundary = epoch - {1'b0, cfg_idle_timeout};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      lane_at_boundary[lane] = (stamp_read_data[STAMP_W*lane +: STAMP_W] == compare_boundary);
+  end
+
+  always_ff @(posedge clk) begin
+    merge_at_boundary <= lane_at_boundary;
+    merge_boundary    <= compare_boundary;
+  end
+
   // Read registers
   logic shadow_read_load;
   logic stamp_read_load;
@@ -654,7 +687,7 @@ module fle_bank
   logic [127:0] stamp_read_word;
 
   assign shadow_read_load = capture_insert_read | capture_insert_write | capture_scan_clear;
-  assign stamp_read_load  = shadow_read_load | capture_hit;
+  assign stamp_read_load  = shadow_read_load | capture_hit | capture_scan_read;
 
   fle_icg u_shadow_read_gate (
     .clk         (clk),
@@ -730,13 +763,18 @@ module fle_bank
     end
   end
 
+  // The sweep read sets every expired stamp past the boundary to it, so that
+  // a slot left for a later sweep cannot wrap whatever the reason it is left
+  assign boundary_lanes = merge_scan_read ? (merge_expired & ~merge_at_boundary) : '0;
+
   assign clear_result = clear_lanes[{merge_lane[3:2], 2'b00} +: 4];
   assign hits_stale   = |(hits_applied & ~stamp_current);
 
   assign shadow_write_needed = merge_insert_write | (merge_scan_clear & ~merge_defer & (|clear_lanes));
   assign stamp_write_needed  = merge_insert_write |
                                ((merge_scan_clear | merge_hit) & hits_stale) |
-                               (merge_scan_clear & merge_defer & (|clear_lanes));
+                               (merge_scan_clear & merge_defer & (|clear_lanes)) |
+                               (|boundary_lanes);
 
   // New words
   always_comb begin
@@ -752,6 +790,8 @@ module fle_bank
         stamp_merged[STAMP_W*lane +: STAMP_W] = merge_stamp;
       else if (clear_lanes[lane] && merge_defer)
         stamp_merged[STAMP_W*lane +: STAMP_W] = expiry_boundary;
+      else if (boundary_lanes[lane])
+        stamp_merged[STAMP_W*lane +: STAMP_W] = merge_boundary;
       else if (hits_applied[lane])
         stamp_merged[STAMP_W*lane +: STAMP_W] = epoch;
       else
@@ -793,5 +833,7 @@ module fle_bank
     !(stamp_write_needed && (grant_joint || grant_hit)));
   assert property (@(posedge clk) disable iff (rst)
     scan_wait <= 3'd5);
+  assert property (@(posedge clk) disable iff (rst)
+    !(grant_scan_read && scan_read_conflict));
 
 endmodule
