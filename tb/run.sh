@@ -33,6 +33,8 @@ runs=(
   "+test=sw_requeue"
   "+test=sw_fail_race"
   "+test=sw_window_full"
+  "+test=deferred_count"
+  "+test=deferred_stamps"
 )
 
 # -----------------------------------------------------------------------------
