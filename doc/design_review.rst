@@ -352,18 +352,15 @@ mutant. Each of them is kept in the same way. No requirement was relaxed.
        that cycle finds no active entry and allocates a second one. Both
        entries insert F.
      - high
-     - None in the RTL, which stays as released. A check whose entry fails,
-       or ends its linger with its flow deleted, in the compare cycle must
-       count that entry as ended, so that the insert is re-queued and merges
-       into the new entry. Revision eco3 carries this fix as an RTL and
-       testbench patch and a layout script on the base's routed database
-       (specification, section 12.3).
-     - ``test=sw_fail_race`` (probe run, fails on the released RTL: F held
-       two coalescing entries at once at gap 14 of 48 and was reported
-       failed 4 times, 3 at every other gap). Window model, specification
-       section 13.5. In revision eco3, ``test=sw_merge`` holds the race at
-       the ports (two INSERT_FAIL reports of F 13 cycles apart at gap 14 on
-       the released RTL), and both runs pass with the fix.
+     - A check whose entry fails, or ends its linger with its flow deleted,
+       in the compare cycle counts that entry as ended, so that the insert
+       is re-queued and merges into the new entry (specification, section
+       6.1).
+     - ``test=sw_fail_race`` (probe run: on the release 1.1 RTL F held two
+       coalescing entries at once at gap 14 of 48 and was reported failed 4
+       times) and ``test=sw_merge``, which holds the race at the ports (two
+       INSERT_FAIL reports of F 13 cycles apart at gap 14 on that RTL). Both
+       pass. Window model, specification section 13.5.
    * - 30
      - A kick chain moves flow F, and a hit of F at its old location arrives
        after the chain has read F's stamp. The hit is written to the old

@@ -317,7 +317,7 @@ location with the new action and pinned bit, and sets the flow's stamp to the
 current epoch. If the flow has left the table meanwhile, it is inserted
 again. If the earlier insert fails, its INSERT_FAIL is sent and the insert is
 tried once more with the software record, from a new entry when the INSERT
-reaches the flow's entry after the failure. The engine does not look up the
+reaches the flow's entry in the cycle of the failure or later. The engine does not look up the
 flow table, so a software INSERT of a flow whose entry has ended inserts it a
 second time.
 
@@ -545,10 +545,9 @@ specification, section 11.
 9 Revisions
 ===========
 
-The engine is built in revisions from one design: the base, eco1, eco2 and
-eco3. Each revision differs from the base only as this section gives, and
-none contains another's change. Release 1.1 holds all four, each laid out and
-signed off.
+The engine is built in revisions from one design: the base, eco1 and eco2.
+Each revision differs from the base only as this section gives, and neither
+contains the other's change.
 
 9.1 Revision eco1, class threshold
 ----------------------------------
@@ -612,16 +611,3 @@ ages from the stamp of that INSERT. A software INSERT of a flow whose entry has
 ended inserts it a second time, so a flow that stays pinned after its entry
 has ended leaves the table only through a core reset. Software must budget the
 slots that it pins.
-
-9.3 Revision eco3, software INSERT against an ending entry
-----------------------------------------------------------
-
-In revision eco3 a software INSERT that reaches the flow's coalescing entry in
-the cycle in which the entry's insert fails, or in which its linger ends after
-the flow was deleted, is treated as one that reaches the entry after that
-cycle (section 5.1). It is offered again, merges into the flow's next entry
-and is tried there with the software record. In the other revisions the
-INSERT is written into the ending entry in that cycle, and a miss of the flow
-in the next cycle takes a second entry, so the flow can be inserted twice,
-and when both inserts fail it is reported failed once more. The registers and
-counters are those of the base.

@@ -312,7 +312,8 @@ to the key store entry. The allocation write of M2 has priority on the write
 port, and the check waits in the compare stage until the port is free. Section
 6.2 gives what happens when the inserter has already read the entry's record.
 An entry that is free and holds no flow location, because its chain failed or
-the sweep deleted its flow, is not written. The software insert is re-queued
+the sweep deleted its flow, is not written, and neither is one that fails or
+ends its linger without a location in the compare cycle. The software insert is re-queued
 instead, as after a failed check, because a miss of the flow may already have
 allocated another entry, and the written entry would then insert the flow a
 second time.
@@ -1218,9 +1219,8 @@ age compare of ``fle_bank`` stays under 60% to leave room for them. New flops
 join the nearest clock leaf and scan chain. The interface datasheet, section 9,
 gives what each revision changes at the ports and registers.
 
-A fault found in the released RTL is fixed in the same way, as a revision of
-its own, and ``rtl/`` stays as released. Revision ``eco3`` (section 12.3) is
-the first. It also starts from the base and contains neither eco1 nor eco2.
+A fault found in the released RTL is mended in ``rtl/``. The base is then
+laid out again, and the revisions' scripts edit that layout.
 
 12.1 Revision eco1, class threshold
 -----------------------------------
@@ -1352,90 +1352,6 @@ and 3,184 deferred buckets in the pinned bank. It also fails the drains of
 ``test=coalesce`` and ``test=sw_merge`` and an unpinned flow of
 ``test=expiry_race`` that went one sweep late.
 
-12.3 Revision eco3, key check against an ending entry
------------------------------------------------------
-
-The key check of a software INSERT counts its entry as ended when the entry
-fails its chain or ends its linger in the compare cycle and holds no flow
-location. The insert is then offered again instead of written, and it merges
-into the entry that the next miss of the flow allocates, or allocates one
-itself, as after any failure (design review, finding 29). In the base the
-check took the entry's state from before that cycle and wrote the software
-record. The entry then waited again as a stale entry, while a miss of the flow
-in the next cycle found no active entry and allocated a second one, so that
-both inserted the flow. Nothing else changes at the ports or in the registers.
-
-The change is one term per entry in the ended condition of C1 in
-``fle_coalesce``: the entry's failure or linger end of that cycle joins the
-inactive state beside the missing location. No flop is added, so the clock
-tree and the scan chains stay as they are. Synthesised alone with its key
-store at 1,176 ps, ``fle_coalesce`` grew from 23,512 to 23,623 cells, and the
-whole engine from 86,715 to 87,458 cells at a smaller area (30,878.7 against
-30,937.8 um2), which the synthesis' own restructuring dominates.
-
-The layout edit (``make eco3_layout``) works on the base's routed netlist, in
-which the ended condition has no net names. ``flow/eco3_points.py`` finds its
-nets by simulating that netlist with random register values against the
-RTL's signals, and writes them as a table for the edit script: the
-complement of the ended condition, the pin of each entry's term that carries
-``~entry_active_q``, and the decodes of the entry number and of
-``insert_done_entry``. A failure comes early, from the inserter's flops
-through that decode, and joins ``~entry_active_q`` in each entry's term
-through one AO21. A linger end depends on the tag pending masks and arrives
-about 1,000 ps into the cycle at SS. Joined in the same way, it left the key
-store's write enable 101 ps short. The linger-end terms are therefore ORed in
-a tree of their own (an AND5 and a NAND2 per entry, AOI22 pairs, AND4 groups)
-that joins the ended condition at one AND5 ahead of its two loads. The edit
-adds 128 instances, moves none and rewires 34 pins (limits 150 and 1,174).
-
-The window model with the change (``eco/eco3/model.patch``, the fix of section
-13.5) is run by ``make eco3_model``. With rumur 2025.02.02 at 2 threads it
-found no error in 7,365,590 states and 30,845,734 rules fired, in 434 s.
-Table 23 gives the directed cases of the revision and what they show on the
-base RTL.
-
-.. table:: Table 23. Directed cases of revision eco3
-
-   =====================  ======================================  ==============================  ==============================
-   Run                    Case                                    Revision RTL                    Base RTL
-   =====================  ======================================  ==============================  ==============================
-   ``test=sw_fail_race``  F's pair full, a software INSERT of F   one entry of F at every gap,    two entries of F at gap 14,
-   (probe top)            0 to 47 cycles after F's miss, a miss   3 INSERT_FAIL (4 at gap 15)     4 INSERT_FAIL there
-                          of F in every cycle once the INSERT
-                          has taken M1
-   ``test=sw_merge``      the same race at the ports alone, the   INSERT_FAIL reports of F at     two reports of F 13 cycles
-                          misses from 4 cycles after the          least 22 cycles apart at every  apart at gap 14, the run fails
-                          INSERT's last beat                      gap
-   =====================  ======================================  ==============================  ==============================
-
-The figures come from ``make eco3_bench`` and, for the base column, from
-``make eco3_bench_base``, with the patches of commits 83f2d62 and 7608f43. The INSERT_FAIL count does not separate the two,
-because one entry at a time also gave 4 at gap 15. An entry of F is allocated
-only after the one before has failed, and its chain took at least 22 cycles
-to fail, so the port form fails when two reports of F come less than 18
-cycles apart. On the base RTL every other run passes with the revision's
-testbench. Neither case makes room in F's pair, so the second insert of the
-flow itself is not shown at the ports.
-
-The sign-off command with ``-D variant=eco3 --only lock,design,bench`` passed
-the design and bench items (16 of 16 for the bench), and the 12 runs took
-27.8 s of simulation, against 24.1 s for the base in run r21. The other items
-need the revision's layout and were not run.
-
-On the layout of the base of run r18, made with the scripts of commit
-4d8cb42, the equivalence checker proved the revision's final netlist equal to
-its RTL (mode replace, scan held off). The sign-off command with ``-D
-variant=eco3 --only
-frozen,goals,equiv,rtl,slack,electrical,routing,placement,design,bench``
-passed all ten groups. Setup slack was +37.3 ps at SS (+75.8 ps in the base),
-+198.6 ps at TT and +259.7 ps at FF, and hold slack +31.4, +24.5 and +11.0 ps,
-as in the base. The worst SS path runs from ``m2_match_q`` through a tag
-pending mask and the new tree to ``check_count_q``. The own scripts (``make
-eco3_own_checks``) and the edit report (``make eco3_report``) passed. The
-whole sign-off of the revision from a clean clone of commit 83c0ade (run
-r24) then ended with SIGNOFF PASS and 29 checks passed, DRC, LVS, IR drop,
-power, the gate-level bench and the mutants included.
-
 13 Protocol model results
 =========================
 
@@ -1454,14 +1370,14 @@ its extension, stale entries, the allocation order, the key store with its
 read and write ports and the flow locations, against an inserter that starts,
 decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
-In all four, one rule firing is one ``core_clk`` cycle. Table 24 gives the
+In all four, one rule firing is one ``core_clk`` cycle. Table 23 gives the
 results of ``make model`` and ``make model_revival_fix`` with rumur
 2025.02.02 at 4 threads on commit 0d6a870, run beside a sign-off run, so the
 times are upper bounds. The window model stops at its first error, and the
 number of states it explores before that depends on the thread count (37,049
 at 1 thread).
 
-.. table:: Table 24. Model results
+.. table:: Table 23. Model results
 
    =====================  ===============  =========  ===========  ========
    Model                  Result           States     Rules fired  Time (s)
@@ -1484,16 +1400,16 @@ points, a rewind (hit 1,264 times), a rewind with a response of the rewound
 insert in a response queue (hit 488 times) and a chain step down to its last
 eligible victim (hit 28,816 times).
 
-Each model was seen to fail on a deliberately broken rule. Table 25 gives the
+Each model was seen to fail on a deliberately broken rule. Table 24 gives the
 six variants of the first two models, which are kept as patches in
-``tests/cases/murphi``. Table 26 gives those of the window and start models,
+``tests/cases/murphi``. Table 25 gives those of the window and start models,
 each a one-line change of a copy of the model that was run and not kept. The
 window rows at lines 373 to 409 break the copy with the fix of section 13.5,
 so that the revival does not hide them, and the row at line 482 breaks the
 model itself. They were run at 1 thread. The start model's copies were made
 of commit 10e47b4 and run at 2 threads.
 
-.. table:: Table 25. Broken variants
+.. table:: Table 24. Broken variants
 
    ================================  ==========================  ========================  =======
    Variant                           Broken rule                 Failure reported          States
@@ -1518,7 +1434,7 @@ of commit 10e47b4 and run at 2 threads.
                                      re-queued
    ================================  ==========================  ========================  =======
 
-.. table:: Table 26. Broken copies of the window and start models
+.. table:: Table 25. Broken copies of the window and start models
 
    ==========  =====  ==============================  ===============================  =========
    Model       Line   Broken rule                     Failure reported                 States
@@ -1596,7 +1512,7 @@ against an entry that has ended without a flow location re-queues the insert.
 Other owners may move that key's flow from ``b0`` to ``b1``, delete it, or fill
 and empty its slots with other flows, in a cycle in which neither bucket is
 locked. ``linger_cycles`` and ``apply_cycles`` are 1. The waits of the RTL are
-scaled down, as Table 27 gives, with the linger extension kept longer than the
+scaled down, as Table 26 gives, with the linger extension kept longer than the
 re-queue wait. The inserter pops as the RTL does and reads the record in the
 cycle after the pop, before that cycle's key store write. It then takes both
 locks and the flow's location, decides in place, ``b0``, ``b1`` or failed in
@@ -1604,7 +1520,7 @@ the next cycle, and writes and pushes in the cycle after, in start order. The
 command port accepts at a free choice of cycle, and the flow table applies at
 acceptance.
 
-.. table:: Table 27. Waits of the window model
+.. table:: Table 26. Waits of the window model
 
    ===============================  =====  =====
    Wait                             RTL    Model
@@ -1760,7 +1676,7 @@ With that fix (``make model_revival_fix``), no other failure was found in
 an older one did not fire, so the reverse order of two software inserts of
 one flow (finding 26) was not found. A copy in which a software insert enters
 M1 while the one before is still pending fails first on the check of a live
-entry (Table 26), so the check of an older action has still not been seen to
+entry (Table 25), so the check of an older action has still not been seen to
 fail.
 
 13.6 What the models leave out
@@ -1831,11 +1747,11 @@ class-dropped item neither merges nor allocates, so that it leaves no check,
 hold mask bit or entry behind, that no re-queued item is dropped by its class,
 that every new item at or above the threshold is dropped, and that every
 re-queued miss has passed a key check, allocated or been counted as dropped
-by the time traffic stops. Table 28 gives the results at 1 thread (commit
+by the time traffic stops. Table 27 gives the results at 1 thread (commit
 db4e971). With every check on, the model stops at the revival of section
 13.5, and ``make eco1_model_revival_fix`` runs the copy with its fix.
 
-.. table:: Table 28. Results of the eco1 window model
+.. table:: Table 27. Results of the eco1 window model
 
    ==================  ===============  =========  ===========  ========
    Copy                Result           States     Rules fired  Time (s)
@@ -1849,10 +1765,10 @@ stopped at the revival after 17,694 states in 1 s, and ``make
 eco1_model_revival_fix`` found no error in 3,369,170 states in 91 s.
 
 Each new check failed on a one-line change of the copy with the fix, run at 1
-thread, as Table 29 gives. Line numbers are those of the window model of
+thread, as Table 28 gives. Line numbers are those of the window model of
 the eco1 copy.
 
-.. table:: Table 29. Broken copies of the eco1 window model
+.. table:: Table 28. Broken copies of the eco1 window model
 
    =====  ==============================  ===============================  =========
    Line   Broken rule                     Failure reported                 States
@@ -1909,11 +1825,11 @@ With rumur 2025.02.02 at 4 threads (commit e6c835c) it found no error in
 for the build and the run, and again in 126 s on commit 0d6a870. Its cover
 points were hit as follows: a slot pinned and expired again between the sweep
 read and the locked clear 10,112 times, a pinned flow unpinned in place 10,396
-times and a delete of key 1 40,094 times. Table 30 gives the broken copies, each
+times and a delete of key 1 40,094 times. Table 29 gives the broken copies, each
 a one-line change of the patched model that was run at 2 threads and not
 kept.
 
-.. table:: Table 30. Broken copies of the eco2 model
+.. table:: Table 29. Broken copies of the eco2 model
 
    =====  ================================  ===============================  =======
    Line   Broken rule                       Failure reported                 States
