@@ -165,8 +165,8 @@ offered again, excluding every entry that it has failed against. A re-queued
 miss is offered only in a cycle with no new miss, and is dropped and counted
 in MISS_DROP_REQUEUE after waiting 64 cycles. A re-queued software insert is
 not dropped and takes a cycle after waiting 64 cycles. A miss that matches
-but finds the check queue full is counted in MISS_DROP_FULL
-and not in MISS_MERGED. While a re-queued software insert waits, the queue
+but finds the check queue full is counted in MISS_DROP_FULL and not in
+MISS_MERGED. While a re-queued software insert waits, the queue
 counts as full for other merges at 7 of its 8 checks. Key checks have no
 guaranteed rate.
 
@@ -317,9 +317,9 @@ location with the new action and pinned bit, and sets the flow's stamp to the
 current epoch. If the flow has left the table meanwhile, it is inserted
 again. If the earlier insert fails, its INSERT_FAIL is sent and the insert is
 tried once more with the software record, from a new entry when the INSERT
-reaches the flow's entry in the cycle of the failure or later. The engine does not look up the
-flow table, so a software INSERT of a flow whose entry has ended inserts it a
-second time.
+reaches the flow's entry in the cycle of the failure or later. The engine
+does not look up the flow table, so a software INSERT of a flow whose entry
+has ended inserts it a second time.
 
 5.2 Packets to the host
 -----------------------

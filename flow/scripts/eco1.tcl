@@ -107,11 +107,14 @@ set read_16    [find_inst {u_csr.csr_read_data[16]$_DFF_P_}]
 set cone_16    [fanin_cone $read_16 D 4]
 set mask_0_net [eco_pin_net [lindex $mask_regs 0] QN]
 set learn_select_n ""
-foreach iterm [$mask_0_net getITerms] {
-  set inst [$iterm getInst]
-  if {![dict exists $cone_16 [$inst getName]]} continue
-  regexp {^([A-Z])} [[$iterm getMTerm] getName] -> group
-  set learn_select_n [eco_pin_net $inst ${group}1]
+foreach net [eco_same_nets $mask_0_net] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $cone_16 [$inst getName]] || [eco_cell_function $inst] in {BUF INV}} continue
+    regexp {^([A-Z])} [[$iterm getMTerm] getName] -> group
+    set learn_select_n [eco_pin_net $inst ${group}1]
+  }
 }
 if {$learn_select_n eq ""} {
   utl::error FLW 962 "eco1: LEARN_CTRL read select not found"
@@ -120,18 +123,18 @@ if {$learn_select_n eq ""} {
 # The core reset, after its scan bypass, is the one input that the select
 # shares with the OR of rst and write data bit 0 before LEARN_CTRL's enable
 # register
-set select_gate [[eco_driver $learn_select_n] getInst]
-set enable_gate [[eco_driver [eco_pin_net [find_inst {u_csr.cfg_learn_enable$_DFF_P_}] D]] getInst]
+set select_gate [[eco_driver [eco_source_net $learn_select_n]] getInst]
+set enable_gate [[eco_driver [eco_source_net [eco_pin_net [find_inst {u_csr.cfg_learn_enable$_DFF_P_}] D]]] getInst]
 set enable_inputs {}
 foreach iterm [$enable_gate getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend enable_inputs [$iterm getNet]
+    lappend enable_inputs [eco_source_net [$iterm getNet]]
   }
 }
 set shared {}
 foreach iterm [$select_gate getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $enable_inputs [$iterm getNet]] >= 0} {
-    lappend shared [$iterm getNet]
+  if {[$iterm isInputSignal] && [lsearch -exact $enable_inputs [eco_source_net [$iterm getNet]]] >= 0} {
+    lappend shared [eco_source_net [$iterm getNet]]
   }
 }
 if {[llength $shared] != 1 || [function_of $select_gate] ne "OR2" || [function_of $enable_gate] ne "OR2"} {
@@ -252,9 +255,9 @@ close $chain_file
 # =============================================================================
 # Read path of LEARN_CTRL [12:8]
 # =============================================================================
-# Each read data bit ends in an inverter, which gives way to an OAI21 that
-# also passes the field while LEARN_CTRL is selected. Bit 12 reads 1 for a
-# threshold of 16, which the flops hold as 0.
+# Each read data bit ends in an inverter or a NAND2, which gives way to an
+# OAI21 or OAI211 that also passes the field while LEARN_CTRL is selected.
+# Bit 12 reads 1 for a threshold of 16, which the flops hold as 0.
 set zero [eco_add_cell AND4x1_ASAP7_75t_R eco1_threshold_zero_gate $threshold_regs]
 set zero_net [eco_new_net eco1_threshold_zero]
 foreach pin {A B C D} output $threshold_n {
@@ -268,14 +271,23 @@ eco_connect $zero_inv Y $zero_n
 
 foreach reg $read_regs field_n [concat $threshold_n [list $zero_n]] bit {8 9 10 11 12} {
   set last [[eco_driver [eco_pin_net $reg D]] getInst]
-  if {[function_of $last] ne "INV"} {
-    utl::error FLW 964 "eco1: read data bit $bit does not end in an inverter"
-  }
-  set gate [eco_add_cell OAI21x1_ASAP7_75t_R "eco1_read_$bit" [list $last $reg]]
   set data [eco_new_net "eco1_read_d_$bit"]
+  switch [function_of $last] {
+    INV {
+      set gate [eco_add_cell OAI21x1_ASAP7_75t_R "eco1_read_$bit" [list $last $reg]]
+      eco_connect $gate B [eco_pin_net $last A]
+    }
+    NAND2 {
+      set gate [eco_add_cell OAI211xp5_ASAP7_75t_R "eco1_read_$bit" [list $last $reg]]
+      eco_connect $gate B [eco_pin_net $last A]
+      eco_connect $gate C [eco_pin_net $last B]
+    }
+    default {
+      utl::error FLW 964 "eco1: read data bit $bit ends in neither an inverter nor a NAND2"
+    }
+  }
   eco_connect $gate A1 $learn_select_n
   eco_connect $gate A2 $field_n
-  eco_connect $gate B  [eco_pin_net $last A]
   eco_connect $gate Y  $data
   eco_connect $reg D $data
   eco_remove_cell $last

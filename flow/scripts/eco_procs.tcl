@@ -65,6 +65,73 @@ proc eco_pin_net {inst pin} {
   [$inst findITerm $pin] getNet
 }
 
+# Repair puts buffers and inverter pairs on long nets, so a signal of the
+# synthesised netlist can reach its loads on several nets of one polarity
+proc eco_cell_function {inst} {
+  regsub {x[p0-9]+f?_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} function
+  return $function
+}
+
+proc eco_single_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# The net and every net that repeats it through buffers and inverter pairs
+proc eco_same_nets {net} {
+  set same [list $net]
+  set front [list [list $net 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry current inverted
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set function [eco_cell_function $inst]
+        if {$function ni {BUF INV HB1 HB2 HB3 HB4}} continue
+        set output [eco_single_output $inst]
+        if {$output eq "" || $output eq "NULL"} continue
+        set flip [expr {$function eq "INV" ? !$inverted : $inverted}]
+        if {!$flip} {
+          lappend same $output
+        }
+        lappend next [list $output $flip]
+      }
+    }
+    set front $next
+  }
+  return $same
+}
+
+# The net that a repeated net copies, back through buffers and inverter pairs
+proc eco_source_net {net} {
+  while 1 {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set function [eco_cell_function $inst]
+    if {$function in {BUF HB1 HB2 HB3 HB4}} {
+      set net [eco_pin_net $inst A]
+      continue
+    }
+    if {$function ne "INV"} {
+      return $net
+    }
+    set inner [eco_driver [eco_pin_net $inst A]]
+    if {$inner eq "" || [eco_cell_function [$inner getInst]] ne "INV"} {
+      return $net
+    }
+    set net [eco_pin_net [$inner getInst] A]
+  }
+}
+
 proc eco_touch {net} {
   if {$net ne "NULL" && [lsearch -exact $::eco_touched_nets $net] < 0} {
     lappend ::eco_touched_nets $net
