@@ -1371,11 +1371,13 @@ read and write ports and the flow locations, against an inserter that starts,
 decides and commits in order. The start model (rewind.m) runs the inserter's
 start steps, lock entries, response queues, decisions, kick chain and rewind.
 In all four, one rule firing is one ``core_clk`` cycle. Table 23 gives the
-results of ``make model`` and ``make model_revival_fix`` with rumur
-2025.02.02 at 4 threads on commit 0d6a870, run beside a sign-off run, so the
-times are upper bounds. The window model stops at its first error, and the
-number of states it explores before that depends on the thread count (37,049
-at 1 thread).
+results with rumur 2025.02.02 at 4 threads on commit 0d6a870, run beside a
+sign-off run, so the times are upper bounds. The window model of that commit
+is the one of the released RTL before the key-check fix, and the row with the
+fix is the copy that the model now is. The window model stops at its first
+error, and the number of states it explores before that depends on the
+thread count (37,049 at 1 thread). The models were not run again on the
+current RTL.
 
 .. table:: Table 23. Model results
 
@@ -1389,13 +1391,16 @@ at 1 thread).
    rewind.m               no error found   934,490    8,448,808    33
    =====================  ===============  =========  ===========  ========
 
-The window model runs with every check on and stops at a failed entry that a
-software check revives in the cycle of its failure, a fault of the released RTL
-(section 13.5), so ``make model`` fails. The copy with the fix changes the
-key check as design review finding 29 proposes, so that an entry that fails
-or ends its linger in the compare cycle counts as ended. It finds no other
-failure, and revision eco3 carries the same fix (section 12.3). Every model
-finishes within the limit of 300 s. The start model reports three cover
+Without the key-check fix the window model stops at a failed entry that a
+software check revives in the cycle of its failure (section 13.5). With the
+fix, which counts an entry that fails or ends its linger in the compare cycle
+as ended, as the RTL now does (design review, finding 29), it finds no other
+failure. Every model finished within the limit of 300 s on that commit. On a
+machine loaded by a sign-off run and testbench builds, the message model had
+explored about 2 million of its 4.6 million states after 198 s and was
+stopped, so ``make model`` needs a machine that is not shared. The window model still lets a software insert be
+dropped at a full window, which the RTL no longer does (section 6.1), and
+none of the models counts deferrals or rewrites a deferred stamp. The start model reports three cover
 points, a rewind (hit 1,264 times), a rewind with a response of the rewound
 insert in a response queue (hit 488 times) and a chain step down to its last
 eligible victim (hit 28,816 times).
@@ -1640,9 +1645,8 @@ the failure, which the run does not make. The RTL is not changed.
 
 The same cycle is open when the entry's linger ends in the compare cycle and
 its flow has been deleted. A first form of the fix, which counted only a
-failure in the compare cycle, reached that case (commit 516fb72, ``make
-model_revival_fix``, 870,416 states), with the sweep's delete of K2 three
-cycles before a miss of K2 in the cycle after the check. In the RTL the
+failure in the compare cycle, reached that case (commit 516fb72, 870,416
+states), with the sweep's delete of K2 three cycles before a miss of K2 in the cycle after the check. In the RTL the
 scanner's lock holds the lookups of K2 until ``apply_cycles`` after the DELETE
 is accepted, which probably makes that miss too late, and the case was not
 tried at the ports. A check that counts an entry which fails or ends its
@@ -1671,7 +1675,7 @@ The four earlier cases, on the released rules:
   not see, so an insert sent while the entry lingers can still find it ended
   (356,283 states into the earlier search). The restated check did not fire.
 
-With that fix (``make model_revival_fix``), no other failure was found in
+With that fix, which the window model now has, no other failure was found in
 7,365,590 states. The check that a software action is never replaced by
 an older one did not fire, so the reverse order of two software inserts of
 one flow (finding 26) was not found. A copy in which a software insert enters
@@ -1748,8 +1752,8 @@ hold mask bit or entry behind, that no re-queued item is dropped by its class,
 that every new item at or above the threshold is dropped, and that every
 re-queued miss has passed a key check, allocated or been counted as dropped
 by the time traffic stops. Table 27 gives the results at 1 thread (commit
-db4e971). With every check on, the model stops at the revival of section
-13.5, and ``make eco1_model_revival_fix`` runs the copy with its fix.
+db4e971), without and with the fix of section 13.5, which the base's window
+model, and so the eco1 copy that ``make eco1_model`` runs, now has.
 
 .. table:: Table 27. Results of the eco1 window model
 
@@ -1760,9 +1764,9 @@ db4e971). With every check on, the model stops at the revival of section
    with the fix        no error found   3,369,170  15,704,730   365
    ==================  ===============  =========  ===========  ========
 
-At 4 threads on commit 0d6a870, beside a sign-off run, ``make eco1_model``
-stopped at the revival after 17,694 states in 1 s, and ``make
-eco1_model_revival_fix`` found no error in 3,369,170 states in 91 s.
+At 4 threads on commit 0d6a870, beside a sign-off run, the copy without the
+fix stopped at the revival after 17,694 states in 1 s, and the copy with it
+found no error in 3,369,170 states in 91 s.
 
 Each new check failed on a one-line change of the copy with the fix, run at 1
 thread, as Table 28 gives. Line numbers are those of the window model of
