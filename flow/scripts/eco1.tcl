@@ -128,19 +128,20 @@ set enable_gate [[eco_driver [eco_source_net [eco_pin_net [find_inst {u_csr.cfg_
 set enable_inputs {}
 foreach iterm [$enable_gate getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend enable_inputs [eco_source_net [$iterm getNet]]
+    dict set enable_inputs [eco_source_net [$iterm getNet]] [$iterm getNet]
   }
 }
 set shared {}
 foreach iterm [$select_gate getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $enable_inputs [eco_source_net [$iterm getNet]]] >= 0} {
-    lappend shared [eco_source_net [$iterm getNet]]
+  set source [eco_source_net [$iterm getNet]]
+  if {[$iterm isInputSignal] && [dict exists $enable_inputs $source]} {
+    lappend shared [dict get $enable_inputs $source]
   }
 }
 if {[llength $shared] != 1 || [function_of $select_gate] ne "OR2" || [function_of $enable_gate] ne "OR2"} {
   utl::error FLW 963 "eco1: core reset not found at the LEARN_CTRL select"
 }
-set reset [lindex $shared 0]
+set reset_branch [lindex $shared 0]
 
 # =============================================================================
 # Timing of the base
@@ -164,6 +165,13 @@ global_route -start_incremental
 # D = write data [8 + bit] unless bit 12 is set or the core is in reset
 set scan_master SDFHx1_ASAP7_75t_R
 lassign [write_data_nets 12] write_12_n write_12
+
+# The reset reaches the enable register's OR on a buffered branch, which
+# takes one more load here and not the four gates below
+set reset_buffer [eco_add_cell BUFx2_ASAP7_75t_R eco1_reset_buffer [list $enable_gate]]
+set reset [eco_new_net eco1_reset]
+eco_connect $reset_buffer A $reset_branch
+eco_connect $reset_buffer Y $reset
 
 set threshold_regs {}
 set threshold_n    {}
