@@ -120,26 +120,38 @@ if {$learn_select_n eq ""} {
   utl::error FLW 962 "eco1: LEARN_CTRL read select not found"
 }
 
-# The core reset, after its scan bypass, is the one input that the select
-# shares with the OR of rst and write data bit 0 before LEARN_CTRL's enable
-# register
-set select_gate [[eco_driver [eco_source_net $learn_select_n]] getInst]
-set enable_gate [[eco_driver [eco_source_net [eco_pin_net [find_inst {u_csr.cfg_learn_enable$_DFF_P_}] D]]] getInst]
-set enable_inputs {}
-foreach iterm [$enable_gate getITerms] {
-  if {[$iterm isInputSignal]} {
-    dict set enable_inputs [eco_source_net [$iterm getNet]] [$iterm getNet]
+# The core reset, after its scan bypass, is the input of LEARN_CTRL's enable
+# OR that comes from the bypass mux of the reset synchroniser's last flop
+set mux_outputs {}
+set front [list [eco_pin_net [find_inst {u_core_reset.stage2$_DFF_P_}] QN]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set output [eco_single_output [$iterm getInst]]
+      if {$output eq "" || $output eq "NULL"} continue
+      if {[eco_cell_function [$iterm getInst]] in {BUF INV HB1 HB2 HB3 HB4}} {
+        lappend next $output
+      } else {
+        lappend mux_outputs $output
+      }
+    }
   }
+  set front $next
 }
+
+lassign [eco_signal [eco_pin_net [find_inst {u_csr.cfg_learn_enable$_DFF_P_}] D]] enable_net enable_parity
+set enable_gate [[eco_driver $enable_net] getInst]
 set shared {}
-foreach iterm [$select_gate getITerms] {
-  set source [eco_source_net [$iterm getNet]]
-  if {[$iterm isInputSignal] && [dict exists $enable_inputs $source]} {
-    lappend shared [dict get $enable_inputs $source]
+foreach iterm [$enable_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[lindex [eco_signal [$iterm getNet]] 0] in $mux_outputs} {
+    lappend shared [$iterm getNet]
   }
 }
-if {[llength $shared] != 1 || [function_of $select_gate] ne "OR2" || [function_of $enable_gate] ne "OR2"} {
-  utl::error FLW 963 "eco1: core reset not found at the LEARN_CTRL select"
+if {[llength $shared] != 1 || $enable_parity || [function_of $enable_gate] ne "OR2"} {
+  utl::error FLW 963 "eco1: core reset not found at the LEARN_CTRL enable register"
 }
 set reset_branch [lindex $shared 0]
 
@@ -278,8 +290,14 @@ eco_connect $zero_inv A $zero_net
 eco_connect $zero_inv Y $zero_n
 
 foreach reg $read_regs field_n [concat $threshold_n [list $zero_n]] bit {8 9 10 11 12} {
-  set last [[eco_driver [eco_pin_net $reg D]] getInst]
-  set data [eco_new_net "eco1_read_d_$bit"]
+  # A hold buffer ahead of the register stays, and the new gate drives it
+  set data [eco_pin_net $reg D]
+  set buffered 0
+  while {[eco_cell_function [[eco_driver $data] getInst]] in {BUF HB1 HB2 HB3 HB4}} {
+    set data [eco_pin_net [[eco_driver $data] getInst] A]
+    set buffered 1
+  }
+  set last [[eco_driver $data] getInst]
   switch [function_of $last] {
     INV {
       set gate [eco_add_cell OAI21x1_ASAP7_75t_R "eco1_read_$bit" [list $last $reg]]
@@ -296,9 +314,15 @@ foreach reg $read_regs field_n [concat $threshold_n [list $zero_n]] bit {8 9 10 
   }
   eco_connect $gate A1 $learn_select_n
   eco_connect $gate A2 $field_n
-  eco_connect $gate Y  $data
-  eco_connect $reg D $data
-  eco_remove_cell $last
+  if {$buffered} {
+    eco_remove_cell $last
+    eco_connect $gate Y $data
+  } else {
+    set data [eco_new_net "eco1_read_d_$bit"]
+    eco_connect $gate Y $data
+    eco_connect $reg D $data
+    eco_remove_cell $last
+  }
 }
 
 # =============================================================================

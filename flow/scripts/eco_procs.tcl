@@ -108,27 +108,26 @@ proc eco_same_nets {net} {
   return $same
 }
 
-# The net that a repeated net copies, back through buffers and inverter pairs
-proc eco_source_net {net} {
+# The gate output that a repeated net copies, back through buffers and
+# inverters, with the count of inverters on the way modulo 2. Two nets carry
+# the same signal when both parts agree.
+proc eco_signal {net} {
+  set parity 0
   while 1 {
     set driver [eco_driver $net]
     if {$driver eq ""} {
-      return $net
+      return [list $net $parity]
     }
     set inst [$driver getInst]
     set function [eco_cell_function $inst]
     if {$function in {BUF HB1 HB2 HB3 HB4}} {
       set net [eco_pin_net $inst A]
-      continue
+    } elseif {$function eq "INV"} {
+      set net [eco_pin_net $inst A]
+      set parity [expr {!$parity}]
+    } else {
+      return [list $net $parity]
     }
-    if {$function ne "INV"} {
-      return $net
-    }
-    set inner [eco_driver [eco_pin_net $inst A]]
-    if {$inner eq "" || [eco_cell_function [$inner getInst]] ne "INV"} {
-      return $net
-    }
-    set net [eco_pin_net [$inner getInst] A]
   }
 }
 
