@@ -46,33 +46,6 @@ proc fanin_cone {inst pin depth} {
   return $cone
 }
 
-# Hold repair puts buffers on scan links, so a load counts as scan when it is
-# an SI pin or a one-input cell that feeds only such loads
-proc scan_only {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    return 1
-  }
-  set inst   [$iterm getInst]
-  set inputs 0
-  set output ""
-  foreach pin [$inst getITerms] {
-    if {[$pin isInputSignal]} {
-      incr inputs
-    } elseif {[$pin isOutputSignal]} {
-      set output [$pin getNet]
-    }
-  }
-  if {$inputs != 1 || $output eq "" || $output eq "NULL"} {
-    return 0
-  }
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal] && ![scan_only $load]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # =============================================================================
 # Nets of the base
 # =============================================================================
@@ -338,6 +311,32 @@ set lookup {}
 for {set bit 0} {$bit < 4} {incr bit} {
   dict set ports "threshold_n\[$bit\]" [lindex $threshold_n $bit]
 }
+# Repair may have put buffers and inverters between a mask flop and both
+# the read path and the lookup, so the gates that use the bit are found
+# behind them, with the count of inverters on the way
+proc mask_users {net} {
+  set users {}
+  set front [list [list $net 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry current parity
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set function [eco_cell_function [$iterm getInst]]
+        if {$function in {BUF HB1 HB2 HB3 HB4 INV}} {
+          set flip [expr {$function eq "INV" ? !$parity : $parity}]
+          lappend next [list [eco_single_output [$iterm getInst]] $flip]
+        } else {
+          lappend users [list $iterm $parity]
+        }
+      }
+    }
+    set front $next
+  }
+  return $users
+}
+
 for {set class 1} {$class < 16} {incr class} {
   set mask_net [eco_pin_net [lindex $mask_regs $class] QN]
   set filtered [eco_new_net "eco1_filtered_mask_$class"]
@@ -345,12 +344,23 @@ for {set class 1} {$class < 16} {incr class} {
   dict set ports "filter_n\[$class\]" $filtered
 
   set read_reg  [find_inst "u_csr.csr_read_data\[[expr {16 + $class}]\]\$_DFF_P_"]
-  set read_cone [fanin_cone $read_reg D 4]
-  foreach iterm [$mask_net getITerms] {
-    if {![$iterm isInputSignal]} continue
+  set read_cone [fanin_cone $read_reg D 6]
+  set inverted  ""
+  foreach user [mask_users $mask_net] {
+    lassign $user iterm parity
     set inst [$iterm getInst]
-    if {[dict exists $read_cone [$inst getName]] || [scan_only $iterm]} continue
-    eco_connect $inst [[$iterm getMTerm] getName] $filtered
+    if {[dict exists $read_cone [$inst getName]] || [[$iterm getMTerm] getName] eq "SI"} continue
+    if {$parity} {
+      if {$inverted eq ""} {
+        set inverter [eco_add_cell INVx1_ASAP7_75t_R "eco1_filtered_inv_$class" [list $inst]]
+        set inverted [eco_new_net "eco1_filtered_mask_p_$class"]
+        eco_connect $inverter A $filtered
+        eco_connect $inverter Y $inverted
+      }
+      eco_connect $inst [[$iterm getMTerm] getName] $inverted
+    } else {
+      eco_connect $inst [[$iterm getMTerm] getName] $filtered
+    }
     lappend lookup $inst
   }
 }
