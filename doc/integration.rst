@@ -293,11 +293,11 @@ clock pin, but it holds only the tree's buffers and wires.
 7.4 Revisions
 -------------
 
-The three revisions of the Balkhash-FLE specification, section 12, are made
+The two revisions of the Balkhash-FLE specification, section 12, are made
 on the base's routed database, with macros, pins and the clock tree frozen.
 ``make signoff`` builds the views of every revision, and ``make
-eco1_views_compare``, ``eco2_views_compare`` and ``eco3_views_compare``
-report how a revision's views differ from the base's. A table whose load or
+eco1_views_compare`` and ``eco2_views_compare`` report how a revision's
+views differ from the base's. A table whose load or
 slew points differ from the base's is read at the base's points by linear
 interpolation; points outside the revision's range are counted and not
 compared. Table 7 gives each revision's views as run r25 built them, with
@@ -317,13 +317,6 @@ the comparison script of commit 6cdd597.
    eco2      ``build/eco2``           pinned lanes masked in the age      LEF pins equal; 78 instances added and 50
                                       compare of ``fle_bank``             of another cell in the netlist; Liberty
                                                                           values within 0.03 ps
-   eco3      ``build/eco3``           key check of ``fle_coalesce``       LEF pins equal; 128 instances added; the
-                                      counts an entry that fails or       ``core_clk`` minimum period 37.8 ps longer
-                                      ends its linger in the compare      at SS, 16.5 at TT; clock-to-output within
-                                      cycle as ended                      7.1 ps, output transitions within 12.7 ps
-                                                                          and pin loads within 2.56 fF, all at
-                                                                          ``host_out_data``; setup and hold within
-                                                                          1.44 ps
    ========  =======================  ==================================  ==========================================
 
 No change adds or moves a port, so each revision's LEF pins and
@@ -333,9 +326,7 @@ into the same floorplan and timing budgets. The mode files refer the port
 budgets to the register nearest the mean clock arrival, found anew on each
 layout: eco1 and eco2 name ``stamp_write_data[88]`` of bank 2 where the base
 names ``stamp_write_data[91]``, so a chip that reads a revision takes that
-revision's mode files. eco3's models carry a longer minimum period of
-``core_clk`` (about 1,152 ps at SS against 1,114 ps in the base, within the
-1,176 ps period), because its edit lengthens the key check's path. The views check compares each revision's views with
+revision's mode files. The views check compares each revision's views with
 its own netlist.
 
 7.5 Check of the views
@@ -391,8 +382,8 @@ run r21).
 
 The equivalence checker proves each routed netlist equal to its RTL at the
 295 outputs and 2,200 macro pins, with the registers free rather than paired
-one to one, scan held off (``make equiv_final``, ``equiv_final_eco1``,
-``equiv_final_eco2`` and ``equiv_final_eco3``). Its verdict was
+one to one, scan held off (``make equiv_final``, ``equiv_final_eco1`` and
+``equiv_final_eco2``). Its verdict was
 ``EQUIVALENT (exit 0)`` on each released layout. A difference in
 ``deferred_events`` that reached a port, through the ``SCAN_DEFERRED``
 counter, would fail that proof, so those registers are proved through the
