@@ -59,7 +59,6 @@ package fle_model;
     longint         insert_cycle;
     longint         hit_cycle;
     longint         delete_cycle;
-    bit             stamp_uncertain;
 
     function new(int flow_id);
       logic [63:0] h0;
@@ -88,7 +87,6 @@ package fle_model;
       insert_cycle  = -1;
       hit_cycle     = -1;
       delete_cycle  = -1;
-      stamp_uncertain = 1'b0;
     endfunction
 
     // New action of a software insert, the one before still legal in an earlier INSERT

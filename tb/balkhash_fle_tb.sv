@@ -694,7 +694,7 @@ module balkhash_fle_tb;
     lower = flow.insert_cycle;
     if (flow.first_offer >= 0 && flow.first_offer < lower)
       lower = flow.first_offer;
-    if (hits_credit && !flow.stamp_uncertain && flow.hit_cycle > lower)
+    if (hits_credit && flow.hit_cycle > lower)
       lower = flow.hit_cycle;
     elapsed  = real'(cycle - lower) * core_period + 40.0;
     advances = int'($floor(elapsed / (real'(regs.epoch_us) * 1000.0))) + 1;
@@ -780,7 +780,6 @@ module balkhash_fle_tb;
         end else
           flow.inserts++;
         flow.insert_cycle    = cycle;
-        flow.stamp_uncertain = 1'b0;
         seen_inserts++;
         insert_times.push_back(cycle);
         chain_moves = 0;
@@ -804,8 +803,6 @@ module balkhash_fle_tb;
         end
         view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 2, first: location, second: target,
                                  id: flow.id});
-        if (flow.hit_cycle > cycle - 400)
-          flow.stamp_uncertain = 1'b1;
         seen_moves++;
         chain_moves++;
         chain_open = 1'b1;
@@ -1639,7 +1636,7 @@ module balkhash_fle_tb;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
-                            "requeue_pair", "sw_requeue", "sw_fail_race"})) begin
+                            "requeue_pair", "sw_requeue", "sw_fail_race", "chain_hits"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1794,6 +1791,14 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "sw_fail_race") begin
       run_sw_fail_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "chain_hits") begin
+      run_chain_hits();
       finish_run();
     end
   end

@@ -3443,8 +3443,7 @@
                      table_model.find(newcomer.id)));
   endtask
 
-  // A hit kept by one bank must be kept by every bank at the same distance from the read, and a hit sent
-  // earlier than a kept one must be kept as well. The offsets must span both outcomes.
+  // The mover's hit is kept in both banks at every distance from the read.
   task automatic run_hit_read();
     localparam int first_offset = 3;
     localparam int offsets      = 7;
@@ -3499,23 +3498,274 @@
     for (int i = 0; i < offsets; i++) begin
       note($sformatf("hit before read: offset %0d, bank 2 %s, bank 3 %s", first_offset + i,
                      kept[0][i] ? "kept" : "lost", kept[1][i] ? "kept" : "lost"));
-      if (kept[0][i] != kept[1][i])
-        fail($sformatf("hit %0d cycles after the miss: %s in bank 2, %s in bank 3", first_offset + i,
-                       kept[0][i] ? "kept" : "lost", kept[1][i] ? "kept" : "lost"));
+      for (int bank = 0; bank < 2; bank++)
+        if (!kept[bank][i])
+          fail($sformatf("hit %0d cycles after the miss lost in bank %0d", first_offset + i, 2 + bank));
     end
-    for (int bank = 0; bank < 2; bank++) begin
-      int kept_count;
-      kept_count = 0;
-      for (int i = 0; i < offsets; i++) begin
-        if (i > 0 && kept[bank][i] && !kept[bank][i - 1])
-          fail($sformatf("hit before read: bank %0d keeps the hit at offset %0d and loses it at %0d", 2 + bank,
-                         first_offset + i, first_offset + i - 1));
-        kept_count += kept[bank][i];
+  endtask
+
+  // ===========================================================================
+  // Hits to the flows that a kick chain moves
+  // ===========================================================================
+  // Buckets of a round lie in rows at least two apart, so that the sweep never runs short of scanner
+  // locks or delete queue places and defers none of them.
+  function automatic bit row_free(int bucket, int rows[$]);
+    foreach (rows[i])
+      if ((((bucket >> 2) & 255) - rows[i]) inside {[-1:1]})
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // An empty bucket of the given table in a free row, its row then taken
+  function automatic int empty_bucket(int table_index, int base, int span, int step, ref int rows[$]);
+    int bucket;
+    do
+      bucket = base + step * pick(span / step);
+    while (table_model.bucket_fill(2048 * table_index + bucket) != 0
+           || view_model.bucket_fill(2048 * table_index + bucket) != 0 || !row_free(bucket, rows));
+    rows.push_back((bucket >> 2) & 255);
+    return bucket;
+  endfunction
+
+  // A pair of buckets full of flows of one signature, which can only move to each other, with the mover at
+  // a random position of b0. Its other bucket is empty, so a new flow of the pair moves exactly the mover.
+  // The corners are built together, one flow of each in turn.
+  task automatic chain_hit_corners(int count, ref int rows[$], ref fle_flow movers[$], ref fle_flow newcomers[$],
+                                   ref int others[$]);
+    int          buckets[$];
+    logic [13:0] signatures[$];
+    int          position[$];
+
+    for (int c = 0; c < count; c++) begin
+      int          bucket;
+      int          mover_fold;
+      logic [13:0] signature;
+      int          fold;
+      int          corner_rows[$];
+      bit          placed;
+      do begin
+        signature   = 14'(rand32());
+        fold        = int'(fold11(signature));
+        bucket      = pick(2048);
+        mover_fold  = pick(2048);
+        corner_rows = rows;
+        placed      = mover_fold != fold && pair_empty(bucket, bucket ^ fold) && pair_empty(bucket, bucket ^ mover_fold);
+        if (placed && row_free(bucket, corner_rows)) begin
+          corner_rows.push_back((bucket >> 2) & 255);
+          if (row_free(bucket ^ fold, corner_rows)) begin
+            corner_rows.push_back(((bucket ^ fold) >> 2) & 255);
+            placed = row_free(bucket ^ mover_fold, corner_rows);
+            corner_rows.push_back(((bucket ^ mover_fold) >> 2) & 255);
+          end else
+            placed = 1'b0;
+        end else
+          placed = 1'b0;
+      end while (!placed);
+      rows = corner_rows;
+      buckets.push_back(bucket);
+      signatures.push_back(signature);
+      position.push_back(pick(4));
+      movers.push_back(make_flow(bucket, mover_fold));
+      newcomers.push_back(make_signed_flow(bucket, signature));
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      int ids[$];
+      for (int c = 0; c < count; c++) begin
+        fle_flow flow;
+        if (round == position[c]) begin
+          flow = movers[movers.size() - count + c];
+        end else begin
+          flow = make_signed_flow(buckets[c], signatures[c]);
+          others.push_back(flow.id);
+        end
+        ids.push_back(flow.id);
       end
-      if (kept_count == 0 || kept_count == offsets)
-        fail($sformatf("hit before read: offsets %0d to %0d give one outcome in bank %0d", first_offset,
-                       first_offset + offsets - 1, 2 + bank));
+      learn(ids, 2);
     end
+
+    for (int c = 0; c < count; c++) begin
+      int      fold;
+      fle_flow mover;
+      fold  = int'(fold11(signatures[c]));
+      mover = movers[movers.size() - count + c];
+      if (table_model.bucket_fill(buckets[c]) != 4 || table_model.bucket_fill(2048 + (buckets[c] ^ fold)) != 4
+          || table_model.find(mover.id) != buckets[c] * 4 + position[c])
+        fail($sformatf("chain hits: pair %0d and %0d holds %0d and %0d flows, mover at %0d", buckets[c],
+                       buckets[c] ^ fold, table_model.bucket_fill(buckets[c]),
+                       table_model.bucket_fill(2048 + (buckets[c] ^ fold)), table_model.find(mover.id)));
+    end
+  endtask
+
+  // The new flow's miss, and the scripted hits from then on, with -1 for an idle cycle. The command port
+  // can stall for a number of cycles from the miss on, so that the chain's commands wait after its writes.
+  task automatic chain_hit_trial(string name, fle_flow newcomer, int script[$], int stall, int moves_expected,
+                                 fle_flow moved[$]);
+    int     moves;
+    int     places[$];
+    longint start;
+
+    foreach (moved[i])
+      places.push_back(table_model.find(moved[i].id));
+    moves = seen_moves;
+    offer_miss(newcomer.id, 0);
+    foreach (script[i])
+      hit_script.push_back(script[i]);
+    start = cycle;
+    if (stall > 0) begin
+      cmd_mode = READY_LOW;
+      step(stall);
+      cmd_mode = READY_HIGH;
+    end
+    while ((!in_view(newcomer.id) || hit_script.size() > 0) && cycle - start < 3000)
+      step();
+    wait_quiet(40);
+    if (seen_moves - moves != moves_expected || table_model.find(newcomer.id) != places[0]) begin
+      fail($sformatf("chain hits, %s: %0d moves, new flow at %0d, expected %0d moves and %0d", name,
+                     seen_moves - moves, table_model.find(newcomer.id), moves_expected, places[0]));
+      return;
+    end
+    foreach (moved[i])
+      if (table_model.find(moved[i].id) == places[i])
+        fail($sformatf("chain hits, %s: flow %0d not moved from %0d", name, moved[i].id, places[i]));
+  endtask
+
+  // Sweep after an epoch advance, which must defer no bucket
+  task automatic chain_hit_sweep(int epoch_expected);
+    logic [31:0] deferred_first;
+    logic [31:0] deferred_last;
+    int          now;
+    read_counter(CNT_SCAN_DEFERRED, deferred_first);
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    read_epoch(now);
+    step(2100);
+    read_counter(CNT_SCAN_DEFERRED, deferred_last);
+    if (now != epoch_expected)
+      fail($sformatf("chain hits: sweep of epoch %0d, expected %0d", now, epoch_expected));
+    if (deferred_last != deferred_first)
+      fail($sformatf("chain hits: the sweep of epoch %0d deferred %0d buckets, so its expiry checks do not hold",
+                     now, deferred_last - deferred_first));
+  endtask
+
+  // One round. Each victim is hit once in epoch A at a distance from the new flow's miss, also while the
+  // command port holds the chain's commands after its writes. The stamps of the corners' other flows are
+  // older than A. The sweep of A + 1 with an idle timeout of 2 must keep every hit victim and delete the
+  // other flows, and the sweep of A + 2 must delete the victims, whose stamps are then exactly A.
+  task automatic chain_hit_round(int offsets[$], int stalls[$], int two_offsets[$], int two_stalls[$]);
+    int      rows[$];
+    int      others[$];
+    int      hit_epoch;
+    int      now;
+    fle_flow movers[$];
+    fle_flow newcomers[$];
+    fle_flow victims[$];
+    int      lows[$];
+    int      highs[$];
+    int      fars[$];
+    int      spares[$];
+    fle_flow far_movers[$];
+
+    write_register(REG_SCAN_CTRL, 0);
+    chain_hit_corners(offsets.size(), rows, movers, newcomers, others);
+
+    // Chains of two moves: the mover leaves its table-1 bucket far for low, whose slot 3 moves on to spare
+    foreach (two_offsets[c]) begin
+      lows.push_back(empty_bucket(0, 3, 1024, 4, rows));
+      highs.push_back(empty_bucket(0, 1024, 1024, 1, rows));
+      fars.push_back(empty_bucket(1, 0, 2048, 1, rows));
+      spares.push_back(empty_bucket(1, 0, 2048, 1, rows));
+    end
+    if (two_offsets.size() > 0)
+      hit_read_corners(lows, highs, fars, spares, far_movers);
+    foreach (two_offsets[c])
+      for (int s = 0; s < 4; s++)
+        others.push_back(table_model.slot_flow[highs[c] * 4 + s]);
+
+    // Trials in one epoch, with the sweep off
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    read_epoch(hit_epoch);
+    write_register(REG_KICK_LIMIT, 1);
+    foreach (offsets[c]) begin
+      int      script[$];
+      fle_flow moved[$];
+      repeat (offsets[c])
+        script.push_back(-1);
+      script.push_back(movers[c].id);
+      moved.push_back(movers[c]);
+      chain_hit_trial($sformatf("single move, hit at %0d, stall %0d", offsets[c], stalls[c]), newcomers[c], script,
+                      stalls[c], 1, moved);
+      victims.push_back(movers[c]);
+    end
+    write_register(REG_KICK_LIMIT, 2);
+    foreach (two_offsets[c]) begin
+      int      script[$];
+      fle_flow moved[$];
+      fle_flow leaver;
+      leaver = flows[table_model.slot_flow[lows[c] * 4 + 3]];
+      repeat (two_offsets[c])
+        script.push_back(-1);
+      script.push_back(far_movers[c].id);
+      script.push_back(leaver.id);
+      moved.push_back(far_movers[c]);
+      moved.push_back(leaver);
+      chain_hit_trial($sformatf("two moves, hits at %0d, stall %0d", two_offsets[c], two_stalls[c]),
+                      make_flow(highs[c], highs[c] ^ fars[c]), script, two_stalls[c], 2, moved);
+      victims.push_back(far_movers[c]);
+      victims.push_back(leaver);
+    end
+    read_epoch(now);
+    if (now != hit_epoch)
+      fail($sformatf("chain hits: trials began in epoch %0d and ended in %0d", hit_epoch, now));
+
+    // Sweeps of A + 1 and A + 2
+    write_register(REG_SCAN_CTRL, 1);
+    chain_hit_sweep((hit_epoch + 1) & 255);
+    foreach (victims[i])
+      if (!in_table(victims[i].id))
+        fail($sformatf("chain hits: flow %0d, moved by a chain and hit in epoch %0d, deleted in the sweep of %0d",
+                       victims[i].id, hit_epoch, hit_epoch + 1));
+    foreach (others[i])
+      if (in_table(others[i]))
+        fail($sformatf("chain hits: flow %0d, stamped before epoch %0d, kept by the sweep of %0d", others[i],
+                       hit_epoch, hit_epoch + 1));
+    chain_hit_sweep((hit_epoch + 2) & 255);
+    foreach (victims[i])
+      if (in_table(victims[i].id))
+        fail($sformatf("chain hits: flow %0d, hit in epoch %0d, kept by the sweep of %0d", victims[i].id, hit_epoch,
+                       hit_epoch + 2));
+    write_register(REG_SCAN_CTRL, 0);
+  endtask
+
+  // Single moves hit at every distance from 0 to 33 cycles after the miss, then hits during and just after
+  // a stall of 150 cycles, and chains of two moves with both victims hit
+  task automatic run_chain_hits();
+    localparam int stall = 150;
+    int none[$];
+    int offsets[$];
+    int stalls[$];
+    int two_offsets[$];
+    int two_stalls[$];
+
+    max_cycles  = 200000;
+    hits_credit = 1'b1;
+    power_on();
+    configure(12, 2);
+    write_register(REG_LINGER, 20);
+    for (int parity = 0; parity < 2; parity++) begin
+      offsets.delete();
+      stalls.delete();
+      for (int offset = parity; offset <= 33; offset += 2) begin
+        offsets.push_back(offset);
+        stalls.push_back(0);
+      end
+      chain_hit_round(offsets, stalls, none, none);
+    end
+    offsets     = {40, 100, stall - 1, stall + 1, stall + 3};
+    stalls      = {stall, stall, stall, stall, stall};
+    two_offsets = {0, 10, 20, 60, 120, stall + 1};
+    two_stalls  = {0, 0, 0, stall, stall, stall};
+    chain_hit_round(offsets, stalls, two_offsets, two_stalls);
+    check_counters(1'b0);
   endtask
 
   // ===========================================================================
