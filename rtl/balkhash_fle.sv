@@ -127,6 +127,9 @@ module balkhash_fle
   // ---------------------------------------------------------------------------
   logic                  hit_valid_q;
   logic [FLOW_W-1:0]     hit_flow_q;
+  logic                  bank_hit_valid;
+  logic [FLOW_W-1:0]     bank_hit_flow;
+  logic                  bank_hit_moved;
 
   always_ff @(posedge core_clk) begin
     hit_valid_q <= hit_valid;
@@ -348,6 +351,7 @@ module balkhash_fle
     .rst               (rst),
     .cfg_kick_limit    (cfg_kick_limit),
     .cfg_hold_lead     (cfg_hold_lead),
+    .cfg_apply_cycles  (cfg_apply_cycles),
     .epoch             (epoch),
     .entry_available   (entry_available),
     .entry_pop         (entry_pop),
@@ -368,6 +372,11 @@ module balkhash_fle
     .unlock_bucket     (unlock_bucket),
     .unlock_owner      (unlock_owner),
     .lock_free         (lock_free),
+    .hit_valid         (hit_valid_q),
+    .hit_flow          (hit_flow_q),
+    .bank_hit_valid    (bank_hit_valid),
+    .bank_hit_flow     (bank_hit_flow),
+    .bank_hit_moved    (bank_hit_moved),
     .location_entry    (location_entry),
     .location_valid    (location_valid),
     .location          (location),
@@ -389,6 +398,8 @@ module balkhash_fle
     .chain_owner       (chain_owner),
     .chain_last        (chain_last),
     .chain_ready       (chain_ready),
+    .accepted          (accepted),
+    .accepted_owner    (accepted_owner),
     .fail_valid        (fail_valid),
     .fail_record       (fail_record),
     .fail_pinned       (fail_pinned),
@@ -427,8 +438,9 @@ module balkhash_fle
       .epoch             (epoch),
       .epoch_advance     (epoch_advance),
       .cfg_idle_timeout  (cfg_idle_timeout),
-      .hit_valid         (hit_valid_q),
-      .hit_flow          (hit_flow_q),
+      .hit_valid         (bank_hit_valid),
+      .hit_flow          (bank_hit_flow),
+      .hit_moved         (bank_hit_moved),
       .hit_dropped       (hit_drop_event[bank]),
       .ins_read          (ins_read[bank]),
       .ins_read_row      (ins_read_row[bank]),

@@ -19,6 +19,7 @@ module fle_bank
   // Hits
   input  logic                hit_valid,
   input  logic [FLOW_W-1:0]   hit_flow,
+  input  logic                hit_moved,
   output logic                hit_dropped,
 
   // Inserter read
@@ -183,8 +184,10 @@ module fle_bank
   end
 
   // The epoch has already moved in the cycle of its advance pulse, so the
-  // entries of the previous epoch must not discard a hit then.
-  assign hit_filtered = (|filter_match) & ~epoch_advance;
+  // entries of the previous epoch must not discard a hit then. A hit sent on
+  // to a chain's new slot can arrive before the chain's write takes that
+  // lane out, so it is never discarded.
+  assign hit_filtered = (|filter_match) & ~epoch_advance & ~hit_moved;
 
   // ---------------------------------------------------------------------------
   // Hit capture

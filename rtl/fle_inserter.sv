@@ -8,6 +8,7 @@ module fle_inserter
   input  logic                     rst,
   input  logic [3:0]               cfg_kick_limit,
   input  logic [4:0]               cfg_hold_lead,
+  input  logic [2:0]               cfg_apply_cycles,
   input  logic [7:0]               epoch,
 
   // Coalescing entries
@@ -32,6 +33,13 @@ module fle_inserter
   output logic [LOCK_W-1:0]        unlock_bucket,
   output logic [5:0]               unlock_owner,
   input  logic [4:0]               lock_free,
+
+  // Hits, and their copy to the banks
+  input  logic                     hit_valid,
+  input  logic [FLOW_W-1:0]        hit_flow,
+  output logic                     bank_hit_valid,
+  output logic [FLOW_W-1:0]        bank_hit_flow,
+  output logic                     bank_hit_moved,
 
   // Location of an entry's flow
   output logic [5:0]               location_entry,
@@ -59,6 +67,10 @@ module fle_inserter
   output logic [5:0]               chain_owner,
   output logic                     chain_last,
   input  logic                     chain_ready,
+
+  // Commands accepted north
+  input  logic                     accepted,
+  input  logic [6:0]               accepted_owner,
 
   // Failure reports
   output logic                     fail_valid,
@@ -122,6 +134,17 @@ module fle_inserter
     any_free = 1'b0;
     for (int s = 0; s < 4; s++) begin
       any_free = any_free | ~bucket[SLOT_W * s + SLOT_VALID];
+    end
+  endfunction
+
+  function automatic logic [DATA_W-1:0] with_hits(input logic [DATA_W-1:0] data,
+                                                  input logic [3:0]        hits,
+                                                  input logic [7:0]        stamp);
+    with_hits = data;
+    for (int s = 0; s < 4; s++) begin
+      if (hits[s]) begin
+        with_hits[64 + 8 * s +: 8] = stamp;
+      end
     end
   endfunction
 
@@ -192,6 +215,38 @@ module fle_inserter
         context_lead[c] <= cfg_hold_lead;
       end else if (context_lead[c] != 5'd0) begin
         context_lead[c] <= context_lead[c] - 5'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hits to the two buckets of each context
+  // ---------------------------------------------------------------------------
+  // A bucket read can miss a hit still queued in its bank, so the hits are
+  // kept from the record on, and a chain's victim there takes the epoch.
+  logic [3:0]                        hit_slot;
+  logic [CONTEXTS-1:0][BUCKET_W-1:0] context_home1;
+  logic [CONTEXTS-1:0][7:0]          context_hit_now;
+  logic [CONTEXTS-1:0][7:0]          context_hits;
+
+  assign hit_slot = 4'd1 << hit_flow[1:0];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_home1[c]        = context_record[c][B0_LSB +: BUCKET_W] ^ fold11(context_record[c][SIG_LSB +: SIG_W]);
+      context_hit_now[c][3:0] = (hit_valid & ~hit_flow[FLOW_W-1]
+                                 & (hit_flow[FLOW_W-2:2] == context_record[c][B0_LSB +: BUCKET_W])) ? hit_slot : '0;
+      context_hit_now[c][7:4] = (hit_valid & hit_flow[FLOW_W-1]
+                                 & (hit_flow[FLOW_W-2:2] == context_home1[c])) ? hit_slot : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (record_valid & (fill_pointer == CONTEXT_W'(c))) begin
+        context_hits[c] <= '0;
+      end else begin
+        context_hits[c] <= context_hits[c] | context_hit_now[c];
       end
     end
   end
@@ -617,11 +672,21 @@ module fle_inserter
   logic [KICK_MAX-1:0][SIG_W-1:0]    kick_signature;
   logic [KICK_MAX-1:0][7:0]          kick_stamp;
   logic [FLOW_W-1:0]                 kick_final;
+  logic [FLOW_W-1:0]                 check_final;
+  logic                              kick_room;
+  logic                              moved_busy;
   logic [FLOW_W-1:0]                 victim_from;
   logic [SIG_W-1:0]                  victim_signature;
   logic [2:0]                        victim_index;
   logic [7:0]                        victim_stamp;
   logic                              commit_kick_done;
+
+  // Hits to the chain's buckets and to its victims' old slots
+  logic [1:0][3:0]                   side_hit_now;
+  logic [3:0]                        target_hit_now;
+  logic [3:0]                        target_hits;
+  logic                              victim_hit_now;
+  logic [KICK_MAX-1:0]               moved_hit_now;
 
   logic [3:0][SLOT_W-1:0]            side_word;
   logic [3:0][LOCK_W-1:0]            side_other;
@@ -643,6 +708,18 @@ module fle_inserter
                          | ((4'(k) < kick_moves) & (side_other[s] == kick_from[k][FLOW_W-1:2]));
       end
       side_eligible[s] = side_word[s][SLOT_VALID] & ~side_word[s][SLOT_PINNED] & ~side_in_chain[s];
+    end
+  end
+
+  // Hit compares
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      side_hit_now[s] = (hit_valid & (hit_flow[FLOW_W-1:2] == side_bucket[s])) ? hit_slot : '0;
+    end
+    target_hit_now = (hit_valid & (hit_flow[FLOW_W-1:2] == kick_target)) ? hit_slot : '0;
+    victim_hit_now = hit_valid & (hit_flow == victim_from);
+    for (int k = 0; k < KICK_MAX; k++) begin
+      moved_hit_now[k] = hit_valid & (hit_flow == kick_from[k]) & (4'(k) < kick_moves);
     end
   end
 
@@ -668,7 +745,10 @@ module fle_inserter
   assign pick_bucket = side_bucket[pick_index[2]];
   assign pick_signature = side_data[pick_index[2]][SLOT_W * pick_index[1:0] +: SIG_W];
 
-  assign kick_success    = (kick_state == KICK_CHECK) & any_free(side_data[0][63:0]);
+  // A chain decides only once the redirect of the last one has ended
+  assign kick_room       = (kick_state == KICK_CHECK) & any_free(side_data[0][63:0]);
+  assign kick_success    = kick_room & ~moved_busy;
+  assign check_final     = {side_bucket[0], first_free(side_data[0][63:0])};
   assign kick_fail_pick  = (kick_state == KICK_PICK) & ~pick_any;
   assign kick_refused    = (kick_state == KICK_LOCK) & kick_lock_request & ~lock_granted;
   assign kick_fail_check = (kick_state == KICK_CHECK) & ~any_free(side_data[0][63:0])
@@ -714,7 +794,7 @@ module fle_inserter
             kick_state <= KICK_HOLD;
           end else if (kick_fail) begin
             kick_state <= KICK_IDLE;
-          end else begin
+          end else if (!kick_room) begin
             kick_state <= KICK_ELIGIBLE;
           end
         end
@@ -730,10 +810,22 @@ module fle_inserter
     end
   end
 
+  // A hit refreshes the copies of the stamps that the chain carries
   always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      side_data[s] <= with_hits(side_data[s], side_hit_now[s], epoch);
+    end
+    for (int k = 0; k < KICK_MAX; k++) begin
+      if (moved_hit_now[k]) begin
+        kick_stamp[k] <= epoch;
+      end
+    end
     case (kick_state)
       KICK_IDLE: begin
-        side_data      <= queue_head;
+        for (int t = 0; t < 2; t++) begin
+          side_data[t] <= with_hits(queue_head[t], context_hits[decide_index][4 * t +: 4]
+                                                 | context_hit_now[decide_index][4 * t +: 4], epoch);
+        end
         side_bucket[0] <= {1'b0, decide_bucket0};
         side_bucket[1] <= {1'b1, decide_bucket1};
         home_bucket[0] <= {1'b0, decide_bucket0};
@@ -755,7 +847,8 @@ module fle_inserter
         victim_index     <= pick_index;
         victim_from      <= {pick_bucket, pick_index[1:0]};
         victim_signature <= pick_signature;
-        victim_stamp     <= side_data[pick_index[2]][64 + 8 * pick_index[1:0] +: 8];
+        victim_stamp     <= side_hit_now[pick_index[2]][pick_index[1:0]]
+                          ? epoch : side_data[pick_index[2]][64 + 8 * pick_index[1:0] +: 8];
         kick_target      <= {~pick_bucket[LOCK_W-1],
                              pick_bucket[BUCKET_W-1:0] ^ fold11(pick_signature)};
       end
@@ -764,25 +857,37 @@ module fle_inserter
         if (kick_refused) begin
           eligible[victim_index] <= 1'b0;
         end
+        if (victim_hit_now) begin
+          victim_stamp <= epoch;
+        end
         if (kick_lock_request & lock_granted) begin
           kick_from[kick_moves]        <= victim_from;
           kick_signature[kick_moves]   <= victim_signature;
-          kick_stamp[kick_moves]       <= victim_stamp;
+          kick_stamp[kick_moves]       <= victim_hit_now ? epoch : victim_stamp;
           kick_moves                   <= kick_moves + 4'd1;
         end
       end
       KICK_WAIT: begin
-        side_data[0]   <= kick_response_data;
+        side_data[0]   <= with_hits(kick_response_data, target_hits | target_hit_now, epoch);
         side_bucket[0] <= kick_target;
         side_both      <= 1'b0;
         side_select    <= 1'b0;
       end
       KICK_CHECK: begin
-        kick_final <= {side_bucket[0], first_free(side_data[0][63:0])};
+        kick_final <= check_final;
       end
       default: begin
       end
     endcase
+  end
+
+  // Hits to the target bucket from its pick on, for the read that follows
+  always_ff @(posedge clk) begin
+    if (kick_state == KICK_PICK) begin
+      target_hits <= '0;
+    end else begin
+      target_hits <= target_hits | target_hit_now;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -822,13 +927,14 @@ module fle_inserter
   assign commit_from     = kick_from[step_before_index];
 
   // Step 0 is the new flow, step i the i-th victim, which keeps its stamp
+  // unless it is hit in the cycle of the write
   always_comb begin
     if (commit_step == 4'd0) begin
       commit_word  = {1'b1, context_pinned[commit_index], commit_record[SIG_LSB +: SIG_W]};
       commit_stamp = epoch;
     end else begin
       commit_word  = {1'b1, 1'b0, kick_signature[step_before_index]};
-      commit_stamp = kick_stamp[step_before_index];
+      commit_stamp = moved_hit_now[step_before_index] ? epoch : kick_stamp[step_before_index];
     end
   end
 
@@ -894,6 +1000,86 @@ module fle_inserter
       end
     end else if (chain_valid & chain_ready) begin
       commit_step <= commit_step - 4'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hits to the victims of the last chain
+  // ---------------------------------------------------------------------------
+  // Once the chain has written over a victim's old slot, a hit there is sent
+  // on to the victim's new slot until the flow table has applied the command
+  // that fills the old slot. The bank does not filter it, because the new
+  // lane may still be listed for the flow it held before.
+  logic [KICK_MAX-1:0][FLOW_W-1:0]   moved_from;
+  logic [FLOW_W-1:0]                 moved_final;
+  logic [5:0]                        moved_owner;
+  logic [3:0]                        moved_count;
+  logic [3:0]                        moved_written;
+  logic [3:0]                        moved_left;
+  logic                              move_accepted;
+  logic [5:0]                        move_delay;
+  logic                              move_applied;
+  logic [KICK_MAX-1:0]               moved_redirect;
+  logic [KICK_MAX-1:0][FLOW_W-1:0]   moved_to;
+
+  // The chain's commands leave north last victim first and its INSERT last.
+  // accepted follows the handshake by a cycle and a hit is registered a cycle
+  // after its lookup, so a command counts as applied apply_cycles - 1 cycles
+  // after accepted.
+  assign move_accepted = accepted & ~accepted_owner[6] & (accepted_owner[5:0] == moved_owner);
+  assign move_applied  = (cfg_apply_cycles < 3'd2) ? move_accepted : move_delay[cfg_apply_cycles - 3'd2];
+  assign moved_busy    = moved_left != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      moved_left <= '0;
+      move_delay <= '0;
+    end else begin
+      if (kick_success) begin
+        moved_left <= kick_moves + 4'd1;
+      end else if (move_applied & moved_busy) begin
+        moved_left <= moved_left - 4'd1;
+      end
+      move_delay <= {move_delay[4:0], move_accepted & moved_busy};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kick_success) begin
+      moved_from    <= kick_from;
+      moved_final   <= check_final;
+      moved_owner   <= context_entry[decide_index];
+      moved_count   <= kick_moves;
+      moved_written <= '0;
+    end else if (commit_write_done & commit_is_chain) begin
+      moved_written <= moved_written + 4'd1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < KICK_MAX; k++) begin
+      if ((k == KICK_MAX - 1) || (4'(k + 1) == moved_count)) begin
+        moved_to[k] = moved_final;
+      end else begin
+        moved_to[k] = moved_from[(k + 1) % KICK_MAX];
+      end
+      moved_redirect[k] = hit_valid & (hit_flow == moved_from[k]) & (4'(k) < moved_written) & (4'(k) < moved_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_hit_valid <= 1'b0;
+      bank_hit_moved <= 1'b0;
+    end else begin
+      bank_hit_valid <= hit_valid;
+      bank_hit_moved <= |moved_redirect;
+    end
+    bank_hit_flow <= hit_flow;
+    for (int k = 0; k < KICK_MAX; k++) begin
+      if (moved_redirect[k]) begin
+        bank_hit_flow <= moved_to[k];
+      end
     end
   end
 

@@ -30,6 +30,10 @@ module chain_ready_check
   input  logic [3:0]               bank_write_ready,
   input  logic                     fail_ready,
 
+  // Hits
+  input  logic                     hit_valid,
+  input  logic [FLOW_W-1:0]        hit_flow,
+
   // Scanner
   input  logic                     scan_lock_request,
   input  logic [LOCK_W-1:0]        scan_lock_bucket,
@@ -92,6 +96,9 @@ module chain_ready_check
   logic                  fail_valid;
   logic [REC_W-1:0]      fail_record;
   logic                  fail_pinned;
+  logic                  bank_hit_valid;
+  logic [FLOW_W-1:0]     bank_hit_flow;
+  logic                  bank_hit_moved;
   logic                  delete_ready;
   logic                  cmd_valid;
   logic [CMD_W-1:0]      cmd_data;
@@ -104,6 +111,7 @@ module chain_ready_check
     .rst               (rst),
     .cfg_kick_limit    (cfg_kick_limit),
     .cfg_hold_lead     (cfg_hold_lead),
+    .cfg_apply_cycles  (cfg_apply_cycles),
     .epoch             (epoch),
     .entry_available   (entry_available),
     .entry_pop         (entry_pop),
@@ -124,6 +132,11 @@ module chain_ready_check
     .unlock_bucket     (unlock_bucket),
     .unlock_owner      (unlock_owner),
     .lock_free         (lock_free),
+    .hit_valid         (hit_valid),
+    .hit_flow          (hit_flow),
+    .bank_hit_valid    (bank_hit_valid),
+    .bank_hit_flow     (bank_hit_flow),
+    .bank_hit_moved    (bank_hit_moved),
     .location_entry    (location_entry),
     .location_valid    (location_valid),
     .location          (location),
@@ -145,6 +158,8 @@ module chain_ready_check
     .chain_owner       (chain_owner),
     .chain_last        (chain_last),
     .chain_ready       (chain_ready),
+    .accepted          (accepted),
+    .accepted_owner    (accepted_owner),
     .fail_valid        (fail_valid),
     .fail_record       (fail_record),
     .fail_pinned       (fail_pinned),
