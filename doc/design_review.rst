@@ -372,13 +372,18 @@ mutant. Each of them is kept in the same way. No requirement was relaxed.
        that a hit sets the stamp. F can then expire up to the time between
        that stamp and the hit too early, if it is not hit again.
      - low
-     - None yet, and the RTL stays as released. A hit to the victim's old
-       location that arrives between the chain's stamp read and its move
-       write must be applied to the moved stamp. Whether a lookup pipeline
-       within the bounds of the integration notes sends such a hit was not
-       worked out.
-     - The kicks run's hit trials in banks 2 and 3 (hits 3 to 9 cycles
-       after the new flow's miss): offsets 3 to 6 keep the hit and 7 to 9
-       lose it in both banks, which the run records and does not fail. The
-       bench takes the stamp of a flow moved within 400 cycles of its last
-       hit as uncertain, so its expiry check does not flag this case.
+     - The inserter compares every hit with the chain's buckets and victims.
+       A hit to a victim that arrives while the chain holds its buckets sets
+       the stamp that the chain writes. After the chain has written over the
+       victim's old location, the hit is sent on to the new location, past
+       the bank's filter, until the flow table has applied the command that
+       fills the old location. A chain is decided only after the INSERT of
+       the chain before it is applied.
+     - ``test=chain_hits`` (victims of single moves hit 0 to 33, 40 and
+       100 cycles after the new flow's miss and around the end of a
+       150-cycle command stall, and both victims of two-move chains, each
+       kept by the next sweep and deleted by the one after it, with an idle
+       timeout of 2). The kicks run's hit trials keep the hit at every
+       offset from 3 to 9 in banks 2 and 3, and the bench's expiry check
+       credits every hit of a moved flow. Both runs fail on the released
+       RTL.

@@ -416,7 +416,10 @@ SCAN_DEFERRED and visited again by the next sweep. A deferred slot's stamp is
 set to the expiry boundary, so that its age does not wrap.
 
 An inserted flow gets the current epoch as its stamp. A moved flow keeps its
-stamp. A hit sets the stamp to the current epoch.
+stamp. A hit sets the stamp to the current epoch. A hit to a moved flow's old
+location sets the moved flow's stamp when it arrives before ``APPLY_CYCLES``
+cycles after the flow table accepted the command of the kick chain that fills
+that location.
 
 7 Resets
 ========

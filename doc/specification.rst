@@ -447,7 +447,13 @@ eligible victim of the same step is drawn, so a chain never waits on another
 owner's lock. When no inserter entry is free, the chain waits with its locks
 until one is released, and meanwhile no insert takes a first lock. A moved flow
 keeps its stamp and the new flow gets the current epoch, each written in the
-same read-modify-write as its valid bit. With no eligible victim left or
+same read-modify-write as its valid bit. A hit to a victim's old location that
+arrives while the chain holds its buckets sets the stamp that the chain
+writes. Once the chain has written over that location, the hit is sent on to
+the victim's new location until ``apply_cycles`` cycles after the flow table
+accepted the command that fills the old location, which is the next victim's
+MOVE or the INSERT. A chain that has found its free slot is decided only after
+that time for the INSERT of the chain before it. With no eligible victim left or
 ``kick_limit`` reached, the chain fails. It releases its locks, writes
 nothing, sends no command and reports the record to the host (INSERT_FAIL),
 and the entry is freed.
@@ -510,14 +516,17 @@ report queue full is dropped and counted.
 6.5 Hits
 --------
 
-A registered hit goes to the bank {``hit_flow[13]``, ``hit_flow[12]``}. A
+A hit is registered at the pins and again in the inserter, which sends a hit
+to a kick chain's victim on to its new location (section 6.3). It then goes to
+the bank {``hit_flow[13]``, ``hit_flow[12]``} of its location. A
 per-bank filter of flows stamped in this epoch discards repeats. It holds 32
 entries, each a row and a 16-lane mask. When a stamp write applies hits, their
 lanes join the entry that already holds their row, or a new entry takes the
 place of the oldest. Lanes rewritten by an insert or a scanner clear leave the
 filter. Every epoch advance empties it, and it is not consulted in the cycle of
 the advance, because the epoch has already moved in that cycle and an entry of
-the previous epoch must not discard a hit.
+the previous epoch must not discard a hit. Nor is it consulted for a hit sent
+on by a chain, whose new lane can still be listed for the flow it held before.
 
 Other hits join a per-bank 8-entry queue that merges hits to one row into one
 {row, lane mask}. A queue entry is served by a stamp read-modify-write that
