@@ -35,6 +35,7 @@ runs=(
   "+test=sw_window_full"
   "+test=deferred_count"
   "+test=deferred_stamps"
+  "+test=chain_hits"
 )
 
 # -----------------------------------------------------------------------------
