@@ -1639,7 +1639,7 @@ module balkhash_fle_tb;
     note($sformatf("run %s seed %0d period %0.3f ns", test_name, seed, core_period));
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
-                            "requeue_pair", "sw_requeue", "sw_fail_race"})) begin
+                            "requeue_pair", "sw_requeue", "sw_fail_race", "fail_queue"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1794,6 +1794,14 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "sw_fail_race") begin
       run_sw_fail_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "fail_queue") begin
+      run_fail_queue();
       finish_run();
     end
   end

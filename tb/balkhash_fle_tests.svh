@@ -3593,3 +3593,202 @@
     if (doubled != "")
       fail($sformatf("software failure race: the flow held two coalescing entries at gap%s", doubled));
   endtask
+
+  // ===========================================================================
+  // INSERT_FAIL queue while the host holds host_out
+  // ===========================================================================
+  // READ of a counter whose READ_DATA may wait at a held host_out
+  function automatic int send_counter_read(int counter_index);
+    int index;
+    index = reads_sent;
+    reads_sent++;
+    read_expect.push_back(8'(int'(REG_COUNT_BASE) + counter_index));
+    send_beat({PKT_READ, 8'(int'(REG_COUNT_BASE) + counter_index), 48'd0}, 1'b1);
+    return index;
+  endfunction
+
+  task automatic wait_fail_offered(string name, output longint offered);
+    longint start;
+    start = cycle;
+    while (!(host_out_valid && host_out_data[63:56] == PKT_INSERT_FAIL) && cycle - start < 2000)
+      step();
+    offered = cycle;
+    if (!(host_out_valid && host_out_data[63:56] == PKT_INSERT_FAIL))
+      fail($sformatf("%s: no INSERT_FAIL offered at host_out", name));
+  endtask
+
+  function automatic int count_inserted(int ids[$]);
+    int count;
+    count = 0;
+    foreach (ids[i])
+      if (in_table(ids[i]))
+        count++;
+    return count;
+  endfunction
+
+  // A flow of a full pair fails at KICK_LIMIT 0 while host_out_ready is held low. The inserts into
+  // buckets with room behind it must go on at the rate of the throughput table, and INSERT_FAILED must
+  // count the failure while its report waits. Two failures then fill the queue of 2 reports while the
+  // last beat of an earlier report holds the output register, so a third waits in the inserter with the
+  // inserts behind it until the fourth transfer at host_out loads the oldest report's fourth beat. A
+  // core reset then empties the queue.
+  task automatic run_fail_queue();
+    int          pair[$];
+    int          room_ids[$];
+    int          behind_ids[$];
+    int          avoid[$];
+    bit          room[int];
+    fle_flow     failing[$];
+    fle_flow     probe;
+    int          bucket;
+    int          fold;
+    int          read_index;
+    int          inserted;
+    int          fails;
+    longint      offered;
+    longint      first;
+    longint      last;
+    real         mean;
+    logic [31:0] value;
+
+    max_cycles = 40000;
+    power_on();
+    configure(3, 120);
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_LINGER, 8);
+    probe = fresh_flow();
+    bucket = int'(probe.b0);
+    fold = 1 + pick(2047);
+    while (!pair_empty(bucket, bucket ^ fold))
+      fold = 1 + pick(2047);
+    fill_pair(bucket, fold, pair);
+    write_register(REG_KICK_LIMIT, 0);
+    wait_quiet();
+    read_counter(CNT_INSERT_FAILED, value);
+    fails = int'(value);
+
+    // One report waits at the held port, 20 room inserts follow 40 cycles later
+    host_out_mode = READY_LOW;
+    failing.push_back(make_flow(bucket, fold));
+    offer_miss(failing[0].id, 0);
+    wait_fail_offered("room inserts", offered);
+    avoid.push_back(bucket);
+    room_flows(room_ids, room, 20, avoid);
+    step(40);
+    foreach (room_ids[i]) begin
+      flows[room_ids[i]].first_offer = cycle + i;
+      offer_miss(room_ids[i], i);
+    end
+    step(60);
+    read_index = send_counter_read(CNT_INSERT_FAILED);
+    while (cycle - offered < 2000)
+      step();
+    inserted = count_inserted(room_ids);
+    first = NEVER;
+    last = 0;
+    foreach (room_ids[i])
+      if (in_table(room_ids[i])) begin
+        first = flows[room_ids[i]].insert_cycle < first ? flows[room_ids[i]].insert_cycle : first;
+        last = flows[room_ids[i]].insert_cycle > last ? flows[room_ids[i]].insert_cycle : last;
+      end
+    mean = inserted > 1 ? real'(last - first) / real'(inserted - 1) : 0.0;
+    note($sformatf("INSERT_FAIL held at host_out for %0d cycles: %0d of %0d room inserts, %0.2f cycles each",
+                   cycle - offered, inserted, room_ids.size(), mean));
+    $display("FIGURE insert_cycles_behind_held_fail %0.2f", mean);
+    if (inserted != room_ids.size())
+      fail($sformatf("%0d of %0d room inserts done while an INSERT_FAIL waited %0d cycles at host_out", inserted,
+                     room_ids.size(), cycle - offered));
+    else if (mean > 4.0)
+      fail($sformatf("room inserts behind a held INSERT_FAIL took %0.2f cycles each", mean));
+    host_out_mode = READY_HIGH;
+    wait_reads(read_index + 1);
+    note($sformatf("INSERT_FAILED read 100 cycles after the report was offered: %0d, %0d before the failure",
+                   read_values[read_index], fails));
+    if (int'(read_values[read_index]) != fails + 1)
+      fail($sformatf("INSERT_FAILED read while its report waited at host_out is %0d, expected %0d",
+                     read_values[read_index], fails + 1));
+    wait_quiet();
+    if (failing[0].failures != 1)
+      fail($sformatf("flow %0d reported failed %0d times", failing[0].id, failing[0].failures));
+    check_learned(room_ids);
+    check_counters(1'b0);
+
+    // Full queue behind the last beat of a report that has left it: the third failure and the inserts
+    // behind it wait for the fourth transfer
+    read_counter(CNT_INSERT_FAILED, value);
+    fails = int'(value);
+    host_out_mode = READY_LOW;
+    failing.push_back(make_flow(bucket, fold));
+    offer_miss(failing[1].id, 0);
+    wait_fail_offered("full queue", offered);
+    host_out_pulses = 3;
+    step(20);
+    for (int i = 0; i < 3; i++) begin
+      failing.push_back(make_flow(bucket, fold));
+      offer_miss(failing[failing.size() - 1].id, 8 * i);
+    end
+    step(200);
+    avoid.delete();
+    avoid.push_back(bucket);
+    foreach (room_ids[i])
+      avoid.push_back(int'(flows[room_ids[i]].b0));
+    room_flows(behind_ids, room, 8, avoid);
+    foreach (behind_ids[i]) begin
+      flows[behind_ids[i]].first_offer = cycle + i;
+      offer_miss(behind_ids[i], i);
+    end
+    step(300);
+    inserted = count_inserted(behind_ids);
+    note($sformatf("INSERT_FAIL queue full: %0d of %0d room inserts behind the third failure", inserted,
+                   behind_ids.size()));
+    if (inserted != 0)
+      fail($sformatf("%0d room inserts passed a failure that found the INSERT_FAIL queue full", inserted));
+    host_out_pulses = 3;
+    step(200);
+    inserted = count_inserted(behind_ids);
+    note($sformatf("3 transfers at host_out: %0d of %0d room inserts behind the third failure", inserted,
+                   behind_ids.size()));
+    if (inserted != 0)
+      fail($sformatf("%0d room inserts passed a full INSERT_FAIL queue after 3 transfers", inserted));
+    host_out_pulses = 1;
+    step(200);
+    inserted = count_inserted(behind_ids);
+    read_index = send_counter_read(CNT_INSERT_FAILED);
+    step(20);
+    note($sformatf("4 transfers at host_out: %0d of %0d room inserts behind the third failure", inserted,
+                   behind_ids.size()));
+    if (inserted != behind_ids.size())
+      fail($sformatf("%0d of %0d room inserts done 200 cycles after the fourth transfer", inserted,
+                     behind_ids.size()));
+    host_out_mode = READY_HIGH;
+    wait_reads(read_index + 1);
+    if (int'(read_values[read_index]) != fails + 4)
+      fail($sformatf("INSERT_FAILED reads %0d with four failures queued or sent, expected %0d",
+                     read_values[read_index], fails + 4));
+    wait_quiet();
+    for (int i = 1; i < 5; i++)
+      if (failing[i].failures != 1)
+        fail($sformatf("flow %0d reported failed %0d times", failing[i].id, failing[i].failures));
+    check_learned(behind_ids);
+    check_counters(1'b0);
+
+    // Core reset with two reports queued and a third failure waiting
+    host_out_mode = READY_LOW;
+    for (int i = 0; i < 3; i++) begin
+      failing.push_back(make_flow(bucket, fold));
+      offer_miss(failing[failing.size() - 1].id, 8 * i);
+    end
+    wait_fail_offered("core reset", offered);
+    step(200);
+    core_reset(RESET_LOW_CYCLES, 1'b0);
+    host_out_mode = READY_HIGH;
+    bring_up();
+    wait_quiet();
+    note($sformatf("%0d INSERT_FAIL packets after a core reset with the queue full", seen_fails));
+    if (seen_fails != 0)
+      fail($sformatf("%0d INSERT_FAIL packets left over from before a core reset", seen_fails));
+    for (int i = 5; i < 8; i++)
+      if (failing[i].failures != 0)
+        fail($sformatf("flow %0d reported failed across a core reset", failing[i].id));
+    check_counters(1'b0);
+  endtask

@@ -32,6 +32,7 @@ runs=(
   "+test=requeue_pair"
   "+test=sw_requeue"
   "+test=sw_fail_race"
+  "+test=fail_queue"
 )
 
 # -----------------------------------------------------------------------------
