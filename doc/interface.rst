@@ -334,6 +334,15 @@ When several packets are ready, RESYNC and RESET_NOTICE go first, then READ_DATA
 EXPIRED in that order; the order between the three kinds is free to the
 testbench.
 
+A failed insert's report enters the INSERT_FAIL queue once every earlier
+insert has queued its commands or its report, so the inserts behind it go on
+while the report waits for ``host_out_ready``. The queue holds 2 reports, the
+one being sent included. A report leaves it when its fourth beat is loaded
+into the output register. A failed insert that finds the queue full waits, and
+the inserts behind it wait too, until the oldest report leaves, which takes at
+most 4 transfers at ``host_out`` besides those of RESYNC, RESET_NOTICE and
+READ_DATA. Its report enters the queue in the next cycle.
+
 6 Registers
 ===========
 

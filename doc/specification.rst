@@ -212,8 +212,8 @@ first, because its single-cycle loop sets the clock.
                                 and reports
    ``fle_cmd_out``              command queue and north port, whole chains,
                                 flush after reset
-   ``fle_host_if``              host packet parser, report builder, discard
-                                after a core reset
+   ``fle_host_if``              host packet parser, EXPIRED and INSERT_FAIL
+                                queues, discard after a core reset
    ``fle_csr``                  configuration fields and statistics counters
    ``fle_epoch``                epoch count in ``core_clk``
    ``fle_ref_tick``             microsecond tick in ``ref_clk``
@@ -451,6 +451,17 @@ same read-modify-write as its valid bit. With no eligible victim left or
 ``kick_limit`` reached, the chain fails. It releases its locks, writes
 nothing, sends no command and reports the record to the host (INSERT_FAIL),
 and the entry is freed.
+
+A failed insert commits in start order like any other. Its commit pushes the
+record and pinned bit into the 2-entry INSERT_FAIL queue of ``fle_host_if``,
+which counts INSERT_FAILED, and frees the context in the same cycle. The
+queue's ready is registered from its count. While the queue is full the
+failed context waits at the commit, and the contexts behind it wait too, until
+the oldest report's fourth beat is loaded into the output register. Two
+entries hold one report being sent and the next failure, because a report
+takes 4 cycles at ``host_out`` while ``host_out_ready`` is high, inserts are
+decided at most once every 4 cycles on average (section 11.2), and only RESYNC,
+RESET_NOTICE and READ_DATA go ahead of INSERT_FAIL.
 
 Because decisions follow the start order, inserts started behind a kick chain
 hold both their locks until the chain ends. When the chain waits for an entry

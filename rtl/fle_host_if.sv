@@ -52,6 +52,8 @@ module fle_host_if
 
   localparam int REPORT_DEPTH = 4;
   localparam int REPORT_BITS  = LOCK_W + 4 + 8;
+  localparam int FAIL_DEPTH   = 2;
+  localparam int FAIL_BITS    = REC_W + 1;
   localparam int RESYNC_BEATS = 4;
 
   // ---------------------------------------------------------------------------
@@ -328,10 +330,71 @@ module fle_host_if
   end
 
   // ---------------------------------------------------------------------------
+  // Failed insert queue
+  // ---------------------------------------------------------------------------
+  // A failed insert is taken while there is room, which frees its context at
+  // once, so the inserts behind it do not wait for host_out_ready. An entry
+  // leaves when its fourth beat is loaded.
+  logic [FAIL_BITS-1:0] fail_entry [FAIL_DEPTH];
+  logic                 fail_write_pointer;
+  logic                 fail_read_pointer;
+  logic [1:0]           fail_count;
+  logic [1:0]           fail_count_next;
+  logic                 fail_push;
+  logic                 fail_pop;
+  logic                 fail_waiting;
+  logic                 fail_head_pinned;
+  logic [REC_W-1:0]     fail_head_record;
+
+  assign fail_push    = fail_valid & fail_ready;
+  assign fail_waiting = (fail_count != 2'd0);
+  assign {fail_head_pinned, fail_head_record} = fail_entry[fail_read_pointer];
+
+  for (genvar entry = 0; entry < FAIL_DEPTH; entry++) begin : g_fail_entry
+    logic                 entry_clk;
+    logic [FAIL_BITS-1:0] stored;
+
+    fle_icg u_fail_gate (
+      .clk         (clk),
+      .enable      ((fail_push & (fail_write_pointer == 1'(entry))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {fail_pinned, fail_record};
+    end
+
+    assign fail_entry[entry] = stored;
+  end
+
+  always_comb begin
+    fail_count_next = fail_count;
+    if (fail_push && !fail_pop)
+      fail_count_next = fail_count + 2'd1;
+    else if (fail_pop && !fail_push)
+      fail_count_next = fail_count - 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_write_pointer <= 1'b0;
+      fail_read_pointer  <= 1'b0;
+      fail_count         <= '0;
+      fail_ready         <= 1'b0;
+    end else begin
+      if (fail_push)
+        fail_write_pointer <= ~fail_write_pointer;
+      if (fail_pop)
+        fail_read_pointer <= ~fail_read_pointer;
+      fail_count <= fail_count_next;
+      fail_ready <= (fail_count_next != FAIL_DEPTH[1:0]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Output arbiter
   // ---------------------------------------------------------------------------
-  // INSERT_FAIL beats are read from fail_record while fail_valid is held, and
-  // fail_ready pulses once the fourth beat is loaded.
   logic       load;
   logic [2:0] reset_beats;
   logic       notice_pending;
@@ -351,11 +414,12 @@ module fle_host_if
   assign select_fail_next  = fail_open;
   assign select_notice     = ~fail_open & notice_pending;
   assign select_read       = ~fail_open & ~notice_pending & read_pending;
-  assign select_fail_start = ~fail_open & ~notice_pending & ~read_pending & fail_valid & ~fail_ready;
-  assign select_report     = ~fail_open & ~notice_pending & ~read_pending & ~(fail_valid & ~fail_ready) & report_waiting;
+  assign select_fail_start = ~fail_open & ~notice_pending & ~read_pending & fail_waiting;
+  assign select_report     = ~fail_open & ~notice_pending & ~read_pending & ~fail_waiting & report_waiting;
   assign select_fail       = select_fail_next | select_fail_start;
   assign select_any        = select_fail | select_notice | select_read | select_report;
   assign report_pop        = load & select_report;
+  assign fail_pop          = load & select_fail & (fail_beat_select == 2'd3);
   assign fail_beat_select  = fail_open ? fail_beat : 2'd0;
 
   // Resync and reset notice
@@ -387,11 +451,9 @@ module fle_host_if
   // Failed insert beats
   always_ff @(posedge clk) begin
     if (rst) begin
-      fail_open  <= 1'b0;
-      fail_beat  <= '0;
-      fail_ready <= 1'b0;
+      fail_open <= 1'b0;
+      fail_beat <= '0;
     end else begin
-      fail_ready <= load & fail_open & (fail_beat == 2'd3);
       if (load && select_fail) begin
         fail_beat <= fail_beat_select + 2'd1;
         fail_open <= (fail_beat_select != 2'd3);
@@ -409,10 +471,10 @@ module fle_host_if
 
   always_comb begin
     case (fail_beat_select)
-      2'd0:    fail_data = {PKT_INSERT_FAIL, 7'd0, fail_pinned, fail_record[239:192]};
-      2'd1:    fail_data = fail_record[191:128];
-      2'd2:    fail_data = fail_record[127:64];
-      default: fail_data = fail_record[63:0];
+      2'd0:    fail_data = {PKT_INSERT_FAIL, 7'd0, fail_head_pinned, fail_head_record[239:192]};
+      2'd1:    fail_data = fail_head_record[191:128];
+      2'd2:    fail_data = fail_head_record[127:64];
+      default: fail_data = fail_head_record[63:0];
     endcase
   end
 
