@@ -36,6 +36,7 @@ runs=(
   "+test=deferred_count"
   "+test=deferred_stamps"
   "+test=chain_hits"
+  "+test=fail_queue"
 )
 
 # -----------------------------------------------------------------------------
