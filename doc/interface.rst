@@ -448,7 +448,8 @@ pinned slot never expires (section 9.2). The sweep clears
 expired slots, sends one DELETE per bucket and one EXPIRED report. A bucket
 that it cannot lock, or whose delete cannot be queued, is counted in
 SCAN_DEFERRED and visited again by the next sweep. A deferred slot's stamp is
-set to the expiry boundary, so that its age does not wrap.
+set to the expiry boundary at the latest by the first sweep that finds its age
+at 128 or more, so that its age does not wrap.
 
 An inserted flow gets the current epoch as its stamp. A moved flow keeps its
 stamp. A hit sets the stamp to the current epoch. A hit to a moved flow's old

@@ -518,28 +518,31 @@ in parallel, one row counter per bank, without locks. The bank compares the 16
 lanes of each row and returns a lane as expired when it is valid and the
 current epoch minus its stamp, modulo 256, is at least ``idle_timeout``. In
 revision eco2 a pinned lane is never expired (section 12.2). The
-scanner read is granted at least once every 6 cycles in each bank, because the
-bank forces it over hits and inserter reads once it has waited 5 cycles. The
-sweep read is also a read-modify-write of the stamp row. It sets the stamp of
-every expired slot that is older than the expiry boundary (epoch minus
-``idle_timeout``) to that boundary, so that a slot that the sweep leaves, for
-any reason, cannot wrap before a later sweep reads it again.
+scanner read is granted at least once every 6 cycles in each bank while no
+stamp rewrite waits, because the bank forces it over hits and inserter reads
+once it has waited 5 cycles. The sweep read is a plain read. When it finds an
+expired slot aged 128 epochs or more, the bank queues the row in a 4-entry
+rewrite queue and then makes a read-modify-write of it that sets the stamp of
+every expired slot older than the expiry boundary (epoch minus
+``idle_timeout``) to that boundary. A slot that the sweep leaves, for any
+reason, is read again by a later sweep long before its age wraps, so it cannot
+turn current.
 
 For a bucket with an expired slot the scanner takes one of its four locks. The
-bank then repeats the read-modify-write under that lock at the inserter's
-priority and changes only slots that are still valid and still expired. When
-the 2-entry delete queue has room the slots are cleared. When it is full their
-stamps are rewritten to the expiry boundary. Only after that write, and
-once the lock is ``hold_lead`` cycles old, is one DELETE (bucket and 4-slot
-mask) queued, together with an EXPIRED report. A clear that changed nothing
-releases its lock at once.
+bank then makes a read-modify-write of the row under that lock at the
+inserter's priority and changes only slots that are still valid and still
+expired. When the 2-entry delete queue has room the slots are cleared. When it
+is full their stamps are rewritten to the expiry boundary. Only after that
+write, and once the lock is ``hold_lead`` cycles old, is one DELETE (bucket
+and 4-slot mask) queued, together with an EXPIRED report. A clear that changed
+nothing releases its lock at once.
 
-The sweep never waits. A bucket that finds no free scanner lock or a full
-delete queue, or that is still untried when the answer for the bank's next row
-arrives, is left for the next sweep. Up to 21 buckets can be left in one cycle.
-Their sum is registered and added to SCAN_DEFERRED in the next cycle, so a
-READ counts every bucket left two or more cycles before it executes. A report
-that finds the report queue full is dropped and counted.
+The sweep never waits for a bucket. A bucket that finds no free scanner lock
+or a full delete queue, or that is still untried when the answer for the
+bank's next row arrives, is left for the next sweep. Up to 21 buckets can be
+left in one cycle. Their sum is registered and added to SCAN_DEFERRED in the
+next cycle, so a READ counts every bucket left two or more cycles before it
+executes. A report that finds the report queue full is dropped and counted.
 
 6.5 Hits
 --------
@@ -560,7 +563,7 @@ Other hits join a per-bank 8-entry queue that merges hits to one row into one
 {row, lane mask}. A queue entry is served by a stamp read-modify-write that
 writes the current epoch into its masked lanes, and the write is skipped when
 every masked lane already holds it. Queued hits to a row also ride along any
-insert or scanner read-modify-write of that row. A hit that finds all eight
+insert write or scanner clear of that row. A hit that finds all eight
 entries in use takes the entry that is served in that cycle, and is dropped
 and counted only when none is served. Hits are ignored until the bank has
 cleared its macros after reset.
@@ -583,11 +586,11 @@ Each bank has one arbiter for the shadow macro and one for the stamp macro.
 Inserter reads and writes and the scanner's locked clears have the first
 priority. The scanner's sweep read is forced after 5 cycles of waiting, and no
 read-modify-write is started when it has waited 2 cycles, because its write
-would fall in the cycle of the forced read. Because the sweep read writes
-stamps back, it waits like the other requests while a read-modify-write of its
-row is in the access or capture stage, and from its second cycle of waiting no
-read-modify-write of its row is started, so that the forced read finds the row
-free. Hits take the stamp macro in the cycles left.
+would fall in the cycle of the forced read. A queued stamp rewrite goes before
+all of them. It waits like the other read-modify-writes while one of its row is
+in the access or capture stage, and the sweep read is not requested until the
+rewrite queue is empty, so a rewrite never meets a forced read. Hits take the
+stamp macro in the cycles left.
 
 When six or more of the eight hit queue entries are in use, the hits take
 every second cycle ahead of inserter reads and writes and scanner clears. A

@@ -104,6 +104,7 @@ module fle_bank
   logic                        access_scan_read;
   logic                        access_insert_write;
   logic                        access_scan_clear;
+  logic                        access_rewrite;
   logic                        access_hit;
   logic [7:0]                  access_row;
   logic [3:0]                  access_lane;
@@ -118,6 +119,7 @@ module fle_bank
   logic                        capture_scan_read;
   logic                        capture_insert_write;
   logic                        capture_scan_clear;
+  logic                        capture_rewrite;
   logic                        capture_hit;
   logic [7:0]                  capture_row;
   logic [3:0]                  capture_lane;
@@ -132,6 +134,7 @@ module fle_bank
   logic                        merge_scan_read;
   logic                        merge_insert_write;
   logic                        merge_scan_clear;
+  logic                        merge_rewrite;
   logic                        merge_hit;
   logic [7:0]                  merge_row;
   logic [3:0]                  merge_lane;
@@ -141,6 +144,7 @@ module fle_bank
   logic                        merge_defer;
   logic [LANES-1:0]            merge_hits;
   logic [LANES-1:0]            merge_expired;
+  logic [LANES-1:0]            merge_at_risk;
 
   logic                        access_rmw;
   logic                        capture_rmw;
@@ -152,8 +156,8 @@ module fle_bank
   logic [LANES-1:0]            clear_lanes;
   logic [LANES-1:0]            insert_lane;
 
-  assign access_rmw  = access_insert_write | access_scan_clear | access_hit | access_scan_read;
-  assign capture_rmw = capture_insert_write | capture_scan_clear | capture_hit | capture_scan_read;
+  assign access_rmw  = access_insert_write | access_scan_clear | access_rewrite | access_hit;
+  assign capture_rmw = capture_insert_write | capture_scan_clear | capture_rewrite | capture_hit;
 
   // ---------------------------------------------------------------------------
   // Stamped-flow filter
@@ -334,14 +338,12 @@ module fle_bank
   logic [QUEUE_ENTRIES-1:0]           queue_pick;
   logic [$clog2(QUEUE_ENTRIES)-1:0]   queue_turn;
   logic [$clog2(QUEUE_ENTRIES)-1:0]   queue_pick_index;
-  logic                               scan_row_hold;
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_ENTRIES; entry++)
       queue_eligible[entry] = queue_valid[entry] &
                               ~(access_rmw & (queue_row[entry] == access_row)) &
-                              ~(capture_rmw & (queue_row[entry] == capture_row)) &
-                              ~(scan_row_hold & (queue_row[entry] == scan_read_row));
+                              ~(capture_rmw & (queue_row[entry] == capture_row));
   end
 
   assign queue_upper = queue_eligible & ~((QUEUE_ENTRIES'(1) << queue_turn) - 1'b1);
@@ -385,6 +387,48 @@ module fle_bank
   end
 
   // ---------------------------------------------------------------------------
+  // Stamp rewrites
+  // ---------------------------------------------------------------------------
+  // A sweep read that finds an expired slot aged 128 epochs or more queues its
+  // row for a read-modify-write that sets the expired stamps to the expiry
+  // boundary. The scanner read waits while a row is queued, and at most three
+  // sweep reads are behind the one that queued it, so four entries are enough.
+  localparam int REWRITE_ENTRIES = 4;
+
+  logic [REWRITE_ENTRIES-1:0][7:0]    rewrite_row;
+  logic [$clog2(REWRITE_ENTRIES)-1:0] rewrite_head;
+  logic [$clog2(REWRITE_ENTRIES)-1:0] rewrite_tail;
+  logic [$clog2(REWRITE_ENTRIES):0]   rewrite_count;
+  logic                               rewrite_push;
+  logic                               rewrite_waiting;
+  logic                               grant_rewrite;
+
+  assign rewrite_push    = merge_scan_read & (|(merge_expired & merge_at_risk));
+  assign rewrite_waiting = rewrite_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewrite_head  <= '0;
+      rewrite_tail  <= '0;
+      rewrite_count <= '0;
+    end else begin
+      if (rewrite_push)
+        rewrite_tail <= rewrite_tail + 1'b1;
+      if (grant_rewrite)
+        rewrite_head <= rewrite_head + 1'b1;
+      if (rewrite_push && !grant_rewrite)
+        rewrite_count <= rewrite_count + 1'b1;
+      else if (grant_rewrite && !rewrite_push)
+        rewrite_count <= rewrite_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewrite_push)
+      rewrite_row[rewrite_tail] <= merge_row;
+  end
+
+  // ---------------------------------------------------------------------------
   // Arbiters
   // ---------------------------------------------------------------------------
   // A macro is taken in the next cycle when the merge stage writes it back.
@@ -398,9 +442,8 @@ module fle_bank
   assign both_free   = shadow_free & stamp_free;
 
   // A read of a row whose read-modify-write is in the access or capture stage
-  // would miss that write, so the request waits. The scanner read waits too,
-  // because it writes expired stamps back, and scan_row_hold leaves no such
-  // write in its row by the cycle it is forced.
+  // would miss that write, so the request waits. Scanner reads skip the check to
+  // keep their forced slot, because the locked clear reads the row again.
   function automatic logic row_busy(input logic [7:0] row,
                                     input logic       access_busy,
                                     input logic [7:0] access_at,
@@ -412,29 +455,25 @@ module fle_bank
   logic ins_read_conflict;
   logic ins_write_conflict;
   logic scan_clear_conflict;
-  logic scan_read_conflict;
+  logic rewrite_conflict;
 
   assign ins_read_conflict   = row_busy(ins_read_row, access_rmw, access_row, capture_rmw, capture_row);
   assign ins_write_conflict  = row_busy(ins_write_row, access_rmw, access_row, capture_rmw, capture_row);
   assign scan_clear_conflict = row_busy(scan_clear_row, access_rmw, access_row, capture_rmw, capture_row);
-  assign scan_read_conflict  = row_busy(scan_read_row, access_rmw, access_row, capture_rmw, capture_row);
+  assign rewrite_conflict    = row_busy(rewrite_row[rewrite_head], access_rmw, access_row, capture_rmw, capture_row);
 
   // Scanner wait count. A read-modify-write started when the scanner has waited
   // two cycles would write back in the cycle of the forced scanner read, so none
-  // is started then. One of the scanner's row started later would still be in
-  // its access or capture stage then, so none of that row is started from the
-  // second cycle of waiting. The scanner read stays requested until granted.
+  // is started then. While rewrites wait the scanner read is not requested and
+  // its count restarts, so a rewrite never meets a forced read.
+  logic       scan_request;
   logic [2:0] scan_wait;
   logic       scan_forced;
   logic       rmw_hold;
-  logic       ins_write_held;
-  logic       scan_clear_held;
 
-  assign scan_forced     = scan_read & (scan_wait == 3'd5);
-  assign rmw_hold        = scan_read & (scan_wait == 3'd2);
-  assign scan_row_hold   = scan_wait >= 3'd2;
-  assign ins_write_held  = scan_row_hold & (ins_write_row == scan_read_row);
-  assign scan_clear_held = scan_row_hold & (scan_clear_row == scan_read_row);
+  assign scan_request = scan_read & ~rewrite_waiting;
+  assign scan_forced  = scan_request & (scan_wait == 3'd5);
+  assign rmw_hold     = scan_request & (scan_wait == 3'd2);
 
   // A crowded hit queue takes every second cycle from the inserter and the
   // scanner's clears. Without it a sweep start, an insert burst and the first
@@ -456,36 +495,38 @@ module fle_bank
 
   assign hit_first = queue_crowded & hit_turn;
 
-  // Fixed priority below a forced scanner read
+  // A waiting rewrite goes first, then fixed priority below a forced scanner read
   logic grant_insert_read;
   logic grant_insert_write;
   logic grant_scan_clear;
   logic grant_scan_read;
   logic grant_joint;
 
-  assign ins_read_ready     = accept & both_free & ~ins_read_conflict & ~scan_forced & ~hit_first;
+  assign grant_rewrite      = accept & rewrite_waiting & both_free & ~rewrite_conflict;
+
+  assign ins_read_ready     = accept & both_free & ~ins_read_conflict & ~scan_forced & ~hit_first & ~grant_rewrite;
   assign grant_insert_read  = ins_read & ins_read_ready;
 
-  assign ins_write_ready    = accept & both_free & ~ins_write_conflict & ~ins_write_held & ~rmw_hold &
-                              ~scan_forced & ~hit_first & ~grant_insert_read;
+  assign ins_write_ready    = accept & both_free & ~ins_write_conflict & ~rmw_hold & ~scan_forced & ~hit_first &
+                              ~grant_rewrite & ~grant_insert_read;
   assign grant_insert_write = ins_write & ins_write_ready;
 
-  assign scan_clear_ready   = accept & both_free & ~scan_clear_conflict & ~scan_clear_held & ~rmw_hold &
-                              ~scan_forced & ~hit_first & ~grant_insert_read & ~grant_insert_write;
+  assign scan_clear_ready   = accept & both_free & ~scan_clear_conflict & ~rmw_hold & ~scan_forced & ~hit_first &
+                              ~grant_rewrite & ~grant_insert_read & ~grant_insert_write;
   assign grant_scan_clear   = scan_clear & scan_clear_ready;
 
-  assign grant_hit          = accept & (|queue_eligible) & stamp_free & ~rmw_hold & ~scan_forced &
+  assign grant_hit          = accept & (|queue_eligible) & stamp_free & ~rmw_hold & ~scan_forced & ~grant_rewrite &
                               ~grant_insert_read & ~grant_insert_write & ~grant_scan_clear;
 
-  assign scan_read_ready    = accept & both_free &
-                              (scan_forced | (~scan_read_conflict &
-                                              ~(grant_insert_read | grant_insert_write | grant_scan_clear | grant_hit)));
+  assign scan_read_ready    = accept & both_free & ~rewrite_waiting &
+                              (scan_forced | ~(grant_insert_read | grant_insert_write | grant_scan_clear | grant_hit));
   assign grant_scan_read    = scan_read & scan_read_ready;
 
-  assign grant_joint        = grant_insert_read | grant_insert_write | grant_scan_clear | grant_scan_read;
+  assign grant_joint        = grant_insert_read | grant_insert_write | grant_scan_clear | grant_scan_read |
+                              grant_rewrite;
 
   always_ff @(posedge clk) begin
-    if (rst || !scan_read || grant_scan_read)
+    if (rst || !scan_request || grant_scan_read)
       scan_wait <= '0;
     else
       scan_wait <= scan_wait + 3'd1;
@@ -502,6 +543,7 @@ module fle_bank
                        ({8{grant_insert_write}} & ins_write_row)  |
                        ({8{grant_scan_clear}}   & scan_clear_row) |
                        ({8{grant_scan_read}}    & scan_read_row)  |
+                       ({8{grant_rewrite}}      & rewrite_row[rewrite_head]) |
                        ({8{~grant_joint}}       & served_row);
 
   always_ff @(posedge clk) begin
@@ -593,12 +635,14 @@ module fle_bank
       access_scan_read    <= 1'b0;
       access_insert_write <= 1'b0;
       access_scan_clear   <= 1'b0;
+      access_rewrite      <= 1'b0;
       access_hit          <= 1'b0;
     end else begin
       access_insert_read  <= grant_insert_read;
       access_scan_read    <= grant_scan_read;
       access_insert_write <= grant_insert_write;
       access_scan_clear   <= grant_scan_clear;
+      access_rewrite      <= grant_rewrite;
       access_hit          <= grant_hit;
     end
   end
@@ -627,12 +671,14 @@ module fle_bank
       capture_scan_read    <= 1'b0;
       capture_insert_write <= 1'b0;
       capture_scan_clear   <= 1'b0;
+      capture_rewrite      <= 1'b0;
       capture_hit          <= 1'b0;
     end else begin
       capture_insert_read  <= access_insert_read;
       capture_scan_read    <= access_scan_read;
       capture_insert_write <= access_insert_write;
       capture_scan_clear   <= access_scan_clear;
+      capture_rewrite      <= access_rewrite;
       capture_hit          <= access_hit;
     end
   end
@@ -647,18 +693,23 @@ module fle_bank
     capture_hits  <= access_hit ? access_hits : absorbed_hits;
   end
 
-  // Age compare on the macro outputs, one lane per slot
-  logic [LANES-1:0] lane_expired;
+  // Age compare on the macro outputs, one lane per slot. An age of 128 or
+  // more is half way to the wrap, where an expired slot would turn current.
+  logic [LANES-1:0][STAMP_W-1:0] lane_age;
+  logic [LANES-1:0]              lane_expired;
+  logic [LANES-1:0]              lane_at_risk;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_expired[lane] = shadow_read_data[SLOT_W*lane + SLOT_VALID] &
-                           ((epoch - stamp_read_data[STAMP_W*lane +: STAMP_W]) >= {1'b0, cfg_idle_timeout});
+      lane_age[lane]     = epoch - stamp_read_data[STAMP_W*lane +: STAMP_W];
+      lane_expired[lane] = shadow_read_data[SLOT_W*lane + SLOT_VALID] & (lane_age[lane] >= {1'b0, cfg_idle_timeout});
+      lane_at_risk[lane] = lane_age[lane][STAMP_W-1];
     end
   end
 
   always_ff @(posedge clk) begin
     merge_expired <= lane_expired;
+    merge_at_risk <= lane_at_risk;
   end
 
   // Expired lanes whose stamp is not yet the expiry boundary, against the
@@ -690,7 +741,7 @@ module fle_bank
   logic [127:0] stamp_read_word;
 
   assign shadow_read_load = capture_insert_read | capture_insert_write | capture_scan_clear;
-  assign stamp_read_load  = shadow_read_load | capture_hit | capture_scan_read;
+  assign stamp_read_load  = shadow_read_load | capture_hit | capture_rewrite;
 
   fle_icg u_shadow_read_gate (
     .clk         (clk),
@@ -723,12 +774,14 @@ module fle_bank
       merge_scan_read    <= 1'b0;
       merge_insert_write <= 1'b0;
       merge_scan_clear   <= 1'b0;
+      merge_rewrite      <= 1'b0;
       merge_hit          <= 1'b0;
     end else begin
       merge_insert_read  <= capture_insert_read;
       merge_scan_read    <= capture_scan_read;
       merge_insert_write <= capture_insert_write;
       merge_scan_clear   <= capture_scan_clear;
+      merge_rewrite      <= capture_rewrite;
       merge_hit          <= capture_hit;
     end
   end
@@ -766,9 +819,9 @@ module fle_bank
     end
   end
 
-  // The sweep read sets every expired stamp past the boundary to it, so that
-  // a slot left for a later sweep cannot wrap whatever the reason it is left
-  assign boundary_lanes = merge_scan_read ? (merge_expired & ~merge_at_boundary) : '0;
+  // The rewrite sets every expired stamp past the boundary to it, so that a
+  // slot left for a later sweep cannot wrap whatever the reason it is left
+  assign boundary_lanes = merge_rewrite ? (merge_expired & ~merge_at_boundary) : '0;
 
   assign clear_result = clear_lanes[{merge_lane[3:2], 2'b00} +: 4];
   assign hits_stale   = |(hits_applied & ~stamp_current);
@@ -824,12 +877,12 @@ module fle_bank
   // Checks
   // ---------------------------------------------------------------------------
   // One read or one write of each macro per cycle
-  logic [4:0] grants;
+  logic [5:0] grants;
 
-  assign grants = {grant_insert_read, grant_insert_write, grant_scan_clear, grant_scan_read, grant_hit};
+  assign grants = {grant_insert_read, grant_insert_write, grant_scan_clear, grant_scan_read, grant_rewrite, grant_hit};
 
   assert property (@(posedge clk) disable iff (rst)
-    (grants & (grants - 5'd1)) == 5'd0);
+    (grants & (grants - 6'd1)) == 6'd0);
   assert property (@(posedge clk) disable iff (rst)
     !(shadow_write_needed && (grant_joint)));
   assert property (@(posedge clk) disable iff (rst)
@@ -837,6 +890,6 @@ module fle_bank
   assert property (@(posedge clk) disable iff (rst)
     scan_wait <= 3'd5);
   assert property (@(posedge clk) disable iff (rst)
-    !(grant_scan_read && scan_read_conflict));
+    !(rewrite_push && (rewrite_count == REWRITE_ENTRIES) && !grant_rewrite));
 
 endmodule
