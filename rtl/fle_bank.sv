@@ -890,6 +890,6 @@ module fle_bank
   assert property (@(posedge clk) disable iff (rst)
     scan_wait <= 3'd5);
   assert property (@(posedge clk) disable iff (rst)
-    !(rewrite_push && (rewrite_count == REWRITE_ENTRIES) && !grant_rewrite));
+    !(rewrite_push && (rewrite_count == 3'(REWRITE_ENTRIES)) && !grant_rewrite));
 
 endmodule
