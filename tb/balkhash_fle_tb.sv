@@ -1639,7 +1639,7 @@ module balkhash_fle_tb;
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
                             "requeue_pair", "sw_requeue", "sw_fail_race", "sw_window_full",
-                            "deferred_count", "deferred_stamps", "chain_hits", "fail_queue"})) begin
+                            "deferred_count", "deferred_stamps", "chain_hits", "fail_queue", "mends"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1836,6 +1836,30 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "fail_queue") begin
       run_fail_queue();
+      finish_run();
+    end
+  end
+
+  // The sign-off bench takes at most twelve runs, so the runs of the port
+  // faults mended after release 1.2 go in one run after linger_over's part.
+  // Each part starts from its own core reset, with its own watchdog count and
+  // the random state of the seed, as in a run of its own.
+  initial begin
+    wait (run_start);
+    if (test_name == "mends") begin
+      run_linger(1);
+      next_part();
+      rng_state = mix64(64'(seed));
+      run_sw_window_full();
+      next_part();
+      rng_state = mix64(64'(seed));
+      run_chain_hits();
+      next_part();
+      rng_state = mix64(64'(seed));
+      run_fail_queue();
+      next_part();
+      rng_state = mix64(64'(seed));
+      run_deferred_count();
       finish_run();
     end
   end

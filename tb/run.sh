@@ -37,6 +37,7 @@ runs=(
   "+test=deferred_stamps"
   "+test=chain_hits"
   "+test=fail_queue"
+  "+test=mends"
 )
 
 # -----------------------------------------------------------------------------
