@@ -68,7 +68,7 @@
       "+test=coalesce",
       "+test=sw_merge",
       "+test=linger",
-      "+test=linger_over",
+      "+test=mends",
       "+test=kicks",
       "+test=expiry_race",
       "+test=random_ready +seed=7"
