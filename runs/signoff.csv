@@ -1,42 +1,43 @@
 name,figure,value
 balkhash_fle,bench_edge_probe_changes_off_edge,0
-balkhash_fle,bench_expiry_late_epochs,7.7
+balkhash_fle,bench_expiry_late_epochs,9.3
 balkhash_fle,bench_flood_miss_gap_cycles,1
 balkhash_fle,bench_flood_software_miss_gap_cycles,2
 balkhash_fle,bench_hit_drops,0
 balkhash_fle,bench_hold_clear_after_flush_cycles,5
 balkhash_fle,bench_hold_latency_cycles,3
-balkhash_fle,bench_insert_cycles,3.65
+balkhash_fle,bench_insert_cycles,3.66
+balkhash_fle,bench_insert_cycles_behind_held_fail,3.47
 balkhash_fle,bench_insert_cycles_lock20,3.85
-balkhash_fle,bench_insert_cycles_room_all_pairs,3.86
-balkhash_fle,bench_insert_cycles_room_between_chains,3.92
-balkhash_fle,bench_insert_cycles_room_kick10,3.86
+balkhash_fle,bench_insert_cycles_room_all_pairs,4.01
+balkhash_fle,bench_insert_cycles_room_between_chains,3.96
+balkhash_fle,bench_insert_cycles_room_kick10,3.87
 balkhash_fle,bench_linger_double_inserts,0
 balkhash_fle,bench_longest_chain_moves,10
 balkhash_fle,bench_miss_gap_cycles,1
-balkhash_fle,bench_mixed_moves,11
+balkhash_fle,bench_mixed_moves,18
 balkhash_fle,bench_nearly_full_table_pct,82.4
-balkhash_fle,bench_reset_low_shortest_ns,4.186
-balkhash_fle,bench_reset_window_transfers,19
-balkhash_fle,bench_stamp_overload_drop_pct,19.1
+balkhash_fle,bench_reset_low_shortest_ns,4.104
+balkhash_fle,bench_reset_window_transfers,18
+balkhash_fle,bench_stamp_overload_drop_pct,18.7
 balkhash_fle,bench_stamp_repeated_drop_pct,0
 balkhash_fle,bench_storm_insert_cycles,9.55
-balkhash_fle,bench_storm_sweep_cycles,1292
-balkhash_fle,bench_sweep_cycles,1520
+balkhash_fle,bench_storm_sweep_cycles,1301
+balkhash_fle,bench_sweep_cycles,1518
 balkhash_fle,bench_sweep_half_expired_cycles,1539
-balkhash_fle,cell_area_um2,17959.3
+balkhash_fle,cell_area_um2,18836.3
 balkhash_fle,core_area_um2,73373.2
 balkhash_fle,die_area_um2,75802
-balkhash_fle,excepted_endpoints,10558
+balkhash_fle,excepted_endpoints,10654
 balkhash_fle,exceptions,8
-balkhash_fle,hold_slack_ns,0.010953
+balkhash_fle,hold_slack_ns,0.011696
 balkhash_fle,max_delays_ns,11.176
 balkhash_fle,period_ns,1.176
-balkhash_fle,power_mw,105.076
-balkhash_fle,setup_slack_ns,0.075773
-balkhash_fle,synth_cells,86703
-balkhash_fle,timed_endpoints,100630
-balkhash_fle,wire_length_um,918796
+balkhash_fle,power_mw,106.076
+balkhash_fle,setup_slack_ns,0.060454
+balkhash_fle,synth_cells,93873
+balkhash_fle,timed_endpoints,104837
+balkhash_fle,wire_length_um,932109
 balkhash_fle-eco1,bench_edge_probe_changes_off_edge,0
 balkhash_fle-eco1,bench_expiry_late_epochs,7.7
 balkhash_fle-eco1,bench_flood_miss_gap_cycles,1
