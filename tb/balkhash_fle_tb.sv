@@ -1639,7 +1639,8 @@ module balkhash_fle_tb;
     if (!(test_name inside {"workload", "resets", "reset_timing", "stamps", "sweeps", "coalesce", "sw_merge",
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
                             "requeue_pair", "sw_requeue", "sw_fail_race", "sw_window_full",
-                            "deferred_count", "deferred_stamps", "chain_hits", "fail_queue", "mends"})) begin
+                            "deferred_count", "deferred_stamps", "chain_hits", "fail_queue", "mends",
+                            "abort_others"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1748,6 +1749,8 @@ module balkhash_fle_tb;
       run_moved_hit();
       next_part();
       run_hit_read();
+      next_part();
+      run_abort_others();
       finish_run();
     end
   end
@@ -1836,6 +1839,14 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "fail_queue") begin
       run_fail_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "abort_others") begin
+      run_abort_others();
       finish_run();
     end
   end

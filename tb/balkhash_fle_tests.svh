@@ -4427,3 +4427,70 @@
         fail($sformatf("flow %0d reported failed across a core reset", failing[i].id));
     check_counters(1'b0);
   endtask
+
+  // ===========================================================================
+  // A failed insert among inserts that hold locks
+  // ===========================================================================
+  // Two flows of a full pair fail at KICK_LIMIT 0 in a stream of 24 room inserts, one miss a cycle
+  // (26 misses, within the window of 32 entries), so that inserts ahead of it hold locks that wait for their release and inserts behind it
+  // take theirs. The failure drops only its own locks: every room insert is released in turn, and with
+  // LINGER 0 its entry is free at once. After a drain sweep has deleted them, a miss of each room flow
+  // must insert it again; an entry that was never released would take the miss and leave the flow out.
+  task automatic run_abort_others();
+    int      pair[$];
+    int      room_ids[$];
+    int      avoid[$];
+    bit      room[int];
+    fle_flow probe;
+    fle_flow failing[$];
+    int      bucket;
+    int      fold;
+    int      relearned;
+
+    max_cycles = 60000;
+    power_on();
+    configure(2, 120);
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_LINGER, 0);
+    probe = fresh_flow();
+    bucket = int'(probe.b0);
+    fold = 1 + pick(2047);
+    while (!pair_empty(bucket, bucket ^ fold))
+      fold = 1 + pick(2047);
+    fill_pair(bucket, fold, pair);
+    write_register(REG_KICK_LIMIT, 0);
+    wait_quiet();
+
+    avoid.push_back(bucket);
+    room_flows(room_ids, room, 24, avoid);
+    for (int i = 0; i < 2; i++)
+      failing.push_back(make_flow(bucket, fold));
+    foreach (room_ids[i]) begin
+      offer_miss(room_ids[i], i);
+      if (i % 12 == 8)
+        offer_miss(failing[i / 12].id, i);
+    end
+    wait_quiet();
+    foreach (failing[i])
+      if (failing[i].failures != 1)
+        fail($sformatf("failed insert among room inserts: flow %0d reported failed %0d times", failing[i].id,
+                       failing[i].failures));
+    check_learned(room_ids);
+
+    drain();
+    if (count_inserted(room_ids) != 0)
+      fail($sformatf("failed insert among room inserts: %0d room flows left after the drain",
+                     count_inserted(room_ids)));
+    write_register(REG_IDLE_TIMEOUT, 120);
+    write_register(REG_SCAN_CTRL, 0);
+    foreach (room_ids[i])
+      offer_miss(room_ids[i], i);
+    wait_quiet();
+    relearned = count_inserted(room_ids);
+    note($sformatf("failed inserts among room inserts: %0d failures, %0d of %0d room flows inserted again after the drain",
+                   failing.size(), relearned, room_ids.size()));
+    if (relearned != room_ids.size())
+      fail($sformatf("failed inserts among room inserts: %0d of %0d room flows not inserted again after the drain",
+                     room_ids.size() - relearned, room_ids.size()));
+    check_counters(1'b0);
+  endtask

@@ -38,6 +38,7 @@ runs=(
   "+test=chain_hits"
   "+test=fail_queue"
   "+test=mends"
+  "+test=abort_others"
 )
 
 # -----------------------------------------------------------------------------
