@@ -146,6 +146,13 @@ mutant_proofs: $(addprefix mutant_proof_,$(MUTANT_PROOFS))
 $(addprefix mutant_proof_,$(MUTANT_PROOFS) hold_gate): mutant_proof_%:
 	$(PYTHON) tests/formal/mutant_miter.py $* --out build/formal/$*
 
+# Survivors 1 and 3 of the sign-off draw: the cycles, over every bench run,
+# in which each mutated expression would differ from the RTL, beside a
+# companion condition that the bench reaches (counts only; not in make test)
+.PHONY: mutant_reach
+mutant_reach:
+	$(PYTHON) tests/formal/mutant_reach.py build/mutant_reach
+
 # Mutant 0's proof must fail on a unit that reads a slot's mask in a fourth
 # place, and on one whose slots turn invalid as their check starts, so that
 # the requeue register may load the mask of an empty slot
