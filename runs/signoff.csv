@@ -39,87 +39,89 @@ balkhash_fle,synth_cells,93873
 balkhash_fle,timed_endpoints,104837
 balkhash_fle,wire_length_um,932109
 balkhash_fle-eco1,bench_edge_probe_changes_off_edge,0
-balkhash_fle-eco1,bench_expiry_late_epochs,7.7
+balkhash_fle-eco1,bench_expiry_late_epochs,9.3
 balkhash_fle-eco1,bench_flood_miss_gap_cycles,1
 balkhash_fle-eco1,bench_flood_software_miss_gap_cycles,2
 balkhash_fle-eco1,bench_hit_drops,0
 balkhash_fle-eco1,bench_hold_clear_after_flush_cycles,5
 balkhash_fle-eco1,bench_hold_latency_cycles,3
-balkhash_fle-eco1,bench_insert_cycles,3.65
+balkhash_fle-eco1,bench_insert_cycles,3.66
+balkhash_fle-eco1,bench_insert_cycles_behind_held_fail,3.47
 balkhash_fle-eco1,bench_insert_cycles_lock20,3.85
-balkhash_fle-eco1,bench_insert_cycles_room_all_pairs,3.86
-balkhash_fle-eco1,bench_insert_cycles_room_between_chains,3.92
-balkhash_fle-eco1,bench_insert_cycles_room_kick10,3.86
+balkhash_fle-eco1,bench_insert_cycles_room_all_pairs,4.01
+balkhash_fle-eco1,bench_insert_cycles_room_between_chains,3.96
+balkhash_fle-eco1,bench_insert_cycles_room_kick10,3.87
 balkhash_fle-eco1,bench_linger_double_inserts,0
 balkhash_fle-eco1,bench_longest_chain_moves,10
 balkhash_fle-eco1,bench_miss_gap_cycles,1
-balkhash_fle-eco1,bench_mixed_moves,11
+balkhash_fle-eco1,bench_mixed_moves,18
 balkhash_fle-eco1,bench_nearly_full_table_pct,82.4
-balkhash_fle-eco1,bench_reset_low_shortest_ns,4.186
-balkhash_fle-eco1,bench_reset_window_transfers,19
-balkhash_fle-eco1,bench_stamp_overload_drop_pct,19.1
+balkhash_fle-eco1,bench_reset_low_shortest_ns,4.104
+balkhash_fle-eco1,bench_reset_window_transfers,18
+balkhash_fle-eco1,bench_stamp_overload_drop_pct,18.7
 balkhash_fle-eco1,bench_stamp_repeated_drop_pct,0
 balkhash_fle-eco1,bench_storm_insert_cycles,9.55
-balkhash_fle-eco1,bench_storm_sweep_cycles,1292
-balkhash_fle-eco1,bench_sweep_cycles,1520
+balkhash_fle-eco1,bench_storm_sweep_cycles,1301
+balkhash_fle-eco1,bench_sweep_cycles,1518
 balkhash_fle-eco1,bench_sweep_half_expired_cycles,1539
 balkhash_fle-eco1,bench_threshold_lower_effect_cycles,1
 balkhash_fle-eco1,bench_threshold_raise_effect_cycles,1
-balkhash_fle-eco1,cell_area_um2,17964.7
+balkhash_fle-eco1,cell_area_um2,18841.6
 balkhash_fle-eco1,core_area_um2,73373.2
 balkhash_fle-eco1,die_area_um2,75802
-balkhash_fle-eco1,excepted_endpoints,10566
+balkhash_fle-eco1,excepted_endpoints,10662
 balkhash_fle-eco1,exceptions,8
-balkhash_fle-eco1,hold_slack_ns,0.010955
+balkhash_fle-eco1,hold_slack_ns,0.011747
 balkhash_fle-eco1,max_delays_ns,11.176
 balkhash_fle-eco1,period_ns,1.176
-balkhash_fle-eco1,power_mw,105.082
-balkhash_fle-eco1,setup_slack_ns,0.073766
-balkhash_fle-eco1,synth_cells,85748
-balkhash_fle-eco1,timed_endpoints,100646
-balkhash_fle-eco1,wire_length_um,919568
+balkhash_fle-eco1,power_mw,106.08
+balkhash_fle-eco1,setup_slack_ns,0.060872
+balkhash_fle-eco1,synth_cells,94270
+balkhash_fle-eco1,timed_endpoints,104853
+balkhash_fle-eco1,wire_length_um,932715
 balkhash_fle-eco2,bench_edge_probe_changes_off_edge,0
-balkhash_fle-eco2,bench_expiry_late_epochs,7.7
+balkhash_fle-eco2,bench_expiry_late_epochs,9.3
 balkhash_fle-eco2,bench_flood_miss_gap_cycles,1
 balkhash_fle-eco2,bench_flood_software_miss_gap_cycles,2
 balkhash_fle-eco2,bench_hit_drops,0
 balkhash_fle-eco2,bench_hold_clear_after_flush_cycles,5
 balkhash_fle-eco2,bench_hold_latency_cycles,3
-balkhash_fle-eco2,bench_insert_cycles,3.65
+balkhash_fle-eco2,bench_insert_cycles,3.66
+balkhash_fle-eco2,bench_insert_cycles_behind_held_fail,3.47
 balkhash_fle-eco2,bench_insert_cycles_lock20,3.85
-balkhash_fle-eco2,bench_insert_cycles_room_all_pairs,3.86
-balkhash_fle-eco2,bench_insert_cycles_room_between_chains,3.92
-balkhash_fle-eco2,bench_insert_cycles_room_kick10,3.86
+balkhash_fle-eco2,bench_insert_cycles_room_all_pairs,4.01
+balkhash_fle-eco2,bench_insert_cycles_room_between_chains,3.96
+balkhash_fle-eco2,bench_insert_cycles_room_kick10,3.87
 balkhash_fle-eco2,bench_linger_double_inserts,0
 balkhash_fle-eco2,bench_longest_chain_moves,10
 balkhash_fle-eco2,bench_miss_gap_cycles,1
-balkhash_fle-eco2,bench_mixed_moves,11
+balkhash_fle-eco2,bench_mixed_moves,18
 balkhash_fle-eco2,bench_nearly_full_table_pct,82.4
 balkhash_fle-eco2,bench_pin_race_after_clear,7
-balkhash_fle-eco2,bench_pin_race_before_read,2
-balkhash_fle-eco2,bench_pin_race_between_read_and_clear,7
-balkhash_fle-eco2,bench_pinned_bank_sweep_cycles,1280
-balkhash_fle-eco2,bench_reset_low_shortest_ns,4.186
-balkhash_fle-eco2,bench_reset_window_transfers,19
-balkhash_fle-eco2,bench_stamp_overload_drop_pct,19.1
+balkhash_fle-eco2,bench_pin_race_before_read,4
+balkhash_fle-eco2,bench_pin_race_between_read_and_clear,5
+balkhash_fle-eco2,bench_pinned_bank_sweep_cycles,1287
+balkhash_fle-eco2,bench_reset_low_shortest_ns,4.104
+balkhash_fle-eco2,bench_reset_window_transfers,18
+balkhash_fle-eco2,bench_stamp_overload_drop_pct,18.7
 balkhash_fle-eco2,bench_stamp_repeated_drop_pct,0
 balkhash_fle-eco2,bench_storm_insert_cycles,9.55
-balkhash_fle-eco2,bench_storm_sweep_cycles,1292
-balkhash_fle-eco2,bench_sweep_cycles,1520
+balkhash_fle-eco2,bench_storm_sweep_cycles,1301
+balkhash_fle-eco2,bench_sweep_cycles,1518
 balkhash_fle-eco2,bench_sweep_half_expired_cycles,1539
-balkhash_fle-eco2,cell_area_um2,17965
+balkhash_fle-eco2,cell_area_um2,18842.8
 balkhash_fle-eco2,core_area_um2,73373.2
 balkhash_fle-eco2,die_area_um2,75802
-balkhash_fle-eco2,excepted_endpoints,10558
+balkhash_fle-eco2,excepted_endpoints,10654
 balkhash_fle-eco2,exceptions,8
-balkhash_fle-eco2,hold_slack_ns,0.010953
+balkhash_fle-eco2,hold_slack_ns,0.011696
 balkhash_fle-eco2,max_delays_ns,11.176
 balkhash_fle-eco2,period_ns,1.176
-balkhash_fle-eco2,power_mw,105.062
-balkhash_fle-eco2,setup_slack_ns,0.073331
-balkhash_fle-eco2,synth_cells,85461
-balkhash_fle-eco2,timed_endpoints,100630
-balkhash_fle-eco2,wire_length_um,919410
+balkhash_fle-eco2,power_mw,106.055
+balkhash_fle-eco2,setup_slack_ns,0.060177
+balkhash_fle-eco2,synth_cells,93963
+balkhash_fle-eco2,timed_endpoints,104837
+balkhash_fle-eco2,wire_length_um,932449
 balkhash_fle-eco3,bench_edge_probe_changes_off_edge,0
 balkhash_fle-eco3,bench_expiry_late_epochs,7.7
 balkhash_fle-eco3,bench_flood_miss_gap_cycles,1
