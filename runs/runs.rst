@@ -43,6 +43,11 @@ global routing has run. A dash marks a figure that the run did not reach.
    r24  83c0ade  eco3 sign-off   +37.3   0       +11.0    --        0       87,446  73,373 (45.3%)
    r25  e575a7b  release, PASS   +37.3   0       +11.0    --        0       --      73,373 (45.3%)
    r26  b7d7730  release, PASS   +37.3   0       +11.0    --        0       --      73,373 (45.3%)
+   r27  e4b6781  sign-off, FAIL  +61.9   0       +12.8    7 tracks  0       90,095  73,373 (45.7%)
+   r28  --       eco1 sign-off   --      --      --       --        --      --      73,373 (45.7%)
+   r29  --       eco1, stop      --      --      --       --        --      --      73,373 (45.7%)
+   r30  fb518f0  sign-off, OPEN  +60.5   0       +11.7    2 tracks  0       93,873  73,373 (46.5%)
+   r31  52f9fba  sign-off, OPEN  +60.2   0       +11.7    2 tracks  0       93,873  73,373 (46.5%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -61,9 +66,14 @@ testbench of the verification work, and r24_eco3.rst the layout and sign-off
 of revision eco3, r25_release.rst a release run of the base and the three
 revisions from one clean checkout, which ended with exit status 2 at the
 views comparison, and r26_release.rst the release run of release 1.1, with
-mutant 0's proofs beside it. Rows r19 to r21, r23, r25 and r26 give the
-worst figure over the revisions (r21 and r23 over all three, r25 and r26
-over all four);
+mutant 0's proofs beside it. r30_mends.rst holds runs r27 to r30, the
+layouts of the RTL with the six port mends (r27 the first four mends, r28
+and r29 eco1's edit script at work, r30 the six mends), and
+r31_signoff.rst the sign-off of the base, eco1 and eco2 of r30's layout
+with the bench that catches control mutant 95. Rows r19 to r21, r23, r25,
+r26 and r31 give the worst figure over the revisions (r21, r23 and r31 over
+all three, r25 and r26 over all four); r27's slack is the flow's, its hold
+eco2's at FF, and r30's the base's sign-off;
 r19's slack is the layout session's, its DRC eco2's alone, and each
 revision's synthesized cells are in its record. r08 ran only drc, ir and slack. r13 and r14 were trials in
 the working tree: r13 at the state of commit 0f2e772 without its via change,
