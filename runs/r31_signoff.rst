@@ -122,6 +122,12 @@ threads, about 30 s each): ``EQUIVALENT (exit 0)`` on each layout.
 
 ``runs/signoff.csv`` holds the three revisions' figures of these runs.
 
+A configuration that included ``signoff/balkhash_fle.toml`` and set
+``patience = 4``, used for this trial alone and not kept, ran ``--only
+design,bench,mutants`` at 14 jobs on the same commit (mutants in 342 s):
+the same 24 of 30, with the same six survivors undecided, so a longer time
+for the command's equivalence proofs does not replace them.
+
 5 Further DRC draws
 ===================
 
