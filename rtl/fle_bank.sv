@@ -113,6 +113,7 @@ module fle_bank
   logic [3:0]                  access_mask;
   logic                        access_defer;
   logic [LANES-1:0]            access_hits;
+  logic [3:0]                  access_queued;
 
   // Capture stage, macro outputs valid
   logic                        capture_insert_read;
@@ -128,6 +129,7 @@ module fle_bank
   logic [3:0]                  capture_mask;
   logic                        capture_defer;
   logic [LANES-1:0]            capture_hits;
+  logic [3:0]                  capture_queued;
 
   // Merge stage, read registers valid
   logic                        merge_insert_read;
@@ -143,6 +145,7 @@ module fle_bank
   logic [3:0]                  merge_mask;
   logic                        merge_defer;
   logic [LANES-1:0]            merge_hits;
+  logic [3:0]                  merge_queued;
   logic [LANES-1:0]            merge_expired;
   logic [LANES-1:0]            merge_at_risk;
 
@@ -385,6 +388,22 @@ module fle_bank
       end
     end
   end
+
+  // Hits waiting for the row of an inserter read. The read goes ahead of
+  // them, so its response carries them, because a kick chain moves the
+  // stamps that it reads and its write over the old lane discards the hit.
+  logic [LANES-1:0] read_row_hits;
+  logic [3:0]       read_queued;
+
+  always_comb begin
+    read_row_hits = (hit_new & (hit_row == ins_read_row)) ? hit_lane_bit : '0;
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      if (queue_valid[entry] && (queue_row[entry] == ins_read_row))
+        read_row_hits = read_row_hits | queue_mask[entry];
+    end
+  end
+
+  assign read_queued = read_row_hits[{ins_read_sub, 2'b00} +: 4];
 
   // ---------------------------------------------------------------------------
   // Stamp rewrites
@@ -654,6 +673,7 @@ module fle_bank
     access_mask  <= scan_clear_mask;
     access_defer <= scan_clear_defer;
     access_hits  <= served_hits;
+    access_queued <= read_queued;
     if (grant_insert_write)
       access_lane <= ins_write_lane;
     else if (grant_insert_read)
@@ -691,6 +711,7 @@ module fle_bank
     capture_mask  <= access_mask;
     capture_defer <= access_defer;
     capture_hits  <= access_hit ? access_hits : absorbed_hits;
+    capture_queued <= access_queued;
   end
 
   // Age compare on the macro outputs, one lane per slot. An age of 128 or
@@ -794,6 +815,7 @@ module fle_bank
     merge_mask  <= capture_mask;
     merge_defer <= capture_defer;
     merge_hits  <= capture_hits;
+    merge_queued <= capture_queued;
   end
 
   // Lane selects
@@ -860,7 +882,13 @@ module fle_bank
   // ---------------------------------------------------------------------------
   assign ins_read_resp     = merge_insert_read;
   assign ins_read_bucket   = shadow_read_word[64*merge_lane[3:2] +: 64];
-  assign ins_read_stamps   = stamp_read_word[32*merge_lane[3:2] +: 32];
+  always_comb begin
+    ins_read_stamps = stamp_read_word[32*merge_lane[3:2] +: 32];
+    for (int slot = 0; slot < 4; slot++) begin
+      if (merge_queued[slot])
+        ins_read_stamps[STAMP_W*slot +: STAMP_W] = epoch;
+    end
+  end
   assign scan_read_resp    = merge_scan_read;
   assign scan_read_expired = merge_expired;
 

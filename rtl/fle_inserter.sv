@@ -1017,30 +1017,36 @@ module fle_inserter
   logic [3:0]                        moved_written;
   logic [3:0]                        moved_left;
   logic                              move_accepted;
-  logic [5:0]                        move_delay;
-  logic                              move_applied;
+  logic [5:0][2:0]                   move_due;
+  logic [2:0]                        move_applied;
   logic [KICK_MAX-1:0]               moved_redirect;
   logic [KICK_MAX-1:0][FLOW_W-1:0]   moved_to;
 
   // The chain's commands leave north last victim first and its INSERT last.
   // accepted follows the handshake by a cycle and a hit is registered a cycle
   // after its lookup, so a command counts as applied apply_cycles - 1 cycles
-  // after accepted.
-  assign move_accepted = accepted & ~accepted_owner[6] & (accepted_owner[5:0] == moved_owner);
-  assign move_applied  = (cfg_apply_cycles < 3'd2) ? move_accepted : move_delay[cfg_apply_cycles - 3'd2];
+  // after accepted. Each command keeps the apply time that it was accepted
+  // under, because LOCK_TIMING can be written while commands are in flight.
+  // move_due[j] counts the commands applied j + 1 cycles from now, and a
+  // lowered apply time can put two commands in one slot.
+  assign move_accepted = accepted & ~accepted_owner[6] & (accepted_owner[5:0] == moved_owner) & moved_busy;
+  assign move_applied  = move_due[0] + 3'((cfg_apply_cycles < 3'd2) & move_accepted);
   assign moved_busy    = moved_left != 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       moved_left <= '0;
-      move_delay <= '0;
+      move_due   <= '0;
     end else begin
       if (kick_success) begin
         moved_left <= kick_moves + 4'd1;
-      end else if (move_applied & moved_busy) begin
-        moved_left <= moved_left - 4'd1;
+      end else begin
+        moved_left <= moved_left - 4'(move_applied);
       end
-      move_delay <= {move_delay[4:0], move_accepted & moved_busy};
+      for (int j = 0; j < 6; j++) begin
+        move_due[j] <= ((j < 5) ? move_due[(j + 1) % 6] : 3'd0)
+                     + 3'(move_accepted & (cfg_apply_cycles == 3'(j + 2)));
+      end
     end
   end
 
@@ -1063,7 +1069,8 @@ module fle_inserter
       end else begin
         moved_to[k] = moved_from[(k + 1) % KICK_MAX];
       end
-      moved_redirect[k] = hit_valid & (hit_flow == moved_from[k]) & (4'(k) < moved_written) & (4'(k) < moved_left);
+      moved_redirect[k] = hit_valid & (hit_flow == moved_from[k]) & (4'(k) < moved_count)
+                        & (4'(k) < moved_written) & (4'(k) < moved_left);
     end
   end
 
