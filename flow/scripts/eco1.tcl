@@ -248,9 +248,10 @@ close $chain_file
 # =============================================================================
 # Read path of LEARN_CTRL [12:8]
 # =============================================================================
-# Each read data bit ends in an inverter or a NAND2, which gives way to an
-# OAI21 or OAI211 that also passes the field while LEARN_CTRL is selected.
-# Bit 12 reads 1 for a threshold of 16, which the flops hold as 0.
+# Each read data bit ends in an inverter, a NAND2 or an OR, which gives way
+# to an OAI21 or OAI211 that also passes the field while LEARN_CTRL is
+# selected. An OR is first replaced by the NOR of its inputs, which feeds the
+# OAI21. Bit 12 reads 1 for a threshold of 16, which the flops hold as 0.
 set zero [eco_add_cell AND4x1_ASAP7_75t_R eco1_threshold_zero_gate $threshold_regs]
 set zero_net [eco_new_net eco1_threshold_zero]
 foreach pin {A B C D} output $threshold_n {
@@ -281,8 +282,20 @@ foreach reg $read_regs field_n [concat $threshold_n [list $zero_n]] bit {8 9 10 
       eco_connect $gate B [eco_pin_net $last A]
       eco_connect $gate C [eco_pin_net $last B]
     }
+    OR2 - OR3 - OR4 - OR5 {
+      set width [string index [function_of $last] end]
+      set nor_master [dict get {2 NOR2x1 3 NOR3x1 4 NOR4xp75 5 NOR5xp2} $width]_ASAP7_75t_R
+      set nor [eco_add_cell $nor_master "eco1_read_nor_$bit" [list $last $reg]]
+      set nor_net [eco_new_net "eco1_read_nor_$bit"]
+      foreach pin [lrange {A B C D E} 0 [expr {$width - 1}]] {
+        eco_connect $nor $pin [eco_pin_net $last $pin]
+      }
+      eco_connect $nor Y $nor_net
+      set gate [eco_add_cell OAI21x1_ASAP7_75t_R "eco1_read_$bit" [list $last $reg]]
+      eco_connect $gate B $nor_net
+    }
     default {
-      utl::error FLW 964 "eco1: read data bit $bit ends in neither an inverter nor a NAND2"
+      utl::error FLW 964 "eco1: read data bit $bit ends in neither an inverter, a NAND2 nor an OR"
     }
   }
   eco_connect $gate A1 $learn_select_n
