@@ -1017,7 +1017,7 @@ module fle_inserter
   logic [3:0]                        moved_written;
   logic [3:0]                        moved_left;
   logic                              move_accepted;
-  logic [5:0][2:0]                   move_due;
+  logic [2:0][1:0]                   move_due;
   logic [2:0]                        move_applied;
   logic [KICK_MAX-1:0]               moved_redirect;
   logic [KICK_MAX-1:0][FLOW_W-1:0]   moved_to;
@@ -1028,9 +1028,10 @@ module fle_inserter
   // after accepted. Each command keeps the apply time that it was accepted
   // under, because LOCK_TIMING can be written while commands are in flight.
   // move_due[j] counts the commands applied j + 1 cycles from now, and a
-  // lowered apply time can put two commands in one slot.
+  // lowered apply time can put up to three commands in one slot. The field
+  // holds 4 at most.
   assign move_accepted = accepted & ~accepted_owner[6] & (accepted_owner[5:0] == moved_owner) & moved_busy;
-  assign move_applied  = move_due[0] + 3'((cfg_apply_cycles < 3'd2) & move_accepted);
+  assign move_applied  = 3'(move_due[0]) + 3'((cfg_apply_cycles < 3'd2) & move_accepted);
   assign moved_busy    = moved_left != 4'd0;
 
   always_ff @(posedge clk) begin
@@ -1043,10 +1044,9 @@ module fle_inserter
       end else begin
         moved_left <= moved_left - 4'(move_applied);
       end
-      for (int j = 0; j < 6; j++) begin
-        move_due[j] <= ((j < 5) ? move_due[(j + 1) % 6] : 3'd0)
-                     + 3'(move_accepted & (cfg_apply_cycles == 3'(j + 2)));
-      end
+      move_due[0] <= move_due[1] + 2'(move_accepted & (cfg_apply_cycles == 3'd2));
+      move_due[1] <= move_due[2] + 2'(move_accepted & (cfg_apply_cycles == 3'd3));
+      move_due[2] <= 2'(move_accepted & cfg_apply_cycles[2]);
     end
   end
 
