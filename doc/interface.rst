@@ -244,7 +244,9 @@ formats are given in Table 4. Unused bits are 0.
 
 The flow table must apply each accepted command in the order accepted. A
 command transferred at edge a must be applied by edge a + max(``APPLY_CYCLES``,
-1), so ``APPLY_CYCLES`` 0 gives the flow table one cycle, as 1 does. A MOVE
+1), so ``APPLY_CYCLES`` 0 gives the flow table one cycle, as 1 does. The value
+in force at edge a counts, so a write of LOCK_TIMING changes the time of the
+commands transferred after it only. A MOVE
 copies the flow at the from location to
 the to location and empties the from location. A DELETE empties every slot of
 its mask. An INSERT to a location that holds a flow replaces that flow. The
@@ -454,8 +456,8 @@ at 128 or more, so that its age does not wrap.
 An inserted flow gets the current epoch as its stamp. A moved flow keeps its
 stamp. A hit sets the stamp to the current epoch. A hit to a moved flow's old
 location sets the moved flow's stamp when it arrives before ``APPLY_CYCLES``
-cycles after the flow table accepted the command of the kick chain that fills
-that location.
+cycles (the value under which that command was accepted) after the flow table
+accepted the command of the kick chain that fills that location.
 
 7 Resets
 ========

@@ -463,7 +463,9 @@ arrives while the chain holds its buckets sets the stamp that the chain
 writes. Once the chain has written over that location, the hit is sent on to
 the victim's new location until ``apply_cycles`` cycles after the flow table
 accepted the command that fills the old location, which is the next victim's
-MOVE or the INSERT. A chain that has found its free slot is decided only after
+MOVE or the INSERT. Each command is counted with the ``apply_cycles`` under
+which it was accepted, so a write of LOCK_TIMING in that time changes no
+count, and only the victims of the last chain are sent on. A chain that has found its free slot is decided only after
 that time for the INSERT of the chain before it. With no eligible victim left or
 ``kick_limit`` reached, the chain fails. It releases its locks, writes
 nothing, sends no command and reports the record to the host (INSERT_FAIL),
@@ -563,7 +565,15 @@ Other hits join a per-bank 8-entry queue that merges hits to one row into one
 {row, lane mask}. A queue entry is served by a stamp read-modify-write that
 writes the current epoch into its masked lanes, and the write is skipped when
 every masked lane already holds it. Queued hits to a row also ride along any
-insert write or scanner clear of that row. A hit that finds all eight
+insert write or scanner clear of that row. An inserter read goes ahead of the
+queue, so it returns the lanes of the queued hits to its row, and of a hit
+queued in its grant cycle, with the current epoch as stamp. The inserter
+watches every later hit to the buckets that it has read, from the record of
+the insert on and, for a kick chain's next bucket, from its pick on, so the
+stamps that a chain carries hold every hit to those locations that arrived
+before they are written. The watch compares the location that a hit names, so
+a hit that the chain before it sends on into one of those buckets after the
+read is not seen there. A hit that finds all eight
 entries in use takes the entry that is served in that cycle, and is dropped
 and counted only when none is served. Hits are ignored until the bank has
 cleared its macros after reset.
@@ -611,7 +621,7 @@ abstract buckets.
 1. A bucket is changed only under a lock that its owner takes before the read
    that the change depends on. The flow table applies a command transferred
    at edge a, in order, by edge a + max(``apply_cycles``, 1), so a setting of
-   0 counts as 1. The lock is held long enough for such a flow table and is
+   0 counts as 1, and the setting in force at edge a counts for it. The lock is held long enough for such a flow table and is
    released after the last command for that bucket has been applied. A room
    insert releases the bucket that it leaves unchanged one
    cycle after its decision, and an insert that gives up its locks (a refused
