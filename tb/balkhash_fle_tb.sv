@@ -257,6 +257,16 @@ module balkhash_fle_tb;
   int               chain_moves = 0;
   int               longest_chain = 0;
   bit               chain_open = 1'b0;
+  longint           host_in_taken = -1;
+
+  // APPLY_CYCLES of the bench's flow table and lock checks. The cycle at
+  // which a WRITE of LOCK_TIMING takes effect is not specified, so a lower
+  // value is used from the moment the WRITE is queued and a higher one only
+  // once a READ sent after it has answered. A smaller value only makes the
+  // flow table apply sooner, which is legal, and the lock check laxer.
+  int               apply_latency = 4;
+  int               apply_pending = -1;
+  int               apply_pending_read = 0;
 
   // Counts seen at the ports since the last core reset
   int               seen_accepted = 0;
@@ -396,9 +406,30 @@ module balkhash_fle_tb;
     host_in_queue.push_back('{data: data, last: last});
   endfunction
 
+  // The interface datasheet does not say whether a command accepted before a
+  // lower APPLY_CYCLES keeps its own bound or takes the new one. Commands in
+  // flight are given the earlier of the two, which holds under either reading.
+  function automatic void shorten_applies(int cycles);
+    foreach (view_updates[i])
+      view_updates[i].at -= cycles;
+    foreach (lock_end[bucket])
+      if (lock_end[bucket] != NEVER && lock_end[bucket] >= cycle)
+        lock_end[bucket] -= cycles;
+  endfunction
+
   function automatic void send_write(logic [7:0] address, logic [31:0] data);
     send_beat({PKT_WRITE, address, 16'd0, data}, 1'b1);
     regs.write(address, data);
+    if (address == REG_LOCK_TIMING) begin
+      if (int'(regs.apply_cycles) <= apply_latency) begin
+        shorten_applies(apply_latency - int'(regs.apply_cycles));
+        apply_latency = int'(regs.apply_cycles);
+        apply_pending = -1;
+      end else begin
+        apply_pending      = int'(regs.apply_cycles);
+        apply_pending_read = reads_sent;
+      end
+    end
     if (address == REG_IDLE_TIMEOUT) begin
       timeout_low = int'(regs.idle_timeout) < timeout_low ? int'(regs.idle_timeout) : timeout_low;
       timeout_relax_until = cycle + 3 * 2048 + longint'(2.0 * epoch_cycles());
@@ -656,7 +687,18 @@ module balkhash_fle_tb;
   endfunction
 
   function automatic void lock_accept(int bucket);
-    lock_end[bucket] = cycle + longint'(regs.apply_cycles) - 2;
+    lock_end[bucket] = cycle + longint'(apply_latency) - 2;
+  endfunction
+
+  // Commands are applied in the order accepted, so a command accepted under a
+  // lower APPLY_CYCLES also brings forward every command ahead of it
+  function automatic void push_view_update(int opcode, int first, int second, int id);
+    longint at;
+    at = cycle + longint'(apply_latency);
+    foreach (view_updates[i])
+      if (view_updates[i].at > at)
+        view_updates[i].at = at;
+    view_updates.push_back('{at: at, opcode: opcode, first: first, second: second, id: id});
   endfunction
 
   function automatic void command_buckets(logic [CMD_W-1:0] data, output int first, output int second);
@@ -726,7 +768,7 @@ module balkhash_fle_tb;
         fail($sformatf("flush command %0d is %h, expected DELETE of bucket %0d with mask 1111", flush_next,
                        data, flush_next));
       table_model.delete_slots(flush_next, 4'hF);
-      view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 3, first: flush_next, second: 15, id: 0});
+      push_view_update(3, flush_next, 15, 0);
       flush_next++;
       if (flush_next == 4096)
         flush_accept_cycle = cycle;
@@ -771,8 +813,7 @@ module balkhash_fle_tb;
           return;
         end
         table_model.set_data(location, data[191:160], data[206]);
-        view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 1, first: location, second: 0,
-                                 id: flow.id});
+        push_view_update(1, location, 0, flow.id);
         if (verbose)
           note($sformatf("flow %0d %s at %0d", flow.id, replace ? "replaced" : "inserted", location));
         if (replace) begin
@@ -802,8 +843,7 @@ module balkhash_fle_tb;
           fail(message);
           return;
         end
-        view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 2, first: location, second: target,
-                                 id: flow.id});
+        push_view_update(2, location, target, flow.id);
         seen_moves++;
         chain_moves++;
         chain_open = 1'b1;
@@ -832,8 +872,7 @@ module balkhash_fle_tb;
           flow.first_offer  = -1;
         end
         table_model.delete_slots(bucket, mask);
-        view_updates.push_back('{at: cycle + regs.apply_cycles, opcode: 3, first: bucket, second: int'(mask),
-                                 id: 0});
+        push_view_update(3, bucket, int'(mask), 0);
         seen_deletes++;
         if (early_reports.exists((bucket << 4) | int'(mask)) && early_reports[(bucket << 4) | int'(mask)] > 0)
           early_reports[(bucket << 4) | int'(mask)]--;
@@ -909,6 +948,10 @@ module balkhash_fle_tb;
         read_values[reads_done] = head[31:0];
         reads_done++;
         void'(read_expect.pop_front());
+        if (apply_pending >= 0 && reads_done > apply_pending_read) begin
+          apply_latency = apply_pending;
+          apply_pending = -1;
+        end
       end
 
       PKT_EXPIRED: begin
@@ -1170,6 +1213,7 @@ module balkhash_fle_tb;
     if (host_in_valid && host_in_ready) begin
       beat_t beat;
       beat = host_in_queue.pop_front();
+      host_in_taken = cycle;
       if (in_beats == 0)
         in_kind = beat.data[63:56];
       in_beats++;
@@ -1366,6 +1410,8 @@ module balkhash_fle_tb;
     seen_host_errors = 0;
     stall_run        = 0;
     regs.reset();
+    apply_latency = int'(regs.apply_cycles);
+    apply_pending = -1;
     timeout_low  = 64;
     foreach (flows[i])
       if (flows[i].first_offer >= 0 && !in_table(i))
