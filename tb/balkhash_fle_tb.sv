@@ -1686,7 +1686,7 @@ module balkhash_fle_tb;
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
                             "requeue_pair", "sw_requeue", "sw_fail_race", "sw_window_full",
                             "deferred_count", "deferred_stamps", "chain_hits", "fail_queue", "mends",
-                            "abort_others"})) begin
+                            "abort_others", "apply_write"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1797,6 +1797,9 @@ module balkhash_fle_tb;
       run_hit_read();
       next_part();
       run_abort_others();
+      next_part();
+      rng_state = mix64(64'(seed));
+      run_apply_write();
       finish_run();
     end
   end
@@ -1893,6 +1896,14 @@ module balkhash_fle_tb;
     wait (run_start);
     if (test_name == "abort_others") begin
       run_abort_others();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "apply_write") begin
+      run_apply_write();
       finish_run();
     end
   end

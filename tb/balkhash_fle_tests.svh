@@ -4494,3 +4494,157 @@
                      room_ids.size() - relearned, room_ids.size()));
     check_counters(1'b0);
   endtask
+
+  // ===========================================================================
+  // LOCK_TIMING written just after a kick chain
+  // ===========================================================================
+  // Table-0 bucket X holds four flows whose table-1 buckets are empty, and table-1 bucket Y four flows
+  // of the pair (X, Y). A new flow of the pair must move one flow of X to table 1 and take its slot.
+  task automatic apply_corner(int avoid[$], output int bucket, output fle_flow newcomer);
+    int fold;
+    int targets[$];
+
+    do begin
+      bucket = pick(2048);
+      fold   = 1 + pick(2047);
+    end while (!pair_empty(bucket, bucket ^ fold) || bucket inside {avoid});
+
+    targets.push_back(bucket ^ fold);
+    while (targets.size() < 5) begin
+      int mover_fold;
+      int target;
+      mover_fold = 1 + pick(2047);
+      target     = bucket ^ mover_fold;
+      if (target inside {targets} || table_model.bucket_fill(2048 + target) != 0
+          || view_model.bucket_fill(2048 + target) != 0)
+        continue;
+      targets.push_back(target);
+      learn_one(make_flow(bucket, mover_fold).id);
+    end
+    for (int i = 0; i < 4; i++)
+      learn_one(make_flow(bucket, fold).id);
+    newcomer = make_flow(bucket, fold);
+
+    if (table_model.bucket_fill(bucket) != 4 || table_model.bucket_fill(2048 + (bucket ^ fold)) != 4)
+      fail($sformatf("apply write: pair %0d and %0d holds %0d and %0d flows, not 4 and 4", bucket, bucket ^ fold,
+                     table_model.bucket_fill(bucket), table_model.bucket_fill(2048 + (bucket ^ fold))));
+  endtask
+
+  // Bound on the seven followers, from the first miss. A room insert sends its INSERT about 20 cycles
+  // after its miss and the rest follow one every 4 cycles. The second chain reads its victim's bucket
+  // and is decided once the inserts ahead of it are applied, about 45 cycles after its miss, which is
+  // 50 cycles from the first miss. 300 cycles is six times that.
+  localparam int APPLY_WRITE_BOUND = 300;
+
+  // The chain's INSERT is accepted at cycle a, the WRITE of LOCK_TIMING is transferred at a + offset,
+  // and the seven followers miss from a + 5 on: six flows into buckets with room, then a second corner.
+  task automatic apply_write_trial(string name, logic [31:0] initial_timing, logic [31:0] timing, int offset);
+    int          avoid[$];
+    int          none[$];
+    int          room_ids[$];
+    int          followers[$];
+    bit          room[int];
+    int          first_bucket;
+    int          second_bucket;
+    int          moves;
+    int          done;
+    int          pending;
+    longint      accepted;
+    longint      written;
+    longint      start;
+    longint      first_room;
+    longint      last_room;
+    logic [31:0] value;
+    fle_flow     first_new;
+    fle_flow     second_new;
+
+    power_on();
+    configure(1, 127);
+    cmd_mode = READY_HIGH;
+    write_register(REG_SCAN_CTRL, 0);
+    write_register(REG_KICK_LIMIT, 1);
+    write_register(REG_LINGER, 12);
+    write_register(REG_LOCK_TIMING, initial_timing);
+    read_register(REG_LOCK_TIMING, value);
+
+    // Two corners and six room flows
+    apply_corner(none, first_bucket, first_new);
+    avoid.push_back(first_bucket);
+    apply_corner(avoid, second_bucket, second_new);
+    avoid.push_back(second_bucket);
+    room_flows(room_ids, room, 6, avoid);
+    followers = room_ids;
+    followers.push_back(second_new.id);
+    wait_quiet(40);
+
+    // Chain of the first corner
+    moves = seen_moves;
+    offer_miss(first_new.id, 0);
+    start = cycle;
+    while (first_new.inserts == 0 && first_new.failures == 0 && cycle - start < 1000)
+      step();
+    if (first_new.inserts == 0 || seen_moves - moves != 1 || table_model.find(first_new.id) >> 2 != first_bucket) begin
+      fail($sformatf("apply write, %s: flow %0d made %0d moves and sits at %0d, not one move into bucket %0d, so the trial is not judged",
+                     name, first_new.id, seen_moves - moves, table_model.find(first_new.id), first_bucket));
+      return;
+    end
+    accepted = first_new.insert_cycle;
+
+    // WRITE on host_in, counted from the INSERT's transfer
+    step(int'(accepted) + offset - 1 - int'(cycle));
+    send_write(REG_LOCK_TIMING, timing);
+    step();
+    written = host_in_taken;
+    if (written != accepted + offset)
+      fail($sformatf("apply write, %s: WRITE transferred at a + %0d, not a + %0d, so the trial is not judged", name,
+                     written - accepted, offset));
+    foreach (followers[i])
+      offer_miss(followers[i], int'(accepted + 5 - cycle));
+    read_register(REG_LOCK_TIMING, value);
+
+    // Every follower inserted or reported within the bound
+    forever begin
+      pending = 0;
+      foreach (followers[i])
+        if (!in_table(followers[i]) && flows[followers[i]].failures == 0)
+          pending++;
+      if (pending == 0 || cycle > accepted + 5 + APPLY_WRITE_BOUND)
+        break;
+      step();
+    end
+    done = int'(cycle - accepted);
+    foreach (followers[i])
+      if (!in_table(followers[i]) && flows[followers[i]].failures == 0)
+        fail($sformatf("apply write, %s: flow %0d, missed at a + %0d, neither inserted nor reported failed by a + %0d (chain INSERT at %0d)",
+                       name, followers[i], flows[followers[i]].first_offer - accepted, done, accepted));
+    if (pending > 0)
+      return;
+
+    // Room insert rate, as in the insert_rate run
+    first_room = NEVER;
+    last_room  = 0;
+    foreach (room_ids[i]) begin
+      if (flows[room_ids[i]].insert_cycle < first_room)
+        first_room = flows[room_ids[i]].insert_cycle;
+      if (flows[room_ids[i]].insert_cycle > last_room)
+        last_room = flows[room_ids[i]].insert_cycle;
+    end
+    note($sformatf("apply write, %s: chain INSERT at %0d, WRITE at a + %0d, followers done by a + %0d, room INSERTs from a + %0d to a + %0d",
+                   name, accepted, written - accepted, done, first_room - accepted, last_room - accepted));
+    if (real'(last_room - first_room) / real'(room_ids.size() - 1) > 4.0)
+      fail($sformatf("apply write, %s: %0.2f cycles per room insert", name,
+                     real'(last_room - first_room) / real'(room_ids.size() - 1)));
+    check_learned(followers);
+    check_counters(1'b0);
+  endtask
+
+  // APPLY_CYCLES lowered while the chain's commands are being applied, then two controls: a raise in
+  // the same cycle and a lowering once the INSERT is applied
+  task automatic run_apply_write();
+    max_cycles = 80000;
+    apply_write_trial("4 to 1 at a + 1", 32'h0000_0408, 32'h0000_0108, 1);
+    apply_write_trial("4 to 3 at a + 1", 32'h0000_0408, 32'h0000_0308, 1);
+    apply_write_trial("4 to 2 at a + 2", 32'h0000_0408, 32'h0000_0208, 2);
+    apply_write_trial("2 to 4 at a + 1", 32'h0000_0208, 32'h0000_0708, 1);
+    apply_write_trial("4 to 1 at a + 3", 32'h0000_0408, 32'h0000_0108, 3);
+  endtask
