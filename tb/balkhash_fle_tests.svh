@@ -3758,7 +3758,7 @@
   endtask
 
   // Sweep after an epoch advance, which must defer no bucket
-  task automatic chain_hit_sweep(int epoch_expected);
+  task automatic chain_hit_sweep(int epoch_expected, string name = "chain hits");
     logic [31:0] deferred_first;
     logic [31:0] deferred_last;
     int          now;
@@ -3768,9 +3768,9 @@
     step(2100);
     read_counter(CNT_SCAN_DEFERRED, deferred_last);
     if (now != epoch_expected)
-      fail($sformatf("chain hits: sweep of epoch %0d, expected %0d", now, epoch_expected));
+      fail($sformatf("%s: sweep of epoch %0d, expected %0d", name, now, epoch_expected));
     if (deferred_last != deferred_first)
-      fail($sformatf("chain hits: the sweep of epoch %0d deferred %0d buckets, so its expiry checks do not hold",
+      fail($sformatf("%s: the sweep of epoch %0d deferred %0d buckets, so its expiry checks do not hold", name,
                      now, deferred_last - deferred_first));
   endtask
 
