@@ -3896,6 +3896,239 @@
   endtask
 
   // ===========================================================================
+  // Hits after a chain longer than the last
+  // ===========================================================================
+  // Buckets of one trial. The flows of x can only move to y, so the new flow of (x, y) moves a flow of y
+  // into slot a of z and the flow of z there on to spare. The new flow of (p, q) then moves one flow of p
+  // to spare.
+  typedef struct {
+    int z;
+    int x;
+    int y;
+    int p;
+    int q;
+    int spare;
+  } redirect_corner_t;
+
+  // Buckets in free rows, four flows in each of z, x and p, then four behind z in y and four behind p in q
+  task automatic redirect_corners(int first_trial, int count, ref redirect_corner_t corners[$]);
+    int rows[$];
+    int ids[$];
+
+    for (int c = 0; c < count; c++) begin
+      redirect_corner_t corner;
+      corner.z     = empty_bucket(0, 0, 2048, 1, rows);
+      corner.x     = empty_bucket(0, 0, 2048, 1, rows);
+      corner.p     = empty_bucket(0, 0, 2048, 1, rows);
+      corner.y     = empty_bucket(1, 0, 2048, 1, rows);
+      corner.q     = empty_bucket(1, 0, 2048, 1, rows);
+      corner.spare = empty_bucket(1, 0, 2048, 1, rows);
+      corners.push_back(corner);
+    end
+
+    foreach (corners[c])
+      for (int i = 0; i < 4; i++) begin
+        ids.push_back(make_flow(corners[c].z, corners[c].z ^ corners[c].spare).id);
+        ids.push_back(make_flow(corners[c].x, corners[c].x ^ corners[c].y).id);
+        ids.push_back(make_flow(corners[c].p, corners[c].p ^ corners[c].spare).id);
+      end
+    learn(ids, 2);
+    ids.delete();
+    foreach (corners[c])
+      for (int i = 0; i < 4; i++) begin
+        ids.push_back(make_flow(corners[c].z, corners[c].z ^ corners[c].y).id);
+        ids.push_back(make_flow(corners[c].p, corners[c].p ^ corners[c].q).id);
+      end
+    learn(ids, 2);
+
+    foreach (corners[c])
+      if (table_model.bucket_fill(corners[c].z) != 4 || table_model.bucket_fill(corners[c].x) != 4
+          || table_model.bucket_fill(corners[c].p) != 4 || table_model.bucket_fill(2048 + corners[c].y) != 4
+          || table_model.bucket_fill(2048 + corners[c].q) != 4
+          || table_model.bucket_fill(2048 + corners[c].spare) != 0)
+        fail($sformatf("chain redirect, trial %0d: z, x, p, y, q and spare hold %0d %0d %0d %0d %0d %0d flows",
+                       first_trial + c,
+                       table_model.bucket_fill(corners[c].z), table_model.bucket_fill(corners[c].x),
+                       table_model.bucket_fill(corners[c].p), table_model.bucket_fill(2048 + corners[c].y),
+                       table_model.bucket_fill(2048 + corners[c].q),
+                       table_model.bucket_fill(2048 + corners[c].spare)));
+  endtask
+
+  // The new flow of (x, y) and its chain of two moves, then the new flow of (p, q) with cmd_ready low until
+  // 12 cycles after its MOVE is first offered, and a hit 8 cycles into that stall to the flow now in slot a
+  // of z. The hit flow is returned, or -1 when the first chain did not take its planned course. New flows
+  // that reached the table are added to newcomers.
+  task automatic redirect_trial(int trial, redirect_corner_t corner, output int victim, ref int newcomers[$]);
+    int      held_z [4];
+    int      held_y [4];
+    int      held_p [4];
+    int      moves;
+    int      slot;
+    int      place;
+    longint  start;
+    fle_flow first;
+    fle_flow second;
+
+    victim = -1;
+    for (int s = 0; s < 4; s++) begin
+      held_z[s] = table_model.slot_flow[corner.z * 4 + s];
+      held_y[s] = table_model.slot_flow[(2048 + corner.y) * 4 + s];
+      held_p[s] = table_model.slot_flow[corner.p * 4 + s];
+    end
+    first  = make_flow(corner.x, corner.x ^ corner.y);
+    second = make_flow(corner.p, corner.p ^ corner.q);
+
+    // Chain of two moves
+    moves = seen_moves;
+    offer_miss(first.id, 0);
+    start = cycle;
+    while (!in_table(first.id) && cycle - start < 2000)
+      step();
+    place = table_model.find(first.id);
+    if (place >= 0)
+      newcomers.push_back(first.id);
+    slot = -1;
+    for (int s = 0; s < 4; s++)
+      if (table_model.slot_flow[corner.z * 4 + s] != held_z[s])
+        slot = s;
+    if (seen_moves - moves != 2 || place < 0 || place / 4 != 2048 + corner.y || slot < 0
+        || table_model.slot_flow[corner.z * 4 + slot] != held_y[place % 4]
+        || table_model.find(held_z[slot]) / 4 != 2048 + corner.spare) begin
+      fail($sformatf("chain redirect, trial %0d: first chain made %0d moves and put the new flow at %0d, not two moves through z %0d into y %0d, so the trial cannot be judged",
+                     trial, seen_moves - moves, place, corner.z, corner.y));
+      return;
+    end
+    victim = held_y[place % 4];
+
+    // Chain of one move, its MOVE held at the port
+    cmd_mode = READY_LOW;
+    moves    = seen_moves;
+    offer_miss(second.id, 0);
+    start = cycle;
+    while (!(cmd_valid && cmd_data[223:221] == CMD_MOVE) && cycle - start < 2000)
+      step();
+    if (!(cmd_valid && cmd_data[223:221] == CMD_MOVE)) begin
+      cmd_mode = READY_HIGH;
+      fail($sformatf("chain redirect, trial %0d: no MOVE offered for the new flow of p %0d and q %0d", trial,
+                     corner.p, corner.q));
+      return;
+    end
+    repeat (7)
+      hit_script.push_back(-1);
+    hit_script.push_back(victim);
+    step(8);
+    if (!hit_valid || int'(hit_flow) != corner.z * 4 + slot)
+      fail($sformatf("chain redirect, trial %0d: hit to flow %0d sent as %b %0d, expected slot %0d of bucket %0d",
+                     trial, victim, hit_valid, hit_flow, slot, corner.z));
+    step(3);
+    cmd_mode = READY_HIGH;
+    while ((!in_view(second.id) || hit_script.size() > 0) && cycle - start < 3000)
+      step();
+    wait_quiet(40);
+
+    place = table_model.find(second.id);
+    if (place >= 0)
+      newcomers.push_back(second.id);
+    if (seen_moves - moves != 1 || place < 0 || place / 4 != corner.p
+        || table_model.find(held_p[place % 4]) / 4 != 2048 + corner.spare)
+      fail($sformatf("chain redirect, trial %0d: second chain made %0d moves and put the new flow at %0d, expected one move out of p %0d",
+                     trial, seen_moves - moves, place, corner.p));
+  endtask
+
+  // One round of trials in epoch E + 1 on corners stamped in E, with an idle timeout of 2. Each hit flow
+  // must keep the stamp of E + 1 (interface datasheet, sections 3.2 and 6.3), so the sweep of E + 2 keeps
+  // it with the new flows and deletes every other flow. A hit sent to a stale location would stamp a flow
+  // there, which that sweep then keeps. The sweep of E + 3 must empty the table.
+  task automatic chain_redirect_round(int first_trial, int trials);
+    redirect_corner_t corners[$];
+    int               victims[$];
+    int               newcomers[$];
+    bit               kept[int];
+    int               built_epoch;
+    int               now;
+    int               corner_flows;
+    logic [31:0]      drops;
+
+    // Corners in epoch E, with the sweep off
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    read_epoch(built_epoch);
+    redirect_corners(first_trial, trials, corners);
+    read_epoch(now);
+    if (now != built_epoch)
+      fail($sformatf("chain redirect: corners begun in epoch %0d and ended in %0d", built_epoch, now));
+    corner_flows = table_model.occupied;
+
+    // Sweep of E + 1, which keeps every flow
+    write_register(REG_SCAN_CTRL, 1);
+    chain_hit_sweep((built_epoch + 1) & 255, "chain redirect");
+    if (table_model.occupied != corner_flows)
+      fail($sformatf("chain redirect: the sweep of epoch %0d left %0d of %0d flows stamped in epoch %0d",
+                     (built_epoch + 1) & 255, table_model.occupied, corner_flows, built_epoch));
+
+    // Trials in E + 1
+    foreach (corners[c]) begin
+      int victim;
+      redirect_trial(first_trial + c, corners[c], victim, newcomers);
+      victims.push_back(victim);
+    end
+    read_epoch(now);
+    if (now != ((built_epoch + 1) & 255))
+      fail($sformatf("chain redirect: trials ended in epoch %0d, expected %0d", now, (built_epoch + 1) & 255));
+    read_counter(CNT_HIT_DROPS, drops);
+    if (drops != 0)
+      fail($sformatf("chain redirect: HIT_DROPS %0d after the trials, so a lost stamp may be a counted drop",
+                     drops));
+
+    // Sweep of E + 2
+    chain_hit_sweep((built_epoch + 2) & 255, "chain redirect");
+    foreach (victims[c]) begin
+      if (victims[c] < 0)
+        continue;
+      note($sformatf("chain redirect, trial %0d: flow %0d hit in bucket %0d, %s by the sweep of epoch %0d",
+                     first_trial + c,
+                     victims[c], corners[c].z, in_table(victims[c]) ? "kept" : "deleted", (built_epoch + 2) & 255));
+      if (!in_table(victims[c]))
+        fail($sformatf("chain redirect, trial %0d: flow %0d, moved into bucket %0d by a chain of two moves and hit there in epoch %0d during the next chain's stall, deleted by the sweep of epoch %0d with HIT_DROPS %0d",
+                       first_trial + c, victims[c], corners[c].z, (built_epoch + 1) & 255, (built_epoch + 2) & 255,
+                       drops));
+    end
+    foreach (victims[c])
+      kept[victims[c]] = 1'b1;
+    foreach (newcomers[i]) begin
+      kept[newcomers[i]] = 1'b1;
+      if (!in_table(newcomers[i]))
+        fail($sformatf("chain redirect: new flow %0d, inserted in epoch %0d, deleted by the sweep of epoch %0d",
+                       newcomers[i], (built_epoch + 1) & 255, (built_epoch + 2) & 255));
+    end
+    for (int location = 0; location < SLOTS; location++)
+      if (table_model.slot_flow[location] >= 0 && !kept.exists(table_model.slot_flow[location]))
+        fail($sformatf("chain redirect: flow %0d at location %0d, stamped in epoch %0d and never hit, kept by the sweep of epoch %0d",
+                       table_model.slot_flow[location], location, built_epoch, (built_epoch + 2) & 255));
+
+    // Sweep of E + 3, which leaves no stamp of E + 1
+    chain_hit_sweep((built_epoch + 3) & 255, "chain redirect");
+    for (int location = 0; location < SLOTS; location++)
+      if (table_model.slot_flow[location] >= 0)
+        fail($sformatf("chain redirect: flow %0d at location %0d kept by the sweep of epoch %0d, stamped after epoch %0d",
+                       table_model.slot_flow[location], location, (built_epoch + 3) & 255, (built_epoch + 1) & 255));
+    write_register(REG_SCAN_CTRL, 0);
+  endtask
+
+  // Two rounds of seven trials, as more corners in one sweep would defer buckets
+  task automatic run_chain_redirect();
+    max_cycles  = 100000;
+    hits_credit = 1'b1;
+    power_on();
+    configure(8, 2);
+    write_register(REG_LINGER, 20);
+    write_register(REG_KICK_LIMIT, 2);
+    write_register(REG_SCAN_CTRL, 0);
+    chain_redirect_round(0, 7);
+    chain_redirect_round(7, 7);
+    check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
   // Deferred buckets: their count and their stamps
   // ===========================================================================
   function automatic int occupied_buckets();
