@@ -3910,19 +3910,37 @@
     int spare;
   } redirect_corner_t;
 
-  // Buckets in free rows, four flows in each of z, x and p, then four behind z in y and four behind p in q
+  // An empty bucket at least four rows from every row taken, its row then taken. Every bucket of a round
+  // expires in one sweep, and at two rows apart three of them in rows close together, with the banks a row
+  // or two out of step, can find the 2-entry delete queue full and be deferred.
+  function automatic int spaced_bucket(int table_index, ref int rows[$]);
+    int  bucket;
+    bit  spaced;
+    do begin
+      bucket = pick(2048);
+      spaced = table_model.bucket_fill(2048 * table_index + bucket) == 0
+               && view_model.bucket_fill(2048 * table_index + bucket) == 0;
+      foreach (rows[i])
+        if ((((bucket >> 2) & 255) - rows[i]) inside {[-3:3]})
+          spaced = 1'b0;
+    end while (!spaced);
+    rows.push_back((bucket >> 2) & 255);
+    return bucket;
+  endfunction
+
+  // Spaced buckets, four flows in each of z, x and p, then four behind z in y and four behind p in q
   task automatic redirect_corners(int first_trial, int count, ref redirect_corner_t corners[$]);
     int rows[$];
     int ids[$];
 
     for (int c = 0; c < count; c++) begin
       redirect_corner_t corner;
-      corner.z     = empty_bucket(0, 0, 2048, 1, rows);
-      corner.x     = empty_bucket(0, 0, 2048, 1, rows);
-      corner.p     = empty_bucket(0, 0, 2048, 1, rows);
-      corner.y     = empty_bucket(1, 0, 2048, 1, rows);
-      corner.q     = empty_bucket(1, 0, 2048, 1, rows);
-      corner.spare = empty_bucket(1, 0, 2048, 1, rows);
+      corner.z     = spaced_bucket(0, rows);
+      corner.x     = spaced_bucket(0, rows);
+      corner.p     = spaced_bucket(0, rows);
+      corner.y     = spaced_bucket(1, rows);
+      corner.q     = spaced_bucket(1, rows);
+      corner.spare = spaced_bucket(1, rows);
       corners.push_back(corner);
     end
 
@@ -4114,17 +4132,18 @@
     write_register(REG_SCAN_CTRL, 0);
   endtask
 
-  // Two rounds of seven trials, as more corners in one sweep would defer buckets
+  // Fourteen trials in three rounds, so that the buckets of a round fit in spaced rows
   task automatic run_chain_redirect();
-    max_cycles  = 100000;
+    max_cycles  = 120000;
     hits_credit = 1'b1;
     power_on();
     configure(8, 2);
     write_register(REG_LINGER, 20);
     write_register(REG_KICK_LIMIT, 2);
     write_register(REG_SCAN_CTRL, 0);
-    chain_redirect_round(0, 7);
-    chain_redirect_round(7, 7);
+    chain_redirect_round(0, 5);
+    chain_redirect_round(5, 5);
+    chain_redirect_round(10, 4);
     check_counters(1'b0);
   endtask
 
