@@ -4100,11 +4100,12 @@
     // Sweep of E + 2
     chain_hit_sweep((built_epoch + 2) & 255, "chain redirect");
     foreach (victims[c]) begin
+      string outcome;
       if (victims[c] < 0)
         continue;
+      outcome = in_table(victims[c]) ? "kept" : "deleted";
       note($sformatf("chain redirect, trial %0d: flow %0d hit in bucket %0d, %s by the sweep of epoch %0d",
-                     first_trial + c,
-                     victims[c], corners[c].z, in_table(victims[c]) ? "kept" : "deleted", (built_epoch + 2) & 255));
+                     first_trial + c, victims[c], corners[c].z, outcome, (built_epoch + 2) & 255));
       if (!in_table(victims[c]))
         fail($sformatf("chain redirect, trial %0d: flow %0d, moved into bucket %0d by a chain of two moves and hit there in epoch %0d during the next chain's stall, deleted by the sweep of epoch %0d with HIT_DROPS %0d",
                        first_trial + c, victims[c], corners[c].z, (built_epoch + 1) & 255, (built_epoch + 2) & 255,
