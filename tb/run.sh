@@ -40,6 +40,7 @@ runs=(
   "+test=mends"
   "+test=abort_others"
   "+test=apply_write"
+  "+test=chain_redirect"
 )
 
 # -----------------------------------------------------------------------------
