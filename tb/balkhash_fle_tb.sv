@@ -1640,7 +1640,7 @@ module balkhash_fle_tb;
                             "linger", "linger_over", "kicks", "expiry_race", "random_ready", "requeue_reuse",
                             "requeue_pair", "sw_requeue", "sw_fail_race", "sw_window_full",
                             "deferred_count", "deferred_stamps", "chain_hits", "fail_queue", "mends",
-                            "abort_others"})) begin
+                            "abort_others", "chain_queued_hit"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1851,6 +1851,14 @@ module balkhash_fle_tb;
     end
   end
 
+  initial begin
+    wait (run_start);
+    if (test_name == "chain_queued_hit") begin
+      run_chain_queued_hit();
+      finish_run();
+    end
+  end
+
   // The sign-off bench takes at most twelve runs, so the runs of the port
   // faults mended after release 1.2 go in one run after linger_over's part.
   // Each part starts from its own core reset, with its own watchdog count and
@@ -1865,6 +1873,9 @@ module balkhash_fle_tb;
       next_part();
       rng_state = mix64(64'(seed));
       run_chain_hits();
+      next_part();
+      rng_state = mix64(64'(seed));
+      run_chain_queued_hit();
       next_part();
       rng_state = mix64(64'(seed));
       run_fail_queue();

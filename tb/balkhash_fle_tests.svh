@@ -3896,6 +3896,217 @@
   endtask
 
   // ===========================================================================
+  // Hit queued in the bank ahead of a chain's target read
+  // ===========================================================================
+  // Chains of two moves, built together. Table-0 bucket z of bank 0 holds three flows of table-1 bucket y
+  // and the mover at a random position, whose table-1 bucket spare is empty. Table-0 bucket x of bank 1
+  // holds four flows of y, and y four flows of z. A new flow of (x, y) can then only move a flow of y into z
+  // and the mover on to spare. Busy buckets in other rows of bank 0 hold the flows whose hits fill the
+  // bank's hit queue.
+  task automatic queued_hit_corners(int count, int busy_buckets, ref int rows[$], ref int zs[$], ref int xs[$],
+                                    ref int ys[$], ref int spares[$], ref fle_flow movers[$], ref int busy[$],
+                                    ref int others[$], ref int corners[$]);
+    int positions[$];
+    int ids[$];
+
+    for (int c = 0; c < count; c++) begin
+      zs.push_back(empty_bucket(0, 0, 1024, 1, rows));
+      xs.push_back(empty_bucket(0, 1024, 1024, 1, rows));
+      ys.push_back(empty_bucket(1, 0, 2048, 1, rows));
+      spares.push_back(empty_bucket(1, 0, 2048, 1, rows));
+      positions.push_back(pick(4));
+      movers.push_back(make_flow(zs[c], zs[c] ^ spares[c]));
+    end
+    for (int b = 0; b < busy_buckets; b++) begin
+      int bucket;
+      bucket = empty_bucket(0, 0, 1024, 1, rows);
+      for (int s = 0; s < 4; s++) begin
+        busy.push_back(make_flow(bucket).id);
+        ids.push_back(busy[busy.size() - 1]);
+      end
+    end
+    learn(ids, 2);
+
+    // Bucket z one flow of each corner at a time, then y and x
+    for (int round = 0; round < 4; round++) begin
+      ids.delete();
+      foreach (zs[c])
+        if (round == positions[c]) begin
+          ids.push_back(movers[c].id);
+        end else begin
+          ids.push_back(make_flow(zs[c], zs[c] ^ ys[c]).id);
+          others.push_back(ids[ids.size() - 1]);
+          corners.push_back(c);
+        end
+      learn(ids, 2);
+    end
+    ids.delete();
+    foreach (zs[c])
+      for (int i = 0; i < 4; i++) begin
+        ids.push_back(make_flow(zs[c], zs[c] ^ ys[c]).id);
+        ids.push_back(make_flow(xs[c], xs[c] ^ ys[c]).id);
+      end
+    learn(ids, 2);
+    foreach (ids[i]) begin
+      others.push_back(ids[i]);
+      corners.push_back(i / 8);
+    end
+
+    foreach (zs[c])
+      if (table_model.bucket_fill(zs[c]) != 4 || table_model.bucket_fill(xs[c]) != 4
+          || table_model.bucket_fill(2048 + ys[c]) != 4 || table_model.bucket_fill(2048 + spares[c]) != 0
+          || table_model.find(movers[c].id) != zs[c] * 4 + positions[c])
+        fail($sformatf("queued hit: buckets z %0d x %0d y %0d spare %0d hold %0d, %0d, %0d and %0d flows, mover at %0d",
+                       zs[c], xs[c], ys[c], spares[c], table_model.bucket_fill(zs[c]), table_model.bucket_fill(xs[c]),
+                       table_model.bucket_fill(2048 + ys[c]), table_model.bucket_fill(2048 + spares[c]),
+                       table_model.find(movers[c].id)));
+  endtask
+
+  // The new flow's miss and the scripted hits from then on, with -1 for an idle cycle. The flow that takes
+  // the mover's old slot is returned.
+  task automatic queued_hit_trial(string name, int x, int y, int spare, fle_flow mover, int script[$],
+                                  output int incomer);
+    fle_flow newcomer;
+    int      place;
+    int      moves;
+    longint  start;
+
+    newcomer = make_flow(x, x ^ y);
+    place    = table_model.find(mover.id);
+    moves    = seen_moves;
+    offer_miss(newcomer.id, 0);
+    foreach (script[i])
+      hit_script.push_back(script[i]);
+    start = cycle;
+    while ((!in_view(newcomer.id) || hit_script.size() > 0) && cycle - start < 3000)
+      step();
+    wait_quiet(40);
+    incomer = table_model.slot_flow[place];
+    if (seen_moves - moves != 2 || table_model.find(newcomer.id) / 4 != 2048 + y
+        || table_model.find(mover.id) / 4 != 2048 + spare || table_model.slot_flow[place] < 0)
+      fail($sformatf("queued hit, %s: %0d moves, new flow at %0d, mover at %0d, expected 2 moves into table-1 buckets %0d and %0d",
+                     name, seen_moves - moves, table_model.find(newcomer.id), table_model.find(mover.id), y, spare));
+  endtask
+
+  // One round of trials in epoch A, with the sweep on and the corners stamped in A - 1. Each mover is hit
+  // once, delay cycles after the new flow's miss, and with busy_hits hits to busy flows of bank 0 in the
+  // cycles just before when busy_hits is not 0. The sweep of A + 1 with an idle timeout of 2 must keep
+  // every mover and hit busy flow and delete every other flow of the corners. The sweep of A + 2 must
+  // delete the movers, whose stamps are then exactly A.
+  task automatic queued_hit_round(string variant, int delays[$], int busy_hits);
+    int      rows[$];
+    int      zs[$];
+    int      xs[$];
+    int      ys[$];
+    int      spares[$];
+    int      busy[$];
+    int      busy_hit[$];
+    int      others[$];
+    int      corners[$];
+    int      incomers[$];
+    int      groups;
+    longint  start;
+    int      built;
+    int      hit_epoch;
+    int      now;
+    fle_flow movers[$];
+
+    // A trial's busy hits go to distinct rows, and each busy flow is hit once
+    groups = (delays.size() + 3) / 4;
+    start = cycle;
+    read_epoch(built);
+    queued_hit_corners(delays.size(), busy_hits > 0 ? groups * busy_hits : 0, rows, zs, xs, ys, spares, movers,
+                       busy, others, corners);
+    read_epoch(now);
+    note($sformatf("queued hit, %s: corners of %0d trials built in %0d cycles of epoch %0d", variant, delays.size(),
+                   cycle - start, now));
+    if (now != built) begin
+      fail($sformatf("queued hit, %s: corners built across epochs %0d and %0d, so their stamps differ", variant,
+                     built, now));
+      return;
+    end
+
+    // Sweep of A, which must keep every corner
+    hit_epoch = (built + 1) & 255;
+    chain_hit_sweep(hit_epoch);
+    foreach (others[i])
+      if (!in_table(others[i]))
+        fail($sformatf("queued hit, %s: flow %0d, stamped in epoch %0d, deleted by the sweep of %0d", variant,
+                       others[i], built, hit_epoch));
+
+    // Trials in epoch A
+    write_register(REG_KICK_LIMIT, 2);
+    foreach (delays[c]) begin
+      int script[$];
+      int incomer;
+      for (int i = 0; i < delays[c]; i++) begin
+        int j;
+        j = i - (delays[c] - busy_hits);
+        if (busy_hits > 0 && j >= 0) begin
+          script.push_back(busy[4 * ((c % groups) * busy_hits + j) + c / groups]);
+          busy_hit.push_back(script[i]);
+        end else
+          script.push_back(-1);
+      end
+      script.push_back(movers[c].id);
+      queued_hit_trial($sformatf("%s, hit at %0d", variant, delays[c]), xs[c], ys[c], spares[c], movers[c],
+                       script, incomer);
+      incomers.push_back(incomer);
+    end
+    read_epoch(now);
+    if (now != hit_epoch)
+      fail($sformatf("queued hit, %s: trials began in epoch %0d and ended in %0d", variant, hit_epoch, now));
+
+    // Sweeps of A + 1 and A + 2
+    chain_hit_sweep((hit_epoch + 1) & 255);
+    foreach (movers[c])
+      if (!in_table(movers[c].id))
+        fail($sformatf("queued hit, %s, hit at %0d: flow %0d, moved by a chain and hit in epoch %0d, deleted by the sweep of %0d",
+                       variant, delays[c], movers[c].id, hit_epoch, (hit_epoch + 1) & 255));
+    foreach (busy_hit[i])
+      if (!in_table(busy_hit[i]))
+        fail($sformatf("queued hit, %s: busy flow %0d, hit in epoch %0d, deleted by the sweep of %0d", variant,
+                       busy_hit[i], hit_epoch, (hit_epoch + 1) & 255));
+    foreach (others[i])
+      if (in_table(others[i]))
+        fail($sformatf("queued hit, %s, hit at %0d: flow %0d%s, stamped in epoch %0d and not hit, kept by the sweep of %0d",
+                       variant, delays[corners[i]], others[i],
+                       others[i] == incomers[corners[i]] ? ", moved by the chain into the mover's old slot" : "",
+                       built, (hit_epoch + 1) & 255));
+    chain_hit_sweep((hit_epoch + 2) & 255);
+    foreach (movers[c])
+      if (in_table(movers[c].id))
+        fail($sformatf("queued hit, %s, hit at %0d: flow %0d, hit in epoch %0d, kept by the sweep of %0d", variant,
+                       delays[c], movers[c].id, hit_epoch, (hit_epoch + 2) & 255));
+  endtask
+
+  // A moved flow keeps its stamp and a hit sets it to the current epoch (interface datasheet, section 6.3).
+  // The mover's hit comes at every delay from 2 to 33 cycles after the miss, in rounds of eight trials,
+  // first alone and then behind four hits to other rows of its bank. Every round starts just after a sweep,
+  // so that its corners are built within one epoch.
+  task automatic run_chain_queued_hit();
+    localparam int rounds = 4;
+    int delays[$];
+
+    max_cycles  = 300000;
+    hits_credit = 1'b1;
+    power_on();
+    configure(8, 2);
+    write_register(REG_LINGER, 20);
+    write_register(REG_SCAN_CTRL, 1);
+    wait_epoch_advance(int'(epoch_cycles()) + 600);
+    step(2100);
+    for (int busy_hits = 0; busy_hits <= 4; busy_hits += 4)
+      for (int round = 0; round < rounds; round++) begin
+        delays.delete();
+        for (int delay = 2 + round; delay <= 33; delay += rounds)
+          delays.push_back(delay);
+        queued_hit_round(busy_hits > 0 ? "busy bank" : "plain", delays, busy_hits);
+      end
+    check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
   // Deferred buckets: their count and their stamps
   // ===========================================================================
   function automatic int occupied_buckets();

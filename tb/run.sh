@@ -39,6 +39,7 @@ runs=(
   "+test=fail_queue"
   "+test=mends"
   "+test=abort_others"
+  "+test=chain_queued_hit"
 )
 
 # -----------------------------------------------------------------------------
