@@ -3898,28 +3898,66 @@
   // ===========================================================================
   // Hit queued in the bank ahead of a chain's target read
   // ===========================================================================
+  // Rows of a round, one for each of its buckets, spread evenly over the bank in random order. A sweep then
+  // meets an expired bucket at most every fifth row. Buckets only two rows apart, as chain_hit_round places
+  // them, let a sweep of these rounds defer a bucket.
+  function automatic void spread_rows(ref int rows[$], input int count);
+    int order[$];
+    for (int k = 0; k < count; k++)
+      order.push_back(k);
+    for (int k = count - 1; k > 0; k--) begin
+      int other;
+      int value;
+      other        = pick(k + 1);
+      value        = order[k];
+      order[k]     = order[other];
+      order[other] = value;
+    end
+    foreach (order[k])
+      rows.push_back(order[k] * 256 / count + pick(2));
+  endfunction
+
+  // An empty bucket of the given table and bank half in the next row of the list
+  function automatic int spread_bucket(int table_index, int half, ref int rows[$]);
+    int row;
+    int first;
+    row   = rows.pop_front();
+    first = pick(4);
+    for (int i = 0; i < 4; i++) begin
+      int bucket;
+      bucket = row_bucket(half, row, (first + i) % 4);
+      if (table_model.bucket_fill(2048 * table_index + bucket) == 0
+          && view_model.bucket_fill(2048 * table_index + bucket) == 0)
+        return bucket;
+    end
+    fail($sformatf("queued hit: no empty bucket of table %0d in row %0d", table_index, row));
+    return row_bucket(half, row, first);
+  endfunction
+
   // Chains of two moves, built together. Table-0 bucket z of bank 0 holds three flows of table-1 bucket y
   // and the mover at a random position, whose table-1 bucket spare is empty. Table-0 bucket x of bank 1
   // holds four flows of y, and y four flows of z. A new flow of (x, y) can then only move a flow of y into z
   // and the mover on to spare. Busy buckets in other rows of bank 0 hold the flows whose hits fill the
   // bank's hit queue.
-  task automatic queued_hit_corners(int count, int busy_buckets, ref int rows[$], ref int zs[$], ref int xs[$],
+  task automatic queued_hit_corners(int count, int busy_buckets, ref int zs[$], ref int xs[$],
                                     ref int ys[$], ref int spares[$], ref fle_flow movers[$], ref int busy[$],
                                     ref int others[$], ref int corners[$]);
+    int rows[$];
     int positions[$];
     int ids[$];
 
+    spread_rows(rows, 4 * count + busy_buckets);
     for (int c = 0; c < count; c++) begin
-      zs.push_back(empty_bucket(0, 0, 1024, 1, rows));
-      xs.push_back(empty_bucket(0, 1024, 1024, 1, rows));
-      ys.push_back(empty_bucket(1, 0, 2048, 1, rows));
-      spares.push_back(empty_bucket(1, 0, 2048, 1, rows));
+      zs.push_back(spread_bucket(0, 0, rows));
+      xs.push_back(spread_bucket(0, 1, rows));
+      ys.push_back(spread_bucket(1, pick(2), rows));
+      spares.push_back(spread_bucket(1, pick(2), rows));
       positions.push_back(pick(4));
       movers.push_back(make_flow(zs[c], zs[c] ^ spares[c]));
     end
     for (int b = 0; b < busy_buckets; b++) begin
       int bucket;
-      bucket = empty_bucket(0, 0, 1024, 1, rows);
+      bucket = spread_bucket(0, 0, rows);
       for (int s = 0; s < 4; s++) begin
         busy.push_back(make_flow(bucket).id);
         ids.push_back(busy[busy.size() - 1]);
@@ -3994,7 +4032,6 @@
   // every mover and hit busy flow and delete every other flow of the corners. The sweep of A + 2 must
   // delete the movers, whose stamps are then exactly A.
   task automatic queued_hit_round(string variant, int delays[$], int busy_hits);
-    int      rows[$];
     int      zs[$];
     int      xs[$];
     int      ys[$];
@@ -4004,6 +4041,7 @@
     int      others[$];
     int      corners[$];
     int      incomers[$];
+    string   moved_in[$];
     int      groups;
     longint  start;
     int      built;
@@ -4015,7 +4053,7 @@
     groups = (delays.size() + 3) / 4;
     start = cycle;
     read_epoch(built);
-    queued_hit_corners(delays.size(), busy_hits > 0 ? groups * busy_hits : 0, rows, zs, xs, ys, spares, movers,
+    queued_hit_corners(delays.size(), busy_hits > 0 ? groups * busy_hits : 0, zs, xs, ys, spares, movers,
                        busy, others, corners);
     read_epoch(now);
     note($sformatf("queued hit, %s: corners of %0d trials built in %0d cycles of epoch %0d", variant, delays.size(),
@@ -4052,6 +4090,10 @@
       queued_hit_trial($sformatf("%s, hit at %0d", variant, delays[c]), xs[c], ys[c], spares[c], movers[c],
                        script, incomer);
       incomers.push_back(incomer);
+      if (incomer >= 0)
+        moved_in.push_back(", moved by the chain into the mover's old slot");
+      else
+        moved_in.push_back("");
     end
     read_epoch(now);
     if (now != hit_epoch)
@@ -4071,7 +4113,7 @@
       if (in_table(others[i]))
         fail($sformatf("queued hit, %s, hit at %0d: flow %0d%s, stamped in epoch %0d and not hit, kept by the sweep of %0d",
                        variant, delays[corners[i]], others[i],
-                       others[i] == incomers[corners[i]] ? ", moved by the chain into the mover's old slot" : "",
+                       others[i] == incomers[corners[i]] ? moved_in[corners[i]] : string'(""),
                        built, (hit_epoch + 1) & 255));
     chain_hit_sweep((hit_epoch + 2) & 255);
     foreach (movers[c])
