@@ -41,6 +41,7 @@ runs=(
   "+test=abort_others"
   "+test=apply_write"
   "+test=chain_redirect"
+  "+test=chain_queued_hit"
 )
 
 # -----------------------------------------------------------------------------
