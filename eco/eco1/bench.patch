@@ -2,10 +2,10 @@
 # bench.patch : class threshold cases and model, revision eco1
 # -----------------------------------------------------------------------------
 diff --git a/model/fle_model.sv b/model/fle_model.sv
-index a1ef0b2..b6aa3a5 100644
+index e22b6b1..159e7f8 100644
 --- a/model/fle_model.sv
 +++ b/model/fle_model.sv
-@@ -252,7 +252,7 @@ package fle_model;
+@@ -256,7 +256,7 @@ package fle_model;
      endfunction
  
      function void reset();
@@ -14,7 +14,7 @@ index a1ef0b2..b6aa3a5 100644
        kick_limit   = 4'd8;
        idle_timeout = 7'd64;
        epoch_us     = 16'd1000;
-@@ -264,7 +264,10 @@ package fle_model;
+@@ -268,7 +268,10 @@ package fle_model;
  
      function void write(logic [7:0] address, logic [31:0] data);
        case (address)
@@ -26,7 +26,7 @@ index a1ef0b2..b6aa3a5 100644
          REG_KICK_LIMIT:   kick_limit   = data[3:0] > 4'd10 ? 4'd10 : data[3:0];
          REG_IDLE_TIMEOUT: idle_timeout = data[6:0] == 7'd0 ? 7'd1 : data[6:0];
          REG_EPOCH_US:     epoch_us     = data[15:0] == 16'd0 ? 16'd1 : data[15:0];
-@@ -303,7 +306,11 @@ package fle_model;
+@@ -307,7 +310,11 @@ package fle_model;
  
      // Miss outcome at M1: 1 when the class filter drops it
      function bit class_drop(logic [3:0] traffic_class);
@@ -40,10 +40,10 @@ index a1ef0b2..b6aa3a5 100644
    endclass
  
 diff --git a/tb/balkhash_fle_tb.sv b/tb/balkhash_fle_tb.sv
-index 11ea561..028d5e0 100644
+index cccae01..07fbe41 100644
 --- a/tb/balkhash_fle_tb.sv
 +++ b/tb/balkhash_fle_tb.sv
-@@ -269,6 +269,7 @@ module balkhash_fle_tb;
+@@ -283,6 +283,7 @@ module balkhash_fle_tb;
    int               seen_host_errors = 0;
    int               in_beats = 0;
    logic [7:0]       in_kind = '0;
@@ -51,10 +51,10 @@ index 11ea561..028d5e0 100644
    bit               in_discard = 1'b1;
    int               double_inserts = 0;
    bit               expect_double = 1'b0;
-@@ -1115,12 +1116,17 @@ module balkhash_fle_tb;
-     if (host_in_valid && host_in_ready) begin
+@@ -1214,12 +1215,17 @@ module balkhash_fle_tb;
        beat_t beat;
        beat = host_in_queue.pop_front();
+       host_in_taken = cycle;
 -      if (in_beats == 0)
 -        in_kind = beat.data[63:56];
 +      if (in_beats == 0) begin
@@ -72,7 +72,7 @@ index 11ea561..028d5e0 100644
          in_discard = 1'b0;
          in_beats   = 0;
        end
-@@ -1637,6 +1643,8 @@ module balkhash_fle_tb;
+@@ -1747,6 +1753,8 @@ module balkhash_fle_tb;
      wait (run_start);
      if (test_name == "coalesce") begin
        run_coalesce();
@@ -82,10 +82,10 @@ index 11ea561..028d5e0 100644
      end
    end
 diff --git a/tb/balkhash_fle_tests.svh b/tb/balkhash_fle_tests.svh
-index a35eccb..a312eb2 100644
+index a5132c7..37039b1 100644
 --- a/tb/balkhash_fle_tests.svh
 +++ b/tb/balkhash_fle_tests.svh
-@@ -694,6 +694,290 @@
+@@ -807,6 +807,290 @@
      write_register(REG_LEARN_CTRL, 32'h0000_0001);
    endtask
  
