@@ -3897,7 +3897,8 @@
 
   // ===========================================================================
   // Hits after a chain longer than the last
-  // ====================================================================  // Buckets of one trial. The flows of x can only move to y, so the new flow of (x, y) moves a flow of y
+  // ===========================================================================
+  // Buckets of one trial. The flows of x can only move to y, so the new flow of (x, y) moves a flow of y
   // into slot a of z and the flow of z there on to spare. The new flow of (p, q) then moves one flow of p
   // to spare.
   typedef struct {
@@ -4135,7 +4136,19 @@
   // Fourteen trials in three rounds, so that the buckets of a round fit in spaced rows
   task automatic run_chain_redirect();
     max_cycles  = 120000;
-=======
+    hits_credit = 1'b1;
+    power_on();
+    configure(8, 2);
+    write_register(REG_LINGER, 20);
+    write_register(REG_KICK_LIMIT, 2);
+    write_register(REG_SCAN_CTRL, 0);
+    chain_redirect_round(0, 5);
+    chain_redirect_round(5, 5);
+    chain_redirect_round(10, 4);
+    check_counters(1'b0);
+  endtask
+
+  // ===========================================================================
   // Hit queued in the bank ahead of a chain's target read
   // ===========================================================================
   // Rows of a round, one for each of its buckets, spread evenly over the bank in random order. A sweep then
@@ -4375,11 +4388,6 @@
     power_on();
     configure(8, 2);
     write_register(REG_LINGER, 20);
-    write_register(REG_KICK_LIMIT, 2);
-    write_register(REG_SCAN_CTRL, 0);
-    chain_redirect_round(0, 5);
-    chain_redirect_round(5, 5);
-    chain_redirect_round(10, 4);
     write_register(REG_SCAN_CTRL, 1);
     wait_epoch_advance(int'(epoch_cycles()) + 600);
     step(2100);
