@@ -279,11 +279,22 @@ module fle_bank
       queue_match[entry] = queue_valid[entry] & (queue_row[entry] == hit_row);
   end
 
+  // A hit that reaches the queue while an insert write of its lane is in the
+  // access or capture stage is dropped, because the write does not take it
+  // and it was for the flow that the write replaced. A hit to a chain's
+  // victim up to then is already in the stamp that the chain writes.
+  logic hit_overwritten;
+  logic hit_queued;
+
+  assign hit_overwritten = (access_insert_write & (access_row == hit_row) & (access_lane == hit_lane)) |
+                           (capture_insert_write & (capture_row == hit_row) & (capture_lane == hit_lane));
+  assign hit_queued      = hit_new & ~hit_overwritten;
+
   // A full queue hands the entry that is served in this cycle to the new hit.
   // The late grant only selects the picked entry, which is known before it.
-  assign hit_allocate   = hit_new & ~(|queue_match);
+  assign hit_allocate   = hit_queued & ~(|queue_match);
   assign queue_free     = ~queue_valid;
-  assign queue_merge    = hit_new ? queue_match : '0;
+  assign queue_merge    = hit_queued ? queue_match : '0;
   assign hit_drop       = hit_allocate & ~(|queue_free) & ~grant_hit;
 
   always_comb begin
@@ -396,7 +407,7 @@ module fle_bank
   logic [3:0]       read_queued;
 
   always_comb begin
-    read_row_hits = (hit_new & (hit_row == ins_read_row)) ? hit_lane_bit : '0;
+    read_row_hits = (hit_queued & (hit_row == ins_read_row)) ? hit_lane_bit : '0;
     for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
       if (queue_valid[entry] && (queue_row[entry] == ins_read_row))
         read_row_hits = read_row_hits | queue_mask[entry];
