@@ -369,18 +369,32 @@ mutant. Each of them is kept in the same way. No requirement was relaxed.
        that a hit sets the stamp. F can then expire up to the time between
        that stamp and the hit too early, if it is not hit again.
      - low
-     - The inserter compares every hit with the chain's buckets and victims.
-       A hit to a victim that arrives while the chain holds its buckets sets
-       the stamp that the chain writes. After the chain has written over the
-       victim's old location, the hit is sent on to the new location, past
-       the bank's filter, until the flow table has applied the command that
-       fills the old location. A chain is decided only after the INSERT of
-       the chain before it is applied.
+     - An inserter read returns the hits queued in the bank for its row as
+       current stamps, since it goes ahead of them, and the inserter
+       compares every later hit with the chain's buckets and victims. A hit
+       to a victim that arrives while the chain holds its buckets sets the
+       stamp that the chain writes. After the chain has written over the
+       victim's old location, a hit there is sent on to the new location,
+       past the bank's filter, until the flow table has applied the command
+       that fills the old location. Only the victims of the last chain are
+       sent on, and each of its commands is counted as applied with the
+       ``APPLY_CYCLES`` under which it was accepted. A hit that reaches the
+       bank's queue while an insert write of its lane is in flight is
+       dropped, because it was for the flow that the write replaced. A chain
+       is decided only after the INSERT of the chain before it is applied
+       (specification, sections 6.3 and 6.5).
      - ``test=chain_hits`` (victims of single moves hit 0 to 33, 40 and
        100 cycles after the new flow's miss and around the end of a
        150-cycle command stall, and both victims of two-move chains, each
        kept by the next sweep and deleted by the one after it, with an idle
-       timeout of 2). The kicks run's hit trials keep the hit at every
-       offset from 3 to 9 in banks 2 and 3, and the bench's expiry check
-       credits every hit of a moved flow. Both runs fail on the released
-       RTL.
+       timeout of 2), ``test=chain_queued_hit`` (the second victim of a
+       two-move chain hit 2 to 33 cycles after the miss, and the flow moved
+       into its old slot not hit), ``test=chain_redirect``
+       (a flow placed by a two-move chain hit during the command stall of
+       the next, one-move chain) and ``test=apply_write`` (LOCK_TIMING
+       writes that lower ``APPLY_CYCLES`` just after a chain's INSERT, then
+       room inserts and a chain). The kicks run's hit trials keep the hit at
+       every offset from 3 to 9 in banks 2 and 3, and the bench's expiry
+       check credits every hit of a moved flow. ``test=chain_hits`` and
+       ``test=kicks`` fail on the RTL of release 1.2, the last three runs on
+       that of run r30, and every run passes on the current RTL.

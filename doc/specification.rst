@@ -565,7 +565,10 @@ Other hits join a per-bank 8-entry queue that merges hits to one row into one
 {row, lane mask}. A queue entry is served by a stamp read-modify-write that
 writes the current epoch into its masked lanes, and the write is skipped when
 every masked lane already holds it. Queued hits to a row also ride along any
-insert write or scanner clear of that row. An inserter read goes ahead of the
+insert write or scanner clear of that row, and a hit that reaches the queue
+while an insert write of its lane is in the access or capture stage is
+dropped, because it was for the flow that the write replaced and a kick chain
+has put it in the stamp that it writes for that flow. An inserter read goes ahead of the
 queue, so it returns the lanes of the queued hits to its row, and of a hit
 queued in its grant cycle, with the current epoch as stamp. The inserter
 watches every later hit to the buckets that it has read, from the record of
