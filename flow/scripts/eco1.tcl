@@ -285,7 +285,7 @@ foreach reg $read_regs field_n [concat $threshold_n [list $zero_n]] bit {8 9 10 
     OR2 - OR3 - OR4 - OR5 {
       set width [string index [function_of $last] end]
       set nor_master [dict get {2 NOR2x1 3 NOR3x1 4 NOR4xp75 5 NOR5xp2} $width]_ASAP7_75t_R
-      set nor [eco_add_cell $nor_master "eco1_read_nor_$bit" [list $last $reg]]
+      set nor [eco_add_cell $nor_master "eco1_read_nor_gate_$bit" [list $last $reg]]
       set nor_net [eco_new_net "eco1_read_nor_$bit"]
       foreach pin [lrange {A B C D E} 0 [expr {$width - 1}]] {
         eco_connect $nor $pin [eco_pin_net $last $pin]
