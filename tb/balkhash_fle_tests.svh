@@ -4187,30 +4187,91 @@
     return row_bucket(half, row, first);
   endfunction
 
-  // Chains of two moves, built together. Table-0 bucket z of bank 0 holds three flows of table-1 bucket y
-  // and the mover at a random position, whose table-1 bucket spare is empty. Table-0 bucket x of bank 1
-  // holds four flows of y, and y four flows of z. A new flow of (x, y) can then only move a flow of y into z
-  // and the mover on to spare. Busy buckets in other rows of bank 0 hold the flows whose hits fill the
-  // bank's hit queue.
-  task automatic queued_hit_corners(int count, int busy_buckets, ref int zs[$], ref int xs[$],
-                                    ref int ys[$], ref int spares[$], ref fle_flow movers[$], ref int busy[$],
-                                    ref int others[$], ref int corners[$]);
+  // Chains of two moves, built together. Table-0 bucket z holds three flows of table-1 bucket y and the
+  // mover at a random position, whose table-1 bucket spare is empty. Table-0 bucket x, in the other half of
+  // the table, holds four flows of y, and y four flows of z. A new flow of (x, y) can then only move a flow
+  // of y into z and the mover on to spare. Busy buckets in other rows of z's bank hold the flows whose hits
+  // fill the bank's hit queue.
+  //
+  // Mirrored, z and spare swap tables, so that the mover's old slot lies in bank 2 or 3: table-1 bucket z
+  // holds three flows of table-0 bucket x and the mover, whose table-0 bucket spare is empty, x four flows
+  // of z and y four flows of x. The new flow then moves a flow of x into z and the mover on to spare. A
+  // flow of table 1 needs its table-0 bucket full when it is inserted, so spare is filled with flows of
+  // the epoch before, which the sweep ahead of the trials deletes.
+  task automatic queued_hit_corners(int count, int busy_buckets, bit mirror, int z_half, ref int zs[$],
+                                    ref int xs[$], ref int ys[$], ref int spares[$], ref fle_flow movers[$],
+                                    ref int busy[$], ref int others[$], ref int corners[$]);
     int rows[$];
     int positions[$];
     int ids[$];
+    int built;
+    int now;
 
     spread_rows(rows, 4 * count + busy_buckets);
     for (int c = 0; c < count; c++) begin
-      zs.push_back(spread_bucket(0, 0, rows));
-      xs.push_back(spread_bucket(0, 1, rows));
+      zs.push_back(spread_bucket(mirror ? 1 : 0, z_half, rows));
+      xs.push_back(spread_bucket(0, 1 - z_half, rows));
       ys.push_back(spread_bucket(1, pick(2), rows));
-      spares.push_back(spread_bucket(1, pick(2), rows));
+      spares.push_back(spread_bucket(mirror ? 0 : 1, pick(2), rows));
       positions.push_back(pick(4));
-      movers.push_back(make_flow(zs[c], zs[c] ^ spares[c]));
     end
+
+    if (mirror) begin
+      foreach (zs[c])
+        for (int s = 0; s < 4; s++)
+          ids.push_back(make_flow(spares[c]).id);
+      learn(ids, 2);
+      ids.delete();
+      wait_epoch_advance(int'(epoch_cycles()) + 600);
+      read_epoch(built);
+      foreach (zs[c])
+        movers.push_back(make_flow(spares[c], spares[c] ^ zs[c]));
+      foreach (zs[c])
+        for (int i = 0; i < 4; i++) begin
+          ids.push_back(make_flow(xs[c], xs[c] ^ zs[c]).id);
+          others.push_back(ids[ids.size() - 1]);
+          corners.push_back(c);
+        end
+      learn(ids, 2);
+      for (int round = 0; round < 4; round++) begin
+        ids.delete();
+        foreach (zs[c])
+          if (round == positions[c]) begin
+            ids.push_back(movers[c].id);
+          end else begin
+            ids.push_back(make_flow(xs[c], xs[c] ^ zs[c]).id);
+            others.push_back(ids[ids.size() - 1]);
+            corners.push_back(c);
+          end
+        learn(ids, 2);
+      end
+      ids.delete();
+      foreach (zs[c])
+        for (int i = 0; i < 4; i++) begin
+          ids.push_back(make_flow(xs[c], xs[c] ^ ys[c]).id);
+          others.push_back(ids[ids.size() - 1]);
+          corners.push_back(c);
+        end
+      learn(ids, 2);
+      read_epoch(now);
+      if (now != built)
+        fail($sformatf("queued hit, mirrored: corners built across epochs %0d and %0d", built, now));
+      foreach (zs[c])
+        if (table_model.bucket_fill(2048 + zs[c]) != 4 || table_model.bucket_fill(xs[c]) != 4
+            || table_model.bucket_fill(2048 + ys[c]) != 4 || table_model.bucket_fill(spares[c]) != 4
+            || table_model.find(movers[c].id) != (2048 + zs[c]) * 4 + positions[c])
+          fail($sformatf("queued hit, mirrored: buckets z %0d x %0d y %0d spare %0d hold %0d, %0d, %0d and %0d flows, mover at %0d",
+                         zs[c], xs[c], ys[c], spares[c], table_model.bucket_fill(2048 + zs[c]),
+                         table_model.bucket_fill(xs[c]), table_model.bucket_fill(2048 + ys[c]),
+                         table_model.bucket_fill(spares[c]), table_model.find(movers[c].id)));
+      return;
+    end
+
+    foreach (zs[c])
+      movers.push_back(make_flow(zs[c], zs[c] ^ spares[c]));
     for (int b = 0; b < busy_buckets; b++) begin
       int bucket;
-      bucket = spread_bucket(0, 0, rows);
+      bucket = spread_bucket(0, z_half, rows);
       for (int s = 0; s < 4; s++) begin
         busy.push_back(make_flow(bucket).id);
         ids.push_back(busy[busy.size() - 1]);
@@ -4255,7 +4316,7 @@
 
   // The new flow's miss and the scripted hits from then on, with -1 for an idle cycle. The flow that takes
   // the mover's old slot is returned.
-  task automatic queued_hit_trial(string name, int x, int y, int spare, fle_flow mover, int script[$],
+  task automatic queued_hit_trial(string name, bit mirror, int x, int y, int spare, fle_flow mover, int script[$],
                                   output int incomer);
     fle_flow newcomer;
     int      place;
@@ -4273,10 +4334,11 @@
       step();
     wait_quiet(40);
     incomer = table_model.slot_flow[place];
-    if (seen_moves - moves != 2 || table_model.find(newcomer.id) / 4 != 2048 + y
-        || table_model.find(mover.id) / 4 != 2048 + spare || table_model.slot_flow[place] < 0)
-      fail($sformatf("queued hit, %s: %0d moves, new flow at %0d, mover at %0d, expected 2 moves into table-1 buckets %0d and %0d",
-                     name, seen_moves - moves, table_model.find(newcomer.id), table_model.find(mover.id), y, spare));
+    if (seen_moves - moves != 2 || table_model.find(newcomer.id) / 4 != (mirror ? x : 2048 + y)
+        || table_model.find(mover.id) / 4 != (mirror ? spare : 2048 + spare) || table_model.slot_flow[place] < 0)
+      fail($sformatf("queued hit, %s: %0d moves, new flow at %0d, mover at %0d, expected 2 moves into buckets %0d and %0d",
+                     name, seen_moves - moves, table_model.find(newcomer.id), table_model.find(mover.id),
+                     mirror ? x : 2048 + y, mirror ? spare : 2048 + spare));
   endtask
 
   // One round of trials in epoch A, with the sweep on and the corners stamped in A - 1. Each mover is hit
@@ -4284,7 +4346,7 @@
   // cycles just before when busy_hits is not 0. The sweep of A + 1 with an idle timeout of 2 must keep
   // every mover and hit busy flow and delete every other flow of the corners. The sweep of A + 2 must
   // delete the movers, whose stamps are then exactly A.
-  task automatic queued_hit_round(string variant, int delays[$], int busy_hits);
+  task automatic queued_hit_round(string variant, int delays[$], int busy_hits, bit mirror = 1'b0, int z_half = 0);
     int      zs[$];
     int      xs[$];
     int      ys[$];
@@ -4306,8 +4368,10 @@
     groups = (delays.size() + 3) / 4;
     start = cycle;
     read_epoch(built);
-    queued_hit_corners(delays.size(), busy_hits > 0 ? groups * busy_hits : 0, zs, xs, ys, spares, movers,
-                       busy, others, corners);
+    queued_hit_corners(delays.size(), busy_hits > 0 ? groups * busy_hits : 0, mirror, z_half, zs, xs, ys, spares,
+                       movers, busy, others, corners);
+    if (mirror)
+      read_epoch(built);
     read_epoch(now);
     note($sformatf("queued hit, %s: corners of %0d trials built in %0d cycles of epoch %0d", variant, delays.size(),
                    cycle - start, now));
@@ -4340,7 +4404,7 @@
           script.push_back(-1);
       end
       script.push_back(movers[c].id);
-      queued_hit_trial($sformatf("%s, hit at %0d", variant, delays[c]), xs[c], ys[c], spares[c], movers[c],
+      queued_hit_trial($sformatf("%s, hit at %0d", variant, delays[c]), mirror, xs[c], ys[c], spares[c], movers[c],
                        script, incomer);
       incomers.push_back(incomer);
       if (incomer >= 0)
@@ -4377,13 +4441,15 @@
 
   // A moved flow keeps its stamp and a hit sets it to the current epoch (interface datasheet, section 6.3).
   // The mover's hit comes at every delay from 2 to 33 cycles after the miss, in rounds of eight trials,
-  // first alone and then behind four hits to other rows of its bank. Every round starts just after a sweep,
-  // so that its corners are built within one epoch.
+  // first alone, then behind four hits to other rows of its bank, and last alone with the mover in table 1.
+  // The plain and mirrored rounds alternate the bank half of the mover's bucket, so that its old slot lies
+  // in each of the four banks. Every round starts just after a sweep, so that its corners are built within
+  // one epoch.
   task automatic run_chain_queued_hit();
     localparam int rounds = 4;
     int delays[$];
 
-    max_cycles  = 300000;
+    max_cycles  = 450000;
     hits_credit = 1'b1;
     power_on();
     configure(8, 2);
@@ -4396,8 +4462,15 @@
         delays.delete();
         for (int delay = 2 + round; delay <= 33; delay += rounds)
           delays.push_back(delay);
-        queued_hit_round(busy_hits > 0 ? "busy bank" : "plain", delays, busy_hits);
+        queued_hit_round(busy_hits > 0 ? "busy bank" : "plain", delays, busy_hits, 1'b0,
+                         busy_hits > 0 ? 0 : round % 2);
       end
+    for (int round = 0; round < rounds; round++) begin
+      delays.delete();
+      for (int delay = 2 + round; delay <= 33; delay += rounds)
+        delays.push_back(delay);
+      queued_hit_round("mirrored", delays, 0, 1'b1, round % 2);
+    end
     check_counters(1'b0);
   endtask
 
