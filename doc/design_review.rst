@@ -388,8 +388,9 @@ mutant. Each of them is kept in the same way. No requirement was relaxed.
        150-cycle command stall, and both victims of two-move chains, each
        kept by the next sweep and deleted by the one after it, with an idle
        timeout of 2), ``test=chain_queued_hit`` (the second victim of a
-       two-move chain hit 2 to 33 cycles after the miss, and the flow moved
-       into its old slot not hit), ``test=chain_redirect``
+       two-move chain hit 2 to 33 cycles after the miss, with its old slot
+       in each of the four banks, and the flow moved into its old slot not
+       hit), ``test=chain_redirect``
        (a flow placed by a two-move chain hit during the command stall of
        the next, one-move chain) and ``test=apply_write`` (LOCK_TIMING
        writes that lower ``APPLY_CYCLES`` just after a chain's INSERT, then
