@@ -248,19 +248,19 @@ arcs, because the port budgets count from the mean clock arrival at the
 block's registers (the Balkhash-FLE specification, section 3). Table 6 gives
 figures of the base's models at the smallest input slew and load.
 
-.. table:: Table 6. Model figures of the base, views of run r31 (ps)
+.. table:: Table 6. Model figures of the base, views of run r32 (ps)
 
    ====================================  ===============  ===============  ===============
    Figure                                SS               TT               FF
    ====================================  ===============  ===============  ===============
-   ``core_clk`` insertion, min / max     391.9 / 460.1    285.6 / 332.9    222.6 / 261.8
-   ``ref_clk`` insertion, min / max      68.1 / 71.6      51.1 / 53.8      41.1 / 43.4
-   ``cmd_valid`` clock-to-output, late   723.9            518.5            400.8
-   ``cmd_valid`` clock-to-output, early  617.9            440.8            339.6
-   ``cmd_ready`` setup                   4.5              -11.2            -16.7
-   ``cmd_ready`` hold                    307.3            229.4            186.1
-   ``core_clk`` minimum period (est.)    1,111.8          810.5            690.4
-   ``ref_clk`` minimum period (est.)     402.8            285.4            219.6
+   ``core_clk`` insertion, min / max     327.5 / 422.3    240.7 / 301.4    189.6 / 233.4
+   ``ref_clk`` insertion, min / max      70.1 / 73.5      54.1 / 56.7      44.7 / 46.9
+   ``cmd_valid`` clock-to-output, late   641.3            469.3            369.5
+   ``cmd_valid`` clock-to-output, early  560.2            399.8            307.9
+   ``cmd_ready`` setup                   13.5             1.4              -10.0
+   ``cmd_ready`` hold                    251.7            192.0            157.8
+   ``core_clk`` minimum period (est.)    1,082.2          837.9            706.7
+   ``ref_clk`` minimum period (est.)     397.3            281.4            217.4
    ====================================  ===============  ===============  ===============
 
 The setup and hold figures include the 35 ps setup and 8 ps hold
@@ -300,7 +300,7 @@ eco1_views_compare`` and ``eco2_views_compare`` report how a revision's
 views differ from the base's. A table whose load or
 slew points differ from the base's is read at the base's points by linear
 interpolation; points outside the revision's range are counted and not
-compared. Table 7 gives each revision's views as run r31 built them.
+compared. Table 7 gives each revision's views as run r32 built them.
 
 .. table:: Table 7. Views by revision
 
@@ -308,15 +308,15 @@ compared. Table 7 gives each revision's views as run r31 built them.
    Revision  Build folder             Change against the base             Views against the base's
    ========  =======================  ==================================  ==========================================
    base      ``build/balkhash_fle``   none                                --
-   eco1      ``build/eco1``           5-bit class threshold in            LEF pins equal; 46 instances added and 5
+   eco1      ``build/eco1``           5-bit class threshold in            LEF pins equal; 48 instances added and 5
                                       ``LEARN_CTRL``                      removed in the netlist; Liberty values
-                                                                          within 1.99 ps at SS, 1.47 at TT and 1.42
-                                                                          at FF, the largest at ``host_out_data``
-                                                                          outputs; 464 tables of another shape
-                                                                          read at the base's points
+                                                                          within 1.10 ps at SS, 0.69 at TT and 0.42
+                                                                          at FF, the largest at ``scan_out[36]``;
+                                                                          8 tables of another shape read at the
+                                                                          base's points
    eco2      ``build/eco2``           pinned lanes masked in the age      LEF pins equal; 64 instances added and 64
                                       compare of ``fle_bank``             of another cell in the netlist; Liberty
-                                                                          values within 0.20 ps
+                                                                          values within 0.40 ps
    ========  =======================  ==================================  ==========================================
 
 No change adds or moves a port, so each revision's LEF pins and
@@ -324,7 +324,7 @@ Liberty pins equal the base's, and only the abstract's obstructions differ,
 where the edit rerouted wires. The chip can therefore take any revision
 into the same floorplan and timing budgets. The mode files refer the port
 budgets to the register nearest the mean clock arrival, found anew on each
-layout; in run r31 all three name ``u_coalesce.g_slot[2].exclude_q[31]``,
+layout; in run r32 all three name ``u_coalesce.g_slot[0].record_q[120]``,
 and a chip that reads a revision still takes that revision's mode files.
 The views check compares each revision's views with its own netlist.
 
@@ -347,15 +347,15 @@ hold:
 out of the LEF, an M2 shape added over the keep-out, ``miss_valid`` taken out
 of the TT model and the SS model given as the FF one. It passes only if each
 of these fails, and it did on the base's views. The base's views of run
-r31 (commit 52f9fba) gave these lines among others:
+r32 (commit 3fd42cb) gave these lines among others:
 
 .. code-block:: text
 
    PASS  lef pins                     728 signal pins, 728 ports
    PASS  lef keep-out open            0 shapes on M1 M2 M3 M4 over the keep-out
    PASS  liberty ff ports             728 pins, 728 ports
-   PASS  clock-to-output late         cmd_valid rise, ps: ss 723.91  tt 518.51  ff 400.8
-   PASS  clock-to-output early        cmd_valid rise, ps: ss 617.9  tt 440.76  ff 339.63
+   PASS  clock-to-output late         cmd_valid rise, ps: ss 641.31  tt 469.28  ff 369.48
+   PASS  clock-to-output early        cmd_valid rise, ps: ss 560.16  tt 399.75  ff 307.9
    views check: PASS, 0 failed
 
 The check does not compare the LEF with the GDS, and no chip-level timing
@@ -366,10 +366,10 @@ a session with the FF libraries only.
 --------------------------------------
 
 The sign-off command's own check compares each revision's routed netlist
-with its RTL at every output, register and macro input. In run r31 it left
-5 of its compare points to 20,000 random cycles of simulation instead of a
-proof in the base and eco2 (5 of 77,561 each) and in eco1 (5 of 77,573):
-the next states of ``u_scanner.deferred_events[0]`` to ``[4]``,
+with its RTL at every output, register and macro input. In run r32 it left
+some of its compare points to 20,000 random cycles of simulation instead of
+a proof, 3 of 77,705 in the base, 4 of 77,717 in eco1 and 4 of 77,705 in
+eco2: the next states of bits of ``u_scanner.deferred_events``,
 the count of sweep buckets deferred in one cycle, which is registered and
 added to the ``SCAN_DEFERRED`` counter in the next cycle. Its next state is
 a 5-bit sum of 21 one-bit events (a refused lock, and per bank a deferred
@@ -380,14 +380,14 @@ The equivalence checker proves each routed netlist equal to its RTL at the
 outputs and macro pins, with the registers free rather than paired one to
 one, scan held off (``make equiv_final``, ``equiv_final_eco1`` and
 ``equiv_final_eco2``). Its verdict was ``EQUIVALENT (exit 0)`` on each
-layout of run r30. A difference in ``deferred_events`` that reached a port,
+layout of run r32. A difference in ``deferred_events`` that reached a port,
 through the ``SCAN_DEFERRED`` counter, would fail that proof, so those
 registers are proved through the ports, not register by register.
 
 The bench runs that drive deferrals are ``test=sweeps``, ``test=mends``
 (its deferral-count part), ``test=expiry_race``, ``test=workload`` and
 ``test=random_ready``, which the sign-off command runs on the RTL and on the
-synthesised and routed netlists. In the base's run r31 the ``SCAN_DEFERRED``
+synthesised and routed netlists. In the base's run r32 the ``SCAN_DEFERRED``
 counter ended at 14,417 in ``test=sweeps``, 24,552 in ``test=mends``, 896
 in ``test=expiry_race``, 381 in ``test=workload`` and 280 in
 ``test=random_ready``, the same on the RTL and on the routed netlist
@@ -402,15 +402,15 @@ that defer every bucket, 60 cycles after the last.
 ===========
 
 The block is 302 x 251 um (1.2:1, 75,802 um2), with its origin at the
-lower-left corner. Its netlist holds 93,873 cells and 25,022 registers after
-synthesis (run r31), against the 50,000 cells of the first plan, for the reasons given in the specification, section 5. It uses M1
+lower-left corner. Its netlist holds 94,751 cells and 25,070 registers after
+synthesis (run r32), against the 50,000 cells of the first plan, for the reasons given in the specification, section 5. It uses M1
 to M7 for signals. M8 and M9 carry only its power mesh, on which the supply
 enters at the chip's bump points. The static IR drop inside the
 block is held to 3% of 0.63 V (18.9 mV per rail) from the M9 mesh down, so
 the chip's drop to that mesh must be budgeted outside it. Table 8 gives the
-pin edges as the final DEF of run r30 places them, by the centres of the
+pin edges as the final DEF of run r32 places them, by the centres of the
 outermost pins. The revisions keep every pin where the base has it. Each
-pin stays on its edge and layer, but the pin placer of run r30 placed the
+pin stays on its edge and layer, but the pin placer of run r32 placed the
 misses, hits, commands and host queues at other positions along their
 edges than in release 1.1 (run r18: misses y 62.99-90.06, hits y
 25.36-45.13, commands x 52.72-93.42, host queues x 29.77-80.94), so a chip
@@ -422,11 +422,11 @@ floorplan made for release 1.1 must take the new positions from the LEF.
    Edge    Interfaces                                      Span (um)        Layers
    ======  ==============================================  ===============  ========
    West    hold query and answer                           y 160.72-163.02  M4
-   West    misses                                          y 53.29-80.94    M4
+   West    misses                                          y 57.52-96.59    M4
    West    hits                                            y 43.79-45.13    M4
-   North   commands to the flow table                      x 45.90-86.12    M5
-   South   host queues, both directions                    x 31.21-61.93    M5
-   East    clocks, resets, scan                            y 105.42-145.55  M4
+   North   commands to the flow table                      x 47.24-89.77    M5
+   South   host queues, both directions                    x 36.20-64.04    M5
+   East    clocks, resets, scan                            y 105.42-141.04  M4
    ======  ==============================================  ===============  ========
 
 The block keeps out of a 20 x 24 um area at x 110 to 130, y 136 to 160, for
