@@ -450,26 +450,26 @@ undecided.
 
 When both buckets are full the inserter builds a kick chain. It picks a random
 unpinned slot whose victim's other bucket (``bucket ^ fold11(victim
-signature)``, in the other table) is not already in the chain and whose slot is
-not already planned. It locks that bucket under the same owner, reads it
+signature)``, in the other table) is not already in the chain and whose slot
+is not already planned. It locks that bucket under the same owner, reads it
 through the chain's own planned changes and repeats, up to ``kick_limit``
 moves. A victim whose bucket another owner holds is excluded and another
 eligible victim of the same step is drawn, so a chain never waits on another
 owner's lock. When no inserter entry is free, the chain waits with its locks
-until one is released, and meanwhile no insert takes a first lock. A moved flow
-keeps its stamp and the new flow gets the current epoch, each written in the
-same read-modify-write as its valid bit. A hit to a victim's old location that
-arrives while the chain holds its buckets sets the stamp that the chain
+until one is released, and meanwhile no insert takes a first lock. A moved
+flow keeps its stamp and the new flow gets the current epoch, each written in
+the same read-modify-write as its valid bit. A hit to a victim's old location
+that arrives while the chain holds its buckets sets the stamp that the chain
 writes. Once the chain has written over that location, the hit is sent on to
 the victim's new location until ``apply_cycles`` cycles after the flow table
 accepted the command that fills the old location, which is the next victim's
 MOVE or the INSERT. Each command is counted with the ``apply_cycles`` under
 which it was accepted, so a write of LOCK_TIMING in that time changes no
-count, and only the victims of the last chain are sent on. A chain that has found its free slot is decided only after
-that time for the INSERT of the chain before it. With no eligible victim left or
-``kick_limit`` reached, the chain fails. It releases its locks, writes
-nothing, sends no command and reports the record to the host (INSERT_FAIL),
-and the entry is freed.
+count, and only the victims of the last chain are sent on. A chain that has
+found its free slot is decided only after that time for the INSERT of the
+chain before it. With no eligible victim left or ``kick_limit`` reached, the
+chain fails. It releases its locks, writes nothing, sends no command and
+reports the record to the host (INSERT_FAIL), and the entry is freed.
 
 A failed insert commits in start order like any other. Its commit pushes the
 record and pinned bit into the 2-entry INSERT_FAIL queue of ``fle_host_if``,
@@ -568,18 +568,18 @@ every masked lane already holds it. Queued hits to a row also ride along any
 insert write or scanner clear of that row, and a hit that reaches the queue
 while an insert write of its lane is in the access or capture stage is
 dropped, because it was for the flow that the write replaced and a kick chain
-has put it in the stamp that it writes for that flow. An inserter read goes ahead of the
-queue, so it returns the lanes of the queued hits to its row, and of a hit
-queued in its grant cycle, with the current epoch as stamp. The inserter
-watches every later hit to the buckets that it has read, from the record of
-the insert on and, for a kick chain's next bucket, from its pick on, so the
-stamps that a chain carries hold every hit to those locations that arrived
-before they are written. The watch compares the location that a hit names, so
-a hit that the chain before it sends on into one of those buckets after the
-read is not seen there. A hit that finds all eight
-entries in use takes the entry that is served in that cycle, and is dropped
-and counted only when none is served. Hits are ignored until the bank has
-cleared its macros after reset.
+has put it in the stamp that it writes for that flow. An inserter read goes
+ahead of the queue, so it returns the lanes of the queued hits to its row, and
+of a hit queued in its grant cycle, with the current epoch as stamp. The
+inserter watches every later hit to the buckets that it has read, from the
+record of the insert on and, for a kick chain's next bucket, from its pick on,
+so the stamps that a chain carries hold every hit to those locations that
+arrived before they are written. The watch compares the location that a hit
+names, so a hit that the chain before it sends on into one of those buckets
+after the read is not seen there. A hit that finds all eight entries in use
+takes the entry that is served in that cycle, and is dropped and counted only
+when none is served. Hits are ignored until the bank has cleared its macros
+after reset.
 
 The filter size follows from the stamp macro's one access per cycle. Inserts
 and the sweep take up to 0.54 of it (section 11.5), so hits in every second
@@ -622,13 +622,14 @@ entries at every start, and the start model checks the rule as built, with
 abstract buckets.
 
 1. A bucket is changed only under a lock that its owner takes before the read
-   that the change depends on. The flow table applies a command transferred
-   at edge a, in order, by edge a + max(``apply_cycles``, 1), so a setting of
-   0 counts as 1, and the setting in force at edge a counts for it. The lock is held long enough for such a flow table and is
-   released after the last command for that bucket has been applied. A room
-   insert releases the bucket that it leaves unchanged one
-   cycle after its decision, and an insert that gives up its locks (a refused
-   second lock, a failed chain or a rewind) has sent no command for them.
+   that the change depends on. The flow table applies a command transferred at
+   edge a, in order, by edge a + max(``apply_cycles``, 1), so a setting of 0
+   counts as 1, and the setting in force at edge a counts for it. The lock is
+   held long enough for such a flow table and is released after the last
+   command for that bucket has been applied. A room insert releases the bucket
+   that it leaves unchanged one cycle after its decision, and an insert that
+   gives up its locks (a refused second lock, a failed chain or a rewind) has
+   sent no command for them.
 2. The chain's last lock is granted at least ``hold_lead`` cycles before its
    first command is pushed into the command queue, and that command is offered
    north one cycle after the push at the earliest. ``hold_lead`` covers the hold
