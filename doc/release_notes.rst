@@ -7,23 +7,261 @@
 Balkhash-FLE Release Notes
 ===============================
 
-Section 1 gives release 1.2, section 2 release 1.1 and section 3 release
-1.0 as it was released. Where sections 2 and 3 differ, section 2 gives the
-items as they now stand.
+Section 1 gives release 1.3, section 2 release 1.2, section 3 release 1.1
+and section 4 release 1.0 as it was released. Where sections 3 and 4
+differ, section 3 gives the items as they stood at release 1.1.
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
 -----------
 
+Release 1.3 of Balkhash-FLE holds three revisions of the block, built from
+one commit: the base and the revisions eco1 (class threshold) and eco2
+(pinned flows never age) of release 1.0, on the RTL that carries mends of
+faults shown at the ports since release 1.2 (section 1.2). Each revision is a
+routed ASAP7 block of 302 x 251 um with 12 SRAM macros, timed at 850 MHz,
+with its GDS and hand-off views. Revision eco3 of release 1.1 is no longer
+built, because the base now carries its change.
+
+Release 1.3 is not signed off. In every revision the sign-off command ended
+``SIGNOFF OPEN``: every check passed but the mutants, of which 24 of the
+30 drawn are caught, where 26 are needed (section 1.7).
+
+The figures of these notes come from run r32: ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of commit 3fd42cb
+beside the lock, with an empty build folder and home folder. It built the
+base from its RTL to GDS, applied the two revisions' layout scripts to the
+base's routed database and then ran for each revision in turn the sign-off
+command, the project's own scripts, the edit report, the DRC-window report
+and the hand-off views, and last the comparison of each revision's views
+with the base's. It took 131 minutes and ended with exit status 0. The
+final DEFs have the MD5 sums ba77134d (base), 9d464d7e (eco1) and f0d895fc
+(eco2). The commits after 3fd42cb change documents, run records and
+``runs/signoff.csv``, which neither the layout nor the sign-off command
+reads. No run with the release bars (``--release``) was made, because such
+a run allows no open item.
+
+1.2 Changes since release 1.2
+-----------------------------
+
+The RTL in ``rtl/`` changed, so the base was laid out again with the frozen
+outline, floorplan, flow settings and layout scripts, and eco1 and eco2
+edit its routed database as before. What changed:
+
+- RTL. Mends of faults shown at the ports, each with a testbench run that
+  fails on the RTL before the mend and passes after it: a software INSERT
+  whose key check meets its entry's failure or linger end inserts its flow
+  once (design review, finding 29; ``test=sw_fail_race``, ``sw_merge``),
+  a hit to a flow that a kick chain moves sets that flow's stamp, also when
+  it waits in the bank's hit queue, and refreshes no other flow (finding
+  30; ``test=chain_hits``, ``chain_queued_hit``, ``chain_redirect``,
+  ``kicks``), a LOCK_TIMING write while a chain's commands are in flight
+  leaves each command its own apply time (``test=apply_write``), a software
+  INSERT that finds the coalescing window full waits for an entry
+  (``test=sw_window_full``), INSERT_FAIL reports wait in a queue of two
+  (``test=fail_queue``), SCAN_DEFERRED adds each cycle's deferrals
+  (``test=deferred_count``), and the stamps of expired slots aged 128
+  epochs or more are set to the expiry boundary whether or not their row
+  is deferred (``test=deferred_stamps``). The records of runs r27 to r30
+  and r32 give each fault and its mend.
+- Testbench. ``make test`` runs 26 runs, and the sign-off bench's twelve
+  hold the new ones as parts of the ``mends`` and ``kicks`` runs. The
+  bench's flow-table model applies each command with the ``APPLY_CYCLES``
+  under which it was accepted.
+- Documents. The interface datasheet (sections 4 and 6.3), the
+  specification (sections 6.3, 6.5 and 6.7) and the design review (finding
+  30) state the mended behaviour. The integration notes give the views,
+  equivalence and pin positions of run r32.
+- Layout scripts. eco1's script also edits the read data bits of
+  LEARN_CTRL that synthesis ends in an OR gate (bits 11 and 12 in run r32),
+  each of which it replaces by the NOR of its inputs ahead of the OAI21.
+
+1.3 Revisions
+-------------
+
+Each revision is an RTL patch and a testbench patch in ``eco/`` and a layout
+script that edits a copy of the base's routed database; macros, pins, pin
+order, the outline and the clock tree stay as they are, which the sign-off
+command's frozen check compares against the base's final DEF. No revision
+changes the ports. Table 1 gives the revisions.
+
+.. table:: Table 1. Revisions of release 1.3
+
+   ========  ==========================================  ============================
+   Revision  Change                                      Layout edit against the base
+   ========  ==========================================  ============================
+   base      --                                          --
+   eco1      5-bit class threshold in ``LEARN_CTRL``     48 instances added, 5
+             [12:8], 1 to 16, reset 16; a miss or        removed, none moved; 4 scan
+             software insert of a class at or above it   flops stitched in
+             is dropped in M1 and counted in
+             MISS_DROP_CLASS (design review finding 28)
+   eco2      a pinned slot is never expired: the sweep   64 instances added, 64
+             read and the locked clear both mask the     resized, 43 of them moved
+             pinned lanes in the age compare
+   ========  ==========================================  ============================
+
+Each edit stays within the limits of the specification, section 12: at most
+150 instances added and at most 1,174 placed standard cells moved.
+
+1.4 Sign-off verdicts
+---------------------
+
+Table 2 gives the verdict of each revision's sign-off run and of the
+project's own scripts in run r32.
+
+.. table:: Table 2. Verdicts of run r32
+
+   ========  ==============================================  ==========================================
+   Revision  Sign-off command                                Own scripts and reports
+   ========  ==============================================  ==========================================
+   base      SIGNOFF OPEN balkhash_fle (not signed off):     scan shift 40 chains, 25,066 flops; reset
+             27 passed; open: mutants; not applicable:       0 of 5,152 unknown; layout checks 8 of 8;
+             frozen, antenna, rebuilt, levels, faults,       views check passed
+             record
+   eco1      SIGNOFF OPEN balkhash_fle-eco1 (not signed      scan shift 40 chains, 25,070 flops; reset
+             off): 28 passed; open: mutants; not             0 of 5,152 unknown; layout checks 8 of 8;
+             applicable: antenna, rebuilt, levels, faults,   edit report within its limits; views
+             record                                          check passed
+   eco2      SIGNOFF OPEN balkhash_fle-eco2 (not signed      scan shift 40 chains, 25,066 flops; reset
+             off): 28 passed; open: mutants; not             0 of 5,152 unknown; layout checks 8 of 8;
+             applicable: antenna, rebuilt, levels, faults,   edit report within its limits; views
+             record                                          check passed
+   ========  ==============================================  ==========================================
+
+Every check but the mutants passed in each revision. The record check was
+not applicable because the run wrote ``runs/signoff.csv``. Not applicable
+otherwise: the kit has no antenna rules, no view is committed for a rebuild
+check, no macro is a hardened block of the project, no fault of the
+project's own is listed, and the base has no frozen reference. Among the
+command's notes, its ``rtl`` check leaves 4 compare points
+(``u_scanner.deferred_events``) to 20,000 random cycles in each revision,
+and its DRC deck ran on 162 of the die's 806 windows.
+
+1.5 Figures
+-----------
+
+Table 3 gives the main figures of each revision against the limits of the
+specification, as run r32 measured them.
+
+.. table:: Table 3. Targets and measured results of release 1.3, run r32
+
+   ===========================  =================  =================  =================  =================
+   Target                       Limit              base               eco1               eco2
+   ===========================  =================  =================  =================  =================
+   Setup, func, SS (ps)         0 or more          +108.2             +105.5             +108.5
+   Setup, func, TT / FF (ps)    0 or more          +224.2 / +279.0    +223.6 / +279.8    +224.0 / +279.3
+   Setup, shift, SS (ps)        0 or more          +6,561.0           +6,558.0           +6,561.4
+   Hold, SS / TT / FF (ps)      0 or more          +20.5/+18.1/+9.2   +20.5/+18.1/+9.3   +20.5/+18.1/+9.2
+   Clock slew at registers      60 ps at most      33.9 ps            34.3 ps            33.9 ps
+   Port register skew           58.8 ps at most    17.0 ps            17.0 ps            17.0 ps
+   Slew, capacitance, fanout    no violation       none               none               none
+   Cells synthesized            100,000 ceiling    94,751             94,365             94,874
+   Die area, 1.2:1              75,500-76,400 um2  75,802 um2         75,802 um2         75,802 um2
+   Starting utilisation         45%                46.7% (own)        base's             base's
+   SLVT share                   32% at most        2.9% (own)         2.9% (own)         2.9% (own)
+   Keep-out 20 x 24 um          no cells, M1-M4    none (own)         none (own)         none (own)
+   Instances added / moved      150 / 1,174        --                 48 / 0             64 / 43
+   Frozen: ports, pins, tree    unchanged          --                 unchanged          unchanged
+   Static IR drop, VDD / VSS    3% at most         1.01 / 0.89%       1.01 / 0.89%       1.01 / 0.89%
+   DRC (kit deck)               0 judged markers   0                  0                  0
+   LVS and routing              clean              clean              clean              clean
+   Gate-level bench             every run passes   24 of 24           24 of 24           24 of 24
+   Netlist equals the RTL       proved             25,067 regs (a)    25,070 regs (a)    25,066 regs (a)
+   Crossings                    every one listed   5, listed          5, listed          5, listed
+   Longest gap between misses   1 cycle            1                  1                  1
+   Hit drops, one hit a cycle   0                  0                  0                  0
+   Cycles per insert with room  4.0 at most        3.66               3.66               3.66
+   Longest full sweep           2,048 cycles       1,518              1,518              1,518
+   Hold answer latency          3 cycles at most   3                  3                  3
+   Mutants, all / control       85% / 70%          80 / 100% (open)   80 / 100% (open)   80 / 100% (open)
+   Coverage, lines / branches   90% / 90%          99.8 / 98.6%       99.8 / 98.6%       99.8 / 98.6%
+   Scan shift, every chain      40 chains pass     40, 25,066 flops   40, 25,070 flops   40, 25,066 flops
+   Control outputs after reset  0 unknown          0 of 5,152         0 of 5,152         0 of 5,152
+   Power at SS (workload)       --                 106.1 mW           106.1 mW           106.0 mW
+   ===========================  =================  =================  =================  =================
+
+Rows marked own are the project's own scripts; the starting utilisation
+belongs to the base's floorplan, which the revisions keep. (a) Registers of
+the final netlist whose next state was proved equal to the RTL; 3 more in
+the base and 4 more in eco1 and eco2 (``u_scanner.deferred_events``) rest
+on 20,000 random cycles, not on proof (section 1.7). Every SRAM path, the
+minimum periods and the power rest on typical-only macro views and are
+estimates.
+
+1.6 Views
+---------
+
+``make signoff`` builds, for each revision, the hand-off views of the
+integration notes, section 7, in ``build/balkhash_fle/views``,
+``build/eco1/views`` and ``build/eco2/views``: GDS, abstract LEF, Liberty at
+SS, TT and FF (each corner written in a session of its own that reads only
+that corner's libraries, from the functional constraints without the
+outside driver), the routed netlist, SPEF per corner and the SDC of each
+mode. Each set passed its check in run r32 (``views check: PASS, 0
+failed``). In the comparison that ends the run, each revision's LEF pins
+equal the base's, and its Liberty values lie within 1.10 ps at SS, 0.69 ps
+at TT and 0.42 ps at FF (eco1) and within 0.40 ps (eco2) of the base's. The
+base's pins keep their edges and layers, but the misses, hits, commands and
+host queues sit at other positions along their edges than in release 1.1,
+so a chip floorplan made for release 1.1 must take them from the LEF. The
+integration notes, sections 7 and 8, give the views, the equivalence of the
+routed netlists and the pin edges of run r32.
+
+1.7 Listed misses and open items
+--------------------------------
+
+Release 1.3 is not signed off. The README's known weaknesses give each item
+in full; in short:
+
+- The sign-off command's mutants check is open in every revision: 24 of 30
+  caught (at least 26 needed), control 20 of 20 (``signoff/pending``).
+  Mutants 0 and 14 are proved invisible at their unit's ports (``make
+  mutant_proofs``); mutants 1 and 3 differ from the RTL only in cycles that
+  no bench run reaches (``make mutant_reach``); mutant 11 needs a full
+  chain queue that three proofs did not rule out; mutant 31 changes only
+  how many stamps are read. Three attempts on mutants 1 and 3 missed, and
+  the design and the draw are not changed to remove them.
+- Runs of the sign-off bench on other seeds fail in 6 of 88 trials:
+  ``workload`` at seeds 3 to 5 (insert rate as the bench measures it, and
+  one hit dropped at seed 5), ``random_ready`` at seeds 16 and 25 (1 and 3
+  hits dropped) and ``mends`` at seed 2 (a sweep that cannot be judged).
+- A hit that the last kick chain sends on to its victim's new location is
+  compared with the next chain's buckets at the location that it names, so
+  one that lands in a bucket which the next chain has read, on a flow which
+  that chain then moves, can be lost. It was found by reading the RTL, and
+  no bench run has shown it.
+- The sign-off command's ``rtl`` check leaves 3 (base) or 4 (eco1, eco2)
+  compare points of ``u_scanner.deferred_events`` to random cycles; the
+  equivalence checker proves each routed netlist at its ports and macro
+  pins with registers free (integration notes, section 7.6).
+- Hits of distinct flows at one stamp bank every second cycle cannot all be
+  stamped while inserts or a sweep use that bank: 18.7% are dropped with
+  inserts (bench, asserted at 54.2% at most).
+- The DRC deck checks 162 of the die's 806 windows a run. A further draw
+  for each revision (seeds 12 and 14) put all 48 added instances of eco1
+  and 102 of the 128 added and resized instances of eco2 into a checked
+  window, each draw with 0 judged markers; eco2's other 26 lie in windows
+  that no draw of these layouts has checked.
+- The Liberty models carry no derates, and the chip must derate the block's
+  arcs as its own cells; the three SPEF files come from the kit's one set of
+  extraction rules and hold the same values.
+
+2 Release 1.2
+=============
+
+2.1 Release
+-----------
+
 Release 1.2 changes the documents only. The RTL, the constraints, the flow
 settings, the layout scripts and the testbench are those of release 1.1, and
 so are the four revisions' layouts, views and figures, which come from run
-r26 on commit b7d7730 (section 2). No layout or sign-off run was made for
+r26 on commit b7d7730 (section 3). No layout or sign-off run was made for
 release 1.2, because neither reads the documents.
 
-1.2 Changes since release 1.1
+2.2 Changes since release 1.1
 -----------------------------
 
 The interface datasheet, the specification and the integration notes now
@@ -51,10 +289,10 @@ changed.
   transfer edge.
 - Integration notes, section 2: the order of the two resets at power-up.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of Balkhash-FLE holds four revisions of the block, built from
@@ -79,7 +317,7 @@ b7d7730 change mutant 0's proof script and its make targets, the tools
 notes, run records and documents, which neither the layout nor the sign-off
 command reads.
 
-2.2 Changes since release 1.0
+3.2 Changes since release 1.0
 -----------------------------
 
 The RTL in ``rtl/``, the constraints, the flow settings and the layout
@@ -115,7 +353,7 @@ their layouts. What changed:
   the model checker (``make mutant_proofs``); mutant 0's proof covers each
   of the three places where the unit reads a slot's hold mask, and ``make
   mutant_proof_cases`` shows it failing on two bad copies of the unit.
-  Mutants 11 and 28 survive and are listed in section 2.7.
+  Mutants 11 and 28 survive and are listed in section 3.7.
 - Equivalence. ``make equiv_final``, ``equiv_final_eco1``,
   ``equiv_final_eco2`` and ``equiv_final_eco3`` prove each routed netlist
   equal to its RTL at the ports and macro pins with the equivalence
@@ -124,16 +362,16 @@ their layouts. What changed:
   resized instance of eco1, eco2 and eco3 into a window that the kit's deck
   checked, each draw with 0 judged markers.
 
-2.3 Revisions
+3.3 Revisions
 -------------
 
 Each revision is an RTL patch and a testbench patch in ``eco/`` and a layout
 script that edits a copy of the base's routed database; macros, pins, pin
 order, the outline and the clock tree stay as they are, which the sign-off
 command's frozen check compares against the base's final DEF. No revision
-changes the ports. Table 1 gives the revisions.
+changes the ports. Table 4 gives the revisions.
 
-.. table:: Table 1. Revisions of release 1.1
+.. table:: Table 4. Revisions of release 1.1
 
    ========  ==========================================  ============================
    Revision  Change                                      Layout edit against the base
@@ -156,15 +394,15 @@ changes the ports. Table 1 gives the revisions.
 Each edit stays within the limits of the specification, section 12: at most
 150 instances added and at most 1% of the base's 117,493 placed standard
 cells (1,174) moved. Revision eco3 carries only the fix of finding 29, on
-the base; eco1 and eco2 do not carry it (section 2.7).
+the base; eco1 and eco2 do not carry it (section 3.7).
 
-2.4 Sign-off verdicts
+3.4 Sign-off verdicts
 ---------------------
 
-Table 2 gives the verdict of each revision's sign-off run and of the
+Table 5 gives the verdict of each revision's sign-off run and of the
 project's own scripts in run r26.
 
-.. table:: Table 2. Verdicts of run r26
+.. table:: Table 5. Verdicts of run r26
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command, with the release bars         Own scripts and reports
@@ -192,22 +430,22 @@ one within its tolerance. Not applicable: the kit has no antenna rules, no
 view is committed for a rebuild check, no macro is a hardened block of the
 project, no fault of the project's own is listed, and the base has no frozen
 reference. The sign-off command's notes are those of release 1.0 (section
-3.3) for every revision.
+4.3) for every revision.
 
 The last step of ``make signoff``, the report of how each revision's views
-differ from the base's, passed for all three revisions (section 2.6). In
+differ from the base's, passed for all three revisions (section 3.6). In
 run r25 (commit e575a7b), with the same verdicts, that step could not read
 eco3's Liberty models, whose output arcs have other load index points than
 the base's, and ended the command with exit status 2; commit 6cdd597 mended
 its script.
 
-2.5 Figures
+3.5 Figures
 -----------
 
-Table 3 gives the main figures of each revision against the limits of the
+Table 6 gives the main figures of each revision against the limits of the
 specification, as run r26 measured them.
 
-.. table:: Table 3. Targets and measured results of release 1.1, run r26
+.. table:: Table 6. Targets and measured results of release 1.1, run r26
 
    ===========================  =================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2               eco3
@@ -250,11 +488,11 @@ mutants, 20 of 20 since run r23 (19 of 20 in release 1.0). Rows marked own
 are the project's own scripts; the starting utilisation belongs to the
 base's floorplan, which the revisions keep. (a) Registers of the final
 netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
-rest on 20,000 random cycles, not on proof (section 2.7). Every SRAM path,
+rest on 20,000 random cycles, not on proof (section 3.7). Every SRAM path,
 the minimum periods and the power rest on typical-only macro views and are
 estimates.
 
-2.6 Views
+3.6 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -279,7 +517,7 @@ range and not compared. The integration notes, sections
 7.4 and 7.6, give each revision's views and the equivalence of the routed
 netlists.
 
-2.7 Listed misses and open items
+3.7 Listed misses and open items
 --------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each
@@ -361,10 +599,10 @@ listed:
   arcs as its own cells; the three SPEF files come from the kit's one set of
   extraction rules and hold the same values.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Balkhash-FLE holds three revisions of the block, built from
@@ -383,7 +621,7 @@ these notes come from run r21, that command on commit 2204540 with
 2204540 change only documents, run records and an option of the DRC-window
 report; a clean clone of commit efd9f4f rebuilt the same three final DEFs.
 
-3.2 Revisions
+4.2 Revisions
 -------------
 
 The base is the design frozen at commit ca1afeb with the fixes of design
@@ -393,9 +631,9 @@ database; macros, pins, pin order, the outline and the clock tree stay as
 they are, which the sign-off command's frozen check compares against the
 base's final DEF. The interface datasheet, section 9, gives what each
 revision changes at the ports and registers; there is no change at the
-ports. Table 4 gives the revisions.
+ports. Table 7 gives the revisions.
 
-.. table:: Table 4. Revisions of release 1.0
+.. table:: Table 7. Revisions of release 1.0
 
    ========  ==========================================  ============================
    Revision  Change                                      Layout edit against the base
@@ -419,13 +657,13 @@ cells (1,174) moved. The four threshold flops of eco1 hang on the existing
 clock leaf of ``LEARN_CTRL``'s clock gate, with no new tree buffer, and are
 stitched into scan chain 37, which grows from 615 to 619 flops.
 
-3.3 Sign-off verdicts
+4.3 Sign-off verdicts
 ---------------------
 
-Table 5 gives the verdict of each revision's sign-off run and of the
+Table 8 gives the verdict of each revision's sign-off run and of the
 project's own scripts in run r21.
 
-.. table:: Table 5. Verdicts of run r21
+.. table:: Table 8. Verdicts of run r21
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command, with the release bars         Own scripts and reports
@@ -455,13 +693,13 @@ LVS traced the GDS's metal and vias to the cells' pins; the DRC deck ran on
 162 of the die's 806 windows; the macros' power is what Liberty and the
 configuration state.
 
-3.4 Figures
+4.4 Figures
 -----------
 
-Table 6 gives the main figures of each revision against the limits of the
+Table 9 gives the main figures of each revision against the limits of the
 specification.
 
-.. table:: Table 6. Targets and measured results of release 1.0
+.. table:: Table 9. Targets and measured results of release 1.0
 
    ===========================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2
@@ -506,7 +744,7 @@ netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
 rest on 20,000 random cycles, not on proof. Every SRAM path, the minimum
 periods and the power rest on typical-only macro views and are estimates.
 
-3.5 Views
+4.5 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -526,7 +764,7 @@ with a 10% derate in the sign-off constraints. The register paths through
 the macros, the minimum periods of the models and the macros' power are
 therefore estimates. No port arc passes through a macro.
 
-3.6 Listed misses and open items
+4.6 Listed misses and open items
 --------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each

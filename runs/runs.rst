@@ -48,6 +48,7 @@ global routing has run. A dash marks a figure that the run did not reach.
    r29  --       eco1, stop      --      --      --       --        --      --      73,373 (45.7%)
    r30  fb518f0  sign-off, OPEN  +60.5   0       +11.7    2 tracks  0       93,873  73,373 (46.5%)
    r31  52f9fba  sign-off, OPEN  +60.2   0       +11.7    2 tracks  0       93,873  73,373 (46.5%)
+   r32  3fd42cb  sign-off, OPEN  +105.5  0       +9.2     0 tracks  0       94,751  73,373 (46.7%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -70,9 +71,11 @@ mutant 0's proofs beside it. r30_mends.rst holds runs r27 to r30, the
 layouts of the RTL with the six port mends (r27 the first four mends, r28
 and r29 eco1's edit script at work, r30 the six mends), and
 r31_signoff.rst the sign-off of the base, eco1 and eco2 of r30's layout
-with the bench that catches control mutant 95. Rows r19 to r21, r23, r25,
-r26 and r31 give the worst figure over the revisions (r21, r23 and r31 over
-all three, r25 and r26 over all four); r27's slack is the flow's, its hold
+with the bench that catches control mutant 95, and r32_release.rst the
+layouts of the chain-hit mends and the sign-off of release 1.3 from one
+clean checkout. Rows r19 to r21, r23, r25,
+r26, r31 and r32 give the worst figure over the revisions (r21, r23, r31
+and r32 over all three, r25 and r26 over all four); r27's slack is the flow's, its hold
 eco2's at FF, and r30's the base's sign-off;
 r19's slack is the layout session's, its DRC eco2's alone, and each
 revision's synthesized cells are in its record. r08 ran only drc, ir and slack. r13 and r14 were trials in
