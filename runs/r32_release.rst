@@ -201,3 +201,12 @@ at 6 threads each, ``signoff run signoff/balkhash_fle.toml -D variant=eco1
 
 The other 26 of eco2's instances lie in windows that no draw of these
 layouts has checked.
+
+6 Continuous integration
+========================
+
+A clean clone of commit 6f33e95 (the release notes and this record aside,
+the content of run r32), run with an empty ``HOME`` by ``bash .ci/run``,
+ended ``10 passed, 0 failed`` in 14 minutes 43 seconds, longer than the
+10 to 12 minutes of earlier rehearsals because the mutants check repeats
+the longer mends and kicks runs.
