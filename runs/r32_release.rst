@@ -54,7 +54,7 @@ stamp it refreshed.
    9ba8b10   bank: an inserter read carries the hits queued      ``chain_queued_hit``: the victim
              for its row as current stamps                       deleted at 15 and 16 cycles (12 to 16
                                                                  with a busy bank); kept after
-   63dc77b   bank: a hit that reaches the queue while an         ``chain_queued_hit``: the flow moved
+   7eae14f   bank: a hit that reaches the queue while an         ``chain_queued_hit``: the flow moved
              insert write of its lane is in flight is dropped    into the victim's old slot kept at 31
                                                                  and 32 cycles; deleted after
    ========  ==================================================  ======================================
