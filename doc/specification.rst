@@ -1042,6 +1042,8 @@ corner, while the 10% instance derate of the constraints acts on their
 delays and not on that requirement. A tenth of it, 5 ps, is kept on top of
 the 8 ps hold uncertainty: the constraints give the macros' clock pins a hold
 uncertainty of 13 ps, so the layout repairs to it and sign-off times it.
+They give those pins the clocks' setup uncertainty of 35 ps as well, so that
+each pin that carries an uncertainty states it for both checks.
 The layout repairs hold with a 15 ps margin on placement and global-route
 estimates, and once more with a 3 ps margin on the extracted full route
 (the layout's stage after detailed routing), which covers

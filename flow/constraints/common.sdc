@@ -29,10 +29,13 @@ set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
 
 # Their 50 ps hold requirement comes from the typical view at every corner,
-# so hold at their inputs keeps a tenth of it, 5 ps, above the uncertainty
+# so hold at their inputs keeps a tenth of it, 5 ps, above the uncertainty.
+# The pins give the clocks' setup uncertainty as well, so that neither check
+# at them rests on how a timing tool fills in a value that a pin leaves out.
 set macro_instances  [get_cells -hierarchical -filter "ref_name =~ fake*"]
 set macro_clock_pins [get_pins -of_objects $macro_instances -filter "direction == input && is_clock"]
-set_clock_uncertainty -hold 13 $macro_clock_pins
+set_clock_uncertainty -setup 35 $macro_clock_pins
+set_clock_uncertainty -hold  13 $macro_clock_pins
 
 # -----------------------------------------------------------------------------
 # Scan control
