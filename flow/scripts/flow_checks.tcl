@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
 # flow_checks.tcl : constraint, macro and supply checks after placement
 # -----------------------------------------------------------------------------
-# Environment: CHECK_DB (database), CHECK_LIBS (Liberty files) and CHECK_SDC
-# (one file for each mode, named after its mode).
+# Environment: CHECK_DB (database), CHECK_LIBS (Liberty files), CHECK_SDC
+# (one file for each mode, named after its mode) and CHECK_UNCERTAINTY (the
+# least hold and setup uncertainty of every clock, in ps).
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
@@ -33,6 +34,79 @@ proc first_of {items} {
     append shown ", ..."
   }
   return " ($shown)"
+}
+
+# =============================================================================
+# Clock uncertainty
+# =============================================================================
+# The constraints as timing holds them, written out by write_sdc, are read
+# back in an interpreter of their own, where set_clock_uncertainty records its
+# values for each clock or pin that it names and every other command does
+# nothing. Each clock and each pin that has an uncertainty must give it for
+# both checks, at least the clocks' least, so that no check rests on how a
+# timing tool fills in a value that a pin leaves out.
+lassign $::env(CHECK_UNCERTAINTY) least_hold least_setup
+
+proc uncertainty_faults {written least_hold least_setup} {
+  set reader [interp create -safe]
+  $reader eval {
+    array set held {}
+    proc get_clocks {args} { return [lindex $args end] }
+    proc get_pins   {args} { return [lindex $args end] }
+    proc get_ports  {args} { return [lindex $args end] }
+    proc set_clock_uncertainty {args} {
+      global held
+      set checks {setup hold}
+      set between {}
+      set values  {}
+      while {[llength $args] > 0} {
+        set args [lassign $args word]
+        switch -- $word {
+          -setup  { set checks setup }
+          -hold   { set checks hold }
+          -from - -to - -rise_from - -fall_from - -rise_to - -fall_to {
+            set args [lassign $args other]
+            lappend between "[string trimleft $word -] [join $other]"
+          }
+          -rise - -fall { }
+          default { lappend values $word }
+        }
+      }
+      set objects [join [lrange $values 1 end]]
+      if {[llength $between] > 0} {
+        set objects [list [join $between " "]]
+      }
+      foreach object $objects {
+        foreach check $checks {
+          lappend held($object,$check) [lindex $values 0]
+        }
+        lappend held(objects) $object
+      }
+    }
+    proc unknown {args} { return "" }
+  }
+  set written_file [open $written r]
+  set text [read $written_file]
+  close $written_file
+  $reader eval $text
+  array set held [$reader eval {array get held}]
+  interp delete $reader
+
+  set objects {}
+  if {[info exists held(objects)]} {
+    set objects [lsort -unique $held(objects)]
+  }
+  set faults {}
+  foreach object $objects {
+    foreach check {setup hold} least [list $least_setup $least_hold] {
+      if {![info exists held($object,$check)]} {
+        lappend faults "$object has no $check uncertainty"
+      } elseif {[tcl::mathfunc::min {*}$held($object,$check)] < $least} {
+        lappend faults "$object has $check [tcl::mathfunc::min {*}$held($object,$check)] ps"
+      }
+    }
+  }
+  return [list [llength $objects] $faults]
 }
 
 # =============================================================================
@@ -73,6 +147,13 @@ foreach sdc $::env(CHECK_SDC) {
   regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_log -> counted
   report_check "endpoints $mode" [expr {$counted == 0 && [llength $endpoints] == 0}] \
     "$counted unconstrained endpoints[first_of $endpoints]"
+
+  # Setup and hold uncertainty on every clock and pin that has one
+  set written [file join [file dirname $::env(CHECK_DB)] flow_checks_$mode.sdc]
+  write_sdc -no_timestamp $written
+  lassign [uncertainty_faults $written $least_hold $least_setup] held_objects faults
+  report_check "uncertainty $mode" [expr {$held_objects > 0 && [llength $faults] == 0}] \
+    "[llength $faults] faults on $held_objects clocks and pins[first_of $faults]"
 }
 
 # =============================================================================
