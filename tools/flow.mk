@@ -104,7 +104,12 @@ GP_DB         = $(RESULTS)/3_3_place_gp.odb
 MODE_SDC      = flow/constraints/func.sdc flow/constraints/shift.sdc
 CHECKS_DIR    = $(BUILD_DIR)/flow_checks
 
+# The least hold and setup uncertainty of every clock, in ps (specification,
+# section 10)
+CHECK_UNCERTAINTY = 8 35
+
 FLOW_CHECKS = CHECK_DB=$(GP_DB) CHECK_LIBS="$(SLOW_LIBS)" \
+              CHECK_UNCERTAINTY="$(CHECK_UNCERTAINTY)" \
               $(LAYPNR) -no_init -exit flow/scripts/flow_checks.tcl
 
 .PHONY: flow_checks flow_checks_case
@@ -113,12 +118,17 @@ flow_checks: place_gp
 	CHECK_SDC="$(MODE_SDC)" $(FLOW_CHECKS) > $(CHECKS_DIR)/flow_checks.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)  |^flow checks" $(CHECKS_DIR)/flow_checks.log; exit $$status
 
-# A mode whose constraints name a missing register must fail the checks
+# A mode whose constraints name a missing register, and one whose macro clock
+# pins have a hold uncertainty alone, must each fail their check
 flow_checks_case: place_gp
 	mkdir -p $(CHECKS_DIR)
-	CHECK_SDC="tests/cases/flow_checks_bad.sdc" $(FLOW_CHECKS) > $(CHECKS_DIR)/flow_checks_case.log 2>&1; \
+	CHECK_SDC="tests/cases/flow_checks_bad.sdc tests/cases/uncertainty_bad.sdc" $(FLOW_CHECKS) \
+	  > $(CHECKS_DIR)/flow_checks_case.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)  |^flow checks" $(CHECKS_DIR)/flow_checks_case.log; \
-	  grep -q "^FAIL  constraints flow_checks_bad" $(CHECKS_DIR)/flow_checks_case.log && [ $$status -ne 0 ]
+	  grep -q "^FAIL  constraints flow_checks_bad" $(CHECKS_DIR)/flow_checks_case.log && \
+	  grep -q "^PASS  uncertainty flow_checks_bad" $(CHECKS_DIR)/flow_checks_case.log && \
+	  grep -q "^FAIL  uncertainty uncertainty_bad: 16 faults" $(CHECKS_DIR)/flow_checks_case.log && \
+	  grep -q "^PASS  constraints uncertainty_bad" $(CHECKS_DIR)/flow_checks_case.log && [ $$status -ne 0 ]
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
