@@ -34,7 +34,7 @@ balkhash_fle,hold_slack_ns,0.009242
 balkhash_fle,max_delays_ns,11.176
 balkhash_fle,period_ns,1.176
 balkhash_fle,power_mw,106.057
-balkhash_fle,setup_slack_ns,0.108163
+balkhash_fle,setup_slack_ns,0.103915
 balkhash_fle,synth_cells,94751
 balkhash_fle,timed_endpoints,105028
 balkhash_fle,wire_length_um,957378
@@ -75,7 +75,7 @@ balkhash_fle-eco1,hold_slack_ns,0.009252
 balkhash_fle-eco1,max_delays_ns,11.176
 balkhash_fle-eco1,period_ns,1.176
 balkhash_fle-eco1,power_mw,106.065
-balkhash_fle-eco1,setup_slack_ns,0.105481
+balkhash_fle-eco1,setup_slack_ns,0.103909
 balkhash_fle-eco1,synth_cells,94365
 balkhash_fle-eco1,timed_endpoints,105044
 balkhash_fle-eco1,wire_length_um,958536
@@ -118,7 +118,7 @@ balkhash_fle-eco2,hold_slack_ns,0.009242
 balkhash_fle-eco2,max_delays_ns,11.176
 balkhash_fle-eco2,period_ns,1.176
 balkhash_fle-eco2,power_mw,106.037
-balkhash_fle-eco2,setup_slack_ns,0.108553
+balkhash_fle-eco2,setup_slack_ns,0.103915
 balkhash_fle-eco2,synth_cells,94874
 balkhash_fle-eco2,timed_endpoints,105028
 balkhash_fle-eco2,wire_length_um,957756
