@@ -49,6 +49,7 @@ global routing has run. A dash marks a figure that the run did not reach.
    r30  fb518f0  sign-off, OPEN  +60.5   0       +11.7    2 tracks  0       93,873  73,373 (46.5%)
    r31  52f9fba  sign-off, OPEN  +60.2   0       +11.7    2 tracks  0       93,873  73,373 (46.5%)
    r32  3fd42cb  sign-off, OPEN  +105.5  0       +9.2     0 tracks  0       94,751  73,373 (46.7%)
+   r33  dd46e9a  sign-off, OPEN  +103.9  0       +9.2     0 tracks  0       94,751  73,373 (46.7%)
    ===  =======  ==============  ======  ======  =======  ========  ======  ======  ====================
 
 Cells are those of the synthesized netlist; taps, tie cells and repair
@@ -73,9 +74,11 @@ and r29 eco1's edit script at work, r30 the six mends), and
 r31_signoff.rst the sign-off of the base, eco1 and eco2 of r30's layout
 with the bench that catches control mutant 95, and r32_release.rst the
 layouts of the chain-hit mends and the sign-off of release 1.3 from one
-clean checkout. Rows r19 to r21, r23, r25,
-r26, r31 and r32 give the worst figure over the revisions (r21, r23, r31
-and r32 over all three, r25 and r26 over all four); r27's slack is the flow's, its hold
+clean checkout, and r33_release.rst the sign-off of release 1.4, with the
+macros' clock pins given both uncertainties, on layouts bit for bit those
+of r32. Rows r19 to r21, r23, r25,
+r26, r31 to r33 give the worst figure over the revisions (r21, r23 and r31
+to r33 over all three, r25 and r26 over all four); r27's slack is the flow's, its hold
 eco2's at FF, and r30's the base's sign-off;
 r19's slack is the layout session's, its DRC eco2's alone, and each
 revision's synthesized cells are in its record. r08 ran only drc, ir and slack. r13 and r14 were trials in
@@ -84,4 +87,8 @@ r14 the same with wider bank channels. From r12 to r17 the slack columns are the
 flow's own, on the extracted route after its repair stage, and hold is at FF. From r04 on, slack is with propagated clocks and
 extracted parasitics, the worst path being the reset to the handshake
 outputs; the core_clk register paths had +60.9 ps in r05. Overflow from r05
-on is the share of the die over global-route capacity.
+on is the share of the die over global-route capacity. From r11 to r32 the
+constraints gave the macros' clock pins a hold uncertainty alone, and the
+sign-off command's timer then took no setup uncertainty at them, so the
+sign-off slack of those rows lacks the 35 ps on paths into the macros
+(record of run r33).
