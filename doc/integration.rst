@@ -227,7 +227,9 @@ corner's cell libraries, so that no model can take another corner's delays.
 A fast model with the slow clock-to-output would hide hold failures at the
 chip level. The models are written from the functional constraints without the outside
 driver (``flow/constraints/views.sdc``), because a driver on the clock port
-adds its delay to every arc. The sign-off modes keep the driver.
+adds its delay to every arc. The sign-off modes keep the driver. Each mode
+file gives the clocks a setup uncertainty of 35 ps and a hold uncertainty of
+8 ps, and the 16 clock pins of the macros 35 ps and 13 ps.
 
 The kit's extraction rules hold one model, so the three SPEF files come from
 one extraction and hold the same values. M8 and M9 take the resistance that
@@ -300,7 +302,10 @@ eco1_views_compare`` and ``eco2_views_compare`` report how a revision's
 views differ from the base's. A table whose load or
 slew points differ from the base's is read at the base's points by linear
 interpolation; points outside the revision's range are counted and not
-compared. Table 7 gives each revision's views as run r32 built them.
+compared. Table 7 gives each revision's views as run r32 built them. Run
+r33 rebuilt the same layouts bit for bit, with the constraints that give the
+macros' clock pins both uncertainties, and its comparison gave the same
+figures.
 
 .. table:: Table 7. Views by revision
 
@@ -347,7 +352,8 @@ hold:
 out of the LEF, an M2 shape added over the keep-out, ``miss_valid`` taken out
 of the TT model and the SS model given as the FF one. It passes only if each
 of these fails, and it did on the base's views. The base's views of run
-r32 (commit 3fd42cb) gave these lines among others:
+r32 (commit 3fd42cb) gave these lines among others, and those of run r33
+(commit dd46e9a) the same:
 
 .. code-block:: text
 

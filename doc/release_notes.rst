@@ -7,27 +7,211 @@
 Balkhash-FLE Release Notes
 ===============================
 
-Section 1 gives release 1.3, section 2 release 1.2, section 3 release 1.1
-and section 4 release 1.0 as it was released. Where sections 3 and 4
-differ, section 3 gives the items as they stood at release 1.1.
+Section 1 gives release 1.4, section 2 release 1.3, section 3 release 1.2,
+section 4 release 1.1 and section 5 release 1.0 as it was released. Where
+sections 4 and 5 differ, section 4 gives the items as they stood at release
+1.1.
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Release
 -----------
 
+Release 1.4 of Balkhash-FLE holds the three revisions of release 1.3, the
+base and the revisions eco1 (class threshold) and eco2 (pinned flows never
+age), built from one commit. Its RTL, testbench, layout scripts and flow
+settings are those of release 1.3, and so are its layouts: the final DEFs
+are bit for bit those of run r32. What changed are the constraints, which
+now give the macros' clock pins a setup uncertainty beside their hold
+uncertainty (section 1.2), and with them the sign-off figures of paths into
+the macros.
+
+Release 1.4 is not signed off. In every revision the sign-off command ended
+``SIGNOFF OPEN``: every check passed but the mutants, of which 24 of the
+30 drawn are caught, where 26 are needed (section 1.6).
+
+The figures of these notes come from run r33: ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of commit dd46e9a
+beside the lock, with an empty build folder and home folder. It built the
+base from its RTL to GDS, applied the two revisions' layout scripts to the
+base's routed database and then ran for each revision in turn the sign-off
+command, the project's own scripts, the edit report, the DRC-window report
+and the hand-off views, and last the comparison of each revision's views
+with the base's. It took 143 minutes and ended with exit status 0. The
+final DEFs have the MD5 sums ba77134d (base), 9d464d7e (eco1) and f0d895fc
+(eco2), those of run r32. The commits after dd46e9a change documents, run
+records and ``runs/signoff.csv``, which neither the layout nor the sign-off
+command reads. No run with the release bars (``--release``) was made,
+because such a run allows no open item.
+
+1.2 Changes since release 1.3
+-----------------------------
+
+- Constraints. Each of the 16 clock pins of the macros (``clk`` of each
+  shadow and stamp macro, ``rclk`` and ``wclk`` of each register file)
+  carries the clocks' setup uncertainty of 35 ps beside its hold
+  uncertainty of 13 ps, in every mode. Before, those pins had a hold
+  uncertainty alone. The layout's timer took the clocks' 35 ps at them in
+  either case, so the layouts did not change. The sign-off command's timer
+  took none, so its setup figures of releases 1.0 to 1.3 for paths into
+  the macros lack those 35 ps (section 1.6).
+- Flow checks. ``make flow_checks`` also fails a clock or pin of the
+  functional or shift constraints whose uncertainty lacks the setup or the
+  hold value, or lies below 35 ps setup or 8 ps hold, and ``make
+  flow_checks_case`` shows it failing on constraints whose macro clock pins
+  keep a hold uncertainty alone.
+- Documents. The specification, section 10, states both uncertainties at
+  the macros' clock pins.
+
+The revisions, their edits and their views are those of release 1.3
+(sections 2.3 and 2.6; Table 3).
+
+1.3 Sign-off verdicts
+---------------------
+
+Table 1 gives the verdict of each revision's sign-off run and of the
+project's own scripts in run r33.
+
+.. table:: Table 1. Verdicts of run r33
+
+   ========  ==============================================  ==========================================
+   Revision  Sign-off command                                Own scripts and reports
+   ========  ==============================================  ==========================================
+   base      SIGNOFF OPEN balkhash_fle (not signed off):     scan shift 40 chains, 25,066 flops; reset
+             27 passed; open: mutants; not applicable:       0 of 5,152 unknown; layout checks 8 of 8;
+             frozen, antenna, rebuilt, levels, faults,       views check passed
+             record
+   eco1      SIGNOFF OPEN balkhash_fle-eco1 (not signed      scan shift 40 chains, 25,070 flops; reset
+             off): 28 passed; open: mutants; not             0 of 5,152 unknown; layout checks 8 of 8;
+             applicable: antenna, rebuilt, levels, faults,   edit report within its limits; views
+             record                                          check passed
+   eco2      SIGNOFF OPEN balkhash_fle-eco2 (not signed      scan shift 40 chains, 25,066 flops; reset
+             off): 28 passed; open: mutants; not             0 of 5,152 unknown; layout checks 8 of 8;
+             applicable: antenna, rebuilt, levels, faults,   edit report within its limits; views
+             record                                          check passed
+   ========  ==============================================  ==========================================
+
+Every check but the mutants passed in each revision. The record check was not
+applicable because the run wrote ``runs/signoff.csv``; the other checks that
+were not applicable are those of release 1.3 (section 2.4). Among the
+command's notes, its ``rtl`` check leaves 3 (base) or 4 (eco1, eco2) compare
+points (``u_scanner.deferred_events``) to 20,000 random cycles, and its DRC
+deck ran on 162 of the die's 806 windows.
+
+1.4 Figures
+-----------
+
+Table 2 gives the main figures of each revision against the limits of the
+specification, as run r33 measured them.
+
+.. table:: Table 2. Targets and measured results of release 1.4, run r33
+
+   ===========================  =================  =================  =================  =================
+   Target                       Limit              base               eco1               eco2
+   ===========================  =================  =================  =================  =================
+   Setup, func, SS (ps)         0 or more          +103.9             +103.9             +103.9
+   Setup, func, TT / FF (ps)    0 or more          +224.2 / +279.0    +223.6 / +279.8    +224.0 / +279.3
+   Setup, shift, SS (ps)        0 or more          +6,464.7           +6,466.9           +6,464.3
+   Hold, SS / TT / FF (ps)      0 or more          +20.5/+18.1/+9.2   +20.5/+18.1/+9.3   +20.5/+18.1/+9.2
+   Clock slew at registers      60 ps at most      33.9 ps            34.3 ps            33.9 ps
+   Port register skew           58.8 ps at most    17.0 ps            17.0 ps            17.0 ps
+   Slew, capacitance, fanout    no violation       none               none               none
+   Cells synthesized            100,000 ceiling    94,751             94,365             94,874
+   Die area, 1.2:1              75,500-76,400 um2  75,802 um2         75,802 um2         75,802 um2
+   Starting utilisation         45%                46.7% (own)        base's             base's
+   SLVT share                   32% at most        2.9% (own)         2.9% (own)         2.9% (own)
+   Keep-out 20 x 24 um          no cells, M1-M4    none (own)         none (own)         none (own)
+   Instances added / moved      150 / 1,174        --                 48 / 0             64 / 43
+   Frozen: ports, pins, tree    unchanged          --                 unchanged          unchanged
+   Static IR drop, VDD / VSS    3% at most         1.01 / 0.89%       1.01 / 0.89%       1.01 / 0.89%
+   DRC (kit deck)               0 judged markers   0                  0                  0
+   LVS and routing              clean              clean              clean              clean
+   Gate-level bench             every run passes   24 of 24           24 of 24           24 of 24
+   Netlist equals the RTL       proved             25,067 regs (a)    25,070 regs (a)    25,066 regs (a)
+   Crossings                    every one listed   5, listed          5, listed          5, listed
+   Longest gap between misses   1 cycle            1                  1                  1
+   Hit drops, one hit a cycle   0                  0                  0                  0
+   Cycles per insert with room  4.0 at most        3.66               3.66               3.66
+   Longest full sweep           2,048 cycles       1,518              1,518              1,518
+   Hold answer latency          3 cycles at most   3                  3                  3
+   Mutants, all / control       85% / 70%          80 / 100% (open)   80 / 100% (open)   80 / 100% (open)
+   Coverage, lines / branches   90% / 90%          99.8 / 98.6%       99.8 / 98.6%       99.8 / 98.6%
+   Scan shift, every chain      40 chains pass     40, 25,066 flops   40, 25,070 flops   40, 25,066 flops
+   Control outputs after reset  0 unknown          0 of 5,152         0 of 5,152         0 of 5,152
+   Power at SS (workload)       --                 106.1 mW           106.1 mW           106.0 mW
+   ===========================  =================  =================  =================  =================
+
+Rows marked own are the project's own scripts; the starting utilisation
+belongs to the base's floorplan, which the revisions keep. (a) Registers of
+the final netlist whose next state was proved equal to the RTL; 3 more in the
+base and 4 more in eco1 and eco2 (``u_scanner.deferred_events``) rest on
+20,000 random cycles, not on proof (section 1.6). Every SRAM path, the minimum
+periods and the power rest on typical-only macro views and are estimates.
+
+Against run r32, on the same layouts: setup in the functional mode at SS fell
+from +108.2, +105.5 and +108.5 ps (base, eco1, eco2) to +103.9 ps in each,
+because the worst path of each revision now ends at a register file's write
+enable (from another register file's read data) and takes the 35 ps setup
+uncertainty; TT, FF and hold did not change. Setup in the shift mode at SS
+fell from +6,561.0, +6,558.0 and +6,561.4 ps to +6,464.7, +6,466.9 and
++6,464.3 ps on paths to ``scan_out`` pins. That change does not come from the
+constraints: the sign-off command's timer, run by hand on eco1's routed
+database and SS parasitics of run r33, gave +6,466.95 ps in the shift mode
+with the constraints of release 1.3 and with these alike; its cause was not
+found. Every other figure of Table 2 equals run r32's.
+
+1.5 Views
+---------
+
+``make signoff`` builds the hand-off views of the integration notes, section
+7, for each revision as in release 1.3. Each set passed its check in run r33
+(``views check: PASS, 0 failed``). In the comparison that ends the run, each
+revision's LEF pins equal the base's, and its Liberty values lie within 1.10
+ps at SS, 0.69 ps at TT and 0.42 ps at FF (eco1) and within 0.40 ps (eco2) of
+the base's, as in run r32, and the base's check gave the clock-to-output lines
+of run r32 (integration notes, section 7.5). The mode files of the views carry
+both uncertainties at the macros' clock pins.
+
+1.6 Listed misses and open items
+--------------------------------
+
+Release 1.4 is not signed off. The items of release 1.3 (section 2.7) stand
+as they were, with the figures of run r33 where they changed:
+
+- The sign-off command's mutants check is open in every revision: 24 of 30
+  caught (at least 26 needed), control 20 of 20 (``signoff/pending``).
+- The setup figures of releases 1.0 to 1.3 (sections 2.5, 4.5 and 5.4) for
+  paths into the macros were taken without the 35 ps setup uncertainty,
+  since the constraints then gave the macros' clock pins a hold uncertainty
+  alone. The sign-off command's timer, run by hand with the constraints of
+  release 1.3 on eco1's routed database and SS parasitics of run r33, took
+  no setup uncertainty on the path of Table 2's worst setup figure (+138.91
+  ps, against +103.91 ps and a 35.00 ps uncertainty with these
+  constraints). The layouts of releases 1.0 and 1.1 were not timed again
+  with these constraints. Release 1.3's layouts are those of this release,
+  whose figures are in Table 2; the layouts of releases 1.0 and 1.1 differ.
+- The shift-mode setup figure at SS differs from run r32's on the same
+  layouts by more than the constraints account for (section 1.4), and the
+  cause was not found.
+
+2 Release 1.3
+=============
+
+2.1 Release
+-----------
+
 Release 1.3 of Balkhash-FLE holds three revisions of the block, built from
 one commit: the base and the revisions eco1 (class threshold) and eco2
 (pinned flows never age) of release 1.0, on the RTL that carries mends of
-faults shown at the ports since release 1.2 (section 1.2). Each revision is a
+faults shown at the ports since release 1.2 (section 2.2). Each revision is a
 routed ASAP7 block of 302 x 251 um with 12 SRAM macros, timed at 850 MHz,
 with its GDS and hand-off views. Revision eco3 of release 1.1 is no longer
 built, because the base now carries its change.
 
 Release 1.3 is not signed off. In every revision the sign-off command ended
 ``SIGNOFF OPEN``: every check passed but the mutants, of which 24 of the
-30 drawn are caught, where 26 are needed (section 1.7).
+30 drawn are caught, where 26 are needed (section 2.7).
 
 The figures of these notes come from run r32: ``make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of commit 3fd42cb
@@ -43,7 +227,7 @@ final DEFs have the MD5 sums ba77134d (base), 9d464d7e (eco1) and f0d895fc
 reads. No run with the release bars (``--release``) was made, because such
 a run allows no open item.
 
-1.2 Changes since release 1.2
+2.2 Changes since release 1.2
 -----------------------------
 
 The RTL in ``rtl/`` changed, so the base was laid out again with the frozen
@@ -78,16 +262,16 @@ edit its routed database as before. What changed:
   LEARN_CTRL that synthesis ends in an OR gate (bits 11 and 12 in run r32),
   each of which it replaces by the NOR of its inputs ahead of the OAI21.
 
-1.3 Revisions
+2.3 Revisions
 -------------
 
 Each revision is an RTL patch and a testbench patch in ``eco/`` and a layout
 script that edits a copy of the base's routed database; macros, pins, pin
 order, the outline and the clock tree stay as they are, which the sign-off
 command's frozen check compares against the base's final DEF. No revision
-changes the ports. Table 1 gives the revisions.
+changes the ports. Table 3 gives the revisions.
 
-.. table:: Table 1. Revisions of release 1.3
+.. table:: Table 3. Revisions of release 1.3
 
    ========  ==========================================  ============================
    Revision  Change                                      Layout edit against the base
@@ -106,13 +290,13 @@ changes the ports. Table 1 gives the revisions.
 Each edit stays within the limits of the specification, section 12: at most
 150 instances added and at most 1,174 placed standard cells moved.
 
-1.4 Sign-off verdicts
+2.4 Sign-off verdicts
 ---------------------
 
-Table 2 gives the verdict of each revision's sign-off run and of the
+Table 4 gives the verdict of each revision's sign-off run and of the
 project's own scripts in run r32.
 
-.. table:: Table 2. Verdicts of run r32
+.. table:: Table 4. Verdicts of run r32
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command                                Own scripts and reports
@@ -140,13 +324,13 @@ command's notes, its ``rtl`` check leaves 4 compare points
 (``u_scanner.deferred_events``) to 20,000 random cycles in each revision,
 and its DRC deck ran on 162 of the die's 806 windows.
 
-1.5 Figures
+2.5 Figures
 -----------
 
-Table 3 gives the main figures of each revision against the limits of the
+Table 5 gives the main figures of each revision against the limits of the
 specification, as run r32 measured them.
 
-.. table:: Table 3. Targets and measured results of release 1.3, run r32
+.. table:: Table 5. Targets and measured results of release 1.3, run r32
 
    ===========================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2
@@ -187,11 +371,11 @@ Rows marked own are the project's own scripts; the starting utilisation
 belongs to the base's floorplan, which the revisions keep. (a) Registers of
 the final netlist whose next state was proved equal to the RTL; 3 more in
 the base and 4 more in eco1 and eco2 (``u_scanner.deferred_events``) rest
-on 20,000 random cycles, not on proof (section 1.7). Every SRAM path, the
+on 20,000 random cycles, not on proof (section 2.7). Every SRAM path, the
 minimum periods and the power rest on typical-only macro views and are
 estimates.
 
-1.6 Views
+2.6 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -210,7 +394,7 @@ so a chip floorplan made for release 1.1 must take them from the LEF. The
 integration notes, sections 7 and 8, give the views, the equivalence of the
 routed netlists and the pin edges of run r32.
 
-1.7 Listed misses and open items
+2.7 Listed misses and open items
 --------------------------------
 
 Release 1.3 is not signed off. The README's known weaknesses give each item
@@ -249,19 +433,19 @@ in full; in short:
   arcs as its own cells; the three SPEF files come from the kit's one set of
   extraction rules and hold the same values.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 changes the documents only. The RTL, the constraints, the flow
 settings, the layout scripts and the testbench are those of release 1.1, and
 so are the four revisions' layouts, views and figures, which come from run
-r26 on commit b7d7730 (section 3). No layout or sign-off run was made for
+r26 on commit b7d7730 (section 4). No layout or sign-off run was made for
 release 1.2, because neither reads the documents.
 
-2.2 Changes since release 1.1
+3.2 Changes since release 1.1
 -----------------------------
 
 The interface datasheet, the specification and the integration notes now
@@ -289,10 +473,10 @@ changed.
   transfer edge.
 - Integration notes, section 2: the order of the two resets at power-up.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of Balkhash-FLE holds four revisions of the block, built from
@@ -317,7 +501,7 @@ b7d7730 change mutant 0's proof script and its make targets, the tools
 notes, run records and documents, which neither the layout nor the sign-off
 command reads.
 
-3.2 Changes since release 1.0
+4.2 Changes since release 1.0
 -----------------------------
 
 The RTL in ``rtl/``, the constraints, the flow settings and the layout
@@ -353,7 +537,7 @@ their layouts. What changed:
   the model checker (``make mutant_proofs``); mutant 0's proof covers each
   of the three places where the unit reads a slot's hold mask, and ``make
   mutant_proof_cases`` shows it failing on two bad copies of the unit.
-  Mutants 11 and 28 survive and are listed in section 3.7.
+  Mutants 11 and 28 survive and are listed in section 4.7.
 - Equivalence. ``make equiv_final``, ``equiv_final_eco1``,
   ``equiv_final_eco2`` and ``equiv_final_eco3`` prove each routed netlist
   equal to its RTL at the ports and macro pins with the equivalence
@@ -362,16 +546,16 @@ their layouts. What changed:
   resized instance of eco1, eco2 and eco3 into a window that the kit's deck
   checked, each draw with 0 judged markers.
 
-3.3 Revisions
+4.3 Revisions
 -------------
 
 Each revision is an RTL patch and a testbench patch in ``eco/`` and a layout
 script that edits a copy of the base's routed database; macros, pins, pin
 order, the outline and the clock tree stay as they are, which the sign-off
 command's frozen check compares against the base's final DEF. No revision
-changes the ports. Table 4 gives the revisions.
+changes the ports. Table 6 gives the revisions.
 
-.. table:: Table 4. Revisions of release 1.1
+.. table:: Table 6. Revisions of release 1.1
 
    ========  ==========================================  ============================
    Revision  Change                                      Layout edit against the base
@@ -394,15 +578,15 @@ changes the ports. Table 4 gives the revisions.
 Each edit stays within the limits of the specification, section 12: at most
 150 instances added and at most 1% of the base's 117,493 placed standard
 cells (1,174) moved. Revision eco3 carries only the fix of finding 29, on
-the base; eco1 and eco2 do not carry it (section 3.7).
+the base; eco1 and eco2 do not carry it (section 4.7).
 
-3.4 Sign-off verdicts
+4.4 Sign-off verdicts
 ---------------------
 
-Table 5 gives the verdict of each revision's sign-off run and of the
+Table 7 gives the verdict of each revision's sign-off run and of the
 project's own scripts in run r26.
 
-.. table:: Table 5. Verdicts of run r26
+.. table:: Table 7. Verdicts of run r26
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command, with the release bars         Own scripts and reports
@@ -433,19 +617,19 @@ reference. The sign-off command's notes are those of release 1.0 (section
 4.3) for every revision.
 
 The last step of ``make signoff``, the report of how each revision's views
-differ from the base's, passed for all three revisions (section 3.6). In
+differ from the base's, passed for all three revisions (section 4.6). In
 run r25 (commit e575a7b), with the same verdicts, that step could not read
 eco3's Liberty models, whose output arcs have other load index points than
 the base's, and ended the command with exit status 2; commit 6cdd597 mended
 its script.
 
-3.5 Figures
+4.5 Figures
 -----------
 
-Table 6 gives the main figures of each revision against the limits of the
+Table 8 gives the main figures of each revision against the limits of the
 specification, as run r26 measured them.
 
-.. table:: Table 6. Targets and measured results of release 1.1, run r26
+.. table:: Table 8. Targets and measured results of release 1.1, run r26
 
    ===========================  =================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2               eco3
@@ -488,11 +672,11 @@ mutants, 20 of 20 since run r23 (19 of 20 in release 1.0). Rows marked own
 are the project's own scripts; the starting utilisation belongs to the
 base's floorplan, which the revisions keep. (a) Registers of the final
 netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
-rest on 20,000 random cycles, not on proof (section 3.7). Every SRAM path,
+rest on 20,000 random cycles, not on proof (section 4.7). Every SRAM path,
 the minimum periods and the power rest on typical-only macro views and are
 estimates.
 
-3.6 Views
+4.6 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -517,7 +701,7 @@ range and not compared. The integration notes, sections
 7.4 and 7.6, give each revision's views and the equivalence of the routed
 netlists.
 
-3.7 Listed misses and open items
+4.7 Listed misses and open items
 --------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each
@@ -599,10 +783,10 @@ listed:
   arcs as its own cells; the three SPEF files come from the kit's one set of
   extraction rules and hold the same values.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Balkhash-FLE holds three revisions of the block, built from
@@ -621,7 +805,7 @@ these notes come from run r21, that command on commit 2204540 with
 2204540 change only documents, run records and an option of the DRC-window
 report; a clean clone of commit efd9f4f rebuilt the same three final DEFs.
 
-4.2 Revisions
+5.2 Revisions
 -------------
 
 The base is the design frozen at commit ca1afeb with the fixes of design
@@ -631,9 +815,9 @@ database; macros, pins, pin order, the outline and the clock tree stay as
 they are, which the sign-off command's frozen check compares against the
 base's final DEF. The interface datasheet, section 9, gives what each
 revision changes at the ports and registers; there is no change at the
-ports. Table 7 gives the revisions.
+ports. Table 9 gives the revisions.
 
-.. table:: Table 7. Revisions of release 1.0
+.. table:: Table 9. Revisions of release 1.0
 
    ========  ==========================================  ============================
    Revision  Change                                      Layout edit against the base
@@ -657,13 +841,13 @@ cells (1,174) moved. The four threshold flops of eco1 hang on the existing
 clock leaf of ``LEARN_CTRL``'s clock gate, with no new tree buffer, and are
 stitched into scan chain 37, which grows from 615 to 619 flops.
 
-4.3 Sign-off verdicts
+5.3 Sign-off verdicts
 ---------------------
 
-Table 8 gives the verdict of each revision's sign-off run and of the
+Table 10 gives the verdict of each revision's sign-off run and of the
 project's own scripts in run r21.
 
-.. table:: Table 8. Verdicts of run r21
+.. table:: Table 10. Verdicts of run r21
 
    ========  ==============================================  ==========================================
    Revision  Sign-off command, with the release bars         Own scripts and reports
@@ -693,13 +877,13 @@ LVS traced the GDS's metal and vias to the cells' pins; the DRC deck ran on
 162 of the die's 806 windows; the macros' power is what Liberty and the
 configuration state.
 
-4.4 Figures
+5.4 Figures
 -----------
 
-Table 9 gives the main figures of each revision against the limits of the
+Table 11 gives the main figures of each revision against the limits of the
 specification.
 
-.. table:: Table 9. Targets and measured results of release 1.0
+.. table:: Table 11. Targets and measured results of release 1.0
 
    ===========================  =================  =================  =================  =================
    Target                       Limit              base               eco1               eco2
@@ -744,7 +928,7 @@ netlist matched to the RTL; 5 compare points (``u_scanner.deferred_events``)
 rest on 20,000 random cycles, not on proof. Every SRAM path, the minimum
 periods and the power rest on typical-only macro views and are estimates.
 
-4.5 Views
+5.5 Views
 ---------
 
 ``make signoff`` builds, for each revision, the hand-off views of the
@@ -764,7 +948,7 @@ with a 10% derate in the sign-off constraints. The register paths through
 the macros, the minimum periods of the models and the macros' power are
 therefore estimates. No port arc passes through a macro.
 
-4.6 Listed misses and open items
+5.6 Listed misses and open items
 --------------------------------
 
 Every check of the sign-off command passed or had nothing to judge on each
