@@ -149,3 +149,11 @@ the layouts are those on which the draws of run r32 ran. Each mode file of
 the views gives the 16 macro clock pins a setup uncertainty of 35 ps and a
 hold uncertainty of 13 ps.
 
+4 Continuous integration
+========================
+
+A clean clone of commit 0a61cca (the documents of release 1.4 on the content
+of run r33), run with an empty ``HOME`` by ``bash .ci/run``, ended ``10
+passed, 0 failed`` in 15 minutes 11 seconds. Its flow checks passed the
+uncertainty check in func and shift (0 faults on 18 clocks and pins each),
+and its bad case failed ``uncertainty_bad.sdc`` with 16 faults.
